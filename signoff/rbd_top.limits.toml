@@ -2,7 +2,7 @@
 # Timing targets hold at slow_1p08V_125C with OCV; hold also at fast_1p32V_m40C.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 placed cells
+cells = 64000                  # planned synthesized cells with margin (about 56,000 at six lanes); sign-off allows 1.5 times
 
 [limits]
 ir_drop_pct = 1.6              # 2% per rail at 1.25 times the heavier workload
@@ -94,3 +94,8 @@ max = 10
 figure = "pass_lane_cycles"
 value = "bench_pass_cycles * bench_lanes"
 max = 22400
+
+# Outline at RTL freeze: 2,090.34 x 1,393.56 um die (3:2) at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2913100
