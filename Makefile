@@ -34,6 +34,14 @@ cases-check:
 	$(PYTHON) -m model.make_cases --check
 	$(PYTHON) -m model.make_twiddle_pkg --check
 
+# Synthesized cells by unit, in the specification's size section
+.PHONY: unit-cells unit-cells-check
+unit-cells: synth
+	$(PYTHON) scripts/unit_cells.py --update doc/specification.rst
+
+unit-cells-check: synth
+	$(PYTHON) scripts/unit_cells.py --check doc/specification.rst
+
 # Layout and hand-off
 .PHONY: layout handoff
 layout: gds
@@ -87,7 +95,7 @@ equiv-placed: $(PLACED_NETLIST)
 	  EQUIV_GROUP_GATES=and
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench mutants coverage synth place equiv equiv-placed early floorplan-check
+CI_STEPS = lock model-test cases-check bench mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
