@@ -38,14 +38,11 @@ pnr_def = $(call pnr_run,flow/write_def.tcl,write_def_$(1)) STAGE=$(1)
 
 .PHONY: floorplan place place-report picture cts route gds pnr-clean
 
-# the lane strips follow the lane count of synthesis
-PNR_LANES ?= $(or $(LANES),8)
-$(PNR_WORK)/lanes.$(PNR_LANES):
-	mkdir -p $(PNR_WORK)
-	rm -f $(PNR_WORK)/lanes.*
-	touch $@
-
-flow/outline.mk flow/floorplan.tcl flow/pins.tcl &: flow/floorplan.py $(PNR_WORK)/lanes.$(PNR_LANES)
+# The outline is frozen with the RTL: the generated outline, floorplan and pin scripts
+# are committed, and only floorplan-files writes them again.
+PNR_LANES ?= $(or $(LANES),6)
+.PHONY: floorplan-files
+floorplan-files:
 	$(PYTHON) flow/floorplan.py --lanes $(PNR_LANES)
 
 # a new netlist or SDC restarts the flow from its first stage
