@@ -15,7 +15,7 @@ include tools/pnr.mk
 include tools/backend.mk
 -include tools/sim.mk
 
-.PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check layout-check equiv-placed signoff signoff-timing
+.PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check layout-check equiv-placed signoff signoff-run signoff-timing
 
 help:
 	@echo "make ci           checks of every landing (the README's test command)"
@@ -78,8 +78,38 @@ layout-check:
 signoff-timing:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
 
+# The whole run from a checkout: synthesis to GDS with the timing ECO, the views, the
+# sign-off command and the own checks of the routed layout. Every step runs, and the
+# run fails if any did. Wall times by step go to build/signoff_steps.txt.
+SIGNOFF_OUT = build/signoff/full
+SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff
+OWN_CHECKS = layout-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
+  pass-activity ir-maps checks-bad
+STEP_TIMES = build/signoff_steps.txt
+timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
+  printf '%-16s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
+
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	mkdir -p build
+	: > $(STEP_TIMES)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(call timed_step,$$step); \
+	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; cat $(STEP_TIMES); exit 1; fi; \
+	done; \
+	echo "== sign-off"; $(call timed_step,signoff-run); [ $$status -eq 0 ] || failed=1; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; $(call timed_step,$$step); \
+	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
+	done; \
+	cat $(STEP_TIMES); \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log || true; \
+	test $$failed -eq 0
+
+signoff-run:
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	  tail -3 $(SIGNOFF_OUT).log; exit $$status
 
 # Netlist of the stitched placement, the last netlist that CI builds
 PLACED_NETLIST = build/verif/placed/rbd_top.v
