@@ -13,15 +13,20 @@ export TRUNK_ROUTING_TCL = $(TOOL_SETTINGS)trunk_layers.tcl
 
 .PHONY: views eco layout-pictures
 
-# Views of the variant's routed block: Liberty of each corner in a session of its own,
-# then the corner-free views
+# Views of the variant's routed block, each corner's in sessions of its own: the
+# chip-flow SDC of each mode, then the Liberty view from the functional one, and the
+# corner-free views with the slow corner
 PNR_VIEWS ?= build/views
+VIEWS_MODES = func shift mbist
 views:
-	$(call pnr_run,flow/views.tcl,views_slow) CORNERS=slow VIEWS_DIR=$(abspath $(PNR_VIEWS)) \
-	  VIEWS_SDC_FILE=$(abspath constraints/func.sdc) \
-	  VIEWS_SDC_COPIES="$(abspath constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc)"
-	$(call pnr_run,flow/views.tcl,views_fast) CORNERS=fast VIEWS_DIR=$(abspath $(PNR_VIEWS)) \
-	  VIEWS_SDC_FILE=$(abspath constraints/func.sdc) VIEWS_SDC_COPIES=
+	rm -rf $(PNR_VIEWS)
+	for corner in slow fast; do \
+	  for mode in $(VIEWS_MODES); do \
+	    $(call pnr_run,flow/chip_sdc.tcl,chip_sdc_$${mode}_$${corner}) CORNERS=$$corner \
+	      VIEWS_DIR=$(abspath $(PNR_VIEWS)) CHIP_SDC_MODE=$(abspath constraints)/$$mode.sdc || exit 1; \
+	  done; \
+	  $(call pnr_run,flow/views.tcl,views_$${corner}) CORNERS=$$corner VIEWS_DIR=$(abspath $(PNR_VIEWS)) || exit 1; \
+	done
 
 # Timing ECO on the routed block, as the variant eco: the edits of PNR_ECO_EDITS (by
 # default the delay cells on chain inputs from the APB registers), then timing repair.
