@@ -23,7 +23,9 @@ help:
 	@echo "make place        floorplan, grid, scan and placement into build/pnr/"
 	@echo "make gds          clock tree, routing and GDS"
 	@echo "make layout       the routed design and its timing ECO, the layout that sign-off reads"
-	@echo "make handoff      GDS, LEF, Liberty per corner, netlist, SPEF and SDC into build/views"
+	@echo "make handoff      GDS, LEF, Liberty and chip SDCs per corner, netlist, SPEF, database,"
+	@echo "                  chain note, timing table and IR maps into build/views"
+	@echo "make views-check  the committed LEF, Liberty and chip SDC read as a chip flow would"
 	@echo "make signoff      the whole sign-off run on the routed design"
 
 # Reference model and generated files
@@ -39,8 +41,25 @@ cases-check:
 layout: gds
 	$(MAKE) --no-print-directory eco
 
+# The chain order note, the timing table and the IR maps come from their own steps, and
+# the hand-off stops where one of them is missing.
+CHAIN_NOTE ?= doc/scan_chains.rst
+TIMING_TABLE ?= runs/timing.rst
+IR_MAPS_DIR ?= build/reports/ir
+HANDOFF_DIR = build/views
+FINAL_RESULTS = $(dir $(FINAL_DEF))
 handoff:
-	$(MAKE) --no-print-directory views PNR_VARIANT=$(FINAL_VARIANT)
+	$(MAKE) --no-print-directory views PNR_VARIANT=$(FINAL_VARIANT) PNR_VIEWS=$(HANDOFF_DIR)
+	cp -L $(FINAL_RESULTS)6_final.gds $(HANDOFF_DIR)/rbd_top.gds
+	cp -L $(FINAL_RESULTS)6_final.spef $(HANDOFF_DIR)/rbd_top.spef
+	cp -L $(FINAL_RESULTS)6_final.odb $(HANDOFF_DIR)/rbd_top.odb
+	cp -L $(FINAL_RESULTS)6_final.def $(HANDOFF_DIR)/rbd_top.def
+	cp -L $(CHAIN_NOTE) $(HANDOFF_DIR)/
+	cp -L $(TIMING_TABLE) $(HANDOFF_DIR)/
+	ls $(IR_MAPS_DIR)/*.png > /dev/null
+	mkdir -p $(HANDOFF_DIR)/ir
+	cp -L $(IR_MAPS_DIR)/*.png $(IR_MAPS_DIR)/ir_report.txt $(HANDOFF_DIR)/ir/
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/ir
 
 # Sign-off command, in parts
 lock:
