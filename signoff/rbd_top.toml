@@ -78,3 +78,16 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_test_clock.phase_count"]
 reason = "the shift-phase counter takes the reset port directly; outside test mode its input is 0, its reset value, so the release cannot change it"
+
+# Hand-off views that are committed, against those that make handoff writes
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
