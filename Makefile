@@ -61,6 +61,23 @@ handoff:
 	cp -L $(IR_MAPS_DIR)/*.png $(IR_MAPS_DIR)/ir_report.txt $(HANDOFF_DIR)/ir/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/ir
 
+# The committed views read into a fresh session at each corner as a chip flow would.
+# Besides the script's own checks, any error and any warning of an object not found or
+# not linked fails it.
+VIEWS_CHECK_IN ?= views
+VIEWS_CHECK_WORK ?= build/views_check
+VIEWS_CHECK_BAD = \[ERROR|\[WARNING [A-Z]+-[0-9]+\].*(not found|unresolved|not linked|no pin|unknown)
+.PHONY: views-check
+views-check:
+	mkdir -p $(VIEWS_CHECK_WORK)
+	for corner in slow fast; do \
+	  VIEWS=$(abspath $(VIEWS_CHECK_IN)) VIEWS_CORNER=$$corner WORK_DIR=$(abspath $(VIEWS_CHECK_WORK)) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit -no_init scripts/views_check.tcl > $(VIEWS_CHECK_WORK)/$$corner.log 2>&1; \
+	  status=$$?; grep -E '^views check|$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	  ! grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log || exit 1; \
+	done
+
 # Sign-off command, in parts
 lock:
 	$(SIGNOFF) lock
