@@ -72,8 +72,9 @@ ir-maps:
 # Each own check of the routed layout must fail on a faulty input: the hold, clock, IR,
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
 # renamed, one SRAM clock pin off its net, VDD fed from one tap, the phase counter's
-# reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, and
-# the BIST run with a stuck bit in its clean run.
+# reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, the
+# BIST run with a stuck bit in its clean run, and the views check with one LEF pin
+# renamed.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
@@ -91,4 +92,10 @@ checks-bad:
 	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS=--bad-protocol VERIF_WORK=$(OWN_BAD)/scan
 	! $(MAKE) --no-print-directory bist-sim-final BIST_ARGS="--faulty-memory u_profile2:195:31:0" \
 	  VERIF_WORK=$(OWN_BAD)/bist
+	rm -rf $(OWN_BAD)/views
+	mkdir -p $(OWN_BAD)/views
+	cp views/* $(OWN_BAD)/views/
+	sed -i -e 's/^  PIN tone_valid$$/  PIN tone_valid_renamed/' -e 's/^  END tone_valid$$/  END tone_valid_renamed/' \
+	  $(OWN_BAD)/views/rbd_top.lef
+	! $(MAKE) --no-print-directory views-check VIEWS_CHECK_IN=$(OWN_BAD)/views VIEWS_CHECK_WORK=$(OWN_BAD)/views_check
 	@echo "checks-bad: each check failed on its faulty input"
