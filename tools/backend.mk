@@ -13,15 +13,20 @@ export TRUNK_ROUTING_TCL = $(TOOL_SETTINGS)trunk_layers.tcl
 
 .PHONY: views eco layout-pictures
 
-# Views of the variant's routed block: Liberty of each corner in a session of its own,
-# then the corner-free views
+# Views of the variant's routed block, each corner's in sessions of its own: the
+# chip-flow SDC of each mode, then the Liberty view from the functional one, and the
+# corner-free views with the slow corner
 PNR_VIEWS ?= build/views
+VIEWS_MODES = func shift mbist
 views:
-	$(call pnr_run,flow/views.tcl,views_slow) CORNERS=slow VIEWS_DIR=$(abspath $(PNR_VIEWS)) \
-	  VIEWS_SDC_FILE=$(abspath constraints/func.sdc) \
-	  VIEWS_SDC_COPIES="$(abspath constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc)"
-	$(call pnr_run,flow/views.tcl,views_fast) CORNERS=fast VIEWS_DIR=$(abspath $(PNR_VIEWS)) \
-	  VIEWS_SDC_FILE=$(abspath constraints/func.sdc) VIEWS_SDC_COPIES=
+	rm -rf $(PNR_VIEWS)
+	for corner in slow fast; do \
+	  for mode in $(VIEWS_MODES); do \
+	    $(call pnr_run,flow/chip_sdc.tcl,chip_sdc_$${mode}_$${corner}) CORNERS=$$corner \
+	      VIEWS_DIR=$(abspath $(PNR_VIEWS)) CHIP_SDC_MODE=$(abspath constraints)/$$mode.sdc || exit 1; \
+	  done; \
+	  $(call pnr_run,flow/views.tcl,views_$${corner}) CORNERS=$$corner VIEWS_DIR=$(abspath $(PNR_VIEWS)) || exit 1; \
+	done
 
 # Timing ECO on the routed block, as the variant eco: the edits of PNR_ECO_EDITS (by
 # default the delay cells on chain inputs from the APB registers), then timing repair.
@@ -67,8 +72,9 @@ ir-maps:
 # Each own check of the routed layout must fail on a faulty input: the hold, clock, IR,
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
 # renamed, one SRAM clock pin off its net, VDD fed from one tap, the phase counter's
-# reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, and
-# the BIST run with a stuck bit in its clean run.
+# reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, the
+# BIST run with a stuck bit in its clean run, and the views check with one LEF pin
+# renamed.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
@@ -86,4 +92,10 @@ checks-bad:
 	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS=--bad-protocol VERIF_WORK=$(OWN_BAD)/scan
 	! $(MAKE) --no-print-directory bist-sim-final BIST_ARGS="--faulty-memory u_profile2:195:31:0" \
 	  VERIF_WORK=$(OWN_BAD)/bist
+	rm -rf $(OWN_BAD)/views
+	mkdir -p $(OWN_BAD)/views
+	cp views/* $(OWN_BAD)/views/
+	sed -i -e 's/^  PIN tone_valid$$/  PIN tone_valid_renamed/' -e 's/^  END tone_valid$$/  END tone_valid_renamed/' \
+	  $(OWN_BAD)/views/rbd_top.lef
+	! $(MAKE) --no-print-directory views-check VIEWS_CHECK_IN=$(OWN_BAD)/views VIEWS_CHECK_WORK=$(OWN_BAD)/views_check
 	@echo "checks-bad: each check failed on its faulty input"
