@@ -56,8 +56,11 @@ TIMING_TABLE ?= runs/timing.rst
 IR_MAPS_DIR ?= build/reports/ir
 HANDOFF_DIR = build/views
 FINAL_RESULTS = $(dir $(FINAL_DEF))
-handoff:
+.PHONY: handoff-views
+handoff-views:
 	$(MAKE) --no-print-directory views PNR_VARIANT=$(FINAL_VARIANT) PNR_VIEWS=$(HANDOFF_DIR)
+
+handoff: handoff-views
 	cp -L $(FINAL_RESULTS)6_final.gds $(HANDOFF_DIR)/rbd_top.gds
 	cp -L $(FINAL_RESULTS)6_final.spef $(HANDOFF_DIR)/rbd_top.spef
 	cp -L $(FINAL_RESULTS)6_final.odb $(HANDOFF_DIR)/rbd_top.odb
@@ -118,9 +121,9 @@ signoff-timing:
 # sign-off command and the own checks of the routed layout. Every step runs, and the
 # run fails if any did. Wall times by step go to build/signoff_steps.txt.
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff
-OWN_CHECKS = layout-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
-  pass-activity ir-maps checks-bad
+SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
+OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report \
+  hold-share pass-activity ir-maps checks-bad handoff
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-16s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
