@@ -17,10 +17,16 @@ set mux_distance_limit [setting CLOCK_MUX_DISTANCE 20.0]
 set lead_low [setting MACRO_LEAD_LOW 0.15]
 set lead_high [setting MACRO_LEAD_HIGH 0.45]
 
+# One mode a session, since the timer keeps part of a mode's constraints after clear_sta
+set mode $::env(CLOCK_MODE)
+if {$mode ni {func shift}} {
+  puts "clock report: FAIL, no mode '$mode'"
+  exit 1
+}
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-set summary [open $report_dir/clock_report.txt w]
-set table [open $report_dir/clock_arrivals.tsv w]
+set summary [open $report_dir/clock_report_$mode.txt w]
+set table [open $report_dir/clock_arrivals_$mode.tsv w]
 puts $table "mode\tclock\tpin\tarrival_ns"
 
 set misses 0
@@ -48,10 +54,7 @@ read_def $::env(DEF_IN)
 say "layout $::env(DEF_IN)"
 say "parasitics $::env(SPEF_IN)"
 
-# The timer holds one set of constraints, so it is cleared between modes. That drops the
-# parasitics too, so they are read again with each mode.
 proc load_mode {mode} {
-  sta::clear_sta
   read_spef $::env(SPEF_IN)
   read_sdc $::root/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
@@ -146,8 +149,10 @@ proc judge_domain {mode clock arrivals} {
     [format "%s %s: skew %.3f ns (limit %.3f)" $mode $clock $skew $::skew_limit]
 }
 
+load_mode $mode
+if {$mode eq "func"} {
+
 # Function
-load_mode func
 set arrivals [register_arrivals func]
 foreach clock {clk apb_clk} {
   judge_domain func $clock $arrivals
@@ -183,8 +188,10 @@ if {[dict exists $arrivals clk]} {
   }
 }
 
+}
+if {$mode eq "shift"} {
+
 # Shift
-load_mode shift
 set arrivals [register_arrivals shift]
 foreach clock {clk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
   judge_domain shift $clock $arrivals
@@ -212,11 +219,13 @@ if {[llength $mux] != 1 || [llength $gate_pin] != 1} {
     [get_full_name $mux] $distance [get_full_name $gate] $lag $mux_distance_limit]
 }
 
+}
+
 close $table
 if {$misses} {
-  say "clock report: FAIL ($misses misses)"
+  say "clock report $mode: FAIL ($misses misses)"
   close $summary
   exit 1
 }
-say "clock report: PASS"
+say "clock report $mode: PASS"
 close $summary
