@@ -57,8 +57,11 @@ own_report = mkdir -p $(OWN_REPORTS) && DEF_IN=$(abspath $(OWN_DEF)) SPEF_IN=$(a
   REPORT_DIR=$(abspath $(OWN_REPORTS))/$(1) FLOW_HOME=$(FLOW_HOME)
 
 clock-report:
-	$(call own_report,clock) $(LAYPNR) -exit -no_init scripts/clock_report.tcl > $(OWN_REPORTS)/clock.log 2>&1; \
-	  status=$$?; grep -E '^(ok|MISS|note|clock report)' $(OWN_REPORTS)/clock.log; exit $$status
+	status=0; for mode in func shift; do \
+	  $(call own_report,clock) CLOCK_MODE=$$mode $(LAYPNR) -exit -no_init scripts/clock_report.tcl \
+	    > $(OWN_REPORTS)/clock_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(ok|MISS|note|clock report)' $(OWN_REPORTS)/clock_$$mode.log; \
+	done; exit $$status
 
 hold-share:
 	$(call own_report,hold) $(LAYPNR) -exit -no_init scripts/hold_share.tcl > $(OWN_REPORTS)/hold.log 2>&1; \
