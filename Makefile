@@ -73,6 +73,31 @@ signoff-timing:
 signoff:
 	$(SIGNOFF) run $(CONFIG)
 
+# Timing tables, worst paths and chain order of a whole sign-off run and the layout it judged
+.PHONY: timing-table worst-paths scan-chains scan-chains-bad
+SIGNOFF_RUN ?= build/signoff/full
+RUN_NAME ?= r04
+STITCH_REPORT ?= $(PNR_REPORTS)/scan_chains.txt
+SHIFT_GROUPS = build/reports/shift_groups.tsv
+
+timing-table:
+	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_RUN) --run $(RUN_NAME) --out runs/$(RUN_NAME)_timing.rst
+
+worst-paths:
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/worst_paths.py --signoff $(SIGNOFF_RUN) \
+	  --layout $(FINAL_DEF) --run $(RUN_NAME) --out runs/$(RUN_NAME)_paths.rst --groups $(SHIFT_GROUPS) \
+	  --keep build/reports/paths --threads 4
+
+# The groups of the timing graph are compared where worst-paths has written them.
+scan-chains:
+	$(PYTHON) scripts/scan_chains.py --def $(FINAL_DEF) --run $(RUN_NAME) --out doc/scan_chains.txt \
+	  --stitch-report $(STITCH_REPORT) $(if $(wildcard $(SHIFT_GROUPS)),--groups $(SHIFT_GROUPS))
+
+scan-chains-bad:
+	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out build/reports/bad
+	! $(PYTHON) scripts/scan_chains.py --def build/reports/bad/scan_cut.def --out build/reports/bad/scan_chains.txt
+	@echo "scan-chains-bad: the chain trace failed on the cut chain"
+
 # Netlist of the stitched placement, the last netlist that CI builds
 PLACED_NETLIST = build/verif/placed/rbd_top.v
 $(PLACED_NETLIST): $(PLACED_DEF)
