@@ -48,6 +48,16 @@ def flip_macro(text, macro="u_profile0.u_macro"):
     return pattern.sub(r"\1FS ;", text, count=1)
 
 
+def cut_scan_connection(text):
+    # one flop's scan data pin taken off its net, a third of the way through the design
+    connections = list(re.finditer(r" \( (\S+) SCD \)", text))
+    if not connections:
+        raise SystemExit("bad layouts: no SCD connection")
+    cut = connections[len(connections) // 3]
+    print(f"bad layouts: SCD of {cut.group(1)} cut")
+    return text[:cut.start()] + text[cut.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -58,7 +68,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for name, edit in (("hold_renamed", rename_hold_buffers), ("clock_unhooked", unhook_macro_clock),
                        ("one_tap", keep_one_supply_tap), ("reset_unhooked", unhook_counter_reset),
-                       ("macro_flipped", flip_macro)):
+                       ("macro_flipped", flip_macro), ("scan_cut", cut_scan_connection)):
         changed = edit(text)
         if changed == text:
             raise SystemExit(f"bad layouts: {name} changed nothing")
