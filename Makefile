@@ -49,24 +49,28 @@ unit-cells-check: synth
 layout: gds
 	$(MAKE) --no-print-directory eco
 
-# The chain order note, the timing table and the IR maps come from their own steps, and
-# the hand-off stops where one of them is missing.
-CHAIN_NOTE ?= doc/scan_chains.rst
-TIMING_TABLE ?= runs/timing.rst
-IR_MAPS_DIR ?= build/reports/ir
+# Views that sign-off holds equal to the committed ones (views/ and the chain order
+# note in doc/), built ahead of the sign-off run
 HANDOFF_DIR = build/views
 FINAL_RESULTS = $(dir $(FINAL_DEF))
-.PHONY: handoff-views
+.PHONY: handoff-views views-commit
 handoff-views:
 	$(MAKE) --no-print-directory views PNR_VARIANT=$(FINAL_VARIANT) PNR_VIEWS=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory scan-chains CHAIN_NOTE_BUILT=$(HANDOFF_DIR)/scan_chains.txt
 
+views-commit:
+	cp $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.sdc views/
+	cp $(HANDOFF_DIR)/scan_chains.txt doc/scan_chains.txt
+
+# The whole hand-off, after a sign-off run: the views above, the layout, the timing
+# table of that run and the IR maps. It stops where one of them is missing.
+IR_MAPS_DIR ?= build/reports/ir
 handoff: handoff-views
 	cp -L $(FINAL_RESULTS)6_final.gds $(HANDOFF_DIR)/rbd_top.gds
 	cp -L $(FINAL_RESULTS)6_final.spef $(HANDOFF_DIR)/rbd_top.spef
 	cp -L $(FINAL_RESULTS)6_final.odb $(HANDOFF_DIR)/rbd_top.odb
 	cp -L $(FINAL_RESULTS)6_final.def $(HANDOFF_DIR)/rbd_top.def
-	cp -L $(CHAIN_NOTE) $(HANDOFF_DIR)/
-	cp -L $(TIMING_TABLE) $(HANDOFF_DIR)/
+	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_RUN) --run $(RUN_NAME) --out $(HANDOFF_DIR)/timing.rst
 	ls $(IR_MAPS_DIR)/*.png > /dev/null
 	mkdir -p $(HANDOFF_DIR)/ir
 	cp -L $(IR_MAPS_DIR)/*.png $(IR_MAPS_DIR)/ir_report.txt $(HANDOFF_DIR)/ir/
@@ -152,8 +156,8 @@ signoff-run:
 
 # Timing tables, worst paths and chain order of a whole sign-off run and the layout it judged
 .PHONY: timing-table worst-paths scan-chains scan-chains-bad
-SIGNOFF_RUN ?= build/signoff/full
-RUN_NAME ?= r04
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+RUN_NAME ?= r05
 STITCH_REPORT ?= $(PNR_REPORTS)/scan_chains.txt
 SHIFT_GROUPS = build/reports/shift_groups.tsv
 
@@ -166,8 +170,10 @@ worst-paths:
 	  --keep build/reports/paths --threads 4
 
 # The groups of the timing graph are compared where worst-paths has written them.
+CHAIN_NOTE_BUILT ?= build/views/scan_chains.txt
 scan-chains:
-	$(PYTHON) scripts/scan_chains.py --def $(FINAL_DEF) --run $(RUN_NAME) --out doc/scan_chains.txt \
+	mkdir -p $(dir $(CHAIN_NOTE_BUILT))
+	$(PYTHON) scripts/scan_chains.py --def $(FINAL_DEF) --out $(CHAIN_NOTE_BUILT) \
 	  --stitch-report $(STITCH_REPORT) $(if $(wildcard $(SHIFT_GROUPS)),--groups $(SHIFT_GROUPS))
 
 scan-chains-bad:

@@ -91,3 +91,7 @@ built = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "doc/scan_chains.txt"
+built = "build/views/scan_chains.txt"
