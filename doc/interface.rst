@@ -214,9 +214,15 @@ ends.
 Each set and each half has its own copy of the configuration (``NCS``,
 ``ROOT0`` to ``ROOT3``, ``SCALE`` and ``RNG_FACTOR`` for a set, ``BR_SCALE``
 and ``BR_FACTOR`` for a half). The copy is loaded from the registers in the
-cycle the first beat is written, and the opportunity runs on it to the end. A
-completed set or half is processed in the order of completion, and the tag is
-echoed in every record of that opportunity.
+cycle the first beat is written, and the opportunity runs on it to the end. The
+tag is echoed in every record of that opportunity.
+
+Completed sets and halves are processed in the order of completion. A ranging
+set waits only while the other set is processed, because an idle sequencer takes
+a completed set in the next cycle and the next set completes 144 beats later at
+the earliest. Both BR halves can wait together, when the decoder still holds the
+record of one half for the result queue while the other half completes and the
+released half refills. The half that completed first then goes first.
 
 ``tone_ready`` is low in these cases:
 
@@ -655,7 +661,9 @@ Where requests meet
      - ``tone_ready`` falls and the first beat waits in the skid register
        until a set or half is released.
    * - Two completed ranging sets, or two completed BR halves
-     - Processed in the order they were completed.
+     - Processed in the order they were completed (section Opportunities).
+       Two ranging sets never wait together. Two BR halves do when result
+       back-pressure holds the decoder's record.
 
 
 Resets

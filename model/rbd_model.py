@@ -16,7 +16,10 @@ def run_opportunity(opportunity, lanes=8, constant=AMPLITUDE_K, trace=None):
 
 
 def run_stream(items, config=None, lanes=8, traces=None):
-    """items: Beat or Config in arrival order. Returns (records, framer)."""
+    """items: Beat or Config in arrival order. Returns (records, framer).
+
+    Each opportunity runs when its last beat arrives, which is the block's order of
+    completion for ranging sets and BR halves alike."""
     framer = framing.Framer(config if config is not None else Config())
     output = []
     for item in items:

@@ -308,6 +308,7 @@ module rbd_tb;
   int seen_ranging = 0;
   int seen_request = 0;
   int seen_error = 0;
+  logic [7:0] request_tags [$];
   int total_ranging = 0;
   int total_request = 0;
   int total_error = 0;
@@ -468,6 +469,7 @@ module rbd_tb;
       end
       KIND_REQUEST: begin
         seen_request++;
+        request_tags.push_back(record[59:52]);
         if (expected_request.size() == 0) begin
           fail($sformatf("unexpected request record %0d: %s", seen_request, describe(record)));
         end else begin
@@ -1489,8 +1491,10 @@ module rbd_tb;
   endtask
 
   // 4. Two request opportunities back to back, one with a collision, then preambles
-  // just above and just below a threshold factor with a nonzero fraction
+  // just above and just below a threshold factor with a nonzero fraction, then both
+  // halves waiting together
   task automatic run_br_pair();
+    logic [31:0] value;
     watchdog_cycles = 60000;
     tag_mask = 8'hC3;
     load_case(CASE_BR_PAIR);
@@ -1499,6 +1503,30 @@ module rbd_tb;
     load_case(CASE_BR_THRESHOLD);
     play_case();
     wait_records();
+
+    // Both halves full at once: five error records fill the held result port and
+    // queue, so the decoder keeps its first record while the other half completes
+    // and the released one refills. The half that completed first must go first.
+    ready_mode = 3;
+    for (int i = 0; i < 5; i++) begin
+      tone_queue.push_back({1'b0, 1'b1, 1'b1, 1'b1, 8'(8'h90 + i), 96'h0});
+      expect_record({KIND_ERROR, 8'(8'h90 + i), 4'd1, 48'd0});
+    end
+    load_case(CASE_BR_PAIR);
+    queue_beats(1, beat_count);
+    load_case(CASE_BR_SINGLE);
+    queue_beats(1, beat_count);
+    wait_beats();
+    wait_clk(10);
+    apb_read(ADDR_STATUS, value);
+    if (value[5:4] !== 2'b11 || value[1] !== 1'b1) begin
+      fail($sformatf("both BR halves were not full behind the held record: STATUS 0x%08h", value));
+    end
+    note($sformatf("both BR halves full behind a held record: STATUS 0x%08h", value));
+    ready_mode = 0;
+    wait_records();
+    note($sformatf("last three request records by tag: 0x%02h 0x%02h 0x%02h", request_tags[request_tags.size() - 3],
+                   request_tags[request_tags.size() - 2], request_tags[request_tags.size() - 1]));
     check_flags(1'b0);
   endtask
 
