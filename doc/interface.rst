@@ -689,20 +689,29 @@ No port accepts a transfer while the logic behind it is in reset.
        with ``apb_pslverr`` and no effect.
      - The core leaves reset on the second ``clk`` edge after ``rst_n`` rises.
        The registers hold their reset values, so ``tone_ready`` stays low
-       until ``CTRL.ENABLE`` is written to 1. An APB access that begins within
-       four ``apb_clk`` cycles of the release may still end with
-       ``apb_pslverr`` and no effect. Any later access completes normally,
-       with wait states until the core has held its acknowledge for 16
-       ``clk`` cycles after its own release.
+       until ``CTRL.ENABLE`` is written to 1. The slave sees the release on
+       ``apb_clk`` through two synchronizers. An access whose access phase
+       meets one of the first four ``apb_clk`` edges after ``rst_n`` rises
+       is answered on that edge with ``apb_pslverr`` and has no effect. From
+       the fifth edge on, an access completes normally, with wait states until
+       the core has held its acknowledge for 16 ``clk`` cycles after its own
+       release.
    * - ``apb_rst_n``
      - The APB slave and its half of the crossing are reset. The core, the
        register file and both streams keep running. ``apb_pslverr`` is low as
        well, so no access completes. An access that the
        reset interrupts is carried out completely or not at all.
      - The slave leaves reset on the second ``apb_clk`` edge after
-       ``apb_rst_n`` rises. An access that is pending then, or begins in the
-       first cycle after, gets wait states until the core's acknowledge is
-       seen low and completes normally.
+       ``apb_rst_n`` rises. Its view of the core restarts at "acknowledge
+       high" and takes two more edges to follow the core, so the slave acts
+       on an access first on the fifth edge. With the core in reset, it raises
+       ``apb_pready`` and ``apb_pslverr`` on that edge for an access held over
+       the release, which therefore ends on the sixth edge. With the core
+       running, the access goes to the core on the fifth edge and completes
+       normally after the usual wait states.
 
-With ``test_mode`` high, each reset port drives its domain directly without
-the synchronizer, and the tester holds both resets high while shifting.
+Edges are counted from the first rising edge after the reset port rises, which
+is edge 1. A release within a synchronizer's resolution time of an edge may be
+seen one edge later. With ``test_mode`` high, each reset port drives its domain
+directly without the synchronizer, and the tester holds both resets high while
+shifting.

@@ -10,6 +10,10 @@ module rbd_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int GUARD_CYCLES = 3000;
 
+  // apb_clk edges after a reset's release, counting the first rising edge as 1
+  localparam int APB_RELEASE_EDGES = 6;
+  localparam int CORE_RELEASE_EDGES = 5;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -1152,6 +1156,7 @@ module rbd_tb;
     logic [31:0] data;
     bit slverr;
     bit completed;
+    int edges;
     longint base;
     watchdog_cycles = 250000;
     tag_mask = 8'h69;
@@ -1298,7 +1303,73 @@ module rbd_tb;
     apb_expect(ADDR_SCALE, 32'd21);
     wait_beats();
     wait_records();
+
+    // APB release counted at the port, with an access held over it: with the core
+    // running it is answered no earlier than edge 6, with the core in reset on edge 6
+    apb_master_reset = 1'b0;
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS * 0.3);
+    apb_rst_n = 1'b0;
+    fork
+      apb_transfer(1'b1, ADDR_ROOT0, 32'd44, data, slverr, completed);
+      begin
+        wait_apb(3);
+        release_apb(edges);
+      end
+    join
+    note($sformatf("APB release with the core running: access ends on apb_clk edge %0d, PSLVERR %0d", edges, slverr));
+    if (edges < APB_RELEASE_EDGES || !completed || slverr) begin
+      fail($sformatf("access held over the APB release ended on edge %0d, PSLVERR %0d", edges, slverr));
+    end
+    apb_expect(ADDR_ROOT0, 32'd44);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      apb_transfer(1'b1, ADDR_ROOT0, 32'd45, data, slverr, completed);
+      begin
+        wait_apb(3);
+        release_apb(edges);
+      end
+    join
+    apb_master_reset = 1'b1;
+    note($sformatf("APB release with the core in reset: access ends on apb_clk edge %0d, PSLVERR %0d", edges, slverr));
+    if (edges != APB_RELEASE_EDGES || !completed || !slverr) begin
+      fail($sformatf("access held over the APB release in a core reset ended on edge %0d, PSLVERR %0d, expected edge %0d with PSLVERR",
+                     edges, slverr, APB_RELEASE_EDGES));
+    end
+
+    // core release counted in apb_clk edges: an access phase on edge 4 is refused,
+    // one on edge 5 completes
+    for (int edge_index = 4; edge_index <= 5; edge_index++) begin
+      @(negedge apb_clk);
+      rst_n = 1'b0;
+      wait_apb(3);
+      @(negedge apb_clk);
+      rst_n = 1'b1;
+      wait_apb(edge_index - 2);
+      apb_transfer(1'b1, ADDR_ROOT0, 32'(60 + edge_index), data, slverr, completed);
+      note($sformatf("core release: access phase on apb_clk edge %0d, PSLVERR %0d", edge_index, slverr));
+      if (!completed || slverr != (edge_index < CORE_RELEASE_EDGES)) begin
+        fail($sformatf("access phase on apb_clk edge %0d after the core release: completed %0d, PSLVERR %0d",
+                       edge_index, completed, slverr));
+      end
+      apb_expect(ADDR_ROOT0, slverr ? 32'd1 : 32'(60 + edge_index));
+    end
     check_flags(1'b0);
+  endtask
+
+  // Releases apb_rst_n on a falling edge and counts apb_clk rising edges from there
+  // until the one on which the master sees apb_pready.
+  task automatic release_apb(output int edges);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge apb_clk);
+      edges++;
+    end while (apb_pready !== 1'b1 && edges < APB_TIMEOUT);
   endtask
 
   // 3. Register file, and resets at every phase of a register handshake
