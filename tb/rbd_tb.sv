@@ -10,6 +10,10 @@ module rbd_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int GUARD_CYCLES = 3000;
 
+  // apb_clk edges after a reset's release, counting the first rising edge as 1
+  localparam int APB_RELEASE_EDGES = 6;
+  localparam int CORE_RELEASE_EDGES = 5;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -308,6 +312,7 @@ module rbd_tb;
   int seen_ranging = 0;
   int seen_request = 0;
   int seen_error = 0;
+  logic [7:0] request_tags [$];
   int total_ranging = 0;
   int total_request = 0;
   int total_error = 0;
@@ -468,6 +473,7 @@ module rbd_tb;
       end
       KIND_REQUEST: begin
         seen_request++;
+        request_tags.push_back(record[59:52]);
         if (expected_request.size() == 0) begin
           fail($sformatf("unexpected request record %0d: %s", seen_request, describe(record)));
         end else begin
@@ -1150,6 +1156,7 @@ module rbd_tb;
     logic [31:0] data;
     bit slverr;
     bit completed;
+    int edges;
     longint base;
     watchdog_cycles = 250000;
     tag_mask = 8'h69;
@@ -1296,7 +1303,73 @@ module rbd_tb;
     apb_expect(ADDR_SCALE, 32'd21);
     wait_beats();
     wait_records();
+
+    // APB release counted at the port, with an access held over it: with the core
+    // running it is answered no earlier than edge 6, with the core in reset on edge 6
+    apb_master_reset = 1'b0;
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS * 0.3);
+    apb_rst_n = 1'b0;
+    fork
+      apb_transfer(1'b1, ADDR_ROOT0, 32'd44, data, slverr, completed);
+      begin
+        wait_apb(3);
+        release_apb(edges);
+      end
+    join
+    note($sformatf("APB release with the core running: access ends on apb_clk edge %0d, PSLVERR %0d", edges, slverr));
+    if (edges < APB_RELEASE_EDGES || !completed || slverr) begin
+      fail($sformatf("access held over the APB release ended on edge %0d, PSLVERR %0d", edges, slverr));
+    end
+    apb_expect(ADDR_ROOT0, 32'd44);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      apb_transfer(1'b1, ADDR_ROOT0, 32'd45, data, slverr, completed);
+      begin
+        wait_apb(3);
+        release_apb(edges);
+      end
+    join
+    apb_master_reset = 1'b1;
+    note($sformatf("APB release with the core in reset: access ends on apb_clk edge %0d, PSLVERR %0d", edges, slverr));
+    if (edges != APB_RELEASE_EDGES || !completed || !slverr) begin
+      fail($sformatf("access held over the APB release in a core reset ended on edge %0d, PSLVERR %0d, expected edge %0d with PSLVERR",
+                     edges, slverr, APB_RELEASE_EDGES));
+    end
+
+    // core release counted in apb_clk edges: an access phase on edge 4 is refused,
+    // one on edge 5 completes
+    for (int edge_index = 4; edge_index <= 5; edge_index++) begin
+      @(negedge apb_clk);
+      rst_n = 1'b0;
+      wait_apb(3);
+      @(negedge apb_clk);
+      rst_n = 1'b1;
+      wait_apb(edge_index - 2);
+      apb_transfer(1'b1, ADDR_ROOT0, 32'(60 + edge_index), data, slverr, completed);
+      note($sformatf("core release: access phase on apb_clk edge %0d, PSLVERR %0d", edge_index, slverr));
+      if (!completed || slverr != (edge_index < CORE_RELEASE_EDGES)) begin
+        fail($sformatf("access phase on apb_clk edge %0d after the core release: completed %0d, PSLVERR %0d",
+                       edge_index, completed, slverr));
+      end
+      apb_expect(ADDR_ROOT0, slverr ? 32'd1 : 32'(60 + edge_index));
+    end
     check_flags(1'b0);
+  endtask
+
+  // Releases apb_rst_n on a falling edge and counts apb_clk rising edges from there
+  // until the one on which the master sees apb_pready.
+  task automatic release_apb(output int edges);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge apb_clk);
+      edges++;
+    end while (apb_pready !== 1'b1 && edges < APB_TIMEOUT);
   endtask
 
   // 3. Register file, and resets at every phase of a register handshake
@@ -1489,8 +1562,10 @@ module rbd_tb;
   endtask
 
   // 4. Two request opportunities back to back, one with a collision, then preambles
-  // just above and just below a threshold factor with a nonzero fraction
+  // just above and just below a threshold factor with a nonzero fraction, then both
+  // halves waiting together
   task automatic run_br_pair();
+    logic [31:0] value;
     watchdog_cycles = 60000;
     tag_mask = 8'hC3;
     load_case(CASE_BR_PAIR);
@@ -1499,6 +1574,30 @@ module rbd_tb;
     load_case(CASE_BR_THRESHOLD);
     play_case();
     wait_records();
+
+    // Both halves full at once: five error records fill the held result port and
+    // queue, so the decoder keeps its first record while the other half completes
+    // and the released one refills. The half that completed first must go first.
+    ready_mode = 3;
+    for (int i = 0; i < 5; i++) begin
+      tone_queue.push_back({1'b0, 1'b1, 1'b1, 1'b1, 8'(8'h90 + i), 96'h0});
+      expect_record({KIND_ERROR, 8'(8'h90 + i), 4'd1, 48'd0});
+    end
+    load_case(CASE_BR_PAIR);
+    queue_beats(1, beat_count);
+    load_case(CASE_BR_SINGLE);
+    queue_beats(1, beat_count);
+    wait_beats();
+    wait_clk(10);
+    apb_read(ADDR_STATUS, value);
+    if (value[5:4] !== 2'b11 || value[1] !== 1'b1) begin
+      fail($sformatf("both BR halves were not full behind the held record: STATUS 0x%08h", value));
+    end
+    note($sformatf("both BR halves full behind a held record: STATUS 0x%08h", value));
+    ready_mode = 0;
+    wait_records();
+    note($sformatf("last three request records by tag: 0x%02h 0x%02h 0x%02h", request_tags[request_tags.size() - 3],
+                   request_tags[request_tags.size() - 2], request_tags[request_tags.size() - 1]));
     check_flags(1'b0);
   endtask
 
