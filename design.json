@@ -97,7 +97,8 @@
       "+test=one_code",
       "+test=bist",
       "+test=backpressure",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=bist_fault +sram_fault=u_profile2 +sram_fault_address=195 +sram_fault_bit=31 +sram_fault_value=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,11 +25,15 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
 # Memories
+# Both macros take the bench's own model, which can hold one stuck bit for a run and
+# flags an access next to an A_BIST_EN change.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/rbd_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/rbd_sram_model.sv"]
 
 # Scan
 [[inserted]]

@@ -1864,6 +1864,56 @@ module rbd_tb;
     check_flags(1'b0);
   endtask
 
+  // 10. Memory BIST with one stuck bit in the macro that the plusargs name
+  localparam string MACRO_NAMES [10] = '{"u_rng_buf_a01", "u_rng_buf_a23", "u_rng_buf_b01", "u_rng_buf_b23",
+                                         "u_br_buf01", "u_br_buf23", "u_profile0", "u_profile1", "u_profile2",
+                                         "u_profile3"};
+
+  task automatic run_bist_fault();
+    logic [31:0] value;
+    string wrapper;
+    int address;
+    int macro;
+    int polls;
+    watchdog_cycles = 60000;
+    macro = -1;
+    if (!$value$plusargs("sram_fault=%s", wrapper) || !$value$plusargs("sram_fault_address=%d", address)) begin
+      fail("run bist_fault needs +sram_fault and +sram_fault_address");
+      return;
+    end
+    for (int m = 0; m < 10; m++) begin
+      if (MACRO_NAMES[m] == wrapper) begin
+        macro = m;
+      end
+    end
+    if (macro < 0) begin
+      fail($sformatf("+sram_fault=%s names no macro wrapper", wrapper));
+      return;
+    end
+
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    polls = 0;
+    do begin
+      wait_clk(100);
+      apb_read(ADDR_BIST_STATUS, value);
+      polls++;
+    end while (value[16] !== 1'b1 && polls < 200);
+    note($sformatf("BIST done: BIST_STATUS 0x%08h", value));
+
+    // only the faulty macro fails, and its first failing address is the stuck one
+    if (value[16] !== 1'b1 || value[17] !== 1'b0) begin
+      fail($sformatf("BIST did not finish: BIST_STATUS 0x%08h", value));
+    end
+    if (value[9:0] !== 10'(1 << macro)) begin
+      fail($sformatf("BIST fail flags 0x%03h, expected 0x%03h for %s", value[9:0], 10'(1 << macro), wrapper));
+    end
+    if (int'(value[31:28]) != macro || int'(value[27:20]) != address) begin
+      fail($sformatf("BIST first failure at macro %0d address %0d, expected macro %0d address %0d",
+                     value[31:28], value[27:20], macro, address));
+    end
+    check_flags(1'b0);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1884,6 +1934,7 @@ module rbd_tb;
       "bist": run_bist();
       "backpressure": run_backpressure();
       "malformed": run_malformed();
+      "bist_fault": run_bist_fault();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,161 @@
+`timescale 1ns/1ps
+
+// Behavioural model of the single-port SRAM macros with their BIST port
+module rbd_sram_model #(
+  parameter int WIDTH = 48
+) (
+  input  logic             A_CLK,
+  input  logic             A_MEN,
+  input  logic             A_WEN,
+  input  logic             A_REN,
+  input  logic [7:0]       A_ADDR,
+  input  logic [WIDTH-1:0] A_DIN,
+  input  logic [WIDTH-1:0] A_BM,
+  output logic [WIDTH-1:0] A_DOUT,
+  input  logic             A_BIST_CLK,
+  input  logic             A_BIST_EN,
+  input  logic             A_BIST_MEN,
+  input  logic             A_BIST_WEN,
+  input  logic             A_BIST_REN,
+  input  logic [7:0]       A_BIST_ADDR,
+  input  logic [WIDTH-1:0] A_BIST_DIN,
+  input  logic [WIDTH-1:0] A_BIST_BM
+);
+
+  logic [WIDTH-1:0] memory [256];
+  logic [WIDTH-1:0] read_data;
+
+  // Port select
+  logic             clock;
+  logic             enable;
+  logic             write;
+  logic             read;
+  logic [7:0]       address;
+  logic [WIDTH-1:0] data;
+  logic [WIDTH-1:0] mask;
+
+  assign clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  assign enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  assign write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  assign read = A_BIST_EN ? A_BIST_REN : A_REN;
+  assign address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  assign data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  assign mask = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  // Stuck bit, for the run whose plusargs name this macro's wrapper
+  // (+sram_fault=u_profile2 +sram_fault_address=195 +sram_fault_bit=31 +sram_fault_value=0)
+  bit   faulty = 1'b0;
+  int   fault_address = 0;
+  int   fault_bit = 0;
+  logic fault_value = 1'b0;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string wrapper;
+    int value;
+    if ($value$plusargs("sram_fault=%s", wrapper) && wrapper.len() > 0 && contains($sformatf("%m"), wrapper)) begin
+      faulty = 1'b1;
+      if (!$value$plusargs("sram_fault_address=%d", fault_address)
+          || !$value$plusargs("sram_fault_bit=%d", fault_bit)
+          || !$value$plusargs("sram_fault_value=%d", value)
+          || fault_address < 0 || fault_address > 255 || fault_bit < 0 || fault_bit >= WIDTH || value > 1) begin
+        $error("%m: +sram_fault needs +sram_fault_address, +sram_fault_bit and +sram_fault_value in range");
+      end
+      fault_value = 1'(value);
+      $display("%m: bit %0d of address %0d stuck at %0d", fault_bit, fault_address, fault_value);
+    end
+  end
+
+  function automatic logic [WIDTH-1:0] stored(logic [7:0] at, logic [WIDTH-1:0] word);
+    if (faulty && int'(at) == fault_address) begin
+      word[fault_bit] = fault_value;
+    end
+    return word;
+  endfunction
+
+  // Access; a read with a write returns the written word
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= stored(address, (memory[address] & ~mask) | (data & mask));
+      if (read) begin
+        read_data <= stored(address, (memory[address] & ~mask) | (data & mask));
+      end
+    end else if (enable && read) begin
+      read_data <= stored(address, memory[address]);
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+  // The macro allows no access in the cycle before or after A_BIST_EN changes.
+  // The check starts at the first edge, after the bench has applied the reset.
+  bit   checking = 1'b0;
+  logic bist_last;
+  logic access_last;
+
+  always @(posedge A_CLK) begin
+    if (checking && (A_BIST_EN !== bist_last) && (A_MEN || A_BIST_MEN || access_last)) begin
+      $error("%m: access in the cycle before or after A_BIST_EN changes to %b", A_BIST_EN);
+    end
+    checking <= 1'b1;
+    bist_last <= A_BIST_EN;
+    access_last <= A_MEN || A_BIST_MEN;
+  end
+
+endmodule
+
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [47:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [47:0] A_DOUT,
+  input  logic [47:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [47:0] A_BIST_DIN,
+  input  logic [47:0] A_BIST_BM
+);
+
+  rbd_sram_model #(.WIDTH(48)) u_model (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM
+);
+
+  rbd_sram_model #(.WIDTH(32)) u_model (.*);
+
+endmodule
