@@ -22,7 +22,7 @@ design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 RTL_FILES := $(call design_list,["files"])
 BENCH_FILES := $(call design_list,["bench"]["files"])
 
-.PHONY: synth equiv sim
+.PHONY: synth equiv sim mutant-equiv
 
 # Synthesis
 SYNTH_WORK ?= build/synth
@@ -82,3 +82,30 @@ sim:
 	nice $(POPPY) sim --top rbd_tb --timescale 1ns/1ps --threads $(TOOL_THREADS) $(SIM_MODELS) \
 	  $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) > $(SIM_WORK)/$(TEST).log 2>&1; \
 	  status=$$?; tail -5 $(SIM_WORK)/$(TEST).log; exit $$status
+
+# Equivalence of a mutant with the RTL: the patch tests/mutants/NUMBER.patch applied to a
+# copy of rtl/, both sides written as references, the macros compared at their pins.
+# eqcheck takes no word cells in the candidate, so Yosys maps the mutant's reference to its
+# gate cells first. Its x values become 0, which the golden's free x values allow.
+MUTANT ?= 12
+MUTANT_PATCH = tests/mutants/$(MUTANT).patch
+MUTANT_WORK ?= build/mutants/$(MUTANT)
+MUTANT_BUDGET_S ?= 1800
+MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+mutant-equiv:
+	rm -rf $(MUTANT_WORK)
+	mkdir -p $(MUTANT_WORK)/in $(MUTANT_WORK)/copy
+	cp -r rtl $(MUTANT_WORK)/copy/
+	patch -d $(MUTANT_WORK)/copy -p1 -s < $(MUTANT_PATCH)
+	$(GATESYN) ref --top rbd_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+	  --findings $(MUTANT_WORK)/in/ref.findings -o $(MUTANT_WORK)/in/ref.v $(RTL_FILES)
+	cd $(MUTANT_WORK)/copy && $(GATESYN) ref --top rbd_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+	  --findings ../mutant.findings -o ../mutant.v $(RTL_FILES)
+	TMPDIR=/tmp yosys -q -l $(MUTANT_WORK)/gates.log -p "read_liberty -lib $(MACRO_LIBS) $(word 1,$(SLOW_LIBS)); \
+	  read_verilog -sv -icells $(MUTANT_WORK)/mutant.v; hierarchy -top rbd_top; techmap; setundef -zero; opt_clean; \
+	  write_verilog -noattr -noexpr $(MUTANT_WORK)/in/mutant.v"
+	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	  tools/equiv/mutant.yaml > $(MUTANT_WORK)/job.yaml
+	cd "$$(realpath $(MUTANT_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; exit $$status
