@@ -3,6 +3,8 @@
 
 import argparse
 import re
+import subprocess
+import sys
 from pathlib import Path
 
 import netlist_sim
@@ -48,7 +50,12 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--work", default="build/verif/scan")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
+    parser.add_argument("--shift-cycles", type=int, default=0,
+                        help="shift N cycles of random data per chain instead of the load, capture and unload")
+    parser.add_argument("--vcd", help="activity of the shift window, cut from the run's VCD")
     args = parser.parse_args()
+    if args.vcd and args.shift_cycles < 1:
+        parser.error("--vcd needs --shift-cycles")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -75,10 +82,33 @@ def main():
         print(f"synchronizer {index}: {name}, chain {chain} position {position}")
     if args.bad_protocol:
         plusargs.append("+bad_protocol")
+    if args.shift_cycles:
+        plusargs.append(f"+shift_cycles={args.shift_cycles}")
+        plusargs += [f"+chain_length{chain}={lengths[chain]}" for chain in range(CHAINS)]
+    raw = work / "shift_raw.vcd"
+    if args.vcd:
+        plusargs += ["-vcd", str(raw)]
 
     sources = netlist_sim.kit_models() + [str(netlist)] + netlist_sim.bench("rbd_scan_enable_check", "rbd_scan_tb")
-    code, text, seconds = netlist_sim.simulate("rbd_scan_tb", sources, plusargs, work / "scan.log", gates=True)
+    code, text, seconds = netlist_sim.simulate("rbd_scan_tb", sources, plusargs, work / "scan.log", gates=True,
+                                               timeout_s=3600 if args.vcd else 600)
     problems = netlist_sim.verdict("SCAN", code, text)
+
+    if args.shift_cycles:
+        for line in text.splitlines():
+            if line.startswith(("SCAN WINDOW", "FIGURE shift", "SCAN PROTOCOL")):
+                print(line)
+        if args.vcd:
+            # the raw dump is large, so it goes once the window is cut
+            cut = subprocess.run([sys.executable, str(Path(__file__).with_name("vcd_window.py")), "--vcd", str(raw),
+                                  "--figures", str(work / "scan.log"), "--start", "shift_start_ns",
+                                  "--end", "shift_end_ns", "--scope", "rbd_scan_tb.dut", "--out", args.vcd])
+            raw.unlink(missing_ok=True)
+            if cut.returncode != 0:
+                problems.append("no shift window cut from the VCD")
+        print(f"netlist {netlist}, {args.shift_cycles} random shifts, {seconds:.0f} s, log {work / 'scan.log'}")
+        netlist_sim.finish("scan-sim", problems)
+        return
 
     measured = {}
     for line in text.splitlines():

@@ -73,6 +73,8 @@ module rbd_scan_tb;
   int sync_chain [MAX_SYNC];
   int sync_position [MAX_SYNC];
   int sync_source [MAX_SYNC];
+  int shift_cycles = 0;
+  int chain_length [CHAINS];
 
   // Stimulus and response per chain, one entry per shift edge of the chain's group.
   // A fill of zeros and a marker give each chain's length, and the random bits behind
@@ -165,6 +167,44 @@ module rbd_scan_tb;
       scan_in[c] = stimulus(c, 0);
     end
     repeat (count * GROUPS) tick(1'b1);
+  endtask
+
+  // Random shift for the shift workload's activity. A fill of one chain length puts random
+  // data into every flop, then the window's shifts are timed by two FIGURE lines.
+  task automatic shift_window(input int fill, input int count);
+    for (int g = 0; g < GROUPS; g++) begin
+      edges[g] = 0;
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      scan_in[c] = stimulus(c, 0);
+    end
+    repeat (fill * GROUPS) tick(1'b1);
+    $display("FIGURE shift_start_ns %0.1f", $realtime);
+    repeat (count * GROUPS) tick(1'b1);
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
+  endtask
+
+  // The random data must come out of each chain after its length from the chain report
+  task automatic check_window();
+    for (int c = 0; c < CHAINS; c++) begin
+      int wrong;
+      wrong = 0;
+      if (chain_length[c] < 1 || chain_length[c] > max_length) begin
+        fail($sformatf("chain %0d: no length given", c));
+        continue;
+      end
+      for (int j = chain_length[c] - 1; j < pattern_edges; j++) begin
+        if (load_response[c][j] !== load_stimulus[c][j - chain_length[c] + 1]) begin
+          if (wrong == 0) begin
+            fail($sformatf("chain %0d: random bit %0d came out as %b", c, j - chain_length[c] + 1,
+                           load_response[c][j]));
+          end
+          wrong++;
+        end
+      end
+      $display("SCAN WINDOW %0d flops %0d random bits %0d wrong %0d", c, chain_length[c],
+               pattern_edges - chain_length[c] + 1, wrong);
+    end
   endtask
 
   // Checks of the load: length from the marker, then every bit behind it
@@ -355,9 +395,19 @@ module rbd_scan_tb;
       end
     end
 
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_length[c] = 0;
+      void'($value$plusargs($sformatf("chain_length%0d=%%d", c), chain_length[c]));
+    end
+
     fill_edges = max_length;
     pattern_edges = 2 * max_length;
     unload_edges = 2 * max_length;
+    if (shift_cycles > 0) begin
+      fill_edges = 0;
+      pattern_edges = max_length + shift_cycles;
+    end
     for (int c = 0; c < CHAINS; c++) begin
       bit pattern [];
       load_stimulus[c] = new[fill_edges + pattern_edges];
@@ -388,6 +438,19 @@ module rbd_scan_tb;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
     #(QUIET_NS);
+
+    // Shift workload: random data only, no capture
+    if (shift_cycles > 0) begin
+      set_scan_enable(1'b1);
+      shift_window(max_length, shift_cycles);
+      check_window();
+      if (failures == 0) begin
+        $display("SCAN PASS");
+      end else begin
+        $error("SCAN FAIL: %0d errors", failures);
+      end
+      $finish;
+    end
 
     // Load
     set_scan_enable(1'b1);
