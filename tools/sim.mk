@@ -46,18 +46,32 @@ scan-sim-final:
 	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
 	  --work $(VERIF_WORK)/scan_final $(SCAN_ARGS)
 
-# Activity of the first correlation pass for the IR maps: the RTL workload in Poppy for
-# the window's figures, then the routed netlist in the same bench up to the window's end
-# with a VCD, cut to the window. Both runs are cycle for cycle the same.
-.PHONY: pass-activity
-PASS_WORK ?= build/reports/pass
-PASS_NETLIST ?= $(dir $(FINAL_DEF))6_final.v
-pass-activity:
-	$(MAKE) --no-print-directory sim TEST=workload SIM_WORK=$(PASS_WORK)
-	end_ns=$$(sed -n 's/^FIGURE pass_end_ns \([0-9]*\).*/\1/p' $(PASS_WORK)/workload.log); \
-	  test -n "$$end_ns" || { echo "pass activity: no FIGURE pass_end_ns"; exit 1; }; \
-	  $(NETLIST_SIM:{top}=rbd_tb) $(NETLIST_SIM_GATES) $(SIM_MODELS) $(PASS_NETLIST) $(BENCH_FILES) \
-	    +test=workload -vcd $(PASS_WORK)/netlist.vcd -timeout $$(( (end_ns + 1000) * 1000 )) \
-	    > $(PASS_WORK)/netlist.log 2>&1; \
-	  $(PYTHON) scripts/vcd_window.py --vcd $(PASS_WORK)/netlist.vcd --figures $(PASS_WORK)/workload.log \
-	    --out $(PASS_WORK)/window.vcd; status=$$?; rm -f $(PASS_WORK)/netlist.vcd; exit $$status
+# Activity of a workload window for the IR maps: the RTL workload in Poppy for the
+# window's figures (FIGURE NAME_start_ns and NAME_end_ns), then the routed netlist in the
+# same bench up to the window's end with a VCD, cut to the window. Both runs are cycle for
+# cycle the same. The windows are the first correlation pass (pass) and the cancellation
+# of the power and IR check (cancel). The raw VCD runs to gigabytes and is deleted.
+.PHONY: pass-activity cancel-activity
+ACTIVITY_WORK ?= build/reports
+ACTIVITY_NETLIST ?= $(dir $(FINAL_DEF))6_final.v
+pass-activity cancel-activity: %-activity:
+	$(MAKE) --no-print-directory sim TEST=workload SIM_WORK=$(ACTIVITY_WORK)/$*
+	end_ns=$$(sed -n 's/^FIGURE $*_end_ns \([0-9]*\).*/\1/p' $(ACTIVITY_WORK)/$*/workload.log); \
+	  test -n "$$end_ns" || { echo "$* activity: no FIGURE $*_end_ns"; exit 1; }; \
+	  start=$$(date +%s); \
+	  $(NETLIST_SIM:{top}=rbd_tb) $(NETLIST_SIM_GATES) $(SIM_MODELS) $(ACTIVITY_NETLIST) $(BENCH_FILES) \
+	    +test=workload -vcd $(ACTIVITY_WORK)/$*/netlist.vcd -timeout $$(( (end_ns + 1000) * 1000 )) \
+	    > $(ACTIVITY_WORK)/$*/netlist.log 2>&1; \
+	  echo "$* activity: netlist run $$(( $$(date +%s) - start )) s to $$end_ns ns"; \
+	  $(PYTHON) scripts/vcd_window.py --vcd $(ACTIVITY_WORK)/$*/netlist.vcd --figures $(ACTIVITY_WORK)/$*/workload.log \
+	    --start $*_start_ns --end $*_end_ns --out $(ACTIVITY_WORK)/$*/window.vcd; \
+	  status=$$?; rm -f $(ACTIVITY_WORK)/$*/netlist.vcd; exit $$status
+
+# Activity of the shift workload: the routed netlist shifting random data through every
+# chain at 100 MHz with the four staggered groups, a fill of one chain length and then
+# SHIFT_CYCLES shifts per chain in the window.
+.PHONY: shift-activity
+SHIFT_CYCLES ?= 400
+shift-activity:
+	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+	  --work $(ACTIVITY_WORK)/shift --shift-cycles $(SHIFT_CYCLES) --vcd $(ACTIVITY_WORK)/shift/window.vcd
