@@ -1,4 +1,4 @@
-# Static IR drop of the routed layout at slow_1p08V_125C, for the shift and correlation workloads
+# Static IR drop of the routed layout at slow_1p08V_125C, for the cancellation, shift and correlation workloads
 
 package require json
 
@@ -12,10 +12,15 @@ proc setting {name default} {
   return $default
 }
 
-# Limits and supply
+# Limit and supply
+# The limit is 2% per rail at 1.25 times the workload. The static solve is linear in the
+# cell currents, so the drop at 1.25 times is the solved drop times 1.25.
 set supply 1.08
-set limit_pct [setting IR_LIMIT_PCT 1.6]
-set tile [setting IR_TILE_UM 200.0]
+set limit_pct [setting IR_LIMIT_PCT 2.0]
+set scale [setting IR_SCALE 1.25]
+set limit [expr {$limit_pct / 100.0 * $supply}]
+set columns [setting IR_TILE_COLUMNS 8]
+set rows [setting IR_TILE_ROWS 6]
 
 set report_dir [file normalize $::env(REPORT_DIR)]
 file mkdir $report_dir
@@ -25,6 +30,7 @@ set misses 0
 proc say {text} {
   puts $text
   puts $::summary $text
+  flush $::summary
 }
 
 proc judge {passed text} {
@@ -47,11 +53,18 @@ read_def $::env(DEF_IN)
 say "layout $::env(DEF_IN)"
 say "parasitics $::env(SPEF_IN)"
 
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / $units}]
+set core_y [expr {[$core yMin] / $units}]
+set tile_width [expr {([$core xMax] - [$core xMin]) / $units / $columns}]
+set tile_height [expr {([$core yMax] - [$core yMin]) / $units / $rows}]
+
 # Supply taps
 # With no source file the solver feeds each net at its block pins, which are the five
 # TopMetal2 taps on the north edge. A net without them would be fed from an assumed bump
 # array over the whole block, which reads far too low, so a missing tap is a miss.
-set block [ord::get_db_block]
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
   set taps [expr {$bterm eq "NULL" ? 0 : [llength [$bterm getBPins]]}]
@@ -78,19 +91,50 @@ proc macro_outputs {pattern} {
   return [get_pins -quiet -of_objects $cells -filter "direction == output"]
 }
 
-# Shift workload
-# Random chain data changes a scan flop on half of its group clock's edges, so every scan
-# flop output and scan_in get 0.5 transitions per 40 ns group period. The four groups have
-# the same period, and the stagger does not change an average. The two shift-phase counter
-# flops get one transition per clk cycle, an upper bound. Macro read data is taken as
-# random as the chains. The tester holds scan_en and the resets high and the functional
-# inputs steady. Clock nets switch as the constraints give them.
+# Every pin switches as in a simulation of the routed netlist, cut to the workload's
+# window. The simulations have no cell delays, so glitches are left out.
+proc simulated_activity {workload variable scope} {
+  set file [setting $variable ""]
+  if {$file eq "" || ![file exists $file]} {
+    error "no VCD of the $workload window ($variable '$file')"
+  }
+  # Generated clocks get their periods first, which the reader compares with the VCD's.
+  sta::update_generated_clks
+  read_vcd -scope $scope $file
+  with_output_to_variable text {report_activity_annotation}
+  if {![regexp {vcd\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> missing]} {
+    error "unreadable activity annotation report"
+  }
+  judge [expr {$missing <= 0.001 * ($annotated + $missing)}] \
+    "$workload: $annotated pins annotated from [file tail [file dirname $file]]/[file tail $file], $missing without"
+}
+
+# Cancellation with every lane busy at 140 MHz, the window of the power and IR check
+# (FIGURE cancel_start_ns to cancel_end_ns of the workload bench)
+proc cancel_activity {} {
+  simulated_activity cancel CANCEL_VCD rbd_tb/dut
+}
+
+# Random chain data shifted at 100 MHz through the four staggered groups, from the scan
+# bench's window (FIGURE shift_start_ns to shift_end_ns)
 proc shift_activity {} {
+  simulated_activity shift SHIFT_VCD rbd_scan_tb/dut
+}
+
+# First correlation pass at 140 MHz (FIGURE pass_start_ns to pass_end_ns)
+proc correlation_activity {} {
+  simulated_activity correlation CORRELATION_VCD rbd_tb/dut
+}
+
+# Assigned shift rates, kept as a bound. Every scan flop output, scan_in and macro output
+# gets 0.5 transitions per 40 ns group period. The macros are not read in shift, so this
+# overstates their share. The shift-phase counter gets one transition per clk cycle.
+proc shift_bound_activity {} {
   # A generated clock has no period until the timer derives it.
   sta::update_generated_clks
   set period [get_property [get_clocks shift_clk0] period]
   if {$period < 1.0} {
-    error "ir maps: shift_clk0 has a period of $period ns"
+    error "shift_clk0 has a period of $period ns"
   }
   set density [expr {0.5 / $period}]
   set_power_activity -input_ports [all_inputs -no_clocks] -density 0.0 -duty 0.0
@@ -101,30 +145,14 @@ proc shift_activity {} {
   set_power_activity -pins [macro_outputs *] -density $density
 }
 
-# Correlation pass at 140 MHz
-# Every pin switches as in the routed netlist's own simulation of the workload, cut to its
-# first correlation pass (FIGURE pass_start_ns to pass_end_ns). The simulation has no cell
-# delays, so glitches are left out.
-proc correlation_activity {} {
-  set file [setting CORRELATION_VCD ""]
-  if {$file eq "" || ![file exists $file]} {
-    error "ir maps: no VCD of the correlation pass ($file)"
-  }
-  read_vcd -scope rbd_tb/dut $file
-  with_output_to_variable text {report_activity_annotation}
-  if {![regexp {vcd\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> missing]} {
-    error "ir maps: unreadable activity annotation report"
-  }
-  judge [expr {$missing <= 0.001 * ($annotated + $missing)}] \
-    "correlation: $annotated pins annotated from the simulation, $missing without"
-}
-
-# Worst drop and a coarse table from the solver's voltage at every instance supply pin
+# Worst drop, its place and the worst drop per tile of the core, from the solver's voltage
+# at every instance supply pin
 proc read_drops {file net} {
   set channel [open $file r]
   gets $channel header
   if {![string match "Instance,Terminal,Layer,*,Voltage" $header]} {
-    error "ir maps: unexpected voltage file header in $file: $header"
+    close $channel
+    error "unexpected voltage file header in $file: $header"
   }
   set worst -1.0
   set where {}
@@ -132,15 +160,18 @@ proc read_drops {file net} {
   set count 0
   while {[gets $channel line] >= 0} {
     lassign [split $line ,] instance terminal layer x y voltage
-    if {![string is double -strict $voltage] || ![string is double -strict $x]} {
-      error "ir maps: unreadable line in $file: $line"
+    if {![string is double -strict $voltage] || ![string is double -strict $x] || ![string is double -strict $y]} {
+      close $channel
+      error "unreadable line in $file: $line"
     }
     set drop [expr {$net eq "VDD" ? $::supply - $voltage : $voltage}]
     if {$drop > $worst} {
       set worst $drop
-      set where [list $instance $x $y]
+      set where [list $instance $x $y $layer]
     }
-    set key [list [expr {int($x / $::tile)}] [expr {int($y / $::tile)}]]
+    set column [expr {min($::columns - 1, max(0, int(($x - $::core_x) / $::tile_width)))}]
+    set row [expr {min($::rows - 1, max(0, int(($y - $::core_y) / $::tile_height)))}]
+    set key [list $column $row]
     if {![dict exists $tiles $key] || [dict get $tiles $key] < $drop} {
       dict set tiles $key $drop
     }
@@ -148,23 +179,22 @@ proc read_drops {file net} {
   }
   close $channel
   if {!$count} {
-    error "ir maps: no instance voltages in $file"
+    error "no instance voltages in $file"
   }
   return [list $worst $where $tiles $count]
 }
 
 proc write_table {file tiles title} {
-  set columns [lsort -integer -unique [lmap key [dict keys $tiles] {lindex $key 0}]]
-  set rows [lsort -integer -decreasing -unique [lmap key [dict keys $tiles] {lindex $key 1}]]
-  set lines [list $title "worst drop per ${::tile} um tile in mV, north at the top, x and y of the tile's corner in um"]
+  set lines [list $title [format "worst drop per tile in mV at 1x, %d x %d tiles of %.1f x %.1f um, north at the top,\
+x and y of the tile's corner in um" $::columns $::rows $::tile_width $::tile_height]]
   set head [format "%8s" "y \\ x"]
-  foreach column $columns {
-    append head [format "%7.0f" [expr {$column * $::tile}]]
+  for {set column 0} {$column < $::columns} {incr column} {
+    append head [format "%7.0f" [expr {$::core_x + $column * $::tile_width}]]
   }
   lappend lines $head
-  foreach row $rows {
-    set text [format "%8.0f" [expr {$row * $::tile}]]
-    foreach column $columns {
+  for {set row [expr {$::rows - 1}]} {$row >= 0} {incr row -1} {
+    set text [format "%8.0f" [expr {$::core_y + $row * $::tile_height}]]
+    for {set column 0} {$column < $::columns} {incr column} {
       if {[dict exists $tiles [list $column $row]]} {
         append text [format "%7.1f" [expr {1000.0 * [dict get $tiles [list $column $row]]}]]
       } else {
@@ -187,37 +217,78 @@ proc save_map {net png} {
     lappend commands [list gui::set_display_controls $control visible false]
   }
   lappend commands [list gui::set_display_controls {Heat Maps/IR Drop} visible true]
-  lappend commands [list save_image -width 1600 $png]
+  lappend commands [list save_image -width [setting IR_PICTURE_WIDTH 700] $png]
   file delete $png
   gui::show [join $commands \n] false
   if {![file exists $png]} {
-    error "ir maps: no picture written to $png"
+    error "no picture written to $png"
   }
 }
 
-foreach {workload mode} {shift shift correlation func} {
+# One workload: power, then each rail's drop, table and picture. The bound is reported
+# and not judged.
+set results {}
+proc run_workload {workload mode judged} {
   load_mode $mode
   ${workload}_activity
 
   with_output_to_variable text {report_power -format json}
   set total [dict get [json::json2dict $text] Total total]
-  set channel [open $report_dir/${workload}_power.json w]
+  set channel [open $::report_dir/${workload}_power.json w]
   puts $channel $text
   close $channel
   say [format "%s: %.1f mW in %s mode" $workload [expr {1000.0 * $total}] $mode]
 
   foreach net {VDD VSS} {
-    set stem $report_dir/${workload}_$net
+    set stem $::report_dir/${workload}_$net
     file delete $stem.csv
+    set start [clock seconds]
     analyze_power_grid -net $net -voltage_file $stem.csv -error_file ${stem}_grid.txt
     lassign [read_drops $stem.csv $net] worst where tiles count
-    set percent [expr {100.0 * $worst / $supply}]
     say [write_table ${stem}_table.txt $tiles "$workload $net"]
-    judge [expr {$percent <= $limit_pct}] [format "%s %s: worst drop %.1f mV, %.2f%% of %.2f V at %s (%.0f, %.0f um), %d pins (limit %.2f%%)" \
-      $workload $net [expr {1000.0 * $worst}] $percent $supply {*}$where $count $limit_pct]
+    lassign $where instance x y layer
+    set scaled [expr {$::scale * $worst}]
+    set text [format "%s %s: worst drop %.1f mV (%.2f%%), %.1f mV (%.2f%%) at %.2fx, limit %.1f mV (%.1f%% of %.2f V),\
+at (%.1f, %.1f) um on %s, %s, %d pins, %d s" $workload $net [expr {1000.0 * $worst}] [expr {100.0 * $worst / $::supply}] \
+      [expr {1000.0 * $scaled}] [expr {100.0 * $scaled / $::supply}] $::scale [expr {1000.0 * $::limit}] $::limit_pct \
+      $::supply $x $y $layer $instance $count [expr {[clock seconds] - $start}]]
+    if {$judged} {
+      judge [expr {$scaled <= $::limit}] $text
+    } else {
+      say "bound $text"
+    }
+    lappend ::results [list $workload $net $total $worst]
     save_map $net $stem.png
     say "      picture $stem.png"
   }
+}
+
+# The bound runs first, because its assigned rates leave the other pins to propagation and
+# each simulated workload then overwrites every pin it annotates.
+foreach {workload mode judged} {shift_bound shift 0 cancel func 1 shift shift 1 correlation func 1} {
+  if {[catch {run_workload $workload $mode $judged} message]} {
+    judge 0 "$workload: $message"
+  }
+}
+
+# The heavier of the specification's two workloads is the one with the larger drop.
+set heaviest {}
+foreach result $results {
+  lassign $result workload net total worst
+  if {$workload ni {cancel shift}} {
+    continue
+  }
+  if {$heaviest eq "" || $worst > [lindex $heaviest 3]} {
+    set heaviest $result
+  }
+}
+if {$heaviest eq ""} {
+  judge 0 "no drop of the cancellation or shift workload"
+} else {
+  lassign $heaviest workload net total worst
+  say [format "heavier workload: %s, %.1f mW, worst drop %.1f mV on %s, %.1f mV at %.2fx (limit %.1f mV)" \
+    $workload [expr {1000.0 * $total}] [expr {1000.0 * $worst}] $net [expr {1000.0 * $::scale * $worst}] $::scale \
+    [expr {1000.0 * $limit}]]
 }
 
 if {$misses} {
