@@ -59,10 +59,12 @@ hold-share:
 	$(call own_report,hold) $(LAYPNR) -exit -no_init scripts/hold_share.tcl > $(OWN_REPORTS)/hold.log 2>&1; \
 	  status=$$?; cat $(OWN_REPORTS)/hold/hold_share.txt; exit $$status
 
-PASS_VCD ?= build/reports/pass/window.vcd
+ACTIVITY_VCDS = CANCEL_VCD=$(abspath build/reports/cancel/window.vcd) SHIFT_VCD=$(abspath build/reports/shift/window.vcd) \
+  CORRELATION_VCD=$(abspath build/reports/pass/window.vcd)
 ir-maps:
-	$(call own_report,ir) CORRELATION_VCD=$(abspath $(PASS_VCD)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/ir_maps.tcl \
-	  > $(OWN_REPORTS)/ir.log 2>&1; status=$$?; grep -E '^(ok|MISS|ir maps|[a-z]+: [0-9.]+ mW)' $(OWN_REPORTS)/ir.log; exit $$status
+	$(call own_report,ir) $(ACTIVITY_VCDS) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/ir_maps.tcl \
+	  > $(OWN_REPORTS)/ir.log 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|bound|heavier|ir maps|[a-z_]+: [0-9.]+ mW)' $(OWN_REPORTS)/ir.log; exit $$status
 
 # Each own check of the routed layout must fail on a faulty input: the hold, clock, IR,
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
