@@ -54,7 +54,8 @@ and says plainly where a part of the fix has no check yet.
        ``LANES`` entries, amplitude rounds included, and the IR script reports
        a full correlation pass beside the two named workloads.
      - ``+test=workload`` (the window), static IR in ``make signoff``, and
-       ``make ir-maps`` for the first correlation pass and for shift.
+       ``make ir-maps`` for the cancellation window, shift with random chain
+       data and the first correlation pass.
    * - R5
      - A 0 shifted into the second stage of the core reset synchronizer drives
        ``RESET_B`` of every core flop and clears all chains in the middle of a

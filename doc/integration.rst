@@ -206,9 +206,11 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
 On the layout of run r04 at slow_1p08V_125C the block drew 47.2 mW over the
-cancellation window (sign-off), 61.5 mW over a correlation pass and 65.5 mW in
-shift with random chain data (``make ir-maps``). The worst drop from the taps
-was 11.0 mV (1.02%), on VSS in shift.
+cancellation window, 27.8 mW in shift with random chain data and 61.5 mW over a
+correlation pass, each with every pin's activity from a simulation of the routed
+netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
+with a worst drop from the taps of 7.0 mV (0.65%), 8.7 mV at 1.25 times. The
+correlation pass reaches 9.1 mV (0.84%) on VDD.
 
 
 Resets and test mode

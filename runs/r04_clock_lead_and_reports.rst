@@ -141,6 +141,107 @@ to 368 flops), ``make xprop-final``, ``make bist-sim-final`` (stuck bit in
 ``u_profile2``, flagged as macro 8 at address 195) and ``make scan-sim-final``
 (three ``scan_en`` changes, no protocol violation) passed.
 
+IR maps of the two workloads
+----------------------------
+
+The maps above judged shift from assigned rates and left out the cancellation
+window, which is the specification's other workload. ``make ir-maps`` was run
+again on the same ECO layout and SPEF at commit 3eec508, with every pin's
+activity from a simulation of the routed netlist for both workloads. The
+cancellation takes the workload bench's window, 397,413 to 423,483 ns
+(``make cancel-activity``). Shift takes 400 shifts of random data per chain at
+100 MHz with the four staggered groups, after a fill of one chain length
+(``make shift-activity``). The limit is 2% of 1.08 V (21.6 mV) at 1.25 times the
+workload, and the static solve is linear in the cell currents, so the drop at
+1.25 times is the solved drop times 1.25.
+
+.. code-block:: text
+
+   shift_bound: 65.5 mW in shift mode
+   bound shift_bound VDD: worst drop 10.5 mV (0.98%), 13.2 mV (1.22%) at 1.25x
+   bound shift_bound VSS: worst drop 11.0 mV (1.02%), 13.8 mV (1.27%) at 1.25x
+   ok    cancel: 223513 pins annotated from cancel/window.vcd, 19 without
+   cancel: 47.2 mW in func mode
+   ok    cancel VDD: worst drop 7.0 mV (0.65%), 8.7 mV (0.81%) at 1.25x, limit 21.6 mV
+         (2.0% of 1.08 V), at (943.7, 223.0) um on Metal1
+   ok    cancel VSS: worst drop 7.0 mV (0.65%), 8.7 mV (0.81%) at 1.25x, at (775.7, 158.8) um
+   ok    shift: 223513 pins annotated from shift/window.vcd, 19 without
+   shift: 27.8 mW in shift mode
+   ok    shift VDD: worst drop 4.4 mV (0.41%), 5.5 mV (0.51%) at 1.25x, at (567.8, 41.7) um
+   ok    shift VSS: worst drop 4.3 mV (0.39%), 5.3 mV (0.49%) at 1.25x, at (573.0, 45.6) um
+   ok    correlation VDD: worst drop 9.1 mV (0.84%), 11.3 mV (1.05%) at 1.25x
+   ok    correlation VSS: worst drop 9.0 mV (0.83%), 11.2 mV (1.04%) at 1.25x
+   heavier workload: cancel, 47.2 mW, worst drop 7.0 mV on VDD, 8.7 mV at 1.25x (limit 21.6 mV)
+   ir maps: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Worst drop, VDD and VSS
+     - At 1.25 times
+   * - Cancellation window (simulated)
+     - 47.2 mW
+     - 7.0 and 7.0 mV
+     - 0.81%
+   * - Shift, random chain data (simulated)
+     - 27.8 mW
+     - 4.4 and 4.3 mV
+     - 0.51%
+   * - Shift, assigned rates (bound)
+     - 65.5 mW
+     - 10.5 and 11.0 mV
+     - 1.27%
+   * - Correlation pass (simulated)
+     - 61.5 mW
+     - 9.1 and 9.0 mV
+     - 1.05%
+
+The cancellation is the heavier workload, and it reads the same power and drop
+as sign-off's check of that window. Simulated shift draws less than half of the
+assigned-rate bound: the macros' share falls from 9.6 to 4.8 mW and the
+combinational share from 27.1 to 8.5 mW, since the bound switches the macro read
+data and leaves the timer to propagate rates into the logic. The bound is kept in
+the report but not judged. Every map has its
+worst drop at the south edge, farthest from the taps, with 2 to 4 mV in the tiles
+under the north edge. The pictures are ``r04_ir_cancel_vdd.png``,
+``r04_ir_cancel_vss.png``, ``r04_ir_shift_vdd.png`` (which now shows simulated
+shift) and ``r04_ir_shift_vss.png``.
+
+.. image:: r04_ir_cancel_vdd.png
+   :width: 600
+
+Cancellation, VDD, worst drop per 260 x 230 um tile in mV at 1x (north at the top):
+
+.. code-block:: text
+
+      y \ x      5    265    525    785   1045   1305   1565   1825
+       1157    3.6    4.1    4.1    3.8    3.6    3.7    3.7    2.6
+        927    5.2    5.2    5.1    4.8    4.7    4.6    4.4    3.7
+        697    5.5    5.5    5.4    5.7    5.8    6.2    6.1    4.6
+        467    5.3    5.8    6.7    6.2    6.2    6.2    6.2    5.7
+        238    5.6    6.1    6.9    6.9    6.9    6.9    6.6    6.4
+          8    6.1    6.6    6.9    7.0    6.9    6.8    6.9    6.6
+
+The script still fails on ``make checks-bad``'s layout with VDD fed from one tap,
+now on the tap count and on two drops over the limit. With a missing VCD and the
+limit set to 0.5% on purpose it failed as well, on the missing correlation VCD and
+on three drops.
+
+.. code-block:: text
+
+   one VDD tap    MISS  VDD: 1 supply taps
+                  MISS  cancel VDD: worst drop 19.1 mV (1.77%), 23.9 mV (2.21%) at 1.25x
+                  MISS  correlation VDD: worst drop 24.6 mV (2.28%), 30.7 mV (2.84%) at 1.25x
+                  ir maps: FAIL (3 misses)
+   missing VCD    MISS  correlation: no VCD of the correlation window (CORRELATION_VCD ...)
+                  ir maps: FAIL (4 misses)
+
+The whole script took 8.5 minutes, most of it reading the correlation pass's
+2.4 GB VCD. The whole ``make checks-bad`` was not run again, only its IR and
+scan cases.
+
 Not met or not checked
 ----------------------
 
@@ -151,8 +252,9 @@ Not met or not checked
   enable on both sides, an abstraction that rests on ``test_mode`` being held low.
   Sign-off's ``equiv`` and ``rtl`` checks passed on the routed netlist, the latter
   with 622 of 19,536 compare points resting on 20,000 random cycles.
-- The IR maps' correlation activity has no glitches, as the simulation has no cell
-  delays. Sign-off's power has the same limit.
+- The IR maps' simulated activity (cancellation, shift and correlation) has no
+  glitches, as the simulations have no cell delays. Sign-off's power has the same
+  limit.
 - Four of the 30 mutants survive the testbench (86.7%, against 85%), and one of
   the 20 control mutants (95%). Mutant 10 holds ``u_br_buf01``'s memory enable
   high, and 12 and 15 change the enables of two macros during BIST; none of the

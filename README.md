@@ -30,8 +30,8 @@ named.
 | Clock skew | within 0.6 ns per domain and group | 0.255 ns; 0.311 ns in clk, 0.025 ns in apb_clk, 0.159 to 0.208 ns per shift group (`make clock-report`) |
 | Macro clock lead | about 0.3 ns ahead of the register mean | 0.222 to 0.356 ns, all ten (`make clock-report`) |
 | Hold buffers | under 8% of cell area | 2.45% (`make hold-share`) |
-| Static IR drop | 1.6% per rail | 0.65% (7.0 mV) over the cancellation window; 1.02% in shift and 0.84% over a correlation pass (`make ir-maps`) |
-| Power | reported | 47.2 mW over the cancellation window; 65.5 mW in shift, 61.5 mW over a correlation pass (`make ir-maps`) |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.81% (8.7 mV) at 1.25 times the cancellation window, the heavier workload (0.65% at 1x); 0.51% in shift with random chain data and 1.05% over a correlation pass, each at 1.25 times (`make ir-maps`) |
+| Power | reported | 47.2 mW over the cancellation window; 27.8 mW in shift with random chain data, 61.5 mW over a correlation pass (`make ir-maps`) |
 | Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault |
 | Scan | 16 chains within 5% | 361 to 368 flops (1.94% apart), `make layout-check` |
 | Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 |
@@ -81,8 +81,8 @@ Other targets: `make synth`, `make place`, `make place-report`, `make gds`,
 `make layout` (the routed design and its timing ECO), `make handoff` (views in
 `build/views`), `make signoff` (the whole run), `make signoff-timing`,
 `make layout-check`, the netlist checks `make xprop-final bist-sim-final
-scan-sim-final`, the layout reports `make clock-report hold-share pass-activity
-ir-maps` (maps and tables in `build/reports/ir`), and `make checks-bad`. `build/`
+scan-sim-final`, the layout reports `make clock-report hold-share cancel-activity
+shift-activity pass-activity ir-maps` (maps and tables in `build/reports/ir`), and `make checks-bad`. `build/`
 is a scratch folder.
 
 ## Tools
