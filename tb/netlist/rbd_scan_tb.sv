@@ -444,6 +444,10 @@ module rbd_scan_tb;
       set_scan_enable(1'b1);
       shift_window(max_length, shift_cycles);
       check_window();
+      $display("SCAN PROTOCOL scan_en changes %0d violations %0d", u_enable_check.changes, u_enable_check.violations);
+      if (u_enable_check.violations > 0) begin
+        fail("scan_en protocol broken");
+      end
       if (failures == 0) begin
         $display("SCAN PASS");
       end else begin
