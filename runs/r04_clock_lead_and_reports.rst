@@ -239,8 +239,8 @@ on three drops.
                   ir maps: FAIL (4 misses)
 
 The whole script took 8.5 minutes, most of it reading the correlation pass's
-2.4 GB VCD. The whole ``make checks-bad`` was not run again, only its IR and
-scan cases.
+2.6 GB VCD. ``make checks-bad`` passed again in 9.7 minutes, each of its checks
+failing on its faulty input.
 
 Not met or not checked
 ----------------------
