@@ -127,7 +127,7 @@ signoff-timing:
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report \
-  hold-share pass-activity ir-maps checks-bad handoff
+  hold-share cancel-activity shift-activity pass-activity ir-maps checks-bad scan-chains-bad handoff
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-16s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)

@@ -2,15 +2,15 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only the faults that they
-could show, each with its failing case. Findings R1 to R13 come from that
-review. The architecture changes that followed were reviewed again in the same
-way, and the six cases of that second review are listed after them. The fixes
-are part of the specification and the interface. The last column names the
-bench runs (``+test=NAME``), make targets and scripts that cover each finding,
-and says plainly where a part of the fix has no check yet.
+Findings R1 to R13 come from the design review of the plan, which worked
+concrete cases through it and recomputed its budgets, and each finding is given
+with its failing case. The architecture changes that followed were reviewed
+again in the same way, and the six cases of that second review are listed after
+them. The last rows come from a reading of the interface against the frozen
+RTL and from the mutants that survived the testbench in run r04. The fixes are
+part of the specification and the interface. The last column names the bench
+runs (``+test=NAME``), make targets and scripts that cover each finding, and
+says plainly where a part of the fix has no check yet.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,42 @@ and says plainly where a part of the fix has no check yet.
      - The window ends after the last full group of ``LANES`` entries, and the
        bench checks that every group in it holds ``LANES`` entries.
      - ``+test=workload``, static IR in ``make signoff``
+   * - Interface against RTL, order of completion
+     - The interface said that completed sets and halves are served in the
+       order of completion. The sequencer takes set A when both sets wait, and
+       the request decoder keeps an age bit. Two ranging sets can never wait
+       together, because one opportunity is open at a time and an idle
+       sequencer takes a completed set in the next cycle. Two BR halves can,
+       when a held result keeps the decoder's record back.
+     - low
+     - No RTL change. The interface now says when each case arises, and that
+       the older BR half goes first. A decoder that took half 0 first failed
+       the new check.
+     - ``+test=br_pair`` (both halves full behind a held record, records by
+       tag 0xF2, 0xF1, 0xA2)
+   * - Interface against RTL, reset release
+     - The interface said that the APB slave leaves reset on the second
+       ``apb_clk`` edge after ``apb_rst_n`` rises. That holds for its reset
+       synchronizer, but the acknowledge and core-alive synchronizers need two
+       more edges, so the slave first acts on an access on edge 5. The core
+       release was given as "within four cycles".
+     - low
+     - No RTL change, because the two further edges are what make an
+       interrupted write happen whole or not at all. The interface gives the
+       edges: after ``apb_rst_n`` an access held over the release ends on edge
+       6 with ``apb_pslverr`` when the core is in reset, and after ``rst_n`` an
+       access phase on edges 1 to 4 is refused and one from edge 5 completes.
+     - ``+test=resets`` (edge counts at the APB port for both releases)
+   * - Surviving mutants of run r04
+     - Mutants 10, 12, 15 and control mutant 109 changed only SRAM enables or
+       the data-out register of one wrapper, and mutant 28 stopped BIST from
+       recording its first failure, which shows only with a faulty memory.
+     - low
+     - The testbench's memory model holds one stuck bit in a run that names it,
+       and checks the specification's rule of no access next to an
+       ``A_BIST_EN`` change at the macro pins. Mutants 10, 28 and 109 are
+       caught. Mutants 12 and 15 change nothing at the ports, and their
+       equivalence proofs against the RTL ended undecided, so they stay
+       survivors.
+     - ``+test=bist_fault``, ``make mutants``; the proofs with ``make
+       mutant-equiv``
