@@ -204,7 +204,7 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"Setup and hold of the whole sign-off run in ``{run}`` (verdict "
+        f"Setup and hold of the whole sign-off run in ``{os.path.relpath(run)}`` (verdict "
         f"{report.get('verdict', 'not given')}). Worst slacks are report.json's figures. Total "
         "negative slack and endpoint counts come from the slack check's record of every "
         "timed endpoint (``timing/MODE/CORNER/sta.tsv``), one slack per endpoint, with output "

@@ -271,8 +271,8 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"Layout ``{layout}``, timed in OpenROAD with the parasitics, libraries and constraints of "
-        f"the sign-off run in ``{run}``, one mode and corner per session. A path class is marked "
+        f"Layout ``{os.path.relpath(layout)}``, timed in OpenROAD with the parasitics, libraries and constraints of "
+        f"the sign-off run in ``{os.path.relpath(run)}``, one mode and corner per session. A path class is marked "
         f"where its slack is within 2% of its capture clock's period (the margin in parentheses).",
         "",
         "Agreement with sign-off",
