@@ -16,12 +16,14 @@ Views
 =====
 
 ``make layout`` takes the block from RTL through synthesis, placement, clock tree,
-routing and a scripted timing ECO to its GDS, and ``make handoff`` then writes the
-hand-off views of that layout into ``build/views``.
+routing and a scripted timing ECO to its GDS. After a sign-off run, ``make
+handoff`` writes every view of that layout into ``build/views``. The small views
+are also committed (``views/`` and ``doc/scan_chains.txt``), and sign-off holds
+them equal to the ones rebuilt from the checkout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
    * - File
      - Contents
@@ -29,25 +31,96 @@ hand-off views of that layout into ``build/views``.
      - the routed block with the SRAM macros merged in
    * - ``rbd_top.lef``
      - abstract with the pins, the supply taps and the blockages of every
-       layer that the block uses
+       layer that the block uses (committed)
    * - ``rbd_top_slow.lib``, ``rbd_top_fast.lib``
      - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
        corners, with the SRAMs' own fast view at -55 C, the only fast corner
-       that the kit gives for them
+       that the kit gives for them (committed)
    * - ``rbd_top.v``
      - netlist of the routed block, without fill and tap cells
    * - ``rbd_top.spef``
-     - parasitics of the routed block
-   * - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
-     - the block's constraints, one file per mode
+     - parasitics of the routed block, from the flow's extraction
+   * - ``rbd_top.odb``, ``rbd_top.def``
+     - the routed database
+   * - ``rbd_top_func_slow.sdc``, ``rbd_top_func_fast.sdc``, and the same for
+       ``shift`` and ``mbist``
+     - the block's constraints for a chip flow, one file per mode and corner
+       (committed)
+   * - ``scan_chains.txt``
+     - shift groups and every chain's flops in shift order (committed as
+       ``doc/scan_chains.txt``)
+   * - ``timing.rst``
+     - setup and hold by mode and corner from the sign-off run
+   * - ``ir/``
+     - IR maps of the two workloads and of a correlation pass, per rail, with
+       the report and tile tables
 
-The Liberty models are timed in the functional mode, and without the SDC's
-driving cells, which would otherwise count the clock port's driver into every
-arc. Shift and BIST timing at the chip level therefore needs the netlist, the
-SPEF and the mode's SDC. The SDCs take their port delays from the mean clock
-arrival at the block's registers through a helper of the sign-off tools
-(``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``), which a chip flow
-must provide or replace by the arrival that its own clock tree report gives.
+The Liberty models are timed in the functional mode from the chip-flow SDC of
+their corner, without its driving cells, which would otherwise count the clock
+port's driver into every arc. Shift and BIST timing at the chip level therefore
+needs the netlist, the SPEF and the mode's SDC.
+
+``make views-check`` reads the committed LEF and Liberty with the kit's
+technology and cell LEFs into a fresh OpenROAD session, puts the block into a
+placeholder top, times it with the functional chip-flow SDC of each corner and
+places it in an empty die. It reads them without an error or an unresolved
+reference, and on the views of run r05 it gave worst slacks of 1.077 ns (setup)
+and 0.464 ns (hold) at the slow corner and 2.235 and 0.161 ns at the fast one.
+
+Port delays for a chip flow
+---------------------------
+
+The block's own constraints give each port budget against the mean clock
+arrival at its registers, which only a session with the routed block and its
+clock tree can find. The chip-flow SDCs state every port delay against the
+block's clock port instead, as a plain number. An input delay is the budget
+plus the mean arrival, and an output delay is the budget less the mean arrival,
+so the window that the chip sees at the port is the one that the block was
+timed with. The minimum delays, which are 0 in the block's constraints, become
+the mean arrival itself on inputs and its negative on outputs.
+
+The arrival moves with the corner, so each mode has one file per corner. For
+``clk`` in the functional mode, for example, the tone inputs get 2.9 + 2.248 =
+5.148 ns of input delay at the slow corner and 2.9 + 0.966 = 3.866 ns at the
+fast one, and ``tone_ready`` gets 2.9 - 2.248 = 0.652 ns of output delay at the
+slow corner. A chip flow that keeps one SDC per mode takes the file of the
+corner that it times, and must not mix the slow file with the fast Liberty.
+
+.. list-table:: Mean arrivals in the chip-flow SDCs (flow extraction, run r05)
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Clock
+     - Mode
+     - slow_1p08V_125C (ns)
+     - fast_1p32V_m40C (ns)
+   * - ``clk``
+     - func, mbist
+     - 2.248
+     - 0.966
+   * - ``apb_clk``
+     - func, mbist
+     - 1.438
+     - 0.611
+   * - ``clk`` (the phase counter only)
+     - shift
+     - 2.233
+     - 0.945
+   * - ``shift_clk0`` to ``shift_clk3``
+     - shift
+     - 2.297, 2.234, 2.215, 2.245
+     - 0.985, 0.960, 0.949, 0.967
+
+These arrivals are the mean, over every rising-edge register of the clock
+(macros and clock gates left out), of the point midway between the early and
+the late arrival, measured with the flow's extraction of the routed block, which
+is the SPEF that is handed over. Sign-off extracts the block afresh for each
+corner, and its arrivals on the same layout are higher (section Clocks): 2.360
+against 2.248 ns for ``clk`` at the slow corner and 0.997 against 0.966 ns at
+the fast one. The handed-over delays therefore give the chip up to 0.112 ns more
+on an input's setup side, and ask up to 0.112 ns less of an output's, than
+sign-off checked. The block's worst port setup slack at the slow corner in
+sign-off is 0.918 ns (``res_ready``), which covers the difference.
 
 
 Clocks
@@ -81,7 +154,8 @@ group. The chip needs no timing between ``clk`` and ``apb_clk``, because the
 block's own crossing takes care of it.
 
 The mean arrival at the registers, from the clock port, is what a chip tree
-balances against. Sign-off measured these on the layout of run r04:
+balances against. Sign-off measured these on the layout of run r04, and again
+on the same layout in run r05:
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +279,7 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 1.25 times the heavier workload is measured from its taps, so the drop in the
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
-On the layout of run r04 at slow_1p08V_125C the block drew 47.2 mW over the
+On the layout of runs r04 and r05 at slow_1p08V_125C the block drew 47.2 mW over the
 cancellation window, 27.8 mW in shift with random chain data and 61.5 mW over a
 correlation pass, each with every pin's activity from a simulation of the routed
 netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
@@ -260,9 +334,14 @@ The protocol is as follows:
 5. Stop ``clk``, raise ``scan_en`` and shift the result out while the next
    pattern shifts in.
 
-The stitcher's chain report (``scan_chains.txt`` among the flow's reports)
-lists each chain's flops in order. The two flops of the shift-phase counter are on no chain, because they make the
-group clocks.
+``doc/scan_chains.txt`` gives each chain's group, its ``scan_in`` and
+``scan_out`` ports, its length and its flops in shift order from input to
+output, and each group's clock, its value on ``scan_phase`` and its place in the
+capture sequence. It is traced from the routed layout by ``make scan-chains``.
+The chains hold no lockup latch and no inversion, so a bit shifted in leaves the
+chain unchanged. The two flops of the shift-phase counter are on no chain,
+because they make the group clocks. ``make scan-sim-final`` shifts random data
+through every chain of the routed netlist and checks the capture order.
 
 
 Memory BIST
@@ -290,5 +369,14 @@ and ``make bist-sim-final`` does the same on the routed one.
 Open items
 ==========
 
-The block is handed over as it stands in the repository. The open items are
-listed in signoff/pending.
+Nothing is left in the project's pending lists. What a chip team should know:
+
+* Mutants 12 and 15 of the sign-off draw survive the testbench. Each changes
+  only an SRAM wrapper's data-out register or memory enable in a state that no
+  port shows, and their equivalence proofs against the RTL ended undecided.
+* There are no typical-corner views, although sign-off also times the typical
+  corner.
+* The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
+  so the models can be tighter than the block's own timing.
+* The IR figures come from zero-delay simulations, so glitch power is not
+  included, as in sign-off's own power figure.

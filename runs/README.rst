@@ -60,3 +60,13 @@ figures of the last whole run, written by ``signoff run --record``.
      - 0
      - 918,812
      - 53.72%
+   * - r05 sign-off from a clean checkout, release 1.0
+     - e82247c (RTL), ac25651 (flow and checks)
+     - ``make signoff`` on a fresh clone, GDS and timing ECO, SIGNOFF PASS, then the release run
+     - +0.179
+     - 0.0
+     - +0.132
+     - none (the same layout as r04, byte for byte)
+     - 0
+     - 918,812
+     - 53.72%
