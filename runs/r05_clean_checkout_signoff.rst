@@ -121,8 +121,8 @@ and checks of this release were added, gave the same files and a SIGNOFF PASS.
      - 9
      - 10 (``+test=bist_fault`` added)
    * - Checks passed in the whole run
-     - 29 (rebuilt had nothing to judge)
-     - 30 (rebuilt holds the committed views)
+     - 29 (rebuilt and record had nothing to judge)
+     - 31 (rebuilt holds the committed views, record holds r04's figures)
 
 Own checks
 ----------
