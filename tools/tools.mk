@@ -109,3 +109,24 @@ mutant-equiv:
 	  tools/equiv/mutant.yaml > $(MUTANT_WORK)/job.yaml
 	cd "$$(realpath $(MUTANT_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
+
+# One unit synthesized alone at the slow corner with UNIT_MARGIN ns of build margin,
+# with the instance's parameters at LANES = 6, and its cells by nearest register
+UNIT ?= rbd_lane
+UNIT_MARGIN ?= 2.0
+UNIT_WORK ?= build/unit/$(UNIT)_m$(UNIT_MARGIN)
+UNIT_PARAMS_rbd_cancel = LANES=$(LANES)
+UNIT_PARAMS_rbd_power = LANES=$(LANES)
+UNIT_PARAMS_rbd_sequencer = LANES=$(LANES)
+UNIT_PARAMS_rbd_product = COPIES=$(shell echo $$((($(LANES) + 1) / 2)))
+UNIT_PARAMS = $(or $(UNIT_PARAMS_$(UNIT)),-)
+
+.PHONY: unit-synth
+unit-synth:
+	rm -rf $(UNIT_WORK)
+	mkdir -p $(UNIT_WORK)
+	nice $(GATESYN) tools/synth_unit.tcl $(UNIT_WORK) $(UNIT) $(UNIT_MARGIN) $(TOOL_THREADS) $(UNIT_PARAMS) $(RTL_FILES) \
+	  > $(UNIT_WORK)/synth.log 2>&1 || { tail -20 $(UNIT_WORK)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(UNIT_WORK)/synth.log
+	cat $(UNIT_WORK)/counts.txt
+	$(PYTHON) scripts/unit_cells.py --unit-netlist $(UNIT_WORK)/$(UNIT).v | tee $(UNIT_WORK)/parts.txt
