@@ -217,6 +217,34 @@ def write_table(by_unit, registers, by_part, lanes, netlist, total):
     return "\n".join(lines) + "\n"
 
 
+def register_group(name):
+    """A register's word: its name without bit index and cell suffix."""
+    name = name.split("$", 1)[0]
+    return re.sub(r"\[\d+\]", "", name)
+
+
+def unit_report(netlist, liberty, rows):
+    """Cells of one unit synthesized alone, by the register word that each feeds."""
+    cells = read_netlist(netlist)
+    owner = attribute(cells, output_pins(liberty))
+    by_word = collections.Counter()
+    flops = collections.Counter()
+    for name, (master, _) in cells.items():
+        if master.startswith("RM_"):
+            continue
+        word = register_group(owner[name])
+        by_word[word] += 1
+        if "dfrbp" in master:
+            flops[word] += 1
+    total = sum(by_word.values())
+    print(f"{'register word (cells feeding it)':48s} {'cells':>7s} {'flops':>6s}")
+    for word, count in by_word.most_common(rows):
+        print(f"{word:48s} {count:7d} {flops[word]:6d}")
+    rest = total - sum(count for _, count in by_word.most_common(rows))
+    print(f"{'other':48s} {rest:7d}")
+    print(f"{'total':48s} {total:7d} {sum(flops.values()):6d}")
+
+
 BEGIN = ".. unit-cells-begin"
 END = ".. unit-cells-end"
 
@@ -228,7 +256,13 @@ def main():
     parser.add_argument("--liberty", default=str(LIBERTY))
     parser.add_argument("--update", help="document whose marked table is replaced")
     parser.add_argument("--check", help="document whose marked table must equal this netlist's")
+    parser.add_argument("--unit-netlist", help="netlist of one unit synthesized alone: cells by register word")
+    parser.add_argument("--rows", type=int, default=30)
     args = parser.parse_args()
+
+    if args.unit_netlist:
+        unit_report(args.unit_netlist, args.liberty, args.rows)
+        return
 
     counts = dict(line.split() for line in open(args.counts) if line.strip())
     lanes = int(counts["lanes"])
