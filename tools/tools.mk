@@ -130,3 +130,31 @@ unit-synth:
 	grep -h "FLOW-040" $(UNIT_WORK)/synth.log
 	cat $(UNIT_WORK)/counts.txt
 	$(PYTHON) scripts/unit_cells.py --unit-netlist $(UNIT_WORK)/$(UNIT).v | tee $(UNIT_WORK)/parts.txt
+
+# A unit's netlist from unit-synth proved against the unit's RTL at UNIT_BASE (release
+# 1.0 by default), so that an area change shows no change of function. Registers that
+# keep their names pair; UNIT_EQUIV_MODE = settled lets registers that moved go free.
+UNIT_BASE ?= e30e346
+UNIT_EQUIV_MODE ?= replace
+UNIT_EQUIV_HINTS ?= 1
+UNIT_EQUIV_WORK ?= build/unit/$(UNIT)_equiv
+UNIT_EQUIV_BUDGET_S ?= 1800
+
+.PHONY: unit-equiv
+unit-equiv:
+	test -f $(UNIT_WORK)/$(UNIT).v || $(MAKE) --no-print-directory unit-synth
+	rm -rf $(UNIT_EQUIV_WORK)
+	mkdir -p $(UNIT_EQUIV_WORK)/in $(UNIT_EQUIV_WORK)/base
+	git archive $(UNIT_BASE) rtl design.json | tar -x -C $(UNIT_EQUIV_WORK)/base
+	cd $(UNIT_EQUIV_WORK)/base && $(GATESYN) ref --top $(UNIT) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach parameter,$(subst $(comma), ,$(filter-out -,$(UNIT_PARAMS))),-G $(parameter)) \
+	  --findings ../in/ref.findings -o ../in/ref.v \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	cp $(UNIT_WORK)/$(UNIT).v $(UNIT_EQUIV_WORK)/in/net.v
+	$(if $(filter 1,$(UNIT_EQUIV_HINTS)),cp -r $(UNIT_WORK)/stages $(UNIT_EQUIV_WORK)/in/stages)
+	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(UNIT_EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	  -e 's|@TOP@|$(UNIT)|' -e 's|@MODE@|$(UNIT_EQUIV_MODE)|' \
+	  -e "s|@HINTS@|$(if $(filter 1,$(UNIT_EQUIV_HINTS)),hints: ['in/stages'],)|" \
+	  tools/equiv/unit.yaml > $(UNIT_EQUIV_WORK)/job.yaml
+	cd "$$(realpath $(UNIT_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; exit $$status
