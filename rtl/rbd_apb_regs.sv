@@ -96,7 +96,7 @@ module rbd_apb_regs (
   // Acknowledge into the APB domain
   // It restarts at "high", so after an APB reset the held registers stay frozen
   // until the core has been seen to drop its acknowledge. That look comes at least
-  // two apb_clk periods after the reset began, later than the two clk periods in
+  // two apb_clk periods after the reset began, later than the three clk periods in
   // which the core can still act on a request it caught before the reset. An
   // interrupted write is thus carried out whole or not at all, and an APB reset,
   // which only lowers the request, never starts one.
