@@ -8,16 +8,28 @@ from .tables import LENGTH, TC_LIST, TS_LIST, AMPLITUDE_K, AMPLITUDE_SHIFT
 
 TARGET = Path("rtl/rbd_twiddle_pkg.sv")
 
+# The lanes hold entries 0 to 69 only and read T[139 - m] as the conjugate of T[m]
+HALF_LENGTH = (LENGTH + 1) // 2
+
 
 def literal(value):
     return f"-12'sd{-value}" if value < 0 else f"12'sd{value}"
 
 
-def table_function(name, entries):
-    lines = [f"  function automatic logic signed [11:0] {name}(input logic [7:0] index);",
+def check_symmetry():
+    """T[139 - m] = conj(T[m]), and no sine of -2048, whose negation would wrap."""
+    for m in range(1, LENGTH):
+        if TC_LIST[LENGTH - m] != TC_LIST[m] or TS_LIST[LENGTH - m] != -TS_LIST[m]:
+            raise SystemExit(f"twiddle table: T[{LENGTH - m}] is not the conjugate of T[{m}]")
+    if TS_LIST[0] != 0 or min(TS_LIST) < -2047:
+        raise SystemExit("twiddle table: a sine entry cannot be negated in 12 bits")
+
+
+def table_function(name, entries, width=8):
+    lines = [f"  function automatic logic signed [11:0] {name}(input logic [{width - 1}:0] index);",
              "    case (index)"]
     for k, value in enumerate(entries):
-        lines.append(f"      8'd{k}: {name} = {literal(value)};")
+        lines.append(f"      {width}'d{k}: {name} = {literal(value)};")
     lines += [f"      default: {name} = 12'sd0;",
               "    endcase",
               "  endfunction"]
@@ -38,11 +50,19 @@ def text():
     lines += table_function("twiddle_cos", TC_LIST)
     lines.append("")
     lines += table_function("twiddle_sin", TS_LIST)
+    lines += ["",
+              f"  // entries 0 to {HALF_LENGTH - 1}, since T[{LENGTH} - m] = conj(T[m])",
+              f"  localparam int HALF_LENGTH = {HALF_LENGTH};",
+              ""]
+    lines += table_function("twiddle_half_cos", TC_LIST[:HALF_LENGTH], 7)
+    lines.append("")
+    lines += table_function("twiddle_half_sin", TS_LIST[:HALF_LENGTH], 7)
     lines += ["", "endpackage"]
     return "\n".join(lines) + "\n"
 
 
 def main():
+    check_symmetry()
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true",
                         help="compare the package with the generator, writing nothing")

@@ -3,9 +3,11 @@
 // The lane tests one delay hypothesis h per round: it turns the broadcast product P(n) by the
 // phase ramp T[n h mod 139] and sums the 139 terms into C(h). In a cancellation sweep the same
 // multiplier rebuilds the lane's code from its stored amplitude A and the conjugate table entry
-// at (k_n + n h) mod 139, and the rebuilt sample goes to the cancel unit. The table index is
-// registered at E3 and the twiddle at E4, beside the product copy. The four real products follow
-// at E5, the rounded term at E6 and the accumulator at E7.
+// at (k_n + n h) mod 139, and the rebuilt sample goes to the cancel unit. The table holds
+// entries 0 to 69 and reads T[139 - m] as the conjugate of T[m], so the index is folded at E3
+// and the sine takes its sign at E4, beside the product copy. Each output's two real products
+// and its rounding are summed in one tree and registered at E5, the term is held at E6, and the
+// accumulator follows at E7.
 
 module rbd_lane
   import rbd_twiddle_pkg::*;
@@ -67,8 +69,11 @@ module rbd_lane
   logic [7:0]  phase_next;
   logic [8:0]  sweep_sum;
   logic [7:0]  table_index;
+  logic        table_mirror;
+  logic [6:0]  table_half_index;
 
-  logic [7:0]  index3;
+  logic [6:0]  index3;
+  logic        mirror3;
   logic        valid3;
   logic        valid4;
   logic        valid5;
@@ -86,10 +91,7 @@ module rbd_lane
   logic signed [11:0] ramp_sin;
   logic signed [13:0] operand_re;
   logic signed [13:0] operand_im;
-  logic signed [25:0] cos_re;
-  logic signed [25:0] sin_im;
-  logic signed [25:0] sin_re;
-  logic signed [25:0] cos_im;
+  logic signed [11:0] half_sin;
   logic signed [25:0] partial_re;
   logic signed [25:0] partial_im;
   logic signed [14:0] rounded_re;
@@ -138,6 +140,10 @@ module rbd_lane
       table_index = sweep_sum[7:0];
     end
   end
+
+  // Fold about m = 69.5
+  assign table_mirror = table_index > 8'd69;
+  assign table_half_index = table_mirror ? 7'(8'd139 - table_index) : table_index[6:0];
 
   // Clock gate
   assign gate_enable = step_go || valid3 || valid4 || valid5 || valid6 || entry_mine
@@ -201,38 +207,40 @@ module rbd_lane
     end
   end
 
-  // E3 table index
+  // E3 folded table index
   always_ff @(posedge lane_clk) begin
-    index3 <= table_index;
+    index3 <= table_half_index;
+    mirror3 <= table_mirror;
   end
 
-  // E4 twiddle; the sweep takes the conjugate entry
+  // E4 twiddle
+  // A mirrored entry and the sweep's conjugate each negate the sine, and together cancel.
+  // No sine entry is -2048, so the negation never wraps (the table generator checks it).
+  assign half_sin = twiddle_half_sin(index3);
+
   always_ff @(posedge lane_clk) begin
-    ramp_cos <= twiddle_cos(index3);
-    if (sweep_round) begin
-      ramp_sin <= -twiddle_sin(index3);
+    ramp_cos <= twiddle_half_cos(index3);
+    if (mirror3 ^ sweep_round) begin
+      ramp_sin <= -half_sin;
     end else begin
-      ramp_sin <= twiddle_sin(index3);
+      ramp_sin <= half_sin;
     end
   end
 
-  // E5 real products
+  // E5 complex product, rounded
+  // The sums are taken at the products' full 26 bits before the rounding, as two separate
+  // stages would take them, so the terms are exactly those of the reference model.
   assign operand_re = sweep_round ? accumulator_re[13:0] : product[27:14];
   assign operand_im = sweep_round ? accumulator_im[13:0] : product[13:0];
+  assign partial_re = operand_re * ramp_cos - operand_im * ramp_sin + 26'sd1024;
+  assign partial_im = operand_re * ramp_sin + operand_im * ramp_cos + 26'sd1024;
 
   always_ff @(posedge lane_clk) begin
-    cos_re <= operand_re * ramp_cos;
-    sin_im <= operand_im * ramp_sin;
-    sin_re <= operand_re * ramp_sin;
-    cos_im <= operand_im * ramp_cos;
+    rounded_re <= 15'(partial_re >>> 11);
+    rounded_im <= 15'(partial_im >>> 11);
   end
 
-  // E6 sums and rounding
-  assign partial_re = cos_re - sin_im;
-  assign partial_im = sin_re + cos_im;
-  assign rounded_re = 15'((partial_re + 26'sd1024) >>> 11);
-  assign rounded_im = 15'((partial_im + 26'sd1024) >>> 11);
-
+  // E6 term
   always_ff @(posedge lane_clk) begin
     term_re <= rounded_re;
     term_im <= rounded_im;
