@@ -56,6 +56,13 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set build_margin 2.0
 set_clock_uncertainty -setup [expr {0.215 + $build_margin}] [get_clocks clk]
 
+# The lanes' registers get 0.5 ns. With their products summed in one tree at E5, the
+# full margin cost about 470 cells a lane, and at 0.5 ns the lanes still had 0.66 ns of
+# placed slack at the slow corner (run record r06). LANE_MARGIN overrides it for such steps.
+set lane_margin [expr {[info exists ::env(LANE_MARGIN)] ? $::env(LANE_MARGIN) : 0.5}]
+set lane_registers [get_cells -filter "ref_name == register" g_lane*]
+set_path_margin -setup [expr {$lane_margin - $build_margin}] -to $lane_registers
+
 # Build
 file delete -force $out/stages
 synthesize -stages $out/stages

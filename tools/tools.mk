@@ -155,6 +155,7 @@ unit-equiv:
 	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(UNIT_EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
 	  -e 's|@TOP@|$(UNIT)|' -e 's|@MODE@|$(UNIT_EQUIV_MODE)|' \
 	  -e "s|@HINTS@|$(if $(filter 1,$(UNIT_EQUIV_HINTS)),hints: ['in/stages'],)|" \
+	  -e "s|@RESET@|$(if $(filter settled,$(UNIT_EQUIV_MODE)),,reset: {rst_n: 0}\nreset_cycles: 4)|" \
 	  tools/equiv/unit.yaml > $(UNIT_EQUIV_WORK)/job.yaml
 	cd "$$(realpath $(UNIT_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
