@@ -35,6 +35,30 @@ report_tns -digits 3
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# worst setup slack into each unit's registers
+proc report_unit_slack {} {
+  set registers [all_registers -cells]
+  foreach unit {g_lane u_product u_cancel u_power u_peak_search u_decoder u_sequencer u_tone_input u_result u_regs u_mbist} {
+    set cells {}
+    foreach cell $registers {
+      if {[string match "${unit}*" [get_full_name $cell]]} {
+        lappend cells $cell
+      }
+    }
+    set pins [get_pins -of_objects $cells -filter "direction == input"]
+    set data_pins {}
+    foreach pin $pins {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend data_pins $pin
+      }
+    }
+    set paths [find_timing_paths -to $data_pins -path_delay max]
+    puts [format "unit slack %-14s %8.3f  %s" $unit [get_property [lindex $paths 0] slack] \
+      [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  }
+}
+report_unit_slack
+
 # global route as an estimate of overflow
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion \
@@ -44,4 +68,5 @@ puts "after global route:"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 3
+report_unit_slack
 write_guides $::env(RESULTS_DIR)/3_place.guide
