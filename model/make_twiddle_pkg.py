@@ -23,6 +23,11 @@ def check_symmetry():
             raise SystemExit(f"twiddle table: T[{LENGTH - m}] is not the conjugate of T[{m}]")
     if TS_LIST[0] != 0 or min(TS_LIST) < -2047:
         raise SystemExit("twiddle table: a sine entry cannot be negated in 12 bits")
+    # The lane sums two products and the rounding constant in 26 bits, which holds the
+    # true sum only while 8192 (|Tc| + |Ts|) + 1024 stays below 2^25.
+    largest = 8192 * max(abs(c) + abs(s) for c, s in zip(TC_LIST, TS_LIST)) + 1024
+    if largest >= 2 ** 25:
+        raise SystemExit(f"twiddle table: a lane sum reaches {largest}, beyond 26 bits")
 
 
 def table_function(name, entries, width=8):
