@@ -56,12 +56,23 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set build_margin 2.0
 set_clock_uncertainty -setup [expr {0.215 + $build_margin}] [get_clocks clk]
 
-# The lanes' registers get 0.5 ns. With their products summed in one tree at E5, the
-# full margin cost about 470 cells a lane, and at 0.5 ns the lanes still had 0.66 ns of
-# placed slack at the slow corner (run record r06). LANE_MARGIN overrides it for such steps.
-set lane_margin [expr {[info exists ::env(LANE_MARGIN)] ? $::env(LANE_MARGIN) : 0.5}]
-set lane_registers [get_cells -filter "ref_name == register" g_lane*]
-set_path_margin -setup [expr {$lane_margin - $build_margin}] -to $lane_registers
+# Margin by unit
+# The product and cancel units hold the block's worst setup paths and keep the full
+# margin, as do the power unit and peak search, whose east-side paths to the profile
+# macros lost over 1 ns from placement to the trial global route. The lanes and the
+# units with a nanosecond or more of placed slack get 0.5 ns. With the lanes' products
+# summed in one tree at E5, the full margin cost them about 470 cells a lane (run record
+# r06). Paths take the margin of the unit that they end in.
+set reduced_margin [expr {[info exists ::env(REDUCED_MARGIN)] ? $::env(REDUCED_MARGIN) : 0.5}]
+set reduced_units {g_lane u_decoder u_sequencer u_tone_input u_result u_regs u_mbist}
+set reduced_registers {}
+foreach register [get_cells -filter "ref_name == register" *] {
+    set unit [lindex [split [get_full_name $register] .] 0]
+    if {[lsearch -exact $reduced_units [regsub {\[\d+\]$} $unit {}]] >= 0} {
+        lappend reduced_registers $register
+    }
+}
+set_path_margin -setup [expr {$reduced_margin - $build_margin}] -to $reduced_registers
 
 # Build
 file delete -force $out/stages
