@@ -20,6 +20,14 @@ signoff/rbd_top.toml --release` then passed on the same build with nothing
 open. The RTL is the one frozen at commit e82247c. Later commits change only
 documents, records and the way two report scripts name their source folders.
 
+## Release 1.1 in progress
+
+Release 1.1 recovers area with the same function, schedule and bench (specification,
+section Size and lane count). It is in progress on `main` from commit 99500ff: the
+lanes sum each output's two products in one tree and fold the twiddle table, and
+synthesis now gives most units a smaller build margin. Until it is signed off, the
+figures below are those of release 1.0, which stays buildable from tag `v1.0`.
+
 ## Targets and results
 
 Measured on the layout of run r05 by its whole sign-off run (record
