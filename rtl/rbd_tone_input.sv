@@ -114,6 +114,9 @@ module rbd_tone_input (
   logic                  make_error;
   logic [3:0]            error_reason;
   logic [7:0]            error_tag;
+  logic                  err_seen;
+  logic [7:0]            err_tag;
+  logic [1:0]            err_reason;
   logic                  drop_open;
   logic                  action_ok;
 
@@ -322,17 +325,13 @@ module rbd_tone_input (
       br_wr_men <= 1'b0;
       rng_wr_set <= 1'b0;
       rng_wr_addr <= 8'd0;
-      br_wr_addr <= 8'd0;
       rng_load <= 1'b0;
       br_load <= 1'b0;
       rng_load_set <= 1'b0;
       br_load_half <= 1'b0;
-      rng_load_tag <= 8'd0;
-      br_load_tag <= 8'd0;
       rng_full <= 1'b0;
       br_full <= 1'b0;
       rng_full_set <= 1'b0;
-      br_full_half <= 1'b0;
     end else begin
       rng_wr_men <= write_fire & ~(do_open ? beat_kind : open_kind);
       br_wr_men <= write_fire & (do_open ? beat_kind : open_kind);
@@ -343,32 +342,41 @@ module rbd_tone_input (
       if (write_fire) begin
         rng_wr_set <= do_open ? set_pick : open_index;
         rng_wr_addr <= write_addr;
-        br_wr_addr <= write_addr;
       end
       if (action_ok && do_open) begin
         rng_load_set <= set_pick;
         br_load_half <= half_pick;
-        rng_load_tag <= beat_tag;
-        br_load_tag <= beat_tag;
       end
       if (action_ok && do_complete) begin
         rng_full_set <= open_index;
-        br_full_half <= open_index;
       end
     end
   end
 
+  // Both buffer kinds take one address register, and the opening loads the tag register
+  // in the same cycle as the load pulses
+  assign br_wr_addr = rng_wr_addr;
+  assign rng_load_tag = open_tag;
+  assign br_load_tag = open_tag;
+  assign br_full_half = rng_full_set;
+
   // Error record and flags
+  // Only the tag and the low two reason bits vary, and the type field reads 0 from reset to
+  // the first error and E after it, so one flag drives its three set bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
-      err_data <= 64'd0;
+      err_seen <= 1'b0;
+      err_tag <= 8'd0;
+      err_reason <= 2'd0;
       framing_flag <= 1'b0;
       stray_flag <= 1'b0;
     end else begin
       if (action_ok && make_error) begin
         err_valid <= 1'b1;
-        err_data <= {4'hE, error_tag, error_reason, 48'd0};
+        err_seen <= 1'b1;
+        err_tag <= error_tag;
+        err_reason <= error_reason[1:0];
       end else if (err_ready) begin
         err_valid <= 1'b0;
       end
@@ -376,6 +384,8 @@ module rbd_tone_input (
       stray_flag <= consume & do_stray;
     end
   end
+
+  assign err_data = {{3{err_seen}}, 1'b0, err_tag, 2'b00, err_reason, 48'd0};
 
   assign skid_full = front_valid | skid_valid;
 
