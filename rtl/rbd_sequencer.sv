@@ -101,7 +101,7 @@ module rbd_sequencer #(
   localparam logic [7:0] LANE_STEP = 8'(LANES);
   localparam logic [3:0] DRAIN_CYCLES = 4'd10;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [3:0] {
     IDLE,
     PASS_START,
     PASS_RUN,
@@ -120,16 +120,16 @@ module rbd_sequencer #(
     REPORT
   } state_t;
 
-  localparam logic [3:0] PHASE_IDLE = 4'd0;
-  localparam logic [3:0] PHASE_PASS1 = 4'd1;
-  localparam logic [3:0] PHASE_SEARCH1 = 4'd2;
-  localparam logic [3:0] PHASE_CANCEL = 4'd3;
-  localparam logic [3:0] PHASE_PASS2 = 4'd4;
-  localparam logic [3:0] PHASE_SEARCH2 = 4'd5;
-  localparam logic [3:0] PHASE_REPORT = 4'd6;
+  localparam logic [2:0] PHASE_IDLE = 3'd0;
+  localparam logic [2:0] PHASE_PASS1 = 3'd1;
+  localparam logic [2:0] PHASE_SEARCH1 = 3'd2;
+  localparam logic [2:0] PHASE_CANCEL = 3'd3;
+  localparam logic [2:0] PHASE_PASS2 = 3'd4;
+  localparam logic [2:0] PHASE_SEARCH2 = 3'd5;
+  localparam logic [2:0] PHASE_REPORT = 3'd6;
 
   state_t      state;
-  logic [3:0]  phase;
+  logic [2:0]  phase;
 
   // Configuration shadows
   logic [7:0]  shadow_ncs [2];
@@ -155,8 +155,13 @@ module rbd_sequencer #(
   logic [3:0]  limit_flags;
   logic        record_free;
   logic        record_take;
+  logic [1:0]  record_type;
+  logic [23:0] record_head;
+  logic [31:0] record_value;
+  logic [7:0]  read_base;
 
   assign record_free = !rrec_valid || rrec_ready;
+  assign read_base = (state == SWEEP_RUN) ? sweep_reads : tone_count;
 
   // Shadows, loaded in the cycle the first beat is written
   always_ff @(posedge clk) begin
@@ -226,7 +231,9 @@ module rbd_sequencer #(
       records_sent <= 8'd0;
       limit_flags <= 4'd0;
       rrec_valid <= 1'b0;
-      rrec_data <= 64'd0;
+      record_type <= 2'd0;
+      record_head <= 24'd0;
+      record_value <= 32'd0;
       record_take <= 1'b0;
     end else begin
       step_valid <= 1'b0;
@@ -273,7 +280,7 @@ module rbd_sequencer #(
           step_first <= (tone_count == 8'd0);
           step_last <= (tone_count == 8'd138);
           read_men <= 1'b1;
-          read_addr <= tone_count + 8'd2;
+          read_addr <= read_base + 8'd2;
           pass_timer <= pass_timer + 16'd1;
           if (tone_count != 8'd138) begin
             tone_count <= tone_count + 8'd1;
@@ -324,7 +331,9 @@ module rbd_sequencer #(
           if (detect_valid && !record_take && record_free) begin
             record_take <= 1'b1;
             rrec_valid <= 1'b1;
-            rrec_data <= {4'h1, tag, second_pass, slot, detect_code, detect_offset, 4'h0, detect_value};
+            record_type <= 2'd1;
+            record_head <= {tag, second_pass, slot, detect_code, detect_offset};
+            record_value <= detect_value;
             records_sent <= records_sent + 8'd1;
           end
           if (search_done) begin
@@ -401,7 +410,7 @@ module rbd_sequencer #(
           step_first <= (tone_count == 8'd0);
           step_last <= (tone_count == 8'd138);
           read_men <= 1'b1;
-          read_addr <= tone_count + 8'd2;
+          read_addr <= read_base + 8'd2;
           if (tone_count != 8'd138) begin
             tone_count <= tone_count + 8'd1;
           end else begin
@@ -443,7 +452,7 @@ module rbd_sequencer #(
           end
           if (read_delay[3]) begin
             read_men <= 1'b1;
-            read_addr <= sweep_reads + 8'd2;
+            read_addr <= read_base + 8'd2;
             sweep_reads <= sweep_reads + 8'd1;
           end
           if (sweep_reads == 8'd139) begin
@@ -472,7 +481,9 @@ module rbd_sequencer #(
         REPORT: begin
           if (record_free) begin
             rrec_valid <= 1'b1;
-            rrec_data <= {4'h2, tag, records_sent, limit_flags, 40'd0};
+            record_type <= 2'd2;
+            record_head <= {tag, records_sent, limit_flags, 4'h0};
+            record_value <= 32'd0;
             rng_release[current] <= 1'b1;
             processing <= 1'b0;
             phase <= PHASE_IDLE;
@@ -489,7 +500,10 @@ module rbd_sequencer #(
     end
   end
 
-  assign status_phase = phase;
+  // The type's top two bits and the four bits under the offset are zero in every record
+  assign rrec_data = {2'b00, record_type, record_head, 4'h0, record_value};
+
+  assign status_phase = {1'b0, phase};
   assign detect_ready = record_take || cancel_take;
   assign limit_found = (state == SEARCH_WAIT) && search_done && search_limit;
   assign status_entries = group_size;
