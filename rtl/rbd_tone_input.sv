@@ -114,11 +114,15 @@ module rbd_tone_input (
   logic                  make_error;
   logic [3:0]            error_reason;
   logic [7:0]            error_tag;
+  logic                  error_load;
+  logic                  error_clk;
   logic                  err_seen;
   logic [7:0]            err_tag;
   logic [1:0]            err_reason;
   logic                  drop_open;
   logic                  action_ok;
+  logic                  open_load;
+  logic                  open_clk;
 
   logic                  write_fire;
   logic                  write_clk;
@@ -238,16 +242,10 @@ module rbd_tone_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
-      open_kind <= 1'b0;
-      open_index <= 1'b0;
-      open_tag <= 8'd0;
       count <= 8'd0;
     end else if (action_ok) begin
       if (do_open) begin
         open <= 1'b1;
-        open_kind <= beat_kind;
-        open_index <= beat_kind ? half_pick : set_pick;
-        open_tag <= beat_tag;
         count <= 8'd1;
       end else if (do_write) begin
         count <= count + 8'd1;
@@ -255,6 +253,32 @@ module rbd_tone_input (
       if (do_complete || drop_open) begin
         open <= 1'b0;
       end
+    end
+  end
+
+  // Opening registers
+  assign open_load = action_ok & do_open;
+
+  rbd_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_load),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_kind <= 1'b0;
+      open_index <= 1'b0;
+      open_tag <= 8'd0;
+      rng_load_set <= 1'b0;
+      br_load_half <= 1'b0;
+    end else begin
+      open_kind <= beat_kind;
+      open_index <= beat_kind ? half_pick : set_pick;
+      open_tag <= beat_tag;
+      rng_load_set <= set_pick;
+      br_load_half <= half_pick;
     end
   end
 
@@ -319,16 +343,26 @@ module rbd_tone_input (
   assign rng_wr_data = write_data;
   assign br_wr_data = write_data;
 
+  // Both buffer kinds share one address register, loaded with the data on the write clock
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rng_wr_set <= 1'b0;
+      rng_wr_addr <= 8'd0;
+    end else begin
+      rng_wr_set <= do_open ? set_pick : open_index;
+      rng_wr_addr <= write_addr;
+    end
+  end
+
+  assign br_wr_addr = rng_wr_addr;
+
+  // Load and completion pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rng_wr_men <= 1'b0;
       br_wr_men <= 1'b0;
-      rng_wr_set <= 1'b0;
-      rng_wr_addr <= 8'd0;
       rng_load <= 1'b0;
       br_load <= 1'b0;
-      rng_load_set <= 1'b0;
-      br_load_half <= 1'b0;
       rng_full <= 1'b0;
       br_full <= 1'b0;
       rng_full_set <= 1'b0;
@@ -339,49 +373,53 @@ module rbd_tone_input (
       br_load <= action_ok & do_open & beat_kind;
       rng_full <= action_ok & do_complete & ~open_kind;
       br_full <= action_ok & do_complete & open_kind;
-      if (write_fire) begin
-        rng_wr_set <= do_open ? set_pick : open_index;
-        rng_wr_addr <= write_addr;
-      end
-      if (action_ok && do_open) begin
-        rng_load_set <= set_pick;
-        br_load_half <= half_pick;
-      end
       if (action_ok && do_complete) begin
         rng_full_set <= open_index;
       end
     end
   end
 
-  // Both buffer kinds take one address register, and the opening loads the tag register
-  // in the same cycle as the load pulses
-  assign br_wr_addr = rng_wr_addr;
   assign rng_load_tag = open_tag;
   assign br_load_tag = open_tag;
   assign br_full_half = rng_full_set;
 
   // Error record and flags
-  // Only the tag and the low two reason bits vary, and the type field reads 0 from reset to
-  // the first error and E after it, so one flag drives its three set bits.
+  assign error_load = action_ok & make_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
-      err_seen <= 1'b0;
-      err_tag <= 8'd0;
-      err_reason <= 2'd0;
       framing_flag <= 1'b0;
       stray_flag <= 1'b0;
     end else begin
-      if (action_ok && make_error) begin
+      if (error_load) begin
         err_valid <= 1'b1;
-        err_seen <= 1'b1;
-        err_tag <= error_tag;
-        err_reason <= error_reason[1:0];
       end else if (err_ready) begin
         err_valid <= 1'b0;
       end
-      framing_flag <= action_ok & make_error;
+      framing_flag <= error_load;
       stray_flag <= consume & do_stray;
+    end
+  end
+
+  rbd_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  // Only the tag and the low two reason bits vary, and the type field reads 0 from reset to
+  // the first error and E after it, so one flag drives its three set bits.
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_seen <= 1'b0;
+      err_tag <= 8'd0;
+      err_reason <= 2'd0;
+    end else begin
+      err_seen <= 1'b1;
+      err_tag <= error_tag;
+      err_reason <= error_reason[1:0];
     end
   end
 
