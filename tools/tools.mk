@@ -139,6 +139,11 @@ UNIT_EQUIV_MODE ?= replace
 UNIT_EQUIV_HINTS ?= 1
 UNIT_EQUIV_WORK ?= build/unit/$(UNIT)_equiv
 UNIT_EQUIV_BUDGET_S ?= 1800
+# inputs held in the proof, such as scan_en: 0 for a unit whose new clock gates pass
+# every edge in scan, where release 1.0 held its registers by multiplexers
+UNIT_EQUIV_CONSTANTS ?=
+# inputs that the release 1.0 unit lacks, tied low in the netlist, such as scan_en=0
+UNIT_EQUIV_TIE ?=
 
 .PHONY: unit-equiv
 unit-equiv:
@@ -150,11 +155,12 @@ unit-equiv:
 	  $(foreach parameter,$(subst $(comma), ,$(filter-out -,$(UNIT_PARAMS))),-G $(parameter)) \
 	  --findings ../in/ref.findings -o ../in/ref.v \
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-	cp $(UNIT_WORK)/$(UNIT).v $(UNIT_EQUIV_WORK)/in/net.v
+	$(PYTHON) tools/equiv/remove_ports.py $(UNIT) $(UNIT_EQUIV_TIE) < $(UNIT_WORK)/$(UNIT).v > $(UNIT_EQUIV_WORK)/in/net.v
 	$(if $(filter 1,$(UNIT_EQUIV_HINTS)),cp -r $(UNIT_WORK)/stages $(UNIT_EQUIV_WORK)/in/stages)
 	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(UNIT_EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
 	  -e 's|@TOP@|$(UNIT)|' -e 's|@MODE@|$(UNIT_EQUIV_MODE)|' \
 	  -e "s|@HINTS@|$(if $(filter 1,$(UNIT_EQUIV_HINTS)),hints: ['in/stages'],)|" \
+	  -e "s|@CONSTANTS@|$(if $(UNIT_EQUIV_CONSTANTS),constants: {$(UNIT_EQUIV_CONSTANTS)},)|" \
 	  -e "s|@RESET@|$(if $(filter settled,$(UNIT_EQUIV_MODE)),,reset: {rst_n: 0}\nreset_cycles: 4)|" \
 	  tools/equiv/unit.yaml > $(UNIT_EQUIV_WORK)/job.yaml
 	cd "$$(realpath $(UNIT_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
