@@ -11,6 +11,7 @@ module rbd_sequencer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Live configuration
   input  logic [7:0]   cfg_ncs,
@@ -164,13 +165,21 @@ module rbd_sequencer #(
   assign read_base = (state == SWEEP_RUN) ? sweep_reads : tone_count;
 
   // Shadows, loaded in the cycle the first beat is written
-  always_ff @(posedge clk) begin
-    if (rng_load) begin
-      shadow_ncs[rng_load_set] <= cfg_ncs;
-      shadow_root[rng_load_set] <= cfg_root;
-      shadow_scale[rng_load_set] <= cfg_scale;
-      shadow_factor[rng_load_set] <= cfg_factor;
-      shadow_tag[rng_load_set] <= rng_load_tag;
+  logic [1:0] shadow_clk;
+
+  for (genvar i = 0; i < 2; i++) begin : gen_shadow
+    rbd_clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (rng_load && (rng_load_set == i)),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk[i])
+    );
+    always_ff @(posedge shadow_clk[i]) begin
+      shadow_ncs[i] <= cfg_ncs;
+      shadow_root[i] <= cfg_root;
+      shadow_scale[i] <= cfg_scale;
+      shadow_factor[i] <= cfg_factor;
+      shadow_tag[i] <= rng_load_tag;
     end
   end
 

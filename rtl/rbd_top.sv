@@ -341,6 +341,7 @@ module rbd_top #(
   ) u_sequencer (
     .clk             (group_clk[0]),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cfg_ncs         (cfg_ncs),
     .cfg_root        (cfg_root),
     .cfg_scale       (cfg_scale),
