@@ -159,3 +159,71 @@ unit-equiv:
 	  tools/equiv/unit.yaml > $(UNIT_EQUIV_WORK)/job.yaml
 	cd "$$(realpath $(UNIT_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
+
+# The lane proved against release 1.0's lane (UNIT_BASE), both inside rbd_lane_legal, which
+# holds the two inputs that index the twiddle table in 0 to 138 as rbd_top does. Its file gives
+# the reason for each mapping; the proof covers no other input values. The candidate is
+# synthesized from LANE_EQUIV_RTL, a copy of rtl/ by default the checkout's own.
+LANE_EQUIV_RTL ?= rtl
+LANE_EQUIV_MARGIN ?= 1.0
+LANE_EQUIV_WORK ?= build/lane_equiv
+LANE_EQUIV_BUDGET_S ?= 1800
+LANE_HARNESS = tools/equiv/rbd_lane_legal.sv
+
+.PHONY: lane-equiv
+lane-equiv:
+	rm -rf $(LANE_EQUIV_WORK)
+	mkdir -p $(LANE_EQUIV_WORK)/synth $(LANE_EQUIV_WORK)/in $(LANE_EQUIV_WORK)/base
+	nice $(GATESYN) tools/synth_unit.tcl $(LANE_EQUIV_WORK)/synth rbd_lane_legal $(LANE_EQUIV_MARGIN) $(TOOL_THREADS) - \
+	  $(patsubst rtl/%,$(LANE_EQUIV_RTL)/%,$(RTL_FILES)) $(LANE_HARNESS) \
+	  > $(LANE_EQUIV_WORK)/synth/synth.log 2>&1 || { tail -20 $(LANE_EQUIV_WORK)/synth/synth.log; exit 1; }
+	cat $(LANE_EQUIV_WORK)/synth/counts.txt
+	git archive $(UNIT_BASE) rtl design.json | tar -x -C $(LANE_EQUIV_WORK)/base
+	cp $(LANE_HARNESS) $(LANE_EQUIV_WORK)/base/
+	cd $(LANE_EQUIV_WORK)/base && $(GATESYN) ref --top rbd_lane_legal $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --findings ../in/ref.findings -o ../in/ref.v \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(notdir $(LANE_HARNESS))
+	cp $(LANE_EQUIV_WORK)/synth/rbd_lane_legal.v $(LANE_EQUIV_WORK)/in/net.v
+	cp -r $(LANE_EQUIV_WORK)/synth/stages $(LANE_EQUIV_WORK)/in/stages
+	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(LANE_EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	  -e 's|@TOP@|rbd_lane_legal|' -e 's|@MODE@|replace|' -e "s|@HINTS@|hints: ['in/stages']|" \
+	  -e 's|@RESET@|reset: {rst_n: 0}\nreset_cycles: 4|' \
+	  tools/equiv/unit.yaml > $(LANE_EQUIV_WORK)/job.yaml
+	cd "$$(realpath $(LANE_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; exit $$status
+
+# The two parts of the lane that changed since UNIT_BASE, each proved against its release 1.0
+# form without the stage registers, which both forms load on every lane clock: the table fold
+# from the E3 index to the E4 twiddle (every index 0 to 138, the input taken mod 139, in both
+# round kinds) and the product from the E4 registers to the E6 term. Both sides are written
+# from their RTL, the candidate mapped to Yosys's gate cells, which eqcheck needs. The tables
+# come from each version's package; LANE_PIECES_DIR names another folder of the candidate's parts.
+LANE_PIECES_WORK ?= build/lane_pieces
+LANE_PIECES_DIR ?= tools/equiv
+LANE_PIECES_BUDGET_S ?= 900
+LANE_PIECES = fold term
+STDCELL_LIB = $(word 1,$(SLOW_LIBS))
+
+.PHONY: lane-pieces-equiv
+lane-pieces-equiv:
+	rm -rf $(LANE_PIECES_WORK)
+	mkdir -p $(LANE_PIECES_WORK)/in $(LANE_PIECES_WORK)/base
+	git archive $(UNIT_BASE) rtl/rbd_twiddle_pkg.sv | tar -x -C $(LANE_PIECES_WORK)/base
+	for piece in $(LANE_PIECES); do \
+	  $(GATESYN) ref --top lane_$${piece}_release --lib $(STDCELL_LIB) --findings $(LANE_PIECES_WORK)/in/$${piece}_ref.findings \
+	    -o $(LANE_PIECES_WORK)/in/$${piece}_ref.v $(LANE_PIECES_WORK)/base/rtl/rbd_twiddle_pkg.sv tools/equiv/lane_$${piece}_release.sv \
+	    > $(LANE_PIECES_WORK)/$${piece}_ref.log 2>&1 || exit 1; \
+	  $(GATESYN) ref --top lane_$${piece} --lib $(STDCELL_LIB) --findings $(LANE_PIECES_WORK)/$${piece}_cand.findings \
+	    -o $(LANE_PIECES_WORK)/$${piece}_cand.v $(LANE_EQUIV_RTL)/rbd_twiddle_pkg.sv $(LANE_PIECES_DIR)/lane_$${piece}.sv \
+	    > $(LANE_PIECES_WORK)/$${piece}_cand.log 2>&1 || exit 1; \
+	  TMPDIR=/tmp yosys -q -l $(LANE_PIECES_WORK)/$${piece}_gates.log -p "read_verilog -sv -icells $(LANE_PIECES_WORK)/$${piece}_cand.v; \
+	    hierarchy -top lane_$${piece}; techmap; setundef -zero; opt_clean; \
+	    write_verilog -noattr -noexpr $(LANE_PIECES_WORK)/in/$${piece}_cand.v" || exit 1; \
+	  sed -e "s|@LIBERTY@|'$(STDCELL_LIB)'|" -e "s|@PIECE@|$$piece|g" -e "s|@TOP@|lane_$$piece|g" \
+	    -e 's|@BUDGET@|$(LANE_PIECES_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    tools/equiv/piece.yaml > $(LANE_PIECES_WORK)/$$piece.yaml; \
+	done
+	cd "$$(realpath $(LANE_PIECES_WORK))" && failed=0; for piece in $(LANE_PIECES); do \
+	  nice $(EQCHECK) --config $$piece.yaml > $$piece.run 2>&1 || failed=1; \
+	  echo "$$piece: $$(grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $$piece.run || echo 'no verdict')"; \
+	done; exit $$failed
