@@ -30,6 +30,13 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n apb_rst_n test_mode scan_en scan_in[*] tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*] res_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_load 0.02 [all_outputs]
 
+# Design rules
+# Sign-off reads a slow edge on a long wire up to 0.4 ns later than the layout's own
+# extraction does, so the layout keeps every edge under 1 ns and every load 50 fF
+# inside the cells' own limits.
+set_max_transition 1.0 [current_design]
+set_max_capacitance 0.25 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
