@@ -1,4 +1,4 @@
-# ECO edits: delay cells on the chain inputs that the APB registers drive
+# ECO edits: delay cells where hold is short of its margin
 
 # In shift the APB registers take group 3's clock through the test clock mux. At the
 # fast corner sign-off reads that branch later against group 3 than the flow's own
@@ -27,3 +27,89 @@ foreach pin $chain_inputs {
   incr index
 }
 puts "eco: $index chain inputs from APB registers given a delay cell"
+
+# Macro inputs
+# Hold into the SRAM pins is mostly the macros' own hold time at the fast corner, and
+# sign-off's extraction read the worst data pin 0.011 ns short of 2% of the period
+# (run record r05). Each macro input under 0.25 ns of hold slack here gets a delay cell
+# beside its pin.
+set macro_cell sg13g2_dlygate4sd1_1
+set macro_limit 0.25
+set macro_inputs {}
+foreach macro [get_cells -filter "ref_name =~ RM_*" *] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[regexp {/A_(DIN|BM|ADDR)\[} [get_full_name $pin]] && [get_property $pin slack_min] < $macro_limit} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+
+set index 0
+foreach pin $macro_inputs {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMin] - 4000}]]]
+  insert_buffer -buffer_cell $macro_cell -load_pins $pin -buffer_name macro_hold_delay_${index}_buffer \
+    -net_name macro_hold_delay_$index -location $location
+  incr index
+}
+puts "eco: $index macro inputs given a delay cell"
+
+# APB inputs and scan enable
+# Both may change right at the mean clock arrival, and their paths to the first
+# registers are short. One delay cell behind each pin takes the APB inputs past 2% of
+# the apb_clk period and scan_en past 2% of the shift group period. Their setup has
+# over 10 ns to spare.
+set port_cell sg13g2_dlygate4sd3_1
+set index 0
+foreach port [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en}] {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set first [[ord::get_db_block] findInst [get_full_name [[lindex $loads 0] instance]]]
+  lassign [$first getLocation] x y
+
+  # The scan enable tree's root buffer is held against repair, and is released only
+  # while the delay cell goes in before it.
+  set held {}
+  foreach load $loads {
+    set inst [[ord::get_db_block] findInst [get_full_name [$load instance]]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  insert_buffer -buffer_cell $port_cell -load_pins $loads -buffer_name port_hold_delay_${index}_buffer \
+    -net_name port_hold_delay_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  incr index
+}
+puts "eco: $index input ports given a delay cell"
+
+# Input buffers
+# Timing repair at placement can split a port's buffer from its net and leave the
+# port driving a register directly, which sign-off counts as a port without a buffer.
+# Each input whose net reaches any cell but a buffer gets a buffer before all its loads.
+set port_buffer sg13g2_buf_2
+set index 0
+foreach port [get_ports -filter "direction == input"] {
+  if {[lsearch -exact {clk apb_clk} [get_full_name $port]] >= 0} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set logic 0
+  foreach load $loads {
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property [$load instance] ref_name]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set first [[ord::get_db_block] findInst [get_full_name [[lindex $loads 0] instance]]]
+  lassign [$first getLocation] x y
+  insert_buffer -buffer_cell $port_buffer -load_pins $loads -buffer_name port_input_${index}_buffer \
+    -net_name port_input_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr index
+}
+puts "eco: $index input ports given a buffer"
