@@ -50,7 +50,7 @@ UNITS = [
 # lane registers -> part of the lane
 LANE_PARTS = [
     (r"(ramp_cos|ramp_sin|index3|phase)\b", "twiddle table and phase"),
-    (r"(cos_re|cos_im|sin_re|sin_im|term_re|term_im)\b", "complex multiplier"),
+    (r"(rounded_re|rounded_im|term_re|term_im)\b", "complex multiplier"),
     (r"accumulator_(re|im)\b", "accumulators"),
     (r"(result|rebuilt)\b", "result and rebuild select"),
 ]
