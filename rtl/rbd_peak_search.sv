@@ -81,8 +81,11 @@ module rbd_peak_search (
 
   // Sum and threshold
   logic [39:0] total;
-  logic [43:0] scaled_low;
-  logic [43:0] scaled_high;
+  logic        sum_done;
+  logic        multiply_run;
+  logic [1:0]  multiply_digit;
+  logic [1:0]  factor_digit;
+  logic [47:0] partial;
   logic [47:0] scaled_total;
   logic [8:0]  window_end;
   logic [7:0]  base;
@@ -273,8 +276,35 @@ module rbd_peak_search (
     end
   end
 
-  // Sum of the profile; the window maximum is a single 32-bit compare. The threshold S F and
-  // the weighted maximum 2224 v are registered products, which are ready by the test state.
+  // Threshold S F, two factor bits a step from the top, in the four cycles after the sum. The
+  // first window test comes at least seven cycles after the sum is complete.
+  assign sum_done = (state == SUM) && !reading && valid2 && last2;
+  assign factor_digit = threshold_factor[2*multiply_digit +: 2];
+  assign partial = (factor_digit[1] ? {7'd0, total, 1'b0} : 48'd0) + (factor_digit[0] ? {8'd0, total} : 48'd0);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_run <= 1'b0;
+      multiply_digit <= 2'd0;
+    end else if (sum_done) begin
+      multiply_run <= 1'b1;
+      multiply_digit <= 2'd3;
+    end else if (multiply_run) begin
+      multiply_digit <= multiply_digit - 2'd1;
+      if (multiply_digit == 2'd0) begin
+        multiply_run <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (multiply_run) begin
+      scaled_total <= ((multiply_digit == 2'd3) ? 48'd0 : {scaled_total[45:0], 2'b00}) + partial;
+    end
+  end
+
+  // Sum of the profile; the window maximum is a single 32-bit compare. The weighted maximum
+  // 2224 v is a registered product, which is ready by the test state.
   always_ff @(posedge unit_clk) begin
     if (valid2 && state == SUM) begin
       if (first2) begin
@@ -289,9 +319,6 @@ module rbd_peak_search (
         peak <= addr2;
       end
     end
-    scaled_low <= 44'(total) * 44'(threshold_factor[3:0]);
-    scaled_high <= 44'(total) * 44'(threshold_factor[7:4]);
-    scaled_total <= {4'd0, scaled_low} + {scaled_high, 4'd0};
     weighted <= 44'(maximum) * 44'd2224;
   end
 
