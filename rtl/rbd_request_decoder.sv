@@ -458,9 +458,11 @@ module rbd_request_decoder (
   logic [36:0] total;
   logic [31:0] best_energy;
   logic [4:0]  best_preamble;
+  logic [7:0]  threshold_high;
   logic [44:0] threshold;
-  logic [3:0]  multiply_count;
+  logic [5:0]  multiply_count;
   logic        multiply_run;
+  logic [8:0]  multiply_sum;
   logic [40:0] scaled_energy;
   logic [4:0]  detections;
   logic [30:0] best_message;
@@ -499,14 +501,19 @@ module rbd_request_decoder (
 
   assign scaled_energy = {1'b0, energy, 8'd0} + {2'd0, energy, 7'd0};
 
+  // The sum shifts out of its own register as the multiplier of total x factor, one bit a
+  // cycle, and the product's high bits gather above it.
+  assign multiply_sum = {1'b0, threshold_high} + (total[0] ? {1'b0, factor} : 9'd0);
+  assign threshold = {threshold_high, total};
+
   // Sum, strongest preamble, threshold, detections and message choice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total <= 37'd0;
       best_energy <= 32'd0;
       best_preamble <= 5'd0;
-      threshold <= 45'd0;
-      multiply_count <= 4'd0;
+      threshold_high <= 8'd0;
+      multiply_count <= 6'd0;
       multiply_run <= 1'b0;
       detections <= 5'd0;
       best_message <= 31'd0;
@@ -515,7 +522,7 @@ module rbd_request_decoder (
       total <= 37'd0;
       best_energy <= 32'd0;
       best_preamble <= 5'd0;
-      threshold <= 45'd0;
+      threshold_high <= 8'd0;
       detections <= 5'd0;
       message <= 6'd0;
     end else begin
@@ -527,15 +534,16 @@ module rbd_request_decoder (
         end
         if (energy_item == 5'd23) begin
           multiply_run <= 1'b1;
-          multiply_count <= 4'd7;
+          multiply_count <= 6'd36;
         end
       end
 
-      // total x factor by shift and add, well before the second sweep's first result
+      // total x factor in 37 cycles, well before the second sweep's first result
       if (multiply_run) begin
-        threshold <= {threshold[43:0], 1'b0} + (factor[multiply_count[2:0]] ? {8'd0, total} : 45'd0);
-        multiply_count <= multiply_count - 4'd1;
-        if (multiply_count == 4'd0) begin
+        total <= {multiply_sum[0], total[36:1]};
+        threshold_high <= multiply_sum[8:1];
+        multiply_count <= multiply_count - 6'd1;
+        if (multiply_count == 6'd0) begin
           multiply_run <= 1'b0;
         end
       end
