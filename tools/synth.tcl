@@ -60,10 +60,12 @@ set_clock_uncertainty -setup [expr {0.215 + $build_margin}] [get_clocks clk]
 # The product and cancel units hold the block's worst setup paths and keep the full
 # margin, as do the power unit and peak search, whose east-side paths to the profile
 # macros lost over 1 ns from placement to the trial global route. The lanes and the
-# units with a nanosecond or more of placed slack get 0.5 ns. With the lanes' products
-# summed in one tree at E5, the full margin cost them about 470 cells a lane (run record
-# r06). Paths take the margin of the unit that they end in.
-set reduced_margin [expr {[info exists ::env(REDUCED_MARGIN)] ? $::env(REDUCED_MARGIN) : 0.5}]
+# units with a nanosecond or more of placed slack build at the specification's own
+# uncertainty. With the lanes' products summed in one tree at E5, the full margin cost
+# them about 470 cells a lane. Steps of 1, 0.5 and 0 ns kept at least 0.57 ns of placed
+# slack in the lanes, and 0.5 and 0 ns both met sign-off's setup after routing (run
+# record r06). Paths take the margin of the unit that they end in.
+set reduced_margin [expr {[info exists ::env(REDUCED_MARGIN)] ? $::env(REDUCED_MARGIN) : 0.0}]
 set reduced_units {g_lane u_decoder u_sequencer u_tone_input u_result u_regs u_mbist}
 set reduced_registers {}
 foreach register [get_cells -filter "ref_name == register" *] {
