@@ -64,13 +64,8 @@ module rbd_power #(
 
   logic [47:0]        lane_result;
   logic signed [23:0] operand;
-  logic signed [11:0] operand_high;
-  logic        [11:0] operand_low;
-  logic        [22:0] part_high;
-  logic signed [23:0] part_cross;
-  logic        [23:0] part_low;
+  logic        [46:0] operand_square;
   logic        [47:0] square;
-  logic        [47:0] part_sum;
   logic        [47:0] shifted;
   logic        [31:0] energy;
   logic        [31:0] stored;
@@ -132,7 +127,7 @@ module rbd_power #(
 
   assign busy = processing || (|ready);
 
-  // Squarer, one component per cycle: operand, partial products, sum
+  // Squarer, one component per cycle: operand, square, sum
   always_comb begin
     lane_result = results[47:0];
     for (int l = 1; l < LANES; l++) begin
@@ -141,8 +136,6 @@ module rbd_power #(
       end
     end
   end
-  assign operand_high = operand[23:12];
-  assign operand_low = operand[11:0];
 
   always_ff @(posedge unit_clk) begin
     if (step == 3'd0) begin
@@ -150,18 +143,14 @@ module rbd_power #(
     end else begin
       operand <= lane_result[23:0];
     end
-    part_high <= 23'(operand_high * operand_high);
-    part_cross <= operand_high * signed'({1'b0, operand_low});
-    part_low <= operand_low * operand_low;
+    operand_square <= 47'(operand * operand);
   end
-
-  assign part_sum = ({25'd0, part_high} << 24) + (48'(part_cross) << 13) + {24'd0, part_low};
 
   always_ff @(posedge unit_clk) begin
     if (step == 3'd2) begin
-      square <= part_sum;
+      square <= {1'b0, operand_square};
     end else if (step == 3'd3) begin
-      square <= square + part_sum;
+      square <= square + {1'b0, operand_square};
     end
   end
 
