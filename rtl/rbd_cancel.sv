@@ -4,9 +4,9 @@
 // expands each into cancellation entries (h, then h - 1 and h + 1 inside the window) and loads
 // them into the lanes in groups of LANES. After an amplitude
 // round it turns each lane's correlation into the amplitude A = (C K + 2^19) >>> 20 and stores it
-// back in that lane. In the sweep it sums the lanes' rebuilt samples in pairs at E7 and in full at
-// E8, subtracts the sum from the stored tone with saturation at E9 and writes the antenna's 24 bits
-// back under the bit mask from the write data register at E11.
+// back in that lane. In the sweep it sums the lanes' rebuilt samples at E7, subtracts the sum from
+// the stored tone with saturation at E9 and writes the antenna's 24 bits back under the bit mask
+// from the write data register at E11.
 
 module rbd_cancel
   import rbd_twiddle_pkg::*;
@@ -60,6 +60,7 @@ module rbd_cancel
 
   localparam logic [3:0] LANE_COUNT = 4'(LANES);
   localparam int PAIRS = (LANES + 1) / 2;
+  localparam int SUM_WIDTH = 16 + $clog2(PAIRS);
   localparam logic signed [13:0] AMPLITUDE_MAX = 14'sd8191;
   localparam logic signed [13:0] AMPLITUDE_MIN = -14'sd8192;
 
@@ -102,14 +103,14 @@ module rbd_cancel
   logic        valid10;
   logic        valid11;
   logic [23:0] saturated;
-  logic [PAIRS*16-1:0] pairs_re;
-  logic [PAIRS*16-1:0] pairs_im;
-  logic signed [18:0] rebuilt_re;
-  logic signed [18:0] rebuilt_im;
+  logic signed [SUM_WIDTH-1:0] lanes_re;
+  logic signed [SUM_WIDTH-1:0] lanes_im;
+  logic signed [SUM_WIDTH-1:0] rebuilt_re;
+  logic signed [SUM_WIDTH-1:0] rebuilt_im;
   logic signed [11:0] tone_i;
   logic signed [11:0] tone_q;
-  logic signed [18:0] sum_re;
-  logic signed [18:0] sum_im;
+  logic signed [SUM_WIDTH-1:0] sum_re;
+  logic signed [SUM_WIDTH-1:0] sum_im;
   logic signed [19:0] difference_re;
   logic signed [19:0] difference_im;
   logic [7:0]  tone_index;
@@ -281,34 +282,9 @@ module rbd_cancel
                 || valid4 || valid5 || valid6 || valid7 || valid8 || valid9 || valid10 || valid11
                 || write_men;
 
-  // Sweep: lane pairs at E7, their sum at E8, saturated difference at E9, write data at E11 and the
-  // write command a cycle later. The tone of a step is read four cycles after the step, and the
-  // product unit still holds it at E7, where it is taken.
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    logic signed [15:0] second_re;
-    logic signed [15:0] second_im;
-    logic signed [15:0] pair_re;
-    logic signed [15:0] pair_im;
-
-    if (2 * p + 1 < LANES) begin : g_two
-      assign second_re = 16'(signed'(rebuilt[60*p+45 +: 15]));
-      assign second_im = 16'(signed'(rebuilt[60*p+30 +: 15]));
-    end else begin : g_one
-      assign second_re = 16'sd0;
-      assign second_im = 16'sd0;
-    end
-
-    always_ff @(posedge unit_clk) begin
-      if (valid6) begin
-        pair_re <= 16'(signed'(rebuilt[60*p+15 +: 15])) + second_re;
-        pair_im <= 16'(signed'(rebuilt[60*p +: 15])) + second_im;
-      end
-    end
-
-    assign pairs_re[16*p +: 16] = pair_re;
-    assign pairs_im[16*p +: 16] = pair_im;
-  end
-
+  // Sweep: sum of the lanes at E7 and again at E8, saturated difference at E9, write data at E11
+  // and the write command a cycle later. The tone of a step is read four cycles after the step, and
+  // the product unit still holds it at E7, where it is taken.
   always_ff @(posedge unit_clk) begin
     if (valid6) begin
       tone_i <= tone[23:12];
@@ -317,12 +293,19 @@ module rbd_cancel
   end
 
   always_comb begin
-    rebuilt_re = 19'sd0;
-    rebuilt_im = 19'sd0;
-    for (int p = 0; p < PAIRS; p++) begin
-      rebuilt_re = rebuilt_re + 19'(signed'(pairs_re[16*p +: 16]));
-      rebuilt_im = rebuilt_im + 19'(signed'(pairs_im[16*p +: 16]));
+    rebuilt_re = '0;
+    rebuilt_im = '0;
+    for (int l = 0; l < LANES; l++) begin
+      rebuilt_re = rebuilt_re + SUM_WIDTH'(signed'(rebuilt[30*l+15 +: 15]));
+      rebuilt_im = rebuilt_im + SUM_WIDTH'(signed'(rebuilt[30*l +: 15]));
     end
+  end
+
+  // The two sum registers load on every edge. Only the subtraction at E9 reads them, two edges
+  // after valid6, so an enable would change nothing that is seen.
+  always_ff @(posedge unit_clk) begin
+    lanes_re <= rebuilt_re;
+    lanes_im <= rebuilt_im;
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -366,10 +349,8 @@ module rbd_cancel
   // It loads two cycles after the saturated difference, which keeps the writes in the cycles
   // between reads, a cycle ahead of the write command, and holds for the two cycles of a step.
   always_ff @(posedge unit_clk) begin
-    if (valid7) begin
-      sum_re <= rebuilt_re;
-      sum_im <= rebuilt_im;
-    end
+    sum_re <= lanes_re;
+    sum_im <= lanes_im;
     if (valid8) begin
       saturated[23:12] <= saturate(difference_re);
       saturated[11:0] <= saturate(difference_im);
