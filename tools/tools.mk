@@ -158,3 +158,60 @@ unit-equiv:
 	  tools/equiv/unit.yaml > $(UNIT_EQUIV_WORK)/job.yaml
 	cd "$$(realpath $(UNIT_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
+
+# The mutant and the frozen RTL synthesized alike, and the two netlists proved with every
+# register paired to the one of its name. Synthesis drops the same unread register bits on
+# both sides, which the RTL reference keeps. A pass proves the mutant equal. A failure lists
+# the registers and macro pins whose next value differs from some state, and that state may
+# be one that no reset reaches, so it is no trace at the ports.
+MUTANT_PAIRED_WORK ?= build/mutants/$(MUTANT)_paired
+
+.PHONY: mutant-paired
+mutant-paired: $(SYNTH_NETLIST)
+	rm -rf $(MUTANT_PAIRED_WORK)
+	mkdir -p $(MUTANT_PAIRED_WORK)/in $(MUTANT_PAIRED_WORK)/copy $(MUTANT_PAIRED_WORK)/synth
+	cp -r rtl $(MUTANT_PAIRED_WORK)/copy/
+	patch -d $(MUTANT_PAIRED_WORK)/copy -p1 -s < $(MUTANT_PATCH)
+	nice $(GATESYN) tools/synth.tcl $(MUTANT_PAIRED_WORK)/synth $(LANES) $(TOOL_THREADS) \
+	  $(addprefix $(MUTANT_PAIRED_WORK)/copy/,$(RTL_FILES)) > $(MUTANT_PAIRED_WORK)/synth/synth.log 2>&1 \
+	  || { tail -20 $(MUTANT_PAIRED_WORK)/synth/synth.log; exit 1; }
+	$(GATESYN) ref --top rbd_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+	  --findings $(MUTANT_PAIRED_WORK)/in/ref.findings -o $(MUTANT_PAIRED_WORK)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(MUTANT_PAIRED_WORK)/in/frozen.v
+	cp $(MUTANT_PAIRED_WORK)/synth/rbd_top.v $(MUTANT_PAIRED_WORK)/in/mutant.v
+	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	  tools/equiv/mutant_paired.yaml > $(MUTANT_PAIRED_WORK)/job.yaml
+	cd "$$(realpath $(MUTANT_PAIRED_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "points that differ|Verdict" run.log; exit $$status
+
+# The mutated SRAM wrapper alone against the frozen one, registers paired, with the
+# inputs named in MUTANT_UNIT_CONSTANTS held. A paired proof judges one step from every
+# state, so each held input is a case of that step, and a pass shows that the mutant
+# changes nothing in that case.
+MUTANT_UNIT_15 = rbd_sram_256x32
+MUTANT_UNIT_12 = rbd_sram_256x48
+MUTANT_UNIT ?= $(MUTANT_UNIT_$(MUTANT))
+MUTANT_UNIT_CONSTANTS ?= bist_run: 0
+MUTANT_UNIT_WORK ?= build/mutants/$(MUTANT)_unit/$(subst $(comma),_,$(subst :,,$(subst $() ,,$(MUTANT_UNIT_CONSTANTS))))
+
+.PHONY: mutant-unit
+mutant-unit:
+	rm -rf $(MUTANT_UNIT_WORK)
+	mkdir -p $(MUTANT_UNIT_WORK)/in $(MUTANT_UNIT_WORK)/copy $(MUTANT_UNIT_WORK)/frozen $(MUTANT_UNIT_WORK)/mutant
+	cp -r rtl $(MUTANT_UNIT_WORK)/copy/
+	patch -d $(MUTANT_UNIT_WORK)/copy -p1 -s < $(MUTANT_PATCH)
+	nice $(GATESYN) tools/synth_unit.tcl $(MUTANT_UNIT_WORK)/frozen $(MUTANT_UNIT) 2.0 $(TOOL_THREADS) - \
+	  $(RTL_FILES) > $(MUTANT_UNIT_WORK)/frozen/synth.log 2>&1 || { tail -20 $(MUTANT_UNIT_WORK)/frozen/synth.log; exit 1; }
+	nice $(GATESYN) tools/synth_unit.tcl $(MUTANT_UNIT_WORK)/mutant $(MUTANT_UNIT) 2.0 $(TOOL_THREADS) MUTANT=1 \
+	  $(addprefix $(MUTANT_UNIT_WORK)/copy/,$(RTL_FILES)) > $(MUTANT_UNIT_WORK)/mutant/synth.log 2>&1 \
+	  || { tail -20 $(MUTANT_UNIT_WORK)/mutant/synth.log; exit 1; }
+	$(GATESYN) ref --top $(MUTANT_UNIT) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --findings $(MUTANT_UNIT_WORK)/in/frozen.findings -o $(MUTANT_UNIT_WORK)/in/frozen.ref.v $(RTL_FILES)
+	cp $(MUTANT_UNIT_WORK)/in/frozen.ref.v.boxes $(MUTANT_UNIT_WORK)/in/frozen.v.boxes
+	cp $(MUTANT_UNIT_WORK)/frozen/$(MUTANT_UNIT).v $(MUTANT_UNIT_WORK)/in/frozen.v
+	cp $(MUTANT_UNIT_WORK)/mutant/$(MUTANT_UNIT).v $(MUTANT_UNIT_WORK)/in/mutant.v
+	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	  -e 's|@TOP@|$(MUTANT_UNIT)|' -e 's|@CONSTANTS@|$(MUTANT_UNIT_CONSTANTS)|' \
+	  tools/equiv/mutant_unit.yaml > $(MUTANT_UNIT_WORK)/job.yaml
+	cd "$$(realpath $(MUTANT_UNIT_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "points that differ|Verdict" run.log; exit $$status
