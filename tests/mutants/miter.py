@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Prove one mutant of the RTL equal to the frozen RTL with the open formal tools.
 
-usage: miter.py PATCH OUT_DIR [--unit] [--engine dprove|pdr|bmc] [--frames N] [--seconds S]
+usage: miter.py PATCH OUT_DIR [--unit] [--hold INPUT] [--engine dprove|pdr|bmc] [--frames N] [--seconds S]
 
 Both copies of rbd_top start from zeros and take the same inputs, as sign-off's mutant
 rule has it. The macros are cut, and both copies read the same free data from each, which
 is sound because every macro pin of the two copies is compared as well. With --unit the
 copies are rbd_br_unit (br_unit.sv) with MUTANT at 0 and 1, for mutant 12, whose change
-only the buffer's data-out register shows. Exit 0: proved equal, 1: a difference (the
+only the buffer's data-out register shows. --hold ties one input of both copies low, and
+a result under it holds only where that input is low. Exit 0: proved equal, 1: a difference (the
 frame is printed), 2: undecided.
 """
 
@@ -62,7 +63,7 @@ def vector(width):
     return f"[{width - 1}:0] " if width > 1 else ""
 
 
-def harness(inputs, outputs, macros):
+def harness(inputs, outputs, macros, hold):
     lines = ["module rbd_mutant_miter ("]
     ports = [f"  input {vector(w)}{name}" for name, w in inputs.items()]
     ports += [f"  input [{w - 1}:0] read_{name}" for name, w in macros.items()]
@@ -89,6 +90,9 @@ def harness(inputs, outputs, macros):
         lines.append("")
 
     # Both copies read the same macro data, which is sound while their macro pins agree
+    if hold:
+        lines.append(f"  always @* assume ({hold} == 1'b0);")
+        lines.append("")
     lines.append("  always @* begin")
     for name in outputs:
         lines.append(f"    assert (frozen_{name} == mutant_{name});")
@@ -186,6 +190,7 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("out_dir", type=Path)
     parser.add_argument("--unit", action="store_true")
+    parser.add_argument("--hold")
     parser.add_argument("--engine", choices=sorted(ENGINES), default="dprove")
     parser.add_argument("--frames", type=int, default=20)
     parser.add_argument("--seconds", type=int, default=3600)
@@ -206,7 +211,7 @@ def main():
         ports = (UNIT_INPUTS, UNIT_OUTPUTS, {"u_br_buf01": 48})
     else:
         ports = (INPUTS, OUTPUTS, MACROS)
-    (out_dir / "rbd_mutant_miter.v").write_text(harness(*ports))
+    (out_dir / "rbd_mutant_miter.v").write_text(harness(*ports, options.hold))
     (out_dir / "miter.ys").write_text(script(design["files"], copy / "rtl", out_dir, options.unit))
     subprocess.run(["yosys", "-q", "-l", str(out_dir / "miter.log"), "-s", str(out_dir / "miter.ys")],
                    check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
@@ -217,6 +222,8 @@ def main():
                    stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
 
     command = ENGINES[options.engine].format(frames=options.frames, seconds=options.seconds)
+    if options.hold:
+        command = "fold; strash; " + command
     log_path = out_dir / f"{options.engine}.log"
     with open(log_path, "w") as log_file:
         subprocess.run(["timeout", str(options.seconds + 60), "yosys-abc", "-c",
