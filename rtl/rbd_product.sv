@@ -2,10 +2,9 @@
 //
 // The unit removes the root code from each tone read out of the ranging buffers, P(n) = Y(n) T[k_n],
 // with the phase index k_n = r n (n+1) / 2 mod 139 made by two running adders. The tone of the
-// pass's set and antenna is selected into a register at E2, beside the code entry read from the
-// half table that conjugate symmetry leaves. The complex product takes three real products at E3
-// (c (I + Q), Q (c + s) and I (s - c)), and their rounded sums are registered at E4 in one copy
-// per pair of lanes. The tone and k_n leave at E2 for the cancellation sweep.
+// pass's set and antenna is selected into a register at E2, beside the code entry. The four real
+// products are registered at E3, and their rounded sums at E4 in one copy per pair of lanes. The
+// tone and k_n leave at E2 for the cancellation sweep.
 
 module rbd_product
   import rbd_twiddle_pkg::*;
@@ -58,16 +57,10 @@ module rbd_product
   logic [7:0]  phase_next;
   logic [7:0]  increment_next;
   logic [7:0]  phase1;
-  logic [6:0]  fold_next;
-  logic        negative_next;
-  logic [6:0]  fold;
-  logic        negative;
   logic [7:0]  phase2;
 
-  logic signed [11:0] folded_cos;
-  logic signed [11:0] folded_sin;
-  logic signed [11:0] signed_sin;
   logic signed [11:0] code_cos;
+  logic signed [11:0] code_sin;
   logic               set_local;
   logic [1:0]         antenna_local;
   logic [95:0]        dout_set;
@@ -75,12 +68,13 @@ module rbd_product
   logic [23:0]        sample;
   logic signed [11:0] tone_i;
   logic signed [11:0] tone_q;
-  logic signed [12:0] code_sum;
-  logic signed [12:0] code_difference;
-  logic signed [12:0] tone_sum;
-  logic signed [23:0] common;
-  logic signed [23:0] quadrature;
-  logic signed [23:0] in_phase;
+  logic               code_mirror;
+  logic [6:0]         code_index;
+  logic signed [11:0] half_sin;
+  logic signed [23:0] cos_i;
+  logic signed [23:0] sin_q;
+  logic signed [23:0] sin_i;
+  logic signed [23:0] cos_q;
   logic signed [23:0] partial_re;
   logic signed [23:0] partial_im;
   logic signed [13:0] product_re;
@@ -136,25 +130,9 @@ module rbd_product
     end
   end
 
-  // E1 phase index, and the index folded into 0 to 69 by T[139 - m] = conj(T[m])
-  // Indices from 139 up read as zero in the full table, so they take the spare entry 70.
-  always_comb begin
-    if (phase_index < 8'd70) begin
-      fold_next = phase_index[6:0];
-      negative_next = 1'b0;
-    end else if (phase_index < 8'd139) begin
-      fold_next = 7'(8'd139 - phase_index);
-      negative_next = 1'b1;
-    end else begin
-      fold_next = 7'd70;
-      negative_next = 1'b0;
-    end
-  end
-
+  // E1 phase index
   always_ff @(posedge unit_clk) begin
     phase1 <= phase_index;
-    fold <= fold_next;
-    negative <= negative_next;
   end
 
   // Local copies of the pass settings, which change only between passes
@@ -168,34 +146,21 @@ module rbd_product
     end
   end
 
-  // E2 set and antenna select, code entry and the operand sums
+  // E2 set and antenna select, code entry
   // The multipliers take their own copy of the selected tone, so that the copy for the cancel
   // unit can be placed apart from them.
   assign dout_set = set_local ? dout_b : dout_a;
   assign selected = dout_set[24*antenna_local +: 24];
 
-  // Folded indices 71 to 127 never occur, so the table is left free there for synthesis.
-  always_comb begin
-    folded_cos = 'x;
-    folded_sin = 'x;
-    if (fold < 7'd70) begin
-      folded_cos = twiddle_cos({1'b0, fold});
-      folded_sin = twiddle_sin({1'b0, fold});
-    end else if (fold == 7'd70) begin
-      folded_cos = 12'sd0;
-      folded_sin = 12'sd0;
-    end
-  end
-
-  assign signed_sin = negative ? -folded_sin : folded_sin;
+  assign code_mirror = phase1 > 8'd69;
+  assign code_index = code_mirror ? 7'(8'd139 - phase1) : phase1[6:0];
+  assign half_sin = twiddle_half_sin(code_index);
 
   always_ff @(posedge unit_clk) begin
     sample <= selected;
     tone <= selected;
-    code_cos <= folded_cos;
-    code_sum <= 13'(folded_cos) + 13'(signed_sin);
-    code_difference <= 13'(signed_sin) - 13'(folded_cos);
-    tone_sum <= 13'(signed'(selected[23:12])) + 13'(signed'(selected[11:0]));
+    code_cos <= twiddle_half_cos(code_index);
+    code_sin <= code_mirror ? -half_sin : half_sin;
     phase2 <= phase1;
   end
 
@@ -203,16 +168,17 @@ module rbd_product
   assign tone_i = sample[23:12];
   assign tone_q = sample[11:0];
 
-  // E3 real products, whose sums give I c - Q s and I s + Q c exactly
+  // E3 real products
   always_ff @(posedge unit_clk) begin
-    common <= tone_sum * code_cos;
-    quadrature <= tone_q * code_sum;
-    in_phase <= tone_i * code_difference;
+    cos_i <= tone_i * code_cos;
+    sin_q <= tone_q * code_sin;
+    sin_i <= tone_i * code_sin;
+    cos_q <= tone_q * code_cos;
   end
 
   // E4 sums, rounding and the copies
-  assign partial_re = common - quadrature;
-  assign partial_im = common + in_phase;
+  assign partial_re = cos_i - sin_q;
+  assign partial_im = sin_i + cos_q;
   assign product_re = 14'((partial_re + 24'sd1024) >>> 11);
   assign product_im = 14'((partial_im + 24'sd1024) >>> 11);
 
