@@ -56,6 +56,12 @@ module rbd_lane
   logic        amplitude_mine;
   logic        lane_clk;
   logic        gate_enable;
+  logic        accumulator_clk;
+  logic        accumulator_enable;
+  logic        result_clk;
+  logic        result_enable;
+  logic        hypothesis_clk;
+  logic        phase_clk;
 
   logic [7:0]  hypothesis;
   logic        active;
@@ -156,23 +162,39 @@ module rbd_lane
     .gated_clk   (lane_clk)
   );
 
-  // Hypothesis and phase
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  // Hypothesis and phase, each on a gate of its own in place of hold multiplexers
+  rbd_clock_gate u_hypothesis_gate (
+    .clk         (clk),
+    .enable      (entry_mine || (step_valid && step_first)),
+    .test_enable (scan_en),
+    .gated_clk   (hypothesis_clk)
+  );
+
+  rbd_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (step_go),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge hypothesis_clk or negedge rst_n) begin
     if (!rst_n) begin
       hypothesis <= 8'd0;
       active <= 1'b0;
+    end else if (entry_mine) begin
+      hypothesis <= entry_hypothesis;
+      active <= entry_active;
+    end else begin
+      hypothesis <= hypothesis_next;
+      active <= active_next;
+    end
+  end
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
       phase <= 8'd0;
     end else begin
-      if (entry_mine) begin
-        hypothesis <= entry_hypothesis;
-        active <= entry_active;
-      end else if (step_valid && step_first) begin
-        hypothesis <= hypothesis_next;
-        active <= active_next;
-      end
-      if (step_go) begin
-        phase <= phase_next;
-      end
+      phase <= phase_next;
     end
   end
 
@@ -249,21 +271,36 @@ module rbd_lane
   // E7 accumulator; it holds the amplitude between the amplitude round and the sweep
   assign sum_re = (first6 ? 24'sd0 : accumulator_re) + 24'(term_re);
   assign sum_im = (first6 ? 24'sd0 : accumulator_im) + 24'(term_im);
+  assign accumulator_enable = amplitude_mine || (valid6 && !sweep_round);
+  assign result_enable = valid6 && last6 && !sweep_round;
 
-  always_ff @(posedge lane_clk) begin
+  // The accumulator and the result load on gates of their own, in place of hold multiplexers.
+  rbd_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  rbd_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (amplitude_mine) begin
       accumulator_re <= 24'(signed'(amplitude[27:14]));
       accumulator_im <= 24'(signed'(amplitude[13:0]));
-    end else if (valid6 && !sweep_round) begin
+    end else begin
       accumulator_re <= sum_re;
       accumulator_im <= sum_im;
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (valid6 && last6 && !sweep_round) begin
-      result <= {sum_re, sum_im};
-    end
+  always_ff @(posedge result_clk) begin
+    result <= {sum_re, sum_im};
   end
 
   // Rebuilt sample
