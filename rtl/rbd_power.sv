@@ -70,6 +70,9 @@ module rbd_power #(
   logic        [31:0] energy;
   logic        [31:0] stored;
   logic        [32:0] total;
+  logic               square_clk;
+  logic               energy_clk;
+  logic               din_clk;
 
   // Round end, five cycles after the last step leaves E2, when the lanes hold their results
   assign round_ready = ready[4];
@@ -146,10 +149,19 @@ module rbd_power #(
     operand_square <= 47'(operand * operand);
   end
 
-  always_ff @(posedge unit_clk) begin
+  // The square, the energy and the write data load on gates of their own, in place of
+  // hold multiplexers, each open only where the unit's gate is.
+  rbd_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (gate_enable && (step == 3'd2 || step == 3'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     if (step == 3'd2) begin
       square <= {1'b0, operand_square};
-    end else if (step == 3'd3) begin
+    end else begin
       square <= square + {1'b0, operand_square};
     end
   end
@@ -157,10 +169,15 @@ module rbd_power #(
   // Scale and saturate
   assign shifted = square >> scale;
 
-  always_ff @(posedge unit_clk) begin
-    if (step == 3'd4) begin
-      energy <= (|shifted[47:32]) ? ENERGY_MAX : shifted[31:0];
-    end
+  rbd_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (gate_enable && step == 3'd4),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    energy <= (|shifted[47:32]) ? ENERGY_MAX : shifted[31:0];
   end
 
   // Antenna sum
@@ -181,15 +198,20 @@ module rbd_power #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (lane_done) begin
-      if (antenna == 2'd0) begin
-        profile_din <= energy;
-      end else if (total[32]) begin
-        profile_din <= ENERGY_MAX;
-      end else begin
-        profile_din <= total[31:0];
-      end
+  rbd_clock_gate u_din_gate (
+    .clk         (clk),
+    .enable      (gate_enable && lane_done),
+    .test_enable (scan_en),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    if (antenna == 2'd0) begin
+      profile_din <= energy;
+    end else if (total[32]) begin
+      profile_din <= ENERGY_MAX;
+    end else begin
+      profile_din <= total[31:0];
     end
   end
 
