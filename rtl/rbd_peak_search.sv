@@ -98,6 +98,10 @@ module rbd_peak_search (
 
   // Windows detected in the first pass
   logic [MAX_WINDOWS-1:0] detected [4];
+  logic        scaled_clk;
+  logic        total_clk;
+  logic        maximum_clk;
+  logic        maximum_load;
 
   // Clock gate
   assign gate_enable = start || done || (state != IDLE) || reading || valid1 || valid2;
@@ -297,28 +301,51 @@ module rbd_peak_search (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (multiply_run) begin
-      scaled_total <= ((multiply_digit == 2'd3) ? 48'd0 : {scaled_total[45:0], 2'b00}) + partial;
-    end
+  // The threshold, the sum and the window maximum load on gates of their own, in place
+  // of hold multiplexers, each open only where the unit's gate is.
+  rbd_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (gate_enable && multiply_run),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    scaled_total <= ((multiply_digit == 2'd3) ? 48'd0 : {scaled_total[45:0], 2'b00}) + partial;
   end
 
   // Sum of the profile; the window maximum is a single 32-bit compare. The weighted maximum
   // 2224 v is a registered product, which is ready by the test state.
+  assign maximum_load = valid2 && state == SCAN && (first2 || value > maximum);
+
+  rbd_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (gate_enable && valid2 && state == SUM),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  rbd_clock_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      (gate_enable && maximum_load),
+    .test_enable (scan_en),
+    .gated_clk   (maximum_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    if (first2) begin
+      total <= {8'd0, value};
+    end else begin
+      total <= total + {8'd0, value};
+    end
+  end
+
+  always_ff @(posedge maximum_clk) begin
+    maximum <= value;
+    peak <= addr2;
+  end
+
   always_ff @(posedge unit_clk) begin
-    if (valid2 && state == SUM) begin
-      if (first2) begin
-        total <= {8'd0, value};
-      end else begin
-        total <= total + {8'd0, value};
-      end
-    end
-    if (valid2 && state == SCAN) begin
-      if (first2 || value > maximum) begin
-        maximum <= value;
-        peak <= addr2;
-      end
-    end
     weighted <= 44'(maximum) * 44'd2224;
   end
 
