@@ -114,6 +114,9 @@ module rbd_cancel
   logic signed [19:0] difference_re;
   logic signed [19:0] difference_im;
   logic [7:0]  tone_index;
+  logic        tone_clk;
+  logic        saturated_clk;
+  logic        write_clk;
 
   // Clock gate
   rbd_clock_gate u_gate (
@@ -285,11 +288,18 @@ module rbd_cancel
   // Sweep: sum of the lanes at E7 and again at E8, saturated difference at E9, write data at E11
   // and the write command a cycle later. The tone of a step is read four cycles after the step, and
   // the product unit still holds it at E7, where it is taken.
-  always_ff @(posedge unit_clk) begin
-    if (valid6) begin
-      tone_i <= tone[23:12];
-      tone_q <= tone[11:0];
-    end
+  // The tone, the saturated difference and the write data load on gates of their own, in
+  // place of hold multiplexers, each open only where the unit's gate is.
+  rbd_clock_gate u_tone_gate (
+    .clk         (clk),
+    .enable      (active && valid6),
+    .test_enable (scan_en),
+    .gated_clk   (tone_clk)
+  );
+
+  always_ff @(posedge tone_clk) begin
+    tone_i <= tone[23:12];
+    tone_q <= tone[11:0];
   end
 
   always_comb begin
@@ -351,13 +361,29 @@ module rbd_cancel
   always_ff @(posedge unit_clk) begin
     sum_re <= lanes_re;
     sum_im <= lanes_im;
-    if (valid8) begin
-      saturated[23:12] <= saturate(difference_re);
-      saturated[11:0] <= saturate(difference_im);
-    end
-    if (valid10) begin
-      write_data <= saturated;
-    end
+  end
+
+  rbd_clock_gate u_saturated_gate (
+    .clk         (clk),
+    .enable      (active && valid8),
+    .test_enable (scan_en),
+    .gated_clk   (saturated_clk)
+  );
+
+  rbd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (active && valid10),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge saturated_clk) begin
+    saturated[23:12] <= saturate(difference_re);
+    saturated[11:0] <= saturate(difference_im);
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_data <= saturated;
   end
 
 endmodule
