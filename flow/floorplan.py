@@ -382,9 +382,9 @@ def write_pins(plan, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    # Estimate: the 6-lane netlist built with margin was placed at 885,100 um2 with scan and
-    # placement repair; the tree and hold repair are taken as 5% more.
-    parser.add_argument("--cell-area", type=float, default=930000.0,
+    # Measured: the release 1.1 netlist routed with its timing ECO in the release 1.0 outline
+    # came to 838,095 um2 of standard cells without filler (run record r06).
+    parser.add_argument("--cell-area", type=float, default=838100.0,
                         help="standard-cell area of the routed design without fill, um2")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--lanes", type=int, default=6)
