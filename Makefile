@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/backend.mk
 -include tools/sim.mk
+include formal/formal.mk
 
 .PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check layout-check equiv-placed signoff signoff-run signoff-timing
 
