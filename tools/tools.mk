@@ -233,3 +233,36 @@ lane-pieces-equiv:
 	  nice $(EQCHECK) --config $$piece.yaml > $$piece.run 2>&1 || failed=1; \
 	  echo "$$piece: $$(grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $$piece.run || echo 'no verdict')"; \
 	done; exit $$failed
+
+# The serial thresholds of the peak search and the request decoder, each as a chain of the
+# unit's own step (formal/*_threshold_serial.sv), proved equal to the integer product for every
+# sum and factor. The property checks in formal/ show that the units take these steps in order
+# and that nothing disturbs them before the threshold is read. THRESHOLD_SERIAL_DIR names
+# another folder of the chains.
+THRESHOLD_WORK ?= build/thresholds
+THRESHOLD_SERIAL_DIR ?= formal
+THRESHOLD_BUDGET_S ?= 600
+THRESHOLDS = peak_threshold request_decoder_threshold
+
+.PHONY: threshold-equiv
+threshold-equiv:
+	rm -rf $(THRESHOLD_WORK)
+	mkdir -p $(THRESHOLD_WORK)/in
+	for piece in $(THRESHOLDS); do \
+	  $(GATESYN) ref --top $${piece}_product --lib $(STDCELL_LIB) --findings $(THRESHOLD_WORK)/in/$${piece}_ref.findings \
+	    -o $(THRESHOLD_WORK)/in/$${piece}_ref.v tools/equiv/$${piece}_product.sv \
+	    > $(THRESHOLD_WORK)/$${piece}_ref.log 2>&1 || exit 1; \
+	  $(GATESYN) ref --top $${piece}_serial --lib $(STDCELL_LIB) --findings $(THRESHOLD_WORK)/$${piece}_cand.findings \
+	    -o $(THRESHOLD_WORK)/$${piece}_cand.v $(THRESHOLD_SERIAL_DIR)/$${piece}_serial.sv \
+	    > $(THRESHOLD_WORK)/$${piece}_cand.log 2>&1 || exit 1; \
+	  TMPDIR=/tmp yosys -q -l $(THRESHOLD_WORK)/$${piece}_gates.log -p "read_verilog -sv -icells $(THRESHOLD_WORK)/$${piece}_cand.v; \
+	    hierarchy -top $${piece}_serial; flatten; techmap; setundef -zero; opt_clean; \
+	    write_verilog -noattr -noexpr $(THRESHOLD_WORK)/in/$${piece}_cand.v" || exit 1; \
+	  sed -e "s|@LIBERTY@|'$(STDCELL_LIB)'|" -e "s|@PIECE@|$$piece|g" -e "s|@GOLDEN@|$${piece}_product|" \
+	    -e "s|@CANDIDATE@|$${piece}_serial|" -e 's|@BUDGET@|$(THRESHOLD_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    tools/equiv/threshold.yaml > $(THRESHOLD_WORK)/$$piece.yaml; \
+	done
+	cd "$$(realpath $(THRESHOLD_WORK))" && failed=0; for piece in $(THRESHOLDS); do \
+	  nice $(EQCHECK) --config $$piece.yaml > $$piece.run 2>&1 || failed=1; \
+	  echo "$$piece: $$(grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $$piece.run | tail -1 || echo 'no verdict')"; \
+	done; exit $$failed
