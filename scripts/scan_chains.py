@@ -290,7 +290,7 @@ def trace_chain(layout, index, scan_enable_nets):
 
 
 def buffered_nets(layout, port):
-    """Nets that a port reaches through buffers and an even number of inverters."""
+    """Nets that a port reaches through buffers, delay cells and an even number of inverters."""
     start = layout.port_net.get(port)
     if start is None:
         raise Broken(f"port {port} is not connected")
@@ -302,7 +302,7 @@ def buffered_nets(layout, port):
             if instance == "PIN" or pin != "A":
                 continue
             master = layout.masters[instance]
-            if re.match(r"^sg13g2_buf", master):
+            if re.match(r"^sg13g2_(buf|dlygate)", master):
                 output, flip = layout.pin_net.get((instance, "X")), 0
             elif re.match(r"^sg13g2_inv", master):
                 output, flip = layout.pin_net.get((instance, "Y")), 1
