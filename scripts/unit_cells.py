@@ -28,6 +28,15 @@ PLAN = {
 }
 PLAN_LANES = 8
 
+# Release 1.0's synthesized cells by unit (its own table of this kind, commit e30e346)
+RELEASE_10 = {
+    "rbd_tone_input": 1039, "rbd_sequencer": 1398, "rbd_product": 3864, "rbd_lane": 30195,
+    "rbd_cancel": 3324, "rbd_power": 3428, "rbd_peak_search": 4138, "rbd_request_decoder": 4956,
+    "rbd_result": 823, "rbd_apb_regs": 802, "rbd_mbist": 1025, "rbd_test_clock": 12,
+    "memory wrappers": 522, "reset synchronizers": 5, "top level": 402,
+}
+RELEASE_10_TOTAL = 55933
+
 # instance name prefix -> unit
 UNITS = [
     (r"g_lane\[\d+\]\.u_lane\.", "rbd_lane"),
@@ -183,6 +192,7 @@ def write_table(by_unit, registers, by_part, lanes, netlist, total):
         "",
         "   * - Unit",
         "     - Plan (8 lanes)",
+        "     - Release 1.0",
         "     - Synthesized",
         "     - Registers",
         "     - Per copy",
@@ -198,10 +208,11 @@ def write_table(by_unit, registers, by_part, lanes, netlist, total):
         count = by_unit.get(unit, 0)
         per_copy = f"{count // copies:,}" if copies > 1 else ""
         lines += [f"   * - ``{unit}``" if not unit[0].isupper() and " " not in unit else f"   * - {unit}",
-                  f"     - {plan_text}", f"     - {count:,}", f"     - {registers.get(unit, 0):,}",
+                  f"     - {plan_text}", f"     - {RELEASE_10[unit]:,}", f"     - {count:,}",
+                  f"     - {registers.get(unit, 0):,}",
                   f"     - {per_copy}"]
     plan_total = sum(PLAN.values()) + PLAN["rbd_lane"] * (PLAN_LANES - 1)
-    lines += ["   * - Total", f"     - {plan_total:,}", f"     - {total:,}",
+    lines += ["   * - Total", f"     - {plan_total:,}", f"     - {RELEASE_10_TOTAL:,}", f"     - {total:,}",
               f"     - {sum(registers.values()):,}", "     - ", ""]
     lines += [
         ".. list-table:: Cells of the six lanes by part",
