@@ -6,8 +6,9 @@ Findings R1 to R13 come from the design review of the plan, which worked
 concrete cases through it and recomputed its budgets, and each finding is given
 with its failing case. The architecture changes that followed were reviewed
 again in the same way, and the six cases of that second review are listed after
-them. The last rows come from a reading of the interface against the frozen
-RTL and from the mutants that survived the testbench in run r04. The fixes are
+them. Further rows come from a reading of the interface against the frozen RTL
+and from the mutants that survived the testbench in run r04. The second
+table holds the findings on release 1.1's area change. The fixes are
 part of the specification and the interface. The last column names the bench
 runs (``+test=NAME``), make targets and scripts that cover each finding, and
 says plainly where a part of the fix has no check yet.
@@ -236,3 +237,134 @@ says plainly where a part of the fix has no check yet.
        survivors.
      - ``+test=bist_fault``, ``make mutants``; the proofs with ``make
        mutant-equiv``
+
+Release 1.1 area change
+=======================
+
+The plan of the area change was reviewed twice. The first review, of the
+plan's section on release 1.1, gave A1 to A4. The second was made by one
+reviewer with no part in the change, who had only the requirements and the
+change's plan and worked cases through it with the reference model. It gave
+A5 to A15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan took the 2 ns build margin for a cost of the lane-strip wires
+       and SRAM reads, but release 1.0's worst setup paths are the product
+       unit's multiply (+0.179 ns) and the cancel unit's subtract-and-saturate
+       (+0.419 ns), and the SRAM read paths hold no synthesized cell. A
+       smaller margin everywhere fails 140 MHz at the product unit.
+     - high
+     - The margin stays 2 ns on the product, cancel, power and peak search
+       units and comes off the lanes and the units with placed slack, in steps
+       of 1, 0.5 and 0 ns, each placed and timed at slow. One lane was
+       synthesized alone with and without the margin first.
+     - Run record r06 (lane counts with and without margin, placed slack by
+       unit after each step, ``make unit-synth``, ``make place-report``)
+   * - A2
+     - The three-multiplier form needs ``P_re + P_im``, which exists only
+       from E4, and no lane stage had room for a 15-bit adder.
+     - medium
+     - The form was measured in the lane with its data-side sum and in the
+       product unit with its sums at E2. It saved 25 cells a lane, and in the
+       product unit 123 cells, whose netlist the block's proof could not then
+       decide, so neither unit uses it.
+     - Run record r06; ``make equiv``
+   * - A3
+     - Twiddle-side sums of the three-multiplier form need 13 bits (at
+       ``m = 17``, ``c + d = 2,895``).
+     - medium
+     - The form is not used. The lane's one-tree sum keeps 26 bits, and the
+       table generator checks that every entry's sum fits them.
+     - ``make cases-check``; the bench as released
+   * - A4
+     - The west column and the clocking corner need a core 1,263 um high,
+       which at 3:2 and 54% needs 0.668 mm2 of routed cells.
+     - low
+     - The floor is in the specification's floorplan section. The new core is
+       1,341.90 um high at 0.838 mm2 of cells, above the floor, so the
+       floorplan itself did not change.
+     - ``make floorplan-check``, ``make layout-check``, run record r07
+   * - A5
+     - The plan's changes 1 to 3 left the block at 52,190 to 55,631 cells,
+       4,680 or more above the target, with change 4 still open.
+     - high
+     - Every unit at twice its plan was read and narrowed, registers loaded
+       under an enable went onto clock gates, and the block came to 47,435
+       cells.
+     - ``make unit-cells-check``; run record r06
+   * - A6
+     - A lane built with 1 ns of margin could lose at routing what the
+       product path lost in release 1.0 (1.82 ns from synthesis to routing),
+       and placed slack leaves out skew, extraction and variation.
+     - high
+     - The margin steps were also taken through routing and sign-off's timing,
+       where the block met setup at 0.5 and 0 ns.
+     - Run record r06 (trial layouts), run record r07
+   * - A7
+     - A margin by endpoint also lowers it on paths that enter a lane from
+       elsewhere, such as the product copies across the lane strips.
+     - medium
+     - Kept by endpoint, since the lanes' trees are what the margin sizes.
+       The paths from the product copies are part of the lanes' placed slack
+       and of the routed timing.
+     - Run records r06 and r07
+   * - A8
+     - A part-select is unsigned in SystemVerilog, so a fused expression on
+       ``accumulator[13:0]`` gives 16,375 for ``A = (-1, 0)``, where the model
+       gives -1.
+     - medium
+     - The lane's operands are declared signed 14-bit words, and the sum is a
+       named 26-bit signed word.
+     - ``make lane-pieces-equiv``; the bench's sweeps with negative amplitudes
+   * - A9
+     - Utilization was not defined, and by one reading release 1.0 was at
+       38.9%.
+     - medium
+     - The specification defines it as cell area without filler or decap plus
+       macro area, over core area, on the routed database.
+     - ``make layout-check``
+   * - A10
+     - A shorter block moves the north edge, where the taps meet the chip's
+       supply trunk, by about 40 um.
+     - medium
+     - The integration notes give the new outline, pin and tap positions.
+     - The committed LEF (``views/rbd_top.lef``), ``make views-check``
+   * - A11
+     - The 26-bit sum holds the true value only while
+       ``8192 (|Tc| + |Ts|) + 1024`` stays below ``2^25``, which "each product
+       fits 26 bits" does not ensure.
+     - low
+     - The table generator checks the bound for every entry (largest
+       23,716,864), and the specification states it.
+     - ``make cases-check``
+   * - A12
+     - E6 is a plain register copy, a worst case for hold if E5 and E6 sat on
+       different gates or groups.
+     - low
+     - Both sit behind the lane's own gate in the lane's shift group.
+     - Hold in every mode at fast in ``make signoff``; ``make hold-share``
+   * - A13
+     - Synthesized count is the wrong measure once repair moves to placement.
+     - low
+     - The README and run record r07 give synthesized and placed counts and
+       the routed cell area.
+     - Run record r07
+   * - A14
+     - 3:2 belongs to the die, not the core, and the height must snap to rows.
+     - low
+     - The floorplan script makes the die 3:2 and the core whole rows.
+     - ``make floorplan-files``, ``make floorplan-check``
+   * - A15
+     - 444 flops leave the lanes, which unbalances the 16 chains.
+     - low
+     - The chains are stitched again by location.
+     - ``make layout-check`` (chain lengths), ``make scan-sim-final``
