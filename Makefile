@@ -158,7 +158,7 @@ signoff-run:
 # Timing tables, worst paths and chain order of a whole sign-off run and the layout it judged
 .PHONY: timing-table worst-paths scan-chains scan-chains-bad
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)
-RUN_NAME ?= r05
+RUN_NAME ?= r07
 STITCH_REPORT ?= $(PNR_REPORTS)/scan_chains.txt
 SHIFT_GROUPS = build/reports/shift_groups.tsv
 
