@@ -36,6 +36,7 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SETTINGS)place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)place_repair_legal.tcl
 
 # Clock tree, routing and finishing
 include $(FLOW_SETTINGS)backend.mk
