@@ -70,3 +70,14 @@ figures of the last whole run, written by ``signoff run --record``.
      - 0
      - 918,812
      - 53.72%
+   * - r06 area recovery, measured step by step
+     - 99500ff to 8c846c2
+     - unit and block synthesis, placements of each margin step, trial layouts
+       to GDS with sign-off's timing (the last, t5, in the new outline)
+     - +0.419 (t5)
+     - 0.0
+     - +0.126 (t5)
+     - not judged
+     - 0 (router)
+     - 831,659 (t5)
+     - 53.72% (t5)
