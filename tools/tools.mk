@@ -210,26 +210,36 @@ LANE_PIECES_BUDGET_S ?= 900
 LANE_PIECES = fold term
 STDCELL_LIB = $(word 1,$(SLOW_LIBS))
 
-.PHONY: lane-pieces-equiv
-lane-pieces-equiv:
-	rm -rf $(LANE_PIECES_WORK)
-	mkdir -p $(LANE_PIECES_WORK)/in $(LANE_PIECES_WORK)/base
-	git archive $(UNIT_BASE) rtl/rbd_twiddle_pkg.sv | tar -x -C $(LANE_PIECES_WORK)/base
-	for piece in $(LANE_PIECES); do \
-	  $(GATESYN) ref --top lane_$${piece}_release --lib $(STDCELL_LIB) --findings $(LANE_PIECES_WORK)/in/$${piece}_ref.findings \
-	    -o $(LANE_PIECES_WORK)/in/$${piece}_ref.v $(LANE_PIECES_WORK)/base/rtl/rbd_twiddle_pkg.sv tools/equiv/lane_$${piece}_release.sv \
-	    > $(LANE_PIECES_WORK)/$${piece}_ref.log 2>&1 || exit 1; \
-	  $(GATESYN) ref --top lane_$${piece} --lib $(STDCELL_LIB) --findings $(LANE_PIECES_WORK)/$${piece}_cand.findings \
-	    -o $(LANE_PIECES_WORK)/$${piece}_cand.v $(LANE_EQUIV_RTL)/rbd_twiddle_pkg.sv $(LANE_PIECES_DIR)/lane_$${piece}.sv \
-	    > $(LANE_PIECES_WORK)/$${piece}_cand.log 2>&1 || exit 1; \
-	  TMPDIR=/tmp yosys -q -l $(LANE_PIECES_WORK)/$${piece}_gates.log -p "read_verilog -sv -icells $(LANE_PIECES_WORK)/$${piece}_cand.v; \
-	    hierarchy -top lane_$${piece}; techmap; setundef -zero; opt_clean; \
-	    write_verilog -noattr -noexpr $(LANE_PIECES_WORK)/in/$${piece}_cand.v" || exit 1; \
-	  sed -e "s|@LIBERTY@|'$(STDCELL_LIB)'|" -e "s|@PIECE@|$$piece|g" -e "s|@TOP@|lane_$$piece|g" \
+# The product unit's code table fold, proved the same way from the E1 phase index to the E2
+# code entry, which release 1.0 and the folded unit both load on every unit clock
+PRODUCT_PIECES_WORK ?= build/product_pieces
+PRODUCT_PIECES = fold
+
+.PHONY: lane-pieces-equiv product-pieces-equiv
+lane-pieces-equiv: PIECES_WORK = $(LANE_PIECES_WORK)
+lane-pieces-equiv: PIECE_NAMES = $(addprefix lane_,$(LANE_PIECES))
+product-pieces-equiv: PIECES_WORK = $(PRODUCT_PIECES_WORK)
+product-pieces-equiv: PIECE_NAMES = $(addprefix product_,$(PRODUCT_PIECES))
+
+lane-pieces-equiv product-pieces-equiv:
+	rm -rf $(PIECES_WORK)
+	mkdir -p $(PIECES_WORK)/in $(PIECES_WORK)/base
+	git archive $(UNIT_BASE) rtl/rbd_twiddle_pkg.sv | tar -x -C $(PIECES_WORK)/base
+	for piece in $(PIECE_NAMES); do \
+	  $(GATESYN) ref --top $${piece}_release --lib $(STDCELL_LIB) --findings $(PIECES_WORK)/in/$${piece}_ref.findings \
+	    -o $(PIECES_WORK)/in/$${piece}_ref.v $(PIECES_WORK)/base/rtl/rbd_twiddle_pkg.sv tools/equiv/$${piece}_release.sv \
+	    > $(PIECES_WORK)/$${piece}_ref.log 2>&1 || exit 1; \
+	  $(GATESYN) ref --top $${piece} --lib $(STDCELL_LIB) --findings $(PIECES_WORK)/$${piece}_cand.findings \
+	    -o $(PIECES_WORK)/$${piece}_cand.v $(LANE_EQUIV_RTL)/rbd_twiddle_pkg.sv $(LANE_PIECES_DIR)/$${piece}.sv \
+	    > $(PIECES_WORK)/$${piece}_cand.log 2>&1 || exit 1; \
+	  TMPDIR=/tmp yosys -q -l $(PIECES_WORK)/$${piece}_gates.log -p "read_verilog -sv -icells $(PIECES_WORK)/$${piece}_cand.v; \
+	    hierarchy -top $${piece}; techmap; setundef -zero; opt_clean; \
+	    write_verilog -noattr -noexpr $(PIECES_WORK)/in/$${piece}_cand.v" || exit 1; \
+	  sed -e "s|@LIBERTY@|'$(STDCELL_LIB)'|" -e "s|@PIECE@|$$piece|g" -e "s|@TOP@|$$piece|g" \
 	    -e 's|@BUDGET@|$(LANE_PIECES_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
-	    tools/equiv/piece.yaml > $(LANE_PIECES_WORK)/$$piece.yaml; \
+	    tools/equiv/piece.yaml > $(PIECES_WORK)/$$piece.yaml; \
 	done
-	cd "$$(realpath $(LANE_PIECES_WORK))" && failed=0; for piece in $(LANE_PIECES); do \
+	cd "$$(realpath $(PIECES_WORK))" && failed=0; for piece in $(PIECE_NAMES); do \
 	  nice $(EQCHECK) --config $$piece.yaml > $$piece.run 2>&1 || failed=1; \
 	  echo "$$piece: $$(grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $$piece.run || echo 'no verdict')"; \
 	done; exit $$failed
