@@ -166,6 +166,38 @@ unit-equiv:
 	cd "$$(realpath $(UNIT_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
 
+# The same proof with both sides written from RTL: the unit at UNIT_BASE as the golden and the
+# unit from UNIT_RTL_DIR (by default the checkout's rtl/) as the candidate, mapped to Yosys's
+# gate cells as in mutant-equiv. Arithmetic that both versions share then has the same form on
+# both sides, where a netlist's multipliers have none that eqcheck can follow.
+UNIT_RTL_DIR ?= rtl
+UNIT_RTL_EQUIV_WORK ?= build/unit/$(UNIT)_rtl_equiv
+UNIT_RTL_EQUIV_OPTIONS ?=
+
+.PHONY: unit-rtl-equiv
+unit-rtl-equiv:
+	rm -rf $(UNIT_RTL_EQUIV_WORK)
+	mkdir -p $(UNIT_RTL_EQUIV_WORK)/in $(UNIT_RTL_EQUIV_WORK)/base
+	git archive $(UNIT_BASE) rtl design.json | tar -x -C $(UNIT_RTL_EQUIV_WORK)/base
+	cd $(UNIT_RTL_EQUIV_WORK)/base && $(GATESYN) ref --top $(UNIT) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach parameter,$(subst $(comma), ,$(filter-out -,$(UNIT_PARAMS))),-G $(parameter)) \
+	  --findings ../in/ref.findings -o ../in/ref.v \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	$(GATESYN) ref --top $(UNIT) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach parameter,$(subst $(comma), ,$(filter-out -,$(UNIT_PARAMS))),-G $(parameter)) \
+	  --findings $(UNIT_RTL_EQUIV_WORK)/candidate.findings -o $(UNIT_RTL_EQUIV_WORK)/candidate.v \
+	  $(patsubst rtl/%,$(UNIT_RTL_DIR)/%,$(RTL_FILES))
+	TMPDIR=/tmp yosys -q -l $(UNIT_RTL_EQUIV_WORK)/gates.log -p "read_liberty -lib $(MACRO_LIBS) $(STDCELL_LIB); \
+	  read_verilog -sv -icells $(UNIT_RTL_EQUIV_WORK)/candidate.v; hierarchy -top $(UNIT); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noattr -noexpr $(UNIT_RTL_EQUIV_WORK)/in/net.v"
+	sed -e "s|@LIBERTY@|$(quoted_libs)|" -e 's|@BUDGET@|$(UNIT_EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	  -e 's|@TOP@|$(UNIT)|' -e 's|@MODE@|$(UNIT_EQUIV_MODE)|' -e 's|@HINTS@|fine_cells: both\n$(UNIT_RTL_EQUIV_OPTIONS)|' \
+	  -e "s|@CONSTANTS@|$(if $(UNIT_EQUIV_CONSTANTS),constants: {$(UNIT_EQUIV_CONSTANTS)},)|" \
+	  -e "s|@RESET@|$(if $(filter settled,$(UNIT_EQUIV_MODE)),,reset: {rst_n: 0}\nreset_cycles: 4)|" \
+	  tools/equiv/unit.yaml > $(UNIT_RTL_EQUIV_WORK)/job.yaml
+	cd "$$(realpath $(UNIT_RTL_EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; exit $$status
+
 # The lane proved against release 1.0's lane (UNIT_BASE), both inside rbd_lane_legal, which
 # holds the two inputs that index the twiddle table in 0 to 138 as rbd_top does. Its file gives
 # the reason for each mapping; the proof covers no other input values. The candidate is
