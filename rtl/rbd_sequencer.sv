@@ -174,13 +174,28 @@ module rbd_sequencer #(
       .test_enable (scan_en),
       .gated_clk   (shadow_clk[i])
     );
+
+    // Each set's shadow is a register of its own block, since the two load on
+    // different clocks.
+    logic [7:0]  held_ncs;
+    logic [31:0] held_root;
+    logic [4:0]  held_scale;
+    logic [7:0]  held_factor;
+    logic [7:0]  held_tag;
+
     always_ff @(posedge shadow_clk[i]) begin
-      shadow_ncs[i] <= cfg_ncs;
-      shadow_root[i] <= cfg_root;
-      shadow_scale[i] <= cfg_scale;
-      shadow_factor[i] <= cfg_factor;
-      shadow_tag[i] <= rng_load_tag;
+      held_ncs <= cfg_ncs;
+      held_root <= cfg_root;
+      held_scale <= cfg_scale;
+      held_factor <= cfg_factor;
+      held_tag <= rng_load_tag;
     end
+
+    assign shadow_ncs[i] = held_ncs;
+    assign shadow_root[i] = held_root;
+    assign shadow_scale[i] = held_scale;
+    assign shadow_factor[i] = held_factor;
+    assign shadow_tag[i] = held_tag;
   end
 
   assign root = shadow_root[current][8*slot +: 8];
