@@ -308,6 +308,15 @@ foreach inst $macros {
 }
 estimate_parasitics -placement
 
+# The group gates and the test clock mux stay where the tree put them. Repair moved
+# group 3's gate 330 um off its tap once, which parted the group's root from the mux.
+set held_cells [concat [dict values $::group_gates] [list $::apb_mux]]
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
 repair_timing_helper
 detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
