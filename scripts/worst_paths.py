@@ -296,6 +296,26 @@ def main():
                 seen.add(key)
                 marked.append((heading, path))
 
+    heading = f"Hold classes at {FAST}"
+    lines += [heading, "-" * len(heading), "",
+              "The three classes that release 1.0 left within 2% of their period (run record r05), each at "
+              "its worst path.", ""]
+    rows = []
+    for label, mode, group in (("SRAM data, mask and address pins", "func", "class macro inputs"),
+                               ("SRAM data, mask and address pins", "shift", "class macro inputs"),
+                               ("APB inputs", "func", "class apb inputs"),
+                               ("scan_en into the scan enables", "shift", "class scan enable")):
+        session = sessions[(mode, FAST)]
+        paths = session["paths"].get(group, [])
+        if not paths:
+            failures.append(f"{mode} {FAST}: no path of {group}")
+            continue
+        path = paths[0]
+        close, margin = near(path, session["clocks"])
+        rows.append([label, mode, literal(path["start"]), literal(path["end"]),
+                     f"{path['slack']:+.3f}", f"yes ({margin:.3f})" if close else f"no ({margin:.3f})"])
+    lines += table(["Class", "Mode", "Startpoint", "Endpoint", "Slack (ns)", "Within 2%"], rows)
+
     heading = f"Hold at {FAST} by mode"
     lines += [heading, "-" * len(heading), ""]
     rows = []

@@ -112,6 +112,24 @@ if {[info exists ::env(PATHS_TOTALS)] && $::env(PATHS_TOTALS)} {
 write_paths setup [paths max -group_path_count 40] 10
 write_paths hold [paths min -group_path_count 40] 10
 
+# Hold of the three classes that release 1.0 left within 2% of their period: the SRAM
+# data, mask and address pins, the APB inputs, and scan_en into the scan enables
+set macro_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "direction == input"] {
+  if {[regexp {/A_(DIN|BM|ADDR)\[} [get_full_name $pin]]} {
+    lappend macro_inputs $pin
+  }
+}
+if {![llength $macro_inputs]} {
+  error "worst paths: no SRAM data, mask or address pin"
+}
+write_paths "class macro inputs" [paths min -to $macro_inputs -group_path_count 1] 1
+if {$mode ne "shift"} {
+  write_paths "class apb inputs" [paths min -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] -group_path_count 1] 1
+} else {
+  write_paths "class scan enable" [paths min -from [get_ports scan_en] -group_path_count 1] 1
+}
+
 # Shift groups: the clock that reaches each register, then the worst hold between
 # every ordered pair of distinct clocks
 if {$mode eq "shift"} {
