@@ -81,3 +81,13 @@ figures of the last whole run, written by ``signoff run --record``.
      - 0 (router)
      - 831,659 (t5)
      - 53.72% (t5)
+   * - r07 sign-off from a clean checkout, release 1.1
+     - 0c60ee2
+     - ``make signoff`` on a fresh clone, GDS and timing ECO, SIGNOFF PASS, then the release run
+     - +0.405
+     - 0.0
+     - +0.153
+     - not judged (0 router violations)
+     - 0
+     - 834,499
+     - 53.98%
