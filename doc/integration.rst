@@ -2,7 +2,7 @@
 Donghaera-RBD integration
 =========================
 
-Donghaera-RBD is one hard block, ``rbd_top``, of 2,090.34 by 1,393.56 um on IHP
+Donghaera-RBD is one hard block, ``rbd_top``, of 2,027.97 by 1,351.98 um on IHP
 SG13G2, and a chip places three of them, one per sector. Each takes the tones
 of its sector on the west edge, returns 64-bit result records on the east edge
 and is configured over APB on the south edge. Its clocks, resets and test ports
@@ -64,8 +64,8 @@ needs the netlist, the SPEF and the mode's SDC.
 technology and cell LEFs into a fresh OpenROAD session, puts the block into a
 placeholder top, times it with the functional chip-flow SDC of each corner and
 places it in an empty die. It reads them without an error or an unresolved
-reference, and on the views of run r05 it gave worst slacks of 1.077 ns (setup)
-and 0.464 ns (hold) at the slow corner and 2.235 and 0.161 ns at the fast one.
+reference, and on the views of run r07 it gave worst slacks of 1.131 ns (setup)
+and 0.428 ns (hold) at the slow corner and 2.249 and 0.148 ns at the fast one.
 
 Port delays for a chip flow
 ---------------------------
@@ -80,13 +80,13 @@ timed with. The minimum delays, which are 0 in the block's constraints, become
 the mean arrival itself on inputs and its negative on outputs.
 
 The arrival moves with the corner, so each mode has one file per corner. For
-``clk`` in the functional mode, for example, the tone inputs get 2.9 + 2.248 =
-5.148 ns of input delay at the slow corner and 2.9 + 0.966 = 3.866 ns at the
-fast one, and ``tone_ready`` gets 2.9 - 2.248 = 0.652 ns of output delay at the
+``clk`` in the functional mode, for example, the tone inputs get 2.9 + 2.291 =
+5.191 ns of input delay at the slow corner and 2.9 + 0.980 = 3.880 ns at the
+fast one, and ``tone_ready`` gets 2.9 - 2.291 = 0.609 ns of output delay at the
 slow corner. A chip flow that keeps one SDC per mode takes the file of the
 corner that it times, and must not mix the slow file with the fast Liberty.
 
-.. list-table:: Mean arrivals in the chip-flow SDCs (flow extraction, run r05)
+.. list-table:: Mean arrivals in the chip-flow SDCs (flow extraction, run r07)
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -96,31 +96,31 @@ corner that it times, and must not mix the slow file with the fast Liberty.
      - fast_1p32V_m40C (ns)
    * - ``clk``
      - func, mbist
-     - 2.248
-     - 0.966
+     - 2.291
+     - 0.980
    * - ``apb_clk``
      - func, mbist
-     - 1.438
-     - 0.611
+     - 1.370
+     - 0.581
    * - ``clk`` (the phase counter only)
      - shift
-     - 2.233
-     - 0.945
+     - 2.249
+     - 0.952
    * - ``shift_clk0`` to ``shift_clk3``
      - shift
-     - 2.297, 2.234, 2.215, 2.245
-     - 0.985, 0.960, 0.949, 0.967
+     - 2.334, 2.303, 2.249, 2.278
+     - 1.010, 0.975, 0.953, 0.983
 
 These arrivals are the mean, over every rising-edge register of the clock
 (macros and clock gates left out), of the point midway between the early and
 the late arrival, measured with the flow's extraction of the routed block, which
 is the SPEF that is handed over. Sign-off extracts the block afresh for each
-corner, and its arrivals on the same layout are higher (section Clocks): 2.360
-against 2.248 ns for ``clk`` at the slow corner and 0.997 against 0.966 ns at
-the fast one. The handed-over delays therefore give the chip up to 0.112 ns more
-on an input's setup side, and ask up to 0.112 ns less of an output's, than
+corner, and its arrivals on the same layout are higher (section Clocks): 2.421
+against 2.291 ns for ``clk`` at the slow corner and 1.017 against 0.980 ns at
+the fast one. The handed-over delays therefore give the chip up to 0.130 ns more
+on an input's setup side, and ask up to 0.130 ns less of an output's, than
 sign-off checked. The block's worst port setup slack at the slow corner in
-sign-off is 0.918 ns (``res_ready``), which covers the difference.
+sign-off is 0.960 ns (``res_ready``), which covers the difference.
 
 
 Clocks
@@ -154,8 +154,8 @@ group. The chip needs no timing between ``clk`` and ``apb_clk``, because the
 block's own crossing takes care of it.
 
 The mean arrival at the registers, from the clock port, is what a chip tree
-balances against. Sign-off measured these on the layout of run r04, and again
-on the same layout in run r05:
+balances against. Sign-off measured these on the registers that the ports
+reach, on the layout of run r07:
 
 .. list-table::
    :header-rows: 1
@@ -166,17 +166,17 @@ on the same layout in run r05:
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``, func and mbist
-     - 2.360 ns
-     - 1.487 ns
-     - 0.997 ns
+     - 2.421 ns
+     - 1.524 ns
+     - 1.017 ns
    * - ``apb_clk``, func and mbist
-     - 1.513 ns
-     - 0.941 ns
-     - 0.619 ns
+     - 1.462 ns
+     - 0.909 ns
+     - 0.604 ns
    * - ``shift_clk0`` to ``shift_clk3``, shift
-     - 2.326 to 2.406 ns
-     - 1.460 to 1.515 ns
-     - 0.976 to 1.016 ns
+     - 2.362 to 2.505 ns
+     - 1.477 to 1.594 ns
+     - 0.973 to 1.075 ns
 
 
 Ports
@@ -279,12 +279,12 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 1.25 times the heavier workload is measured from its taps, so the drop in the
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
-On the layout of runs r04 and r05 at slow_1p08V_125C the block drew 47.2 mW over the
-cancellation window, 27.8 mW in shift with random chain data and 61.5 mW over a
+On the layout of run r07 at slow_1p08V_125C the block drew 38.9 mW over the
+cancellation window, 25.7 mW in shift with random chain data and 54.7 mW over a
 correlation pass, each with every pin's activity from a simulation of the routed
 netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
-with a worst drop from the taps of 7.0 mV (0.65%), 8.7 mV at 1.25 times. The
-correlation pass reaches 9.1 mV (0.84%) on VDD.
+with a worst drop from the taps of 6.3 mV (0.59%), 7.9 mV at 1.25 times. The
+correlation pass reaches 8.7 mV (0.80%) on VDD.
 
 
 Resets and test mode
@@ -371,9 +371,18 @@ Open items
 
 Nothing is left in the project's pending lists. What a chip team should know:
 
+* Release 1.1 moved the outline to 2,027.97 by 1,351.98 um, so the north edge
+  and its ten supply taps sit 41.58 um further south than in release 1.0, and
+  the pins of each edge moved with it. The committed LEF gives every place.
 * Mutants 12 and 15 of the sign-off draw survive the testbench. Each changes
   only an SRAM wrapper's data-out register or memory enable in a state that no
-  port shows, and their equivalence proofs against the RTL ended undecided.
+  port showed, and three attempts at a proof, the last with every register
+  paired by name, ended undecided.
+* The request decoder's serial BR threshold is proved as arithmetic, but not
+  that it is complete before the first comparison that reads it. The bench
+  covers that order.
+* The APB inputs hold by +0.325 ns and ``scan_en`` by +0.587 ns, within 2% of
+  their periods. A minimum input delay from the chip adds to both.
 * There are no typical-corner views, although sign-off also times the typical
   corner.
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
