@@ -95,7 +95,7 @@ figure = "pass_lane_cycles"
 value = "bench_pass_cycles * bench_lanes"
 max = 22400
 
-# Outline at RTL freeze: 2,090.34 x 1,393.56 um die (3:2) at 54% utilization
+# Outline of release 1.1, kept for its ECO-ready base: 2,027.97 x 1,351.98 um die (3:2) at 54% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 2913100
+max = 2741800
