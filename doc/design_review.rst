@@ -368,3 +368,77 @@ A5 to A15.
      - low
      - The chains are stitched again by location.
      - ``make layout-check`` (chain lengths), ``make scan-sim-final``
+
+Release 1.2 ECO-ready base
+==========================
+
+The plan of release 1.2 adds spare cells, a metal-programmable revision field,
+decap, a base record, a current-density check of the grid and typical views in
+release 1.1's outline. Its review gave B1 to B5. The review also recomputed the
+utilization with the spares (about 54.7%), the chain spread with five to seven
+spares a chain, the extra clock sinks inside the group regions and the decap
+leakage against the IR budget, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan tied every spare input low and also stitched the spare scan
+       flop into a chain. With SCE and SCD tied, the flop loads its D in shift
+       and no bit ahead of it reaches the scan output. A spare moved by an ECO
+       to another group's branch breaks the staggered shift: in a chain A, S, B
+       with S moved from group 1 to group 2, A's bit is lost every shift cycle.
+     - high
+     - The spare flop has D tied low, RESET_B tied high, SCE on ``scan_en``,
+       SCD and Q in its chain and CLK on its region's group branch. An ECO
+       keeps a spare flop on its own group's branch and makes an enable with
+       the cluster's MUX2 as a hold loop.
+     - ``make scan-sim-final`` (flush and random data with the spares in the
+       chains), ``make layout-check`` (chain lengths), each cluster's group in
+       the chain note
+   * - B2
+     - The west column repeats every 193.78 um, so the rows of a 150 um grid
+       fall in at most four of its six channels. A site in the middle of an
+       empty channel is about 156 um from the next channel.
+     - medium
+     - Clusters are placed from a distance check over every row site, about
+       three per west channel and two per east channel.
+     - ``make floorplan-check`` (every row site within 150 um of a cluster),
+       which fails on a floorplan with one cluster removed
+   * - B3
+     - About 1,500 spare cells and a second tie cell per revision bit would
+       drive nothing, against the rule that every cell serves the function.
+     - medium
+     - The RTL keeps only functional cells and one tie cell per revision bit.
+       The spares are added in the layout for metal-only fixes, listed apart
+       from the functional counts, and counted as cells in the utilization,
+       which the specification also gives without them.
+     - The unit cell table of the specification, utilization by both
+       readings in run record r08
+   * - B4
+     - The base is rebuilt from the checkout. A rebuild that moved one decap by
+       a site would change Activ, GatPoly and Cont, and an ECO on it would pass
+       sign-off without being metal-only.
+     - high
+     - Release 1.2 commits a record of its base, a digest of each layer below
+       Metal1 and every instance's master, place and orientation, and a make
+       target compares a rebuild with it.
+     - ``make base-check`` on the release layout, and in ``make checks-bad``
+       on a base with one decap moved by a site, where it fails
+   * - B5
+     - The plan took the current-density limits from the kit's process
+       specification, which is only a PDF, and allowed the check to end as not
+       run.
+     - low
+     - The limits come from the technology LEF's DCCURRENTDENSITY AVERAGE by
+       layer. A layer without one, an unread line or a missing file fails the
+       check.
+     - ``make current-density`` on the release run's IR currents, and in
+       ``make checks-bad`` on a file with one segment's current raised past its
+       limit
