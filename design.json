@@ -9,6 +9,7 @@
     "rtl/rbd_test_clock.sv",
     "rtl/rbd_sram_256x48.sv",
     "rtl/rbd_sram_256x32.sv",
+    "rtl/rbd_metal_rev_bit.sv",
     "rtl/rbd_apb_regs.sv",
     "rtl/rbd_tone_input.sv",
     "rtl/rbd_product.sv",

@@ -55,8 +55,8 @@ module rbd_apb_regs (
   localparam logic [9:0] INDEX_BIST_CTRL   = 10'h010;
   localparam logic [9:0] INDEX_BIST_STATUS = 10'h011;
 
-  localparam logic [15:0] ID_CODE = 16'h5242;
-  localparam logic [7:0]  VERSION = 8'h01;
+  localparam logic [15:0] ID_CODE       = 16'h5242;
+  localparam logic [3:0]  BASE_REVISION = 4'h3;
 
   // APB half
 
@@ -164,6 +164,7 @@ module rbd_apb_regs (
   logic        value_error;
   logic [31:0] read_value;
   logic        write_strobe;
+  logic [3:0]  metal_revision;
 
   logic        enable_q;
   logic [7:0]  ncs_q;
@@ -216,6 +217,15 @@ module rbd_apb_regs (
     end
   end
 
+  // Metal revision
+  // Synthesis keeps each bit's tie cell and reads its net, so a metal fix that
+  // moves the net to the other tie value changes the ID register.
+  for (genvar index = 0; index < 4; index++) begin : g_metal_rev
+    rbd_metal_rev_bit u_bit (
+      .value (metal_revision[index])
+    );
+  end
+
   // Address decode and read mux
   assign index = held_address[11:2];
   assign aligned = held_address[1:0] == 2'b00;
@@ -224,7 +234,7 @@ module rbd_apb_regs (
     mapped = aligned;
     read_value = 32'd0;
     case (index)
-      INDEX_ID:          read_value = {ID_CODE, VERSION, lanes};
+      INDEX_ID:          read_value = {ID_CODE, BASE_REVISION, metal_revision, lanes};
       INDEX_CTRL:        read_value = {31'd0, enable_q};
       INDEX_STATUS:      read_value = status;
       INDEX_FLAGS:       read_value = {28'd0, flags_q};
