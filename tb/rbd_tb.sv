@@ -908,7 +908,7 @@ module rbd_tb;
     wait_clk(4);
     apb_read(ADDR_ID, id);
     lanes = int'(id[7:0]);
-    if (id[31:16] !== 16'h5242 || id[15:8] !== 8'h01 || lanes < 6 || lanes > 10) begin
+    if (id[31:16] !== 16'h5242 || id[15:12] !== 4'h3 || id[11:8] !== 4'h0 || lanes < 6 || lanes > 10) begin
       fail($sformatf("ID reads 0x%08h", id));
     end
   endtask
@@ -1448,7 +1448,7 @@ module rbd_tb;
     apb_write(ADDR_PASS_CYCLES, 32'hFFFF);
     apb_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
     apb_read(ADDR_ID, value);
-    if (value[31:8] !== 24'h5242_01) begin
+    if (value[31:8] !== 24'h5242_30) begin
       fail($sformatf("ID reads 0x%08h after a write", value));
     end
     apb_expect(ADDR_PASS_CYCLES, 32'd0);
