@@ -38,9 +38,10 @@ set_reset_inputs {rst_n apb_rst_n}
 read_rtl -top rbd_top -parameter LANES=$lanes {*}$sources
 link_design
 
-# Kit cells that the wrappers place stay as they are, also a gate held open.
+# Kit cells that the wrappers place stay as they are, also a gate held open. The
+# metal revision's tie cells stay too, and their readers take the net, not the constant.
 set placed {}
-foreach master {sg13g2_slgcp_1 sg13g2_mux2_2} {
+foreach master {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_tielo sg13g2_tiehi} {
     lappend placed {*}[get_cells -filter "ref_name == $master" *]
 }
 set_dont_touch $placed
