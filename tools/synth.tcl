@@ -78,8 +78,12 @@ foreach register [get_cells -filter "ref_name == register" *] {
 set_path_margin -setup [expr {$reduced_margin - $build_margin}] -to $reduced_registers
 
 # Build
+# The cell count hangs on the order in which gatesyn meets the gates, by about 0.3%
+# here, and any change of the RTL draws it anew. The four metal revision bits drew
+# 47,541 cells (41 over the 47,500 target) at one try and 47,506 at four, so the best
+# of eight builds by gatesyn's own estimate stands (47,435, about 50 s).
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -tries 8 -stages $out/stages
 write_netlist $out/rbd_top.v
 set_clock_uncertainty -setup 0.215 [get_clocks clk]
 
