@@ -439,8 +439,8 @@ Map
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x5242, [15:8] version 0x01, [7:0] ``LANES``
-     - 0x52420106 with 6 lanes
+     - table below
+     - 0x52423006 with 6 lanes
      -
    * - 0x004
      - ``CTRL``
@@ -519,6 +519,36 @@ Map
 A register read is taken in one ``clk`` cycle, so the
 fields of ``STATUS``, ``PASS_CYCLES`` and ``BIST_STATUS`` are always consistent
 with one another.
+
+.. list-table:: ``ID``
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:16
+     - 0x5242
+   * - 15:12
+     - base revision, 3 in release 1.2
+   * - 11:8
+     - metal revision, 0 in release 1.2
+   * - 7:0
+     - ``LANES``, 6 in this build
+
+The base revision counts the layouts of the layers below Metal1 and is fixed in
+the RTL. Releases 1.0 and 1.1 have no such split and read 0x01 in bits 15:8, so
+software should take 0x01 there as release 1.0 or 1.1 and not as base revision 0.
+Release 1.2 is the third base and reads 0x52423006 at 6 lanes.
+
+The metal revision starts at 0 on each new base and is raised by fixes that change
+only Metal1 and the layers above it. Each of its bits is the output of its own
+tie-low cell, ``u_regs.g_metal_rev[N].u_bit.u_cell`` for bit ``8 + N``, whose net
+runs to the register file's read logic alone. The cell is placed beside a spare
+cell cluster next to the register file. A metal fix sets bit ``8 + N`` by
+disconnecting that net from its own tie-low cell and connecting it to the
+tie-high cell of the spare cluster beside it, and clears it again by moving the
+net back. The tie cells and the transistor layers stay as they are. For example, a
+first metal fix that moves the net of bit 8 makes ``ID`` read 0x52423106.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
