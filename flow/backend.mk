@@ -31,8 +31,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SETTINGS)global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SETTINGS)antennas.tcl
 
-# Fill
-# Decap cells break the kit's Metal1 spacing rule, so the rows get plain fill only.
+# Decap and fill
+# Decap dropped into the gaps after routing breaks the kit's Metal1 spacing rule next
+# to the wires, so decap is placed ahead of detailed routing, which then routes
+# around it, and the gaps left after routing get plain fill only.
+export PRE_DETAIL_ROUTE_TCL = $(BACKEND_SETTINGS)decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Timing ECO on the routed design
