@@ -29,7 +29,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# Plain fill only: the decap stays where detailed routing has wired around it. The
+# legalizer takes decap for a fixed cell, so new cells go into the gaps that the decap
+# script left open.
+set decap_before 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match decap_* [$inst getName]]} {
+    incr decap_before
+  }
+}
 global_route -start_incremental
 
 # Edits: a script of insert_buffer and the like where given, then repair
@@ -87,6 +97,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+set decap_after 0
+foreach inst [$block getInsts] {
+  if {[string match decap_* [$inst getName]]} {
+    incr decap_after
+  }
+}
+puts "eco: $decap_after of $decap_before decap cells kept, [expr {$decap_before - $decap_after}] removed"
 
 extract_for_timing 6_eco_after
 report_worst_slack -max
