@@ -57,18 +57,23 @@ puts "eco: $index macro inputs given a delay cell"
 
 # APB inputs and scan enable
 # Both may change right at the mean clock arrival, and their paths to the first
-# registers are short. One delay cell behind each pin takes the APB inputs past 2% of
-# the apb_clk period and scan_en past 2% of the shift group period. Their setup has
-# over 10 ns to spare.
+# registers are short. One delay cell took the APB inputs from +0.156 to +0.325 ns of
+# hold at the fast corner and scan_en from +0.487 to +0.587 ns, short of 2% of their
+# periods (0.4 and 0.8 ns). So each APB input gets two delay cells in series, and
+# scan_en four ahead of its tree's root buffer, at about 0.1 ns a cell on its heavier
+# load. Their setup has over 10 ns to spare.
 set port_cell sg13g2_dlygate4sd3_1
+set port_stages [dict create scan_en 4]
 set index 0
 foreach port [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en}] {
   set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
   set first [[ord::get_db_block] findInst [get_full_name [[lindex $loads 0] instance]]]
   lassign [$first getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set stages [expr {[dict exists $port_stages [get_full_name $port]] ? [dict get $port_stages [get_full_name $port]] : 2}]
 
   # The scan enable tree's root buffer is held against repair, and is released only
-  # while the delay cell goes in before it.
+  # while the delay cells go in before it.
   set held {}
   foreach load $loads {
     set inst [[ord::get_db_block] findInst [get_full_name [$load instance]]]
@@ -78,13 +83,17 @@ foreach port [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata
     }
   }
   insert_buffer -buffer_cell $port_cell -load_pins $loads -buffer_name port_hold_delay_${index}_buffer \
-    -net_name port_hold_delay_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    -net_name port_hold_delay_$index -location $location
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $port_cell -load_pins $loads -buffer_name port_hold_delay_${index}_${stage}_buffer \
+      -net_name port_hold_delay_${index}_$stage -location $location
+  }
   foreach inst $held {
     $inst setDoNotTouch 1
   }
   incr index
 }
-puts "eco: $index input ports given a delay cell"
+puts "eco: $index input ports given delay cells"
 
 # Input buffers
 # Timing repair at placement can split a port's buffer from its net and leave the
