@@ -119,6 +119,17 @@ floorplan-check:
 layout-check:
 	$(PYTHON) scripts/check_placement.py --def $(FINAL_DEF) --config flow/config.mk
 
+# Decap count, area and leakage by area of the die, at the slow and typical corners
+STDCELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+PNR_LOG_ROOT = $(PNR_WORK)/logs/ihp-sg13g2/rbd_top
+.PHONY: decap-report
+decap-report:
+	$(PYTHON) scripts/decap_report.py --def $(FINAL_DEF) \
+	  --lib slow_1p08V_125C=$(STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib typ_1p20V_25C=$(STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --place-log $(PNR_LOG_ROOT)/base/5_2_route.log --eco-log $(PNR_LOG_ROOT)/eco/6_eco.log \
+	  --out build/reports/decap.txt
+
 signoff-timing:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
 
