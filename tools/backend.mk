@@ -15,12 +15,14 @@ export TRUNK_ROUTING_TCL = $(TOOL_SETTINGS)trunk_layers.tcl
 
 # Views of the variant's routed block, each corner's in sessions of its own: the
 # chip-flow SDC of each mode, then the Liberty view from the functional one, and the
-# corner-free views with the slow corner
+# corner-free views with the slow corner. The typical corner serves the chip's power
+# analysis.
 PNR_VIEWS ?= build/views
 VIEWS_MODES = func shift mbist
+VIEWS_CORNERS ?= slow fast typ
 views:
 	rm -rf $(PNR_VIEWS)
-	for corner in slow fast; do \
+	for corner in $(VIEWS_CORNERS); do \
 	  for mode in $(VIEWS_MODES); do \
 	    $(call pnr_run,flow/chip_sdc.tcl,chip_sdc_$${mode}_$${corner}) CORNERS=$$corner \
 	      VIEWS_DIR=$(abspath $(PNR_VIEWS)) CHIP_SDC_MODE=$(abspath constraints)/$$mode.sdc || exit 1; \
