@@ -79,20 +79,20 @@ handoff: handoff-views
 
 # The committed views read into a fresh session at each corner as a chip flow would.
 # Besides the script's own checks, any error and any warning of an object not found or
-# not linked fails it.
+# not linked fails it. Every corner runs, so that a fault shows at each one it reaches.
 VIEWS_CHECK_IN ?= views
 VIEWS_CHECK_WORK ?= build/views_check
 VIEWS_CHECK_BAD = \[ERROR|\[WARNING [A-Z]+-[0-9]+\].*(not found|unresolved|not linked|no pin|unknown)
 .PHONY: views-check
 views-check:
 	mkdir -p $(VIEWS_CHECK_WORK)
-	for corner in slow fast; do \
+	failed=""; for corner in $(VIEWS_CORNERS); do \
 	  VIEWS=$(abspath $(VIEWS_CHECK_IN)) VIEWS_CORNER=$$corner WORK_DIR=$(abspath $(VIEWS_CHECK_WORK)) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit -no_init scripts/views_check.tcl > $(VIEWS_CHECK_WORK)/$$corner.log 2>&1; \
-	  status=$$?; grep -E '^views check|$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log; \
-	  test $$status -eq 0 || exit 1; \
-	  ! grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log || exit 1; \
-	done
+	  status=$$?; grep -E '^(views check|Error)|$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log; \
+	  if [ $$status -ne 0 ] || grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log; then failed="$$failed $$corner"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views check: failed at$$failed"; exit 1; fi
 
 # Sign-off command, in parts
 lock:

@@ -7,6 +7,8 @@ BACKEND_SETTINGS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+# The typical corner is loaded only where the hand-off views are written.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.

@@ -10,7 +10,8 @@ file mkdir $work
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set libraries [dict create \
   slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 set problems 0
 proc problem {text} {
