@@ -128,7 +128,7 @@ signoff-timing:
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report \
-  hold-share cancel-activity shift-activity pass-activity ir-maps checks-bad scan-chains-bad handoff
+  hold-share cancel-activity shift-activity pass-activity ir-maps current-density checks-bad scan-chains-bad handoff
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-16s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
@@ -181,6 +181,37 @@ scan-chains-bad:
 	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out build/reports/bad
 	! $(PYTHON) scripts/scan_chains.py --def build/reports/bad/scan_cut.def --out build/reports/bad/scan_chains.txt
 	@echo "scan-chains-bad: the chain trace failed on the cut chain"
+
+# Supply grid current density of the sign-off's IR run against the technology LEF's DC
+# limits, at 1.25 times the heavier workload that ir-maps names
+.PHONY: current-density current-density-bad
+CURRENT_DENSITY_IR ?= $(SIGNOFF_OUT)/ir
+CURRENT_DENSITY_DEF ?= $(FINAL_DEF)
+CURRENT_DENSITY_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_DENSITY_MACRO_LEFS ?= $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+CURRENT_DENSITY_IR_REPORT ?= $(IR_MAPS_DIR)/ir_report.txt
+CURRENT_DENSITY_OUT ?= build/reports/current_density.txt
+current-density:
+	$(PYTHON) scripts/current_density.py --tech-lef $(CURRENT_DENSITY_TECH_LEF) --macro-lef $(CURRENT_DENSITY_MACRO_LEFS) \
+	  --def $(CURRENT_DENSITY_DEF) --currents $(CURRENT_DENSITY_IR) --ir-report $(CURRENT_DENSITY_IR_REPORT) \
+	  --limits signoff/rbd_top.limits.toml --out $(CURRENT_DENSITY_OUT)
+
+# The check must fail on the sign-off's currents with the first TopMetal2 segment of VDD
+# raised to 1 A, and on a folder without the VSS currents.
+CURRENT_DENSITY_BAD = build/reports/bad/current_density
+current-density-bad:
+	rm -rf $(CURRENT_DENSITY_BAD)
+	mkdir -p $(CURRENT_DENSITY_BAD)/raised $(CURRENT_DENSITY_BAD)/missing
+	cp $(CURRENT_DENSITY_IR)/VDD.log $(CURRENT_DENSITY_IR)/VSS.current.csv $(CURRENT_DENSITY_BAD)/raised/
+	awk -F, -v OFS=, '!done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = "1.0"; done = 1 } 1' \
+	  $(CURRENT_DENSITY_IR)/VDD.current.csv > $(CURRENT_DENSITY_BAD)/raised/VDD.current.csv
+	cp $(CURRENT_DENSITY_IR)/VDD.log $(CURRENT_DENSITY_IR)/VDD.current.csv $(CURRENT_DENSITY_BAD)/missing/
+	! $(MAKE) --no-print-directory current-density CURRENT_DENSITY_IR=$(CURRENT_DENSITY_BAD)/raised \
+	  CURRENT_DENSITY_OUT=$(CURRENT_DENSITY_BAD)/raised.txt
+	! $(MAKE) --no-print-directory current-density CURRENT_DENSITY_IR=$(CURRENT_DENSITY_BAD)/missing \
+	  CURRENT_DENSITY_OUT=$(CURRENT_DENSITY_BAD)/missing.txt
+	@echo "current-density-bad: the check failed on the raised segment and on the missing file"
 
 # Netlist of the stitched placement, the last netlist that CI builds
 PLACED_NETLIST = build/verif/placed/rbd_top.v
