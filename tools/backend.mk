@@ -78,8 +78,8 @@ ir-maps:
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
 # renamed, one SRAM clock pin off its net, VDD fed from one tap, the phase counter's
 # reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, the
-# BIST run with a stuck bit in its clean run, and the views check with one LEF pin
-# renamed.
+# BIST run with a stuck bit in its clean run, the views check with one LEF pin renamed,
+# and the current density check on its own bad cases.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
@@ -103,4 +103,5 @@ checks-bad:
 	sed -i -e 's/^  PIN tone_valid$$/  PIN tone_valid_renamed/' -e 's/^  END tone_valid$$/  END tone_valid_renamed/' \
 	  $(OWN_BAD)/views/rbd_top.lef
 	! $(MAKE) --no-print-directory views-check VIEWS_CHECK_IN=$(OWN_BAD)/views VIEWS_CHECK_WORK=$(OWN_BAD)/views_check
+	$(MAKE) --no-print-directory current-density-bad
 	@echo "checks-bad: each check failed on its faulty input"
