@@ -198,7 +198,7 @@ current-density:
 	  --limits signoff/rbd_top.limits.toml --out $(CURRENT_DENSITY_OUT)
 
 # The check must fail on the sign-off's currents with the first TopMetal2 segment of VDD
-# raised to 1 A, and on a folder without the VSS currents.
+# raised to 1 A, and on a folder without the VSS currents, each for that reason.
 CURRENT_DENSITY_BAD = build/reports/bad/current_density
 current-density-bad:
 	rm -rf $(CURRENT_DENSITY_BAD)
@@ -209,8 +209,10 @@ current-density-bad:
 	cp $(CURRENT_DENSITY_IR)/VDD.log $(CURRENT_DENSITY_IR)/VDD.current.csv $(CURRENT_DENSITY_BAD)/missing/
 	! $(MAKE) --no-print-directory current-density CURRENT_DENSITY_IR=$(CURRENT_DENSITY_BAD)/raised \
 	  CURRENT_DENSITY_OUT=$(CURRENT_DENSITY_BAD)/raised.txt
+	grep -E '^VDD +TopMetal2 .*MISS$$' $(CURRENT_DENSITY_BAD)/raised.txt
 	! $(MAKE) --no-print-directory current-density CURRENT_DENSITY_IR=$(CURRENT_DENSITY_BAD)/missing \
 	  CURRENT_DENSITY_OUT=$(CURRENT_DENSITY_BAD)/missing.txt
+	grep 'ERROR no current file' $(CURRENT_DENSITY_BAD)/missing.txt
 	@echo "current-density-bad: the check failed on the raised segment and on the missing file"
 
 # Netlist of the stitched placement, the last netlist that CI builds
