@@ -390,7 +390,7 @@ def check_rail(net, currents, shapes, via_shapes, layers, order, scale, worst, n
                 counts[(lower, kind)] += 1
                 limit = layers[lower]["limit"] * width
                 where = f"({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f}), {width:.2f} um wide"
-                judge(worst, net, lower, 1000.0 * current, limit, where)
+                judge(worst, net, lower + {"cell pin": " pins", "connection": " joins"}.get(kind, ""), 1000.0 * current, limit, where)
                 continue
             if layers[lower]["order"] > layers[upper]["order"]:
                 lower, upper, x1, y1, x2, y2 = upper, lower, x2, y2, x1, y1
@@ -494,13 +494,15 @@ def main():
         lines.append("")
         lines.append(f"{'rail':5} {'layer':10} {'ratio':>7} {'mA':>9} {'limit mA':>9}  worst place")
         for (net, layer), (ratio, current, limit, where) in sorted(
-                worst.items(), key=lambda item: (item[0][0], layers[item[0][1]]["order"])):
+                worst.items(), key=lambda item: (item[0][0], layers[item[0][1].split()[0]]["order"], item[0][1])):
             mark = "MISS" if ratio > 1.0 else "ok"
             lines.append(f"{net:5} {layer:10} {ratio:7.4f} {current:9.4f} {limit:9.3f}  {where}  {mark}")
             failed = failed or ratio > 1.0
         limits = ", ".join(f"{name} {layers[name]['limit']:g}" for name in order
                            if layers[name]["limit"] is not None)
         lines.append(f"limits in mA per um of width or per cut: {limits}")
+        lines.append("pins: segments inside standard-cell supply pins, joins: segments from a shape to a node off it,")
+        lines.append("both taken at the layer's minimum width")
         lines.append("")
         lines.extend(notes)
     elif not failed:
