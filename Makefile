@@ -94,6 +94,27 @@ views-check:
 	  ! grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log || exit 1; \
 	done
 
+# Base record: the digest of every GDS layer below Metal1 (Cont included) and every
+# instance with its place. A metal-only ECO must leave all of it as taped out, so the
+# record is committed at the release and every rebuild is compared with it.
+PYTHON_EXE ?= python3
+FINAL_GDS = $(dir $(FINAL_DEF))6_final.gds
+BASE_GDS ?= $(FINAL_GDS)
+BASE_DEF ?= $(FINAL_DEF)
+BASE_RECORD = views/rbd_top.base.txt
+BASE_RECORD_BUILT ?= build/reports/base/rbd_top.base.txt
+BASE_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_JOBS ?= 2
+.PHONY: base-record base-check
+base-record:
+	$(PYTHON_EXE) scripts/base_record.py write --gds $(BASE_GDS) --def $(BASE_DEF) --layers $(BASE_LAYERS) \
+	  --jobs $(BASE_JOBS) --out $(BASE_RECORD)
+
+base-check:
+	$(PYTHON_EXE) scripts/base_record.py write --gds $(BASE_GDS) --def $(BASE_DEF) --layers $(BASE_LAYERS) \
+	  --jobs $(BASE_JOBS) --out $(BASE_RECORD_BUILT)
+	$(PYTHON_EXE) scripts/base_record.py compare $(BASE_RECORD) $(BASE_RECORD_BUILT)
+
 # Sign-off command, in parts
 lock:
 	$(SIGNOFF) lock
@@ -128,7 +149,7 @@ signoff-timing:
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report \
-  hold-share cancel-activity shift-activity pass-activity ir-maps checks-bad scan-chains-bad handoff
+  hold-share cancel-activity shift-activity pass-activity ir-maps base-check checks-bad scan-chains-bad handoff
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-16s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
