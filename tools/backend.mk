@@ -78,8 +78,8 @@ ir-maps:
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
 # renamed, one SRAM clock pin off its net, VDD fed from one tap, the phase counter's
 # reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, the
-# BIST run with a stuck bit in its clean run, and the views check with one LEF pin
-# renamed.
+# BIST run with a stuck bit in its clean run, the views check with one LEF pin
+# renamed, and the base check with one cell moved by a site and with no GDS.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
@@ -103,4 +103,9 @@ checks-bad:
 	sed -i -e 's/^  PIN tone_valid$$/  PIN tone_valid_renamed/' -e 's/^  END tone_valid$$/  END tone_valid_renamed/' \
 	  $(OWN_BAD)/views/rbd_top.lef
 	! $(MAKE) --no-print-directory views-check VIEWS_CHECK_IN=$(OWN_BAD)/views VIEWS_CHECK_WORK=$(OWN_BAD)/views_check
+	$(PYTHON_EXE) scripts/bad_base.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --out $(OWN_BAD)/base
+	! $(MAKE) --no-print-directory base-check BASE_DEF=$(OWN_BAD)/base/moved.def BASE_GDS=$(OWN_BAD)/base/moved.gds \
+	  BASE_RECORD_BUILT=$(OWN_BAD)/base/moved.base.txt
+	! $(MAKE) --no-print-directory base-check BASE_GDS=$(OWN_BAD)/base/missing.gds \
+	  BASE_RECORD_BUILT=$(OWN_BAD)/base/missing.base.txt
 	@echo "checks-bad: each check failed on its faulty input"
