@@ -574,6 +574,10 @@ def main():
         lines += ["", f"Chain {chain['index']}, group {chain['group']}, scan_in[{chain['index']}] to "
                       f"scan_out[{chain['index']}], {len(chain['flops'])} flops", ""]
         lines += [f"{position:>4} {flop}" for position, flop in enumerate(chain["flops"], 1)]
+    try:
+        lines += unknown_captures(layout, chains)
+    except Broken as error:
+        sys.exit(f"scan chains: FAIL {error}")
     lines.append("")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
@@ -582,6 +586,119 @@ def main():
     print(f"scan chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({spread:.2f}% apart), "
           f"groups {', '.join(str(len([c for c in chains if c['group'] == g])) + ' chains' for g in range(GROUPS))}; "
           f"wrote {arguments.out}")
+
+
+# Unknown captures
+
+MACROS = re.compile(r"^RM_IHPSG13_")
+SEQUENTIAL = re.compile(r"^sg13g2_(.*df|dl|slgcp)")
+
+
+def unknown_captures(layout, chains):
+    """Captured bits that a tester masks: flops whose D is a macro output, and flops of later
+    capture pulses that such a flop reaches through logic."""
+    place = {}
+    for chain in chains:
+        for position, flop in enumerate(chain["flops"], 1):
+            place[flop] = (chain["index"], position, chain["group"])
+
+    def sinks(net):
+        driver = layout.drivers.get(net)
+        return [(instance, pin) for instance, pin in layout.nets.get(net, [])
+                if instance != "PIN" and (instance, pin) != driver]
+
+    def gated_flops(gate):
+        """Flops clocked through a clock gate, which hold or load as its unknown enable says."""
+        found = set()
+        pending = [layout.pin_net.get((gate, "GCLK"))]
+        while pending:
+            net = pending.pop()
+            for instance, pin in sinks(net):
+                master = layout.masters.get(instance, "")
+                if instance in place and pin == "CLK":
+                    found.add(instance)
+                elif re.match(r"^sg13g2_(buf|inv)", master) or (master == CLOCK_GATE and pin == "CLK"):
+                    for output, way in layout.lef_pins.get(master, {}).items():
+                        if way == "OUTPUT" and (instance, output) in layout.pin_net:
+                            pending.append(layout.pin_net[(instance, output)])
+        return found
+
+    def reached_flops(nets):
+        """Flops whose D, SCD-free data or reset input lies in the logic cone of the nets."""
+        found = set()
+        seen = set(nets)
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            for instance, pin in sinks(net):
+                master = layout.masters.get(instance, "")
+                if MACROS.match(master):
+                    continue
+                if master == CLOCK_GATE and pin == "GATE":
+                    found |= gated_flops(instance)
+                    continue
+                if SEQUENTIAL.match(master):
+                    if instance in place and pin in ("D", "RESET_B"):
+                        found.add(instance)
+                    elif re.match(r"^sg13g2_.*df", master) and instance not in place:
+                        raise Broken(f"unknown value reaches {instance} ({master}) pin {pin}, off every chain")
+                    continue
+                for output, way in layout.lef_pins.get(master, {}).items():
+                    out_net = layout.pin_net.get((instance, output))
+                    if way == "OUTPUT" and out_net and out_net not in seen:
+                        seen.add(out_net)
+                        pending.append(out_net)
+        return found
+
+    # macro outputs, captured on each flop's own pulse
+    sources = {}
+    for instance, master in layout.masters.items():
+        if MACROS.match(master):
+            for (owner, pin), net in layout.pin_net.items():
+                if owner == instance and pin.startswith("A_DOUT"):
+                    sources.setdefault(instance, []).append(net)
+    if not sources:
+        raise Broken("no macro output found")
+    masked = {}
+    for macro, nets in sorted(sources.items()):
+        for flop in reached_flops(nets):
+            masked.setdefault(flop, f"output of {macro}")
+
+    # later pulses see the new, unknown value of an earlier group's flop
+    for group in range(GROUPS):
+        earlier = [flop for flop in masked if place[flop][2] == group]
+        nets = [layout.pin_net[(flop, "Q")] for flop in earlier if (flop, "Q") in layout.pin_net]
+        for flop in reached_flops(nets):
+            if place[flop][2] > group and flop not in masked:
+                masked[flop] = f"logic of group {group} flops"
+
+    registers = defaultdict(list)
+    for flop, reason in masked.items():
+        register = re.sub(r"(\\?\[\d+\\?\])?(\$_[A-Z0-9_]+_)?$", "", flop)
+        registers[(register, reason)].append(flop)
+    lines = [
+        "",
+        "Unknown captures",
+        "",
+        "The macros are clocked in shift and in capture, and their ports take the enables and",
+        "addresses that the loaded flops give, so during the load each macro reads and writes at",
+        "random in an array whose contents after power-up are unknown. A pattern generator that",
+        "treats the macros as black boxes can therefore never predict A_DOUT. A flop whose D is",
+        "a macro output captures that unknown on its own pulse whenever its wrapper's data-out",
+        "gate is open, which the loaded read_valid bit decides. The logic behind these flops",
+        "passes the unknown on to flops of a later capture pulse, either through their D or",
+        "through the enable of their clock gate. The tester masks every bit below in every",
+        "pattern. The list holds for a capture that starts at scan_phase 0.",
+        "",
+        f"{'Register':<40} {'Bits':<5} {'Group':<6} Source",
+    ]
+    for (register, reason), flops in sorted(registers.items(), key=lambda item: (place[item[1][0]][2], item[0][0])):
+        lines.append(f"{register:<40} {len(flops):<5} {place[flops[0]][2]:<6} {reason}")
+    lines += ["", f"{len(masked)} bits to mask, by chain and position:", "", "Chain  Position  Flop"]
+    for flop in sorted(masked, key=lambda name: place[name][:2]):
+        chain, position, group = place[flop]
+        lines.append(f"{chain:<6} {position:<9} {flop}")
+    return lines
 
 
 if __name__ == "__main__":

@@ -15,7 +15,7 @@ SYNCHRONIZER = re.compile(r"reset[^./]*[./](stage|synced)(\$|$)")
 
 
 def read_chains(report):
-    """Chain lengths and the reset synchronizer flops from the stitcher's chain report."""
+    """Chain lengths, members and the reset synchronizer flops from the stitcher's chain report."""
     lines = netlist_sim.require_file(report, "chain report").read_text().splitlines()
     if not lines or lines[0].split() != ["chain", "group", "flops", "first", "last"]:
         raise netlist_sim.CheckError(f"{report}: unknown format")
@@ -39,7 +39,25 @@ def read_chains(report):
         for position, name in enumerate(flops, start=1):
             if SYNCHRONIZER.search(name):
                 synchronizers.append((chain, position, name))
-    return lengths, synchronizers
+    return lengths, members, synchronizers
+
+
+def read_mask(note, drop=None):
+    """Chain and position of every bit in the chain note's list of masked bits."""
+    text = netlist_sim.require_file(note, "chain note").read_text()
+    found = re.search(r"^(\d+) bits to mask, by chain and position:\n\nChain  Position  Flop\n(.*?)(\n\n|\Z)",
+                      text, re.M | re.S)
+    if not found:
+        raise netlist_sim.CheckError(f"{note}: no list of masked bits")
+    masked = set()
+    for line in found.group(2).splitlines():
+        words = line.split()
+        if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+            raise netlist_sim.CheckError(f"{note}: cannot read '{line}'")
+        masked.add((int(words[0]), int(words[1]), words[2]))
+    if len(masked) != int(found.group(1)):
+        raise netlist_sim.CheckError(f"{note}: {len(masked)} masked bits listed, the count says {found.group(1)}")
+    return {(chain, position) for chain, position, name in masked if not (drop and name.startswith(drop))}
 
 
 def main():
@@ -49,6 +67,8 @@ def main():
     source.add_argument("--def", dest="def_file", help="stitched DEF, written out as Verilog first")
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--work", default="build/verif/scan")
+    parser.add_argument("--mask", help="chain note whose list of masked bits must hold every unknown capture")
+    parser.add_argument("--mask-drop", help="leave the masked bits of registers named so out, to see the check fail")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
     parser.add_argument("--shift-cycles", type=int, default=0,
                         help="shift N cycles of random data per chain instead of the load, capture and unload")
@@ -59,7 +79,7 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    lengths, synchronizers = read_chains(args.chains)
+    lengths, members, synchronizers = read_chains(args.chains)
     if not 2 <= len(synchronizers) <= MAX_SYNCHRONIZERS:
         raise netlist_sim.CheckError(f"{args.chains}: found {len(synchronizers)} reset synchronizer flops")
     if args.netlist:
@@ -121,6 +141,31 @@ def main():
     for line in text.splitlines():
         if line.startswith(("SCAN CHAINS", "SCAN CAPTURE", "SCAN PROTOCOL")):
             print(line)
+
+    # unknown captures by register, the full list in the work folder
+    unknown = []
+    for match in re.finditer(r"^SCAN UNKNOWN chain (\d+) position (\d+)", text, re.M):
+        chain, position = int(match.group(1)), int(match.group(2))
+        flops = members.get(chain, [])
+        if not 1 <= position <= len(flops):
+            problems.append(f"unknown capture at chain {chain} position {position}, outside the report")
+            continue
+        unknown.append((chain, position, flops[position - 1]))
+    if args.mask:
+        masked = read_mask(args.mask, args.mask_drop)
+        for chain, position, name in unknown:
+            if (chain, position) not in masked:
+                problems.append(f"unknown capture in {name} (chain {chain} position {position}) is not masked")
+    registers = {}
+    for chain, position, name in unknown:
+        register = re.sub(r"\[\d+\](\$_[A-Z_]+_)?$", "", name)
+        registers.setdefault(register, []).append(chain // (CHAINS // 4))
+    with open(work / "unknown.txt", "w") as listing:
+        for chain, position, name in unknown:
+            listing.write(f"{chain} {position} {name}\n")
+    for register, groups in sorted(registers.items()):
+        by_group = ", ".join(f"group {group} {groups.count(group)}" for group in sorted(set(groups)))
+        print(f"SCAN UNKNOWN {register}: {len(groups)} bits ({by_group})")
     print(f"netlist {netlist}, {seconds:.0f} s, log {work / 'scan.log'}")
     netlist_sim.finish("scan-sim", problems)
 

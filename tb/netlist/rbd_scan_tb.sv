@@ -351,6 +351,7 @@ module rbd_scan_tb;
         loaded = loaded_bit(c, i);
         if (captured !== 1'b0 && captured !== 1'b1) begin
           unknown[g]++;
+          $display("SCAN UNKNOWN chain %0d position %0d", c, i);
         end else if (captured != loaded) begin
           changed[g]++;
         end
