@@ -95,6 +95,7 @@ checks-bad:
 	  VERIF_WORK=$(OWN_BAD)/reset_unhooked
 	! $(MAKE) --no-print-directory layout-check FINAL_DEF=$(OWN_BAD)/macro_flipped.def
 	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS=--bad-protocol VERIF_WORK=$(OWN_BAD)/scan
+	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS="--mask-drop u_br_buf01.dout" VERIF_WORK=$(OWN_BAD)/scan_mask
 	! $(MAKE) --no-print-directory bist-sim-final BIST_ARGS="--faulty-memory u_profile2:195:31:0" \
 	  VERIF_WORK=$(OWN_BAD)/bist
 	rm -rf $(OWN_BAD)/views
