@@ -107,6 +107,24 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
+# The memory model's checks of the macro pins, each seen to fail on a copy of the checkout
+# with one patch of tests/cases/bist_pins_*.patch applied. The copies run the bench alone.
+PIN_BAD_WORK = build/bench_pins_bad
+.PHONY: bench-pins-bad
+bench-pins-bad:
+	rm -rf $(PIN_BAD_WORK)
+	mkdir -p $(PIN_BAD_WORK)
+	for patch in tests/cases/bist_pins_*.patch; do \
+	  name=$$(basename $$patch .patch); copy=$(PIN_BAD_WORK)/$$name; mkdir -p $$copy; \
+	  git ls-files | tar cf - -T - | tar xf - -C $$copy; \
+	  patch -d $$copy -p1 -s < $$patch || exit 1; \
+	  (cd $$copy && $(SIGNOFF) run $(CONFIG) --only bench --out $(abspath $(PIN_BAD_WORK))/$$name.run) \
+	    > $(PIN_BAD_WORK)/$$name.log 2>&1 && { echo "$$name: the bench passed"; exit 1; }; \
+	  grep -q 'rbd_sram_model.sv:[0-9]*: Assertion failed' $(PIN_BAD_WORK)/$$name.log \
+	    || { echo "$$name: the bench failed, but not at a pin check"; exit 1; }; \
+	  echo "$$name: $$(grep -o 'u_model: [^;]*' $(PIN_BAD_WORK)/$$name.log | head -1)"; \
+	done
+
 PLACED_DEF = $(PNR_RESULTS)/3_place.def
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early

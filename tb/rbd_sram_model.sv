@@ -110,6 +110,51 @@ module rbd_sram_model #(
     access_last <= A_MEN || A_BIST_MEN;
   end
 
+  // Each port's enables stay low while the other port owns the macro, and the BIST
+  // enable is high in one unbroken March of 2,560 accesses in each run. A BIST access
+  // outside the March states repeats a harmless write, so only these pins show it.
+  localparam int MARCH_ACCESSES = 2560;
+  int  march_length = 0;
+  int  marches = 0;
+  logic bist_enable_last = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (checking) begin
+      if (A_BIST_EN === 1'b0 && (A_BIST_MEN !== 1'b0 || A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0)) begin
+        $error("%m: BIST port enabled with A_BIST_EN low: A_BIST_MEN %b A_BIST_WEN %b A_BIST_REN %b",
+               A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+      end
+      if (A_BIST_EN === 1'b1 && A_MEN !== 1'b0) begin
+        $error("%m: A_MEN is %b while A_BIST_EN is high", A_MEN);
+      end
+      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && (A_BIST_WEN ^ A_BIST_REN) !== 1'b1) begin
+        $error("%m: BIST access with A_BIST_WEN %b and A_BIST_REN %b", A_BIST_WEN, A_BIST_REN);
+      end
+      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b0 && (A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0)) begin
+        $error("%m: A_BIST_WEN %b or A_BIST_REN %b without A_BIST_MEN", A_BIST_WEN, A_BIST_REN);
+      end
+
+      // March length, judged when the enable falls and when the run ends
+      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) begin
+        march_length++;
+      end else if (march_length > 0) begin
+        marches++;
+        if (march_length != MARCH_ACCESSES || marches > 1) begin
+          $error("%m: BIST enable high for %0d cycles in March %0d of this run, expected one of %0d",
+                 march_length, marches, MARCH_ACCESSES);
+        end
+        march_length = 0;
+      end
+      if (A_BIST_EN === 1'b0 && bist_enable_last === 1'b1 && marches != 1) begin
+        $error("%m: a BIST run with %0d Marches", marches);
+      end
+    end
+    if (A_BIST_EN !== 1'b1) begin
+      marches = 0;
+    end
+    bist_enable_last <= A_BIST_EN;
+  end
+
 endmodule
 
 module RM_IHPSG13_1P_256x48_c2_bm_bist (

@@ -2013,6 +2013,44 @@ module rbd_tb;
     check_flags(1'b0);
   endtask
 
+  // 11. BIST starts back to back while an opportunity finishes. The first one taken
+  // lands as the search and its profile reads end, and the memory model checks that no
+  // functional enable meets the BIST run at any macro.
+  task automatic run_bist_late();
+    logic [31:0] value;
+    int attempts;
+    int polls;
+    watchdog_cycles = 250000;
+    tag_mask = 8'h3C;
+    load_case(CASE_ONE_CODE);
+    play_case();
+    set_enable(1'b0);
+
+    attempts = 0;
+    do begin
+      apb_write(ADDR_BIST_CTRL, 32'd1);
+      apb_read(ADDR_BIST_STATUS, value);
+      attempts++;
+    end while (value[17] !== 1'b1 && value[16] !== 1'b1 && attempts < 4000);
+    note($sformatf("BIST start taken at attempt %0d, %0d ranging records still to come", attempts,
+                   expected_ranging.size()));
+    if (attempts < 2) begin
+      fail("the first BIST start was taken while the opportunity was still in flight");
+    end
+
+    polls = 0;
+    while (value[16] !== 1'b1 && polls < 100) begin
+      wait_clk(100);
+      apb_read(ADDR_BIST_STATUS, value);
+      polls++;
+    end
+    if (value[16] !== 1'b1 || value[9:0] !== 10'd0 || value[31:20] !== 12'd0) begin
+      fail($sformatf("BIST after the opportunity: BIST_STATUS 0x%08h", value));
+    end
+    wait_records();
+    check_flags(1'b1);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2034,6 +2072,7 @@ module rbd_tb;
       "backpressure": run_backpressure();
       "malformed": run_malformed();
       "bist_fault": run_bist_fault();
+      "bist_late": run_bist_late();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
