@@ -21,6 +21,7 @@ export MAKE_TRACKS = $(FLOW_SETTINGS)make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)floorplan.tcl
 export MACRO_PLACE_HALO = 4 4
