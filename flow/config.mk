@@ -31,6 +31,8 @@ export PDN_TCL = $(FLOW_SETTINGS)pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)supply_pins.tcl
 
 # Place
+# Spare clusters are fixed on the rows before the first global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
