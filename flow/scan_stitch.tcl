@@ -145,9 +145,12 @@ if {[llength $orphans] > 0} {
   error "scan stitch: [llength $orphans] scan flops on no group clock, such as [lrange $orphans 0 4]"
 }
 
-# region of each group: the centre of its flops as the netlist clocks them
+# region of each group: the centre of its flops as the netlist clocks them, spares aside
 set sums [lrepeat $::group_count {0 0 0}]
 foreach cluster $::clusters {
+  if {[regexp {^spare_[0-9]+_} [dict get $cluster name]]} {
+    continue
+  }
   set group [dict get $cluster group]
   lassign [lindex $sums $group] sx sy sn
   lassign [dict get $cluster centre] cx cy
@@ -162,7 +165,11 @@ foreach sum $sums {
     error "scan stitch: a group clock clocks no scan flop"
   }
   lappend group_centres [list [expr {$sx / $sn}] [expr {$sy / $sn}]]
-  lappend counts $sn
+}
+set counts [lrepeat $::group_count 0]
+foreach cluster $::clusters {
+  set group [dict get $cluster group]
+  lset counts $group [expr {[lindex $counts $group] + [llength [dict get $cluster flops]]}]
 }
 set before $counts
 
@@ -187,6 +194,21 @@ set small [expr {max(16, int(0.02 * $target))}]
 set counts [lrepeat $::group_count 0]
 set assigned [lrepeat [llength $::clusters] -1]
 
+# A spare flop takes the group of the nearest group centre, and keeps it through the
+# balance, so that its cluster's group is known before stitching.
+set spares 0
+set index 0
+foreach cluster $::clusters row $reach {
+  if {[regexp {^spare_([0-9]+)_} [dict get $cluster name] -> number]} {
+    set group [lsearch -exact $row [tcl::mathfunc::min {*}$row]]
+    lset assigned $index $group
+    lset counts $group [expr {[lindex $counts $group] + 1}]
+    puts "scan stitch: spare cluster $number in group $group"
+    incr spares
+  }
+  incr index
+}
+
 set large {}
 set index 0
 foreach size $sizes {
@@ -197,6 +219,9 @@ foreach size $sizes {
 }
 foreach item [lsort -integer -decreasing -index 1 $large] {
   lassign $item index size
+  if {[lindex $assigned $index] >= 0} {
+    continue
+  }
   set home [lindex $homes $index]
   set choice $home
   if {[lindex $counts $home] + $size > $target + $tolerance} {
@@ -268,7 +293,7 @@ foreach home $homes {
   lset ::clusters $index $cluster
   incr index
 }
-puts "scan stitch: $total scan flops, groups $before as written, $counts after $moves moved clusters"
+puts "scan stitch: $total scan flops ($spares spares), groups $before as written, $counts after $moves moved clusters"
 
 # Synchronizer first stages: the flop named stage in a synchronizer, which feeds the next
 # flop of the same instance.
