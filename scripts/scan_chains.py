@@ -132,6 +132,8 @@ def evaluate(expression, values):
 class Layout:
     def __init__(self, def_path, lef_pins, functions):
         self.masters = {}
+        self.places = {}
+        self.units = 1000
         self.nets = {}
         self.pin_net = {}
         self.port_net = {}
@@ -160,6 +162,9 @@ class Layout:
                 words = line.split()
                 if not words:
                     continue
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    self.units = int(words[3])
+                    continue
                 if words[0] in ("COMPONENTS", "PINS", "NETS") and section is None:
                     section = words[0]
                     continue
@@ -168,6 +173,9 @@ class Layout:
                     continue
                 if section == "COMPONENTS" and words[0] == "-":
                     self.masters[unescape(words[1])] = words[2]
+                    for index, word in enumerate(words[:-3]):
+                        if word in ("PLACED", "FIXED") and words[index + 1] == "(":
+                            self.places[unescape(words[1])] = (int(words[index + 2]), int(words[index + 3]))
                 elif section == "PINS" and words[0] == "-" and "DIRECTION" in words:
                     self.port_direction[unescape(words[1])] = words[words.index("DIRECTION") + 1]
                 elif section == "NETS":
@@ -570,6 +578,44 @@ def main():
             passed += " (inverting)"
         lines.append(f"{chain['index']:<6} {chain['group']:<6} {'scan_in[' + str(chain['index']) + ']':<13} "
                      f"{'scan_out[' + str(chain['index']) + ']':<13} {len(chain['flops']):<7} {passed}")
+
+    # Spare clusters: each one's place, and its flop's group and place in the chains
+    clusters = defaultdict(list)
+    for name in layout.masters:
+        match = re.match(r"^spare_(\d+)_", name)
+        if match:
+            clusters[match.group(1)].append(name)
+    position_of = {flop: (chain["index"], position, chain["group"])
+                   for chain in chains for position, flop in enumerate(chain["flops"], 1)}
+    if clusters:
+        lines += [
+            "",
+            "Spare clusters",
+            "",
+            "Each spare cluster holds one scan flop, spare_NNN_flop, clocked from its group's",
+            "branch and stitched like the other flops of that group. The place is the cluster's",
+            "south-west corner.",
+            "",
+            f"{'Cluster':<10} {'Cells':<6} {'x (um)':<9} {'y (um)':<9} {'Group':<6} {'Chain':<6} Position",
+        ]
+        for number in sorted(clusters):
+            members = clusters[number]
+            flop = f"spare_{number}_flop"
+            if flop not in position_of:
+                sys.exit(f"scan chains: FAIL spare cluster {number} has no flop on a chain")
+            placed = [layout.places[name] for name in members if name in layout.places]
+            if len(placed) != len(members):
+                sys.exit(f"scan chains: FAIL spare cluster {number} is not placed")
+            x = min(place[0] for place in placed) / layout.units
+            y = min(place[1] for place in placed) / layout.units
+            chain, position, group = position_of[flop]
+            lines.append(f"{'spare_' + number:<10} {len(members):<6} {x:<9.2f} {y:<9.2f} {group:<6} {chain:<6} {position}")
+        by_group = defaultdict(int)
+        for number in clusters:
+            by_group[position_of[f"spare_{number}_flop"][2]] += 1
+        lines += ["", f"{len(clusters)} spare clusters, by group: "
+                      + ", ".join(f"{by_group[group]} in group {group}" for group in range(GROUPS)) + "."]
+
     for chain in chains:
         lines += ["", f"Chain {chain['index']}, group {chain['group']}, scan_in[{chain['index']}] to "
                       f"scan_out[{chain['index']}], {len(chain['flops'])} flops", ""]
