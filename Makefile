@@ -16,7 +16,7 @@ include tools/backend.mk
 -include tools/sim.mk
 include formal/formal.mk
 
-.PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check layout-check equiv-placed signoff signoff-run signoff-timing
+.PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check floorplan-check-bad layout-check equiv-placed signoff signoff-run signoff-timing
 
 help:
 	@echo "make ci           checks of every landing (the README's test command)"
@@ -119,6 +119,16 @@ floorplan-check:
 layout-check:
 	$(PYTHON) scripts/check_placement.py --def $(FINAL_DEF) --config flow/config.mk
 
+# The placed DEF with one spare cluster taken out must fail the spare distance check.
+BAD_PLACED = build/reports/bad_placed
+floorplan-check-bad:
+	$(PYTHON) scripts/bad_layouts.py --def $(PLACED_DEF) --out $(BAD_PLACED) --only cluster_removed
+	! $(PYTHON) scripts/check_placement.py --def $(BAD_PLACED)/cluster_removed.def --config flow/config.mk \
+	  --utilization 52.5 --band 1.5 > $(BAD_PLACED)/cluster_removed.txt
+	grep -E "spare clusters|farther than" $(BAD_PLACED)/cluster_removed.txt
+	grep -q "farther than 150 um" $(BAD_PLACED)/cluster_removed.txt
+	@echo "floorplan-check-bad: the spare distance check failed with one cluster removed"
+
 signoff-timing:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
 
@@ -196,7 +206,8 @@ equiv-placed: $(PLACED_NETLIST)
 	  EQUIV_GROUP_GATES=and
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check
+CI_STEPS = lock model-test cases-check bench mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+  floorplan-check-bad
 
 ci:
 	@passed=0; failed=0; \

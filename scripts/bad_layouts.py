@@ -58,18 +58,51 @@ def cut_scan_connection(text):
     return text[:cut.start()] + text[cut.end():]
 
 
+def remove_spare_cluster(text):
+    # The spare cluster farthest from its nearest neighbour goes, with its cells and pins,
+    # which leaves row sites beyond the reach of every other cluster.
+    places = {}
+    for match in re.finditer(r"^ *- (spare_(\d+)_\S+) \S+ .*?\( (\d+) (\d+) \)", text, re.M):
+        places.setdefault(match.group(2), []).append((int(match.group(3)), int(match.group(4))))
+    if len(places) < 2:
+        raise SystemExit("bad layouts: fewer than two spare clusters")
+    centres = {key: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+               for key, points in places.items()}
+
+    def isolation(key):
+        x, y = centres[key]
+        return min(abs(x - ox) + abs(y - oy) for other, (ox, oy) in centres.items() if other != key)
+
+    cluster = max(sorted(centres), key=isolation)
+    print(f"bad layouts: spare cluster spare_{cluster} removed")
+    text = re.sub(r"^ *- spare_" + cluster + r"_\S+ [^;]*;\n", "", text, flags=re.M)
+    text = re.sub(r" \( spare_" + cluster + r"_\S+ \S+ \)", "", text)
+    count = len(re.findall(r"^ *- ", text.split("END COMPONENTS")[0].split("\nCOMPONENTS")[1], re.M))
+    return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", text, count=1, flags=re.M)
+
+
+CASES = {
+    "hold_renamed": rename_hold_buffers,
+    "clock_unhooked": unhook_macro_clock,
+    "one_tap": keep_one_supply_tap,
+    "reset_unhooked": unhook_counter_reset,
+    "macro_flipped": flip_macro,
+    "scan_cut": cut_scan_connection,
+    "cluster_removed": remove_spare_cluster,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--only", nargs="+", choices=sorted(CASES), help="cases to write, all by default")
     args = parser.parse_args()
     text = pathlib.Path(args.def_file).read_text()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name, edit in (("hold_renamed", rename_hold_buffers), ("clock_unhooked", unhook_macro_clock),
-                       ("one_tap", keep_one_supply_tap), ("reset_unhooked", unhook_counter_reset),
-                       ("macro_flipped", flip_macro), ("scan_cut", cut_scan_connection)):
-        changed = edit(text)
+    for name in args.only or CASES:
+        changed = CASES[name](text)
         if changed == text:
             raise SystemExit(f"bad layouts: {name} changed nothing")
         (out / f"{name}.def").write_text(changed)

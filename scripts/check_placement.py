@@ -35,6 +35,8 @@ SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 CHAIN_COUNT = 16
 CHAINS_PER_GROUP = 4
 FILLERS = re.compile(r"^sg13g2_(fill|decap)_")
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_REACH = 150.0
 
 
 class Failures:
@@ -195,6 +197,14 @@ def read_def(path):
         groups[words[1]] = (region, members)
     design["regions"] = regions
     design["groups"] = groups
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, lines, step_x, step_y = (int(v) for v in match.groups())
+        if lines != 1:
+            raise SystemExit(f"check_placement: FAIL: row at ({x}, {y}) has {lines} lines, not one")
+        rows.append((x / scale, y / scale, count, step_x / scale))
+    design["rows"] = rows
     return design
 
 
@@ -286,8 +296,11 @@ def main():
         elif not FILLERS.match(component["master"]):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    spare_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
+                     for n, c in components.items() if SPARE.match(unescape(n)))
     print(f"check_placement: utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"core {core_area:.0f} um2)")
+          f"core {core_area:.0f} um2); {100.0 * (cell_area - spare_area + macro_area) / core_area:.2f}% "
+          f"without the {spare_area:.0f} um2 of spare cells")
     check(abs(utilization - args.utilization) <= args.band,
           f"utilization {utilization:.2f}% is outside {args.utilization} +- {args.band}")
 
@@ -367,8 +380,58 @@ def main():
     high = sorted(design["net_layers"] - set(SIGNAL_LAYERS) - {"Via1", "Via2", "Via3", "Via4"})
     check(not [layer for layer in high if layer.startswith("Top")], f"signal wires on {high}")
 
+    check_spares(design, cells, failures)
     check_chains(design, cells, failures)
     return report(failures)
+
+
+def check_spares(design, cells, failures):
+    """Every row site within SPARE_REACH (Manhattan) of a spare cell, from the site's
+    centre to the centre of the nearest cell of any spare cluster."""
+    check = failures.check
+    centres = []
+    clusters = set()
+    for name, component in design["components"].items():
+        match = SPARE.match(unescape(name))
+        if not match or not component["location"]:
+            continue
+        clusters.add(match.group(1))
+        box = cell_box(component, cells)
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    if not check(clusters, "no spare cluster (cells named spare_NNN_*)"):
+        return
+    if not check(design["rows"], "the DEF has no rows"):
+        return
+    row_height = cells["sg13g2_inv_1"]["size"][1]
+    worst, worst_site = 0.0, None
+    centres.sort()
+    for x0, y0, count, step in design["rows"]:
+        y = y0 + row_height / 2
+        # lower envelope of h + |x - cx| over the cells, from the west and from the east
+        keyed = sorted((cx, abs(y - cy)) for cx, cy in centres)
+        sites = [x0 + (index + 0.5) * step for index in range(count)]
+        best = [float("inf")] * count
+        cursor, low = 0, float("inf")
+        for index, x in enumerate(sites):
+            while cursor < len(keyed) and keyed[cursor][0] <= x:
+                low = min(low, keyed[cursor][1] - keyed[cursor][0])
+                cursor += 1
+            best[index] = x + low
+        cursor, low = len(keyed) - 1, float("inf")
+        for index in range(count - 1, -1, -1):
+            x = sites[index]
+            while cursor >= 0 and keyed[cursor][0] >= x:
+                low = min(low, keyed[cursor][1] + keyed[cursor][0])
+                cursor -= 1
+            best[index] = min(best[index], low - x)
+        row_worst = max(best)
+        if row_worst > worst:
+            worst = row_worst
+            worst_site = (sites[best.index(row_worst)], y)
+    print(f"check_placement: {len(clusters)} spare clusters of {len(centres)} cells; the farthest row site, at "
+          f"({worst_site[0]:.2f}, {worst_site[1]:.2f}), lies {worst:.1f} um from a spare cell (at most {SPARE_REACH:.0f})")
+    check(worst <= SPARE_REACH, f"the row site at ({worst_site[0]:.2f}, {worst_site[1]:.2f}) is {worst:.1f} um "
+          f"from the nearest spare cell, farther than {SPARE_REACH:.0f} um")
 
 
 def check_chains(design, cells, failures):
