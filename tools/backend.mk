@@ -77,9 +77,9 @@ ir-maps:
 # Each own check of the routed layout must fail on a faulty input: the hold, clock, IR,
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
 # renamed, one SRAM clock pin off its net, VDD fed from one tap, the phase counter's
-# reset open, one SRAM mirrored), the scan run with the scan_en protocol broken, the
-# BIST run with a stuck bit in its clean run, and the views check with one LEF pin
-# renamed.
+# reset open, one SRAM mirrored, one spare cluster removed), the scan run with the
+# scan_en protocol broken, the BIST run with a stuck bit in its clean run, and the views
+# check with one LEF pin renamed.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
@@ -94,6 +94,8 @@ checks-bad:
 	! $(MAKE) --no-print-directory xprop-final FINAL_DEF=$(OWN_BAD)/reset_unhooked.def \
 	  VERIF_WORK=$(OWN_BAD)/reset_unhooked
 	! $(MAKE) --no-print-directory layout-check FINAL_DEF=$(OWN_BAD)/macro_flipped.def
+	! $(MAKE) --no-print-directory layout-check FINAL_DEF=$(OWN_BAD)/cluster_removed.def > $(OWN_BAD)/cluster_removed.txt
+	grep "farther than 150 um" $(OWN_BAD)/cluster_removed.txt
 	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS=--bad-protocol VERIF_WORK=$(OWN_BAD)/scan
 	! $(MAKE) --no-print-directory bist-sim-final BIST_ARGS="--faulty-memory u_profile2:195:31:0" \
 	  VERIF_WORK=$(OWN_BAD)/bist
