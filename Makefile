@@ -94,6 +94,18 @@ views-check:
 	  ! grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log || exit 1; \
 	done
 
+# Picture of the die with the spare clusters marked, from the layout that sign-off reads
+SPARES_PICTURE ?= build/reports/spares.png
+SPARES_PICTURE_DEF ?= $(FINAL_DEF)
+.PHONY: spares-picture
+spares-picture:
+	mkdir -p $(dir $(SPARES_PICTURE))
+	PICTURE_DEF=$(abspath $(SPARES_PICTURE_DEF)) PICTURE=$(abspath $(SPARES_PICTURE:.png=_full.png)) \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/spares_picture.tcl > $(SPARES_PICTURE:.png=.log) 2>&1
+	grep "^spares picture" $(SPARES_PICTURE:.png=.log)
+	convert $(SPARES_PICTURE:.png=_full.png) -resize 700x -colors 256 PNG8:$(SPARES_PICTURE)
+
 # Sign-off command, in parts
 lock:
 	$(SIGNOFF) lock
