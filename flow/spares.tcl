@@ -22,11 +22,12 @@ set ::aim [expr {$reach - 10.0}]
 set sample_step 4.8
 
 # Cluster content, lower row then upper row: master and name. The 20 logic inputs share
-# three tie-low cells, because the kit's fanout limit is 8.
+# three tie-low cells, because the kit's fanout limit is 8. Cell names differ from the
+# net names (high, low0 to low2, q), since a Verilog netlist can't hold both.
 set cluster_rows {
-  {sg13g2_sdfrbpq_1 flop sg13g2_tiehi high sg13g2_tielo low0 sg13g2_inv_1 inv0 sg13g2_inv_1 inv1}
+  {sg13g2_sdfrbpq_1 flop sg13g2_tiehi tiehi sg13g2_tielo tielo0 sg13g2_inv_1 inv0 sg13g2_inv_1 inv1}
   {sg13g2_nand2_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nor2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_a21oi_1 aoi0
-   sg13g2_xor2_1 xor0 sg13g2_mux2_1 mux0 sg13g2_buf_1 buf0 sg13g2_tielo low1 sg13g2_tielo low2}
+   sg13g2_xor2_1 xor0 sg13g2_mux2_1 mux0 sg13g2_buf_1 buf0 sg13g2_tielo tielo1 sg13g2_tielo tielo2}
 }
 set tie_fanout 8
 
@@ -486,11 +487,11 @@ foreach item $ordered {
 
   # ties
   set high [make_net "${prefix}_high"]
-  [[dict get $cells high] findITerm L_HI] connect $high
+  [[dict get $cells tiehi] findITerm L_HI] connect $high
   set lows {}
-  foreach name {low0 low1 low2} {
-    set net [make_net "${prefix}_$name"]
-    [[dict get $cells $name] findITerm L_LO] connect $net
+  foreach tie {0 1 2} {
+    set net [make_net "${prefix}_low$tie"]
+    [[dict get $cells tielo$tie] findITerm L_LO] connect $net
     lappend lows $net
   }
 
