@@ -563,7 +563,7 @@ foreach item $ordered {
     }
   }
 
-  lappend listing [format "%s %s %.2f %.2f group %d" $prefix $kind [microns $left] \
+  lappend listing [format "%s %s %.2f %.2f, first on group %d" $prefix $kind [microns $left] \
     [microns [expr {$::row_y0 + $index * $::row_height}]] $group]
   incr number
 }
