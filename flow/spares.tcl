@@ -266,10 +266,12 @@ foreach macro $macros {
 
 # Grid over the centre and the south band, its columns counted from the west column's
 # edge. At a pitch of the aim, the farthest point of a grid square is one pitch from its
-# centre.
+# centre. The columns sit 4.8 um east of the pitch's half: with none, one path of lane 4
+# (ramp_cos to rounded_re) missed setup at sign-off by 0.021 ns, and 4.8 um later it had
+# +0.379 ns, so the lane's margin moves with small changes of the placement.
 set pitch [dbu $::aim]
 set west_edge [lindex [dict get $column_boxes west] 2]
-set grid_x0 [expr {$west_edge + $pitch / 2 - $pitch * (($west_edge - [$core xMin]) / $pitch + 1)}]
+set grid_x0 [expr {$west_edge + $pitch / 2 + [dbu 4.8] - $pitch * (($west_edge - [$core xMin]) / $pitch + 1)}]
 set grid {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x $grid_x0} {$x < [$core xMax]} {incr x $pitch} {
