@@ -16,7 +16,7 @@ include tools/backend.mk
 -include tools/sim.mk
 include formal/formal.mk
 
-.PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check layout-check equiv-placed signoff signoff-run signoff-timing
+.PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check floorplan-check-bad layout-check equiv-placed signoff signoff-run signoff-timing
 
 help:
 	@echo "make ci           checks of every landing (the README's test command)"
@@ -115,6 +115,18 @@ base-check:
 	  --jobs $(BASE_JOBS) --out $(BASE_RECORD_BUILT)
 	$(PYTHON_EXE) scripts/base_record.py compare $(BASE_RECORD) $(BASE_RECORD_BUILT)
 
+# Picture of the die with the spare clusters marked, from the layout that sign-off reads
+SPARES_PICTURE ?= build/reports/spares.png
+SPARES_PICTURE_DEF ?= $(FINAL_DEF)
+.PHONY: spares-picture
+spares-picture:
+	mkdir -p $(dir $(SPARES_PICTURE))
+	PICTURE_DEF=$(abspath $(SPARES_PICTURE_DEF)) PICTURE=$(abspath $(SPARES_PICTURE:.png=_full.png)) \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/spares_picture.tcl > $(SPARES_PICTURE:.png=.log) 2>&1
+	grep "^spares picture" $(SPARES_PICTURE:.png=.log)
+	convert $(SPARES_PICTURE:.png=_full.png) -resize 700x -colors 256 PNG8:$(SPARES_PICTURE)
+
 # Sign-off command, in parts
 lock:
 	$(SIGNOFF) lock
@@ -168,6 +180,16 @@ decap-report:
 	  --lib typ_1p20V_25C=$(STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --place-log $(PNR_LOG_ROOT)/base/5_2_route.log --eco-log $(PNR_LOG_ROOT)/eco/6_eco.log \
 	  --out build/reports/decap.txt
+
+# The placed DEF with one spare cluster taken out must fail the spare distance check.
+BAD_PLACED = build/reports/bad_placed
+floorplan-check-bad:
+	$(PYTHON) scripts/bad_layouts.py --def $(PLACED_DEF) --out $(BAD_PLACED) --only cluster_removed
+	! $(PYTHON) scripts/check_placement.py --def $(BAD_PLACED)/cluster_removed.def --config flow/config.mk \
+	  --utilization 52.5 --band 1.5 > $(BAD_PLACED)/cluster_removed.txt
+	grep -E "spare clusters|farther than" $(BAD_PLACED)/cluster_removed.txt
+	grep -q "farther than 150 um" $(BAD_PLACED)/cluster_removed.txt
+	@echo "floorplan-check-bad: the spare distance check failed with one cluster removed"
 
 signoff-timing:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
@@ -280,7 +302,8 @@ equiv-placed: $(PLACED_NETLIST)
 	  EQUIV_GROUP_GATES=and
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check
+CI_STEPS = lock model-test cases-check bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+  floorplan-check-bad
 
 ci:
 	@passed=0; failed=0; \

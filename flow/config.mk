@@ -21,6 +21,7 @@ export MAKE_TRACKS = $(FLOW_SETTINGS)make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)floorplan.tcl
 export MACRO_PLACE_HALO = 4 4
@@ -30,6 +31,8 @@ export PDN_TCL = $(FLOW_SETTINGS)pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)supply_pins.tcl
 
 # Place
+# Spare clusters are fixed on the rows before the first global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
