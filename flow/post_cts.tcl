@@ -91,6 +91,8 @@ unset_case_analysis $mux_select
 # buffer stands beside the clock pins when the level's driver is near, and halfway to that
 # driver when it is farther than 200 um, which splits the wire between the level's net and
 # the buffer's own. The climb ends 900 um from the macro.
+# A level driven by a cell of drive 1 or 2 is never a feed: three macro buffers on such a
+# level once slowed every register below it by up to 1.1 ns.
 proc macro_arrival {inst} {
   return [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
 }
@@ -138,7 +140,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 set ::macro_target [expr {$register_mean - $macro_lead}]
-set ::macro_buffer_masters [lmap name {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {[ord::get_db] findMaster $name}]
+set ::macro_buffer_masters [lmap name {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {[ord::get_db] findMaster $name}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
@@ -147,7 +149,7 @@ foreach inst [$block getInsts] {
 }
 
 # Each macro's options: its own leaf, and each level above it within 900 um, with the
-# buffer beside the pins or halfway, and of three strengths, which move the edge by a few
+# buffer beside the pins or halfway, and of four strengths, which move the edge by a few
 # tens of picoseconds.
 proc macro_options {leaf pin_point} {
   lassign $pin_point pin_x pin_y
@@ -157,6 +159,9 @@ proc macro_options {leaf pin_point} {
     lappend options [list $leaf $beside $master]
   }
   foreach net [same_polarity_ancestors $leaf] {
+    if {[regexp {_[12]$} [[[driver_of $net] getMaster] getName]]} {
+      continue
+    }
     lassign [inst_centre [driver_of $net]] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$distance > [dbu 900.0]} {
@@ -183,10 +188,10 @@ proc apply_option {buffer option} {
 }
 
 # The option whose arrival comes nearest the target, with the edge within the slew limit.
-# Delay buffers beside the pins can later move an early edge by up to about 0.3 ns, so an
+# Up to four delay buffers beside the pins can later move an early edge by about 0.4 ns, so an
 # early option counts by what is left after them, and the least early of those wins. Such
 # an option's edge reaches a delay buffer and not the pins, so it may be slower.
-set ::macro_pad_reach 0.3
+set ::macro_pad_reach 0.4
 set ::padded_slew_limit 0.3
 proc choose_option {inst buffer options} {
   set best {}
@@ -282,14 +287,15 @@ while {$removed} {
 }
 estimate_parasitics -placement
 
-# Delay buffers beside the pins, one at a time, while the edge is more than 50 ps early
+# Delay buffers beside the pins, one at a time and up to four, while the edge is more than
+# 50 ps early. With three, u_profile3 once stayed 0.46 ns ahead of the register mean.
 set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach inst $macros {
   lassign [dict get $macro_state $inst] buffer output leaf clock_pins options
   set pin_box [[lindex $clock_pins 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set name "clock_[regsub -all {[^A-Za-z0-9_]} [plain_name $inst] _]"
-  for {set count 1} {$count <= 3 && [macro_arrival $inst] < $::macro_target - 0.05} {incr count} {
+  for {set count 1} {$count <= 4 && [macro_arrival $inst] < $::macro_target - 0.05} {incr count} {
     set feed [[lindex $clock_pins 0] getNet]
     set pad [odb::dbInst_create $block $pad_master "${name}_delay_${count}_buffer"]
     set pad_net [odb::dbNet_create $block "${name}_delay_${count}"]
