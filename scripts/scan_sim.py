@@ -57,7 +57,8 @@ def read_mask(note, drop=None):
         masked.add((int(words[0]), int(words[1]), words[2]))
     if len(masked) != int(found.group(1)):
         raise netlist_sim.CheckError(f"{note}: {len(masked)} masked bits listed, the count says {found.group(1)}")
-    return {(chain, position) for chain, position, name in masked if not (drop and name.startswith(drop))}
+    prefixes = tuple(drop.split(",")) if drop else ()
+    return {(chain, position) for chain, position, name in masked if not (prefixes and name.startswith(prefixes))}
 
 
 def main():
@@ -68,7 +69,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--work", default="build/verif/scan")
     parser.add_argument("--mask", help="chain note whose list of masked bits must hold every unknown capture")
-    parser.add_argument("--mask-drop", help="leave the masked bits of registers named so out, to see the check fail")
+    parser.add_argument("--mask-drop", help="leave out the masked bits of registers whose names start so (a comma-separated list), to see the check fail")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
     parser.add_argument("--shift-cycles", type=int, default=0,
                         help="shift N cycles of random data per chain instead of the load, capture and unload")
