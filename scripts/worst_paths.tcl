@@ -32,12 +32,20 @@ foreach clock [all_clocks] {
 }
 set_cmd_units -time ns
 
-# A net without parasitics would time as a free wire.
+# A net without parasitics would time as a free wire. Only a driver that loads nothing,
+# such as a spare cell's open output, may have none.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> count names partial]} {
   error "worst paths: cannot read the parasitic annotation report: $annotation"
+}
+set unannotated $partial
+foreach name [string trim $names] {
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unannotated
+  }
 }
 record annotation $unannotated
 foreach clock [all_clocks] {
