@@ -32,23 +32,26 @@ them equal to the ones rebuilt from the checkout.
    * - ``rbd_top.lef``
      - abstract with the pins, the supply taps and the blockages of every
        layer that the block uses (committed)
-   * - ``rbd_top_slow.lib``, ``rbd_top_fast.lib``
-     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-       corners, with the SRAMs' own fast view at -55 C, the only fast corner
-       that the kit gives for them (committed)
+   * - ``rbd_top_slow.lib``, ``rbd_top_typ.lib``, ``rbd_top_fast.lib``
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners, with the SRAMs' own fast view at -55 C,
+       the only fast corner that the kit gives for them (committed)
    * - ``rbd_top.v``
      - netlist of the routed block, without fill and tap cells
    * - ``rbd_top.spef``
      - parasitics of the routed block, from the flow's extraction
    * - ``rbd_top.odb``, ``rbd_top.def``
      - the routed database
-   * - ``rbd_top_func_slow.sdc``, ``rbd_top_func_fast.sdc``, and the same for
-       ``shift`` and ``mbist``
+   * - ``rbd_top_func_slow.sdc``, ``rbd_top_func_typ.sdc``,
+       ``rbd_top_func_fast.sdc``, and the same for ``shift`` and ``mbist``
      - the block's constraints for a chip flow, one file per mode and corner
        (committed)
    * - ``scan_chains.txt``
-     - shift groups and every chain's flops in shift order (committed as
-       ``doc/scan_chains.txt``)
+     - shift groups, every chain's flops in shift order, the spare clusters
+       and the captured bits to mask (committed as ``doc/scan_chains.txt``)
+   * - ``rbd_top.base.txt``
+     - record of the base layers and of every instance's place (committed in
+       ``views/``, see Metal-only fixes)
    * - ``timing.rst``
      - setup and hold by mode and corner from the sign-off run
    * - ``ir/``
@@ -58,14 +61,23 @@ them equal to the ones rebuilt from the checkout.
 The Liberty models are timed in the functional mode from the chip-flow SDC of
 their corner, without its driving cells, which would otherwise count the clock
 port's driver into every arc. Shift and BIST timing at the chip level therefore
-needs the netlist, the SPEF and the mode's SDC.
+needs the netlist, the SPEF and the mode's SDC. Each corner's views are written
+in a session of their own, from the flow's extraction with its single, nominal
+rule set at every corner, where sign-off uses maximum RC at the slow corner and
+minimum RC at the fast one.
+
+The typical views serve the chip's power analysis. The models carry timing
+only, with no leakage or internal power, so a power analysis of the block takes
+the netlist, the SPEF and the kit's typical libraries. They carry the same 5%
+timing derates as the slow and fast views.
 
 ``make views-check`` reads the committed LEF and Liberty with the kit's
 technology and cell LEFs into a fresh OpenROAD session, puts the block into a
 placeholder top, times it with the functional chip-flow SDC of each corner and
 places it in an empty die. It reads them without an error or an unresolved
-reference, and on the views of run r07 it gave worst slacks of 1.131 ns (setup)
-and 0.428 ns (hold) at the slow corner and 2.249 and 0.148 ns at the fast one.
+reference, and on the views of run r08 it gave worst slacks of 1.213 ns (setup)
+and 0.439 ns (hold) at the slow corner, 1.903 and 0.255 ns at the typical one
+and 2.304 and 0.151 ns at the fast one.
 
 Port delays for a chip flow
 ---------------------------
@@ -80,13 +92,13 @@ timed with. The minimum delays, which are 0 in the block's constraints, become
 the mean arrival itself on inputs and its negative on outputs.
 
 The arrival moves with the corner, so each mode has one file per corner. For
-``clk`` in the functional mode, for example, the tone inputs get 2.9 + 2.291 =
-5.191 ns of input delay at the slow corner and 2.9 + 0.980 = 3.880 ns at the
-fast one, and ``tone_ready`` gets 2.9 - 2.291 = 0.609 ns of output delay at the
+``clk`` in the functional mode, for example, the tone inputs get 2.9 + 2.247 =
+5.147 ns of input delay at the slow corner and 2.9 + 0.958 = 3.858 ns at the
+fast one, and ``tone_ready`` gets 2.9 - 2.247 = 0.653 ns of output delay at the
 slow corner. A chip flow that keeps one SDC per mode takes the file of the
 corner that it times, and must not mix the slow file with the fast Liberty.
 
-.. list-table:: Mean arrivals in the chip-flow SDCs (flow extraction, run r07)
+.. list-table:: Mean arrivals in the chip-flow SDCs (flow extraction, run r08)
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -96,20 +108,20 @@ corner that it times, and must not mix the slow file with the fast Liberty.
      - fast_1p32V_m40C (ns)
    * - ``clk``
      - func, mbist
-     - 2.291
-     - 0.980
+     - 2.247
+     - 0.958
    * - ``apb_clk``
      - func, mbist
-     - 1.370
-     - 0.581
+     - 1.306
+     - 0.558
    * - ``clk`` (the phase counter only)
      - shift
-     - 2.249
-     - 0.952
+     - 2.239
+     - 0.945
    * - ``shift_clk0`` to ``shift_clk3``
      - shift
-     - 2.334, 2.303, 2.249, 2.278
-     - 1.010, 0.975, 0.953, 0.983
+     - 2.303, 2.265, 2.204, 2.213
+     - 0.980, 0.963, 0.931, 0.959
 
 These arrivals are the mean, over every rising-edge register of the clock
 (macros and clock gates left out), of the point midway between the early and
@@ -155,7 +167,7 @@ block's own crossing takes care of it.
 
 The mean arrival at the registers, from the clock port, is what a chip tree
 balances against. Sign-off measured these on the registers that the ports
-reach, on the layout of run r07:
+reach, on the layout of run r08:
 
 .. list-table::
    :header-rows: 1
@@ -166,17 +178,17 @@ reach, on the layout of run r07:
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``, func and mbist
-     - 2.421 ns
-     - 1.524 ns
-     - 1.017 ns
+     - 2.364 ns
+     - 1.482 ns
+     - 0.985 ns
    * - ``apb_clk``, func and mbist
-     - 1.462 ns
-     - 0.909 ns
-     - 0.604 ns
+     - 1.391 ns
+     - 0.871 ns
+     - 0.579 ns
    * - ``shift_clk0`` to ``shift_clk3``, shift
-     - 2.362 to 2.505 ns
-     - 1.477 to 1.594 ns
-     - 0.973 to 1.075 ns
+     - 2.329 to 2.403 ns
+     - 1.445 to 1.501 ns
+     - 0.948 to 1.003 ns
 
 
 Ports
@@ -279,12 +291,20 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 1.25 times the heavier workload is measured from its taps, so the drop in the
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
-On the layout of run r07 at slow_1p08V_125C the block drew 38.9 mW over the
-cancellation window, 25.7 mW in shift with random chain data and 54.7 mW over a
+On the layout of run r08 at slow_1p08V_125C the block drew 40.0 mW over the
+cancellation window, 26.0 mW in shift with random chain data and 55.6 mW over a
 correlation pass, each with every pin's activity from a simulation of the routed
 netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
-with a worst drop from the taps of 6.3 mV (0.59%), 7.9 mV at 1.25 times. The
-correlation pass reaches 8.7 mV (0.80%) on VDD.
+with a worst drop from the taps of 6.5 mV (0.61%), 8.2 mV at 1.25 times. The
+correlation pass reaches 8.5 mV (0.79%) on VDD. Release 1.1 drew 38.9, 25.7 and
+54.7 mW, and the spare flops and their branches of the tree add about 1 mW.
+
+The grid's segments and vias carry at most 0.39 of the technology LEF's DC
+current-density limit at 1.25 times the cancellation window, on Metal1 at the
+cells' supply pins taken at minimum width, and 0.07 on the TopMetal2 straps next
+to the taps, with 5.3 mA in each (``make current-density``). The decap adds 4.2
+uW of leakage at the slow corner and 16.8 uW at the typical one, which the
+block's Liberty views do not include.
 
 
 Resets and test mode
@@ -340,8 +360,27 @@ output, and each group's clock, its value on ``scan_phase`` and its place in the
 capture sequence. It is traced from the routed layout by ``make scan-chains``.
 The chains hold no lockup latch and no inversion, so a bit shifted in leaves the
 chain unchanged. The two flops of the shift-phase counter are on no chain,
-because they make the group clocks. ``make scan-sim-final`` shifts random data
+because they make the group clocks. The chains also hold the 113 spare flops,
+each on its own region's group, so that a flop taken by a metal fix is already on
+scan (section Metal-only fixes). ``make scan-sim-final`` shifts random data
 through every chain of the routed netlist and checks the capture order.
+
+The macros are clocked in shift and in capture, and their ports take the
+enables and addresses that the loaded flops give. During the load each macro
+therefore reads and writes at random in an array whose contents after power-up
+are unknown, so a pattern generator cannot predict its outputs. The data-out
+register of every wrapper (416 flops) captures the macro output whenever its
+gate is open, which the wrapper's loaded ``read_valid`` bit decides. Flops of a
+later capture pulse take that unknown on through logic or a clock-gate enable,
+in the BIST collars and status and in the peak search. The tester must mask the
+601 bits that section Unknown captures of ``doc/scan_chains.txt`` lists by chain
+and position, in every pattern, for a capture that starts at ``scan_phase`` 0.
+The list is generated from the routed layout by ``make scan-chains``, and ``make
+scan-sim-final`` fails on any unknown capture outside it. In run r08 that
+simulation captured 48 unknowns, all in group 0 and all in the list. Because the
+macros take random enables in shift, the rule against an access next to an
+``A_BIST_EN`` change does not hold there, and the shift workload includes that
+macro activity.
 
 
 Memory BIST
@@ -366,6 +405,48 @@ once with the kit's memories and then once for each of two stuck bits,
 and ``make bist-sim-final`` does the same on the routed one.
 
 
+Metal-only fixes
+================
+
+Release 1.2 is a base for fixes that change only Metal1 to TopMetal2 and their
+vias. It holds 113 clusters of spare cells, placed so that every row site lies
+within 150 um of a spare cell (132.2 um at most in run r08). Each cluster has two
+inverters, two NAND2, two NOR2, an AND-OR-invert, an XOR2, a MUX2, a buffer, a
+scan flop (``sg13g2_sdfrbpq_1``), a tie-high and three tie-low cells. Every spare
+input is tied low and every output is open. The specification, section ECO-ready
+base, lists the clusters by area, and ``doc/scan_chains.txt`` by place, group,
+chain and position. A fix keeps to these rules:
+
+* A spare flop stays on its own group's clock branch, because on another
+  group's branch it breaks the staggered shift of its chain.
+* A spare flop has no enable, so an enable is made with the cluster's MUX2 as a
+  hold loop (Q to A0, the new data to A1, the enable to S, X to D).
+* A constant high comes from the cluster's tie-high cell.
+
+ID[15:12] reads the base revision, 3 in release 1.2, and ID[11:8] the metal
+revision, 0 on this base (ID = 0x5242_3006 at six lanes). Each metal revision bit
+N is the net of its own tie-low cell ``u_regs.g_metal_rev[N].u_bit.u_cell``,
+fixed beside the cluster ``spare_006`` next to the register file in the south
+band. A fix sets the bit by moving that net to ``spare_006``'s tie-high cell, and
+every fix should step the field.
+
+The base is rebuilt from the checkout and not kept, so the release commits
+``views/rbd_top.base.txt``: a digest of each GDS layer below Metal1 (Activ,
+GatPoly, Cont, pSD, NWell and the marker layers) and every instance with its
+master, place and orientation, fill and decap included. A metal-only fix is made
+on the layout rebuilt from the release tag, and ``make base-check`` is then run
+on its GDS and DEF against the committed record. It must pass unchanged, since a
+changed digest or a moved, added or removed instance means that the fix is not
+metal-only. The record is never rewritten by a fix.
+
+The rows also carry decap (``sg13g2_decap_8`` and ``_4``) in the lanes, the
+product, cancel and power units and beside the clock tree, with a fifth of the
+free sites of each of these areas left as plain fill. The decap is in the DEF
+and the GDS but not in the netlist, like the fill. A metal-only fix must not
+move or remove it. A fix on every layer may take a decap's site where it needs
+one.
+
+
 Open items
 ==========
 
@@ -374,17 +455,19 @@ Nothing is left in the project's pending lists. What a chip team should know:
 * Release 1.1 moved the outline to 2,027.97 by 1,351.98 um, so the north edge
   and its ten supply taps sit 41.58 um further south than in release 1.0, and
   the pins of each edge moved with it. The committed LEF gives every place.
-* Mutants 12 and 15 of the sign-off draw survive the testbench. Each changes
-  only an SRAM wrapper's data-out register or memory enable in a state that no
-  port showed, and three attempts at a proof, the last with every register
-  paired by name, ended undecided.
+* Mutants 12 and 15 of the sign-off draw survive the testbench. Each changes a
+  wrapper only where no port can see it. Mutant 12 reloads a data-out register
+  with the word it already holds, and every reader of it waits for a read that
+  reloads it first. Mutant 15 needs a functional profile access during BIST,
+  which the start interlock and the sequencer's order rule out. The memory model
+  checks both macro pins in every run, and the proofs ended undecided.
 * The request decoder's serial BR threshold is proved as arithmetic, but not
   that it is complete before the first comparison that reads it. The bench
   covers that order.
-* The APB inputs hold by +0.325 ns and ``scan_en`` by +0.587 ns, within 2% of
-  their periods. A minimum input delay from the chip adds to both.
-* There are no typical-corner views, although sign-off also times the typical
-  corner.
+* The APB inputs hold by +0.594 ns and ``scan_en`` by +1.168 ns at the fast
+  corner, past 2% of their periods since release 1.2's two and three delay cells.
+  A minimum input delay from the chip adds to both.
+* The block's setup slack is +0.273 ns at the slow corner, on a lane path.
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
   so the models can be tighter than the block's own timing.
 * The IR figures come from zero-delay simulations, so glitch power is not
