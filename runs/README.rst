@@ -91,3 +91,13 @@ figures of the last whole run, written by ``signoff run --record``.
      - 0
      - 834,499
      - 53.98%
+   * - r08 sign-off from a clean checkout, release 1.2
+     - 9964cce
+     - ``make signoff`` on a fresh clone with spares, decap and the revision ties, SIGNOFF PASS, then the release run
+     - +0.273
+     - 0.0
+     - +0.150
+     - not judged (0 router violations)
+     - 0
+     - 855,733
+     - 54.77%

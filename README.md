@@ -9,34 +9,43 @@ block, `rbd_top`, on IHP SG13G2 at 140 MHz, with ten SRAM macros and every flop 
 scan in four staggered shift groups. It is signed off in the modes func, shift and
 mbist.
 
-<img src="runs/r07_layout.png" width="420" alt="Routed layout of rbd_top (run r07)">
+<img src="runs/r08_layout.png" width="420" alt="Routed layout of rbd_top (run r08)">
+
+## Release 1.2
+
+Release 1.2 is an ECO-ready base in release 1.1's outline, with release 1.1's
+function, schedule and bench. It is tagged `v1.2`, and its figures come from
+commit 9964cce, at which `make signoff` ran on a fresh clone with an empty build
+folder (run r08) and ended in SIGNOFF PASS with every own check passing. `signoff
+run signoff/rbd_top.toml --release` passed on the same layout with nothing open.
+Later commits change only documents, records and the worst-path report.
+
+- 113 clusters of spare cells (1,695 cells, 20,503 um2) are placed and fixed
+  ahead of global placement, so that every row site lies within 150 um of a
+  spare cell (132.2 um at most). Each cluster holds gates, a multiplexer, tie
+  cells and a scan flop that is stitched on its region's shift group.
+- ID[15:12] is the base revision (3) and ID[11:8] the metal revision (0), whose
+  bits come from four kept tie cells beside the spare cluster at the register
+  file. ID reads 0x5242_3006. This is the one RTL change.
+- 29,379 decap cells (284,418 um2) fill four fifths of the free sites in the
+  lanes, the product, cancel and power units and beside the clock tree, ahead of
+  detailed routing.
+- `views/rbd_top.base.txt` records the layers below Metal1 and every instance's
+  place, and `make base-check` holds a rebuild to it. `make current-density`
+  holds the grid to the technology LEF's DC limits.
+- The hand-off adds Liberty and chip SDCs at typ_1p20V_25C.
+- The timing ECO puts two delay cells behind each APB input and three behind
+  `scan_en`, which take both hold classes past 2% of their periods.
+- After the tree, macro clock feeds no longer hang on a level driven by a
+  drive-1 or drive-2 cell, which the spare flops had made slow.
 
 ## Release 1.1
 
 Release 1.1 recovers area with the function, schedule and bench of release 1.0.
-It is tagged `v1.1`, and its figures come from commit 0c60ee2, at which `make
-signoff` ran on a fresh clone with an empty build folder (run r07) and ended in
-SIGNOFF PASS with every own check passing. `signoff run signoff/rbd_top.toml
---release` then passed on the same build with nothing open. Later commits change
-only documents, records and the worst-path report.
-
-- Synthesized cells 47,435 against 55,933 (15.2% fewer), placed cells 59,090
-  against 64,582, cell area 834,499 against 918,812 um2.
-- The lanes sum each output's two products and its rounding in one tree at E5,
-  read a twiddle table folded by its conjugate symmetry, and load their
-  accumulator, result, hypothesis and phase on clock gates of their own.
-- Synthesis keeps 2 ns of build margin only on the product, cancel, power and
-  peak search units.
-- The product unit's code table is folded too, the power unit registers one
-  square, the cancel unit sums every lane in one tree, the peak search and the
-  request decoder form their thresholds serially, and registers that loaded
-  under an enable in six units load on clock gates (specification, section
-  Size and lane count).
-- The outline is 2,027.97 by 1,351.98 um, 5.9% smaller, at 53.98%. Pins keep
-  their edges and order, and the taps stay on the north edge.
-- The timing ECO puts delay cells at the SRAM inputs short of hold, behind each
-  APB input and behind `scan_en`. The group clock gates and the APB test clock
-  mux are held at their taps through repair.
+It is tagged `v1.1` and stays buildable from it. Its figures come from commit
+0c60ee2 (run r07): 47,435 synthesized cells against 55,933 in release 1.0, the
+outline of 2,027.97 by 1,351.98 um, lanes that sum in one tree and read a folded
+twiddle table, and clock gates in place of hold multiplexers.
 
 ## Release 1.0
 
@@ -47,31 +56,35 @@ one frozen at commit e82247c.
 
 ## Targets and results
 
-Measured on the layout of run r07 by its whole sign-off run (record
-`runs/r07_release_1_1.rst`), unless another source is named. Release 1.0's
-figures (run r05) are given for comparison.
+Measured on the layout of run r08 by its whole sign-off run (record
+`runs/r08_release_1_2.rst`), unless another source is named. Release 1.1's
+figures (run r07) are given for comparison.
 
-| Target | Specification | Release 1.1 (r07) | Release 1.0 (r05) |
+| Target | Specification | Release 1.2 (r08) | Release 1.1 (r07) |
 |---|---|---|---|
-| Clock, func and mbist | 7.142 ns (140 MHz) at slow_1p08V_125C | setup slack +0.405 ns | +0.179 ns |
-| Hold, every mode | no negative slack at any corner | +0.153 ns (fast_1p32V_m40C) | +0.132 ns |
-| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.457 ns, hold +0.153 ns | +2.744 ns, +0.132 ns |
-| Timing by mode and corner | setup and hold in func, shift and mbist at slow and fast | `runs/r07_timing.rst` (release run); worst paths in `runs/r07_paths.rst` | `runs/r05_timing.rst` |
-| Placed timing | within 5% of the period (-0.36 ns) at slow_1p08V_125C | +0.738 ns (`make place-report`), +0.356 ns after the trial global route | +0.364 ns (r04) |
-| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 | 47,435 synthesized, 59,090 placed | 55,933, 64,582 |
-| Utilization | 54% within a point | 53.98% (cells 834,499 um2, macros 623,053 um2) | 53.72% |
-| Outline | 3:2, long side east-west, die area at most 2,913,100 um2 | die 2,027.97 x 1,351.98 um (2,741,775 um2) | 2,090.34 x 1,393.56 um |
-| Clock insertion | at most 3.0 ns | 2.51 ns by sign-off, 2.62 ns at the latest register (`make clock-report`) | 2.41 ns, 2.59 ns |
-| Clock skew | within 0.6 ns per domain and group | 0.345 ns; 0.321 ns in clk, 0.024 ns in apb_clk, 0.133 to 0.268 ns per shift group (`make clock-report`) | 0.255 ns; 0.311 ns |
-| Macro clock lead | about 0.3 ns ahead of the register mean | 0.177 to 0.372 ns, all ten (`make clock-report`) | 0.222 to 0.356 ns |
-| Hold buffers | under 8% of cell area | 3.82% (`make hold-share`) | 2.45% |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.73% (7.9 mV) at 1.25 times the cancellation window, the heavier workload (0.59% at 1x); 0.47% in shift with random chain data and 1.01% over a correlation pass, each at 1.25 times (`make ir-maps`) | 0.81% at 1.25 times |
-| Power | reported | 38.9 mW over the cancellation window; 25.7 mW in shift with random chain data, 54.7 mW over a correlation pass (`make ir-maps`) | 47.2 mW, 27.8 mW and 61.5 mW |
+| Clock, func and mbist | 7.142 ns (140 MHz) at slow_1p08V_125C | setup slack +0.273 ns | +0.405 ns |
+| Hold, every mode | no negative slack at any corner | +0.150 ns (fast_1p32V_m40C) | +0.153 ns |
+| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.439 ns, hold +0.150 ns | +2.457 ns, +0.153 ns |
+| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r08_timing.rst`; worst paths in `runs/r08_paths.rst` | `runs/r07_timing.rst` |
+| Hold within 2% of the period | none | APB inputs +0.594 ns (2% = 0.4), `scan_en` +1.168 ns (0.8), SRAM data pins +0.181 ns (0.143) | +0.325, +0.587, +0.166 ns |
+| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 | 47,435 synthesized, 61,306 placed of which 1,695 spare | 47,435, 59,090 |
+| Utilization | 54% within a point, spares counted | 54.77% by sign-off, 54.61% by `make layout-check` (53.85% without the spares); cells 855,733 um2 | 53.98% |
+| Outline | 3:2, die area at most 2,741,800 um2 | die 2,027.97 x 1,351.98 um (2,741,775 um2), as release 1.1 | the same |
+| Spare cells | every row site within 150 um of a cluster | 113 clusters, farthest site 132.2 um (`make layout-check`) | none |
+| Clock insertion | at most 3.0 ns | 2.40 ns by sign-off, 2.63 ns at the latest register (`make clock-report`) | 2.51 ns, 2.62 ns |
+| Clock skew | within 0.6 ns per domain and group | 0.309 ns; 0.368 ns in clk, 0.026 ns in apb_clk (`make clock-report`) | 0.345 ns; 0.321 ns |
+| Macro clock lead | about 0.3 ns ahead of the register mean | 0.196 to 0.357 ns, all ten (`make clock-report`) | 0.177 to 0.372 ns |
+| Hold buffers | under 8% of cell area | 3.49% (`make hold-share`) | 3.82% |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.76% (8.2 mV) at 1.25 times the cancellation window (0.61% at 1x); 0.48% in shift and 0.99% over a correlation pass, each at 1.25 times (`make ir-maps`) | 0.73% |
+| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | worst ratio 0.39 (Metal1 joins at minimum width), 0.07 on TopMetal2 (`make current-density`) | not checked |
+| Power | reported | 40.1 mW over the cancellation window; 26.0 mW in shift, 55.6 mW over a correlation pass (`make ir-maps`) | 38.9, 25.7 and 54.7 mW |
+| Decap | reported | 29,379 cells, 284,418 um2, leakage 4.2 uW slow and 16.8 uW typical (`make decap-report`) | none |
+| Base record | a rebuild equals the committed record | `make base-check` passes, 10 base layers and 175,636 instances | none |
 | Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault | the same |
-| Scan | 16 chains within 5% | 318 to 319 flops (0.31% apart), `make layout-check`, order in `doc/scan_chains.txt` | 361 to 368 (1.94%) |
+| Scan | 16 chains within 5% | 325 to 326 flops (0.31% apart), with the 113 spare flops | 318 to 319 |
 | Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | 93.3% and 100% |
-| Coverage | 90% of lines and branches | 98.8% and 97.5% | 98.6% and 97.4% |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | the same |
+| Coverage | 90% of lines and branches | 98.8% and 97.5% | the same |
 
 The whole sign-off run on this layout ended in **SIGNOFF PASS** (31 checks passed;
 frozen, levels and faults have nothing to judge), and so did the release run.
@@ -97,25 +110,40 @@ outline, the review of the area change (`doc/design_review.rst`, findings A1 to
 A15), and proofs of each changed unit against release 1.0 where one decided
 (run record r06).
 
+Closed in release 1.2: the spare clusters with their distance check, the metal
+revision field, decap, the base record, the grid current-density check, the
+typical views, the review findings B1 to B5, the pin checks of the BIST and
+functional enables at the macros (`+test=bist_late` and `make bench-pins-bad`),
+the list of captured bits a tester must mask (chain note, section Unknown
+captures), and the two hold classes that release 1.1 left within 2%.
+
 Open, and listed with their figures:
 
-- Mutants 12 and 15 survive the testbench. A third attempt paired every
-  register by name and located each one's change to a single register and macro
-  pin, but whether a port can ever see it stayed undecided (runs r05 and r06).
+- Mutants 12 and 15 survive the testbench. Mutant 12 reloads a data-out
+  register with the word it already holds, and every reader of it waits for a
+  read that reloads it first. Mutant 15 needs a functional profile access
+  during BIST, which the start interlock and the sequencer's order rule out.
+  Both are argued from the RTL, the run `+test=bist_late` starts BIST as early
+  as the APB allows, and the earlier proofs ended undecided, so both stay
+  listed.
 - The request decoder's serial threshold has its arithmetic proved, but the
   proof that it is complete before its first use ended undecided, so that
   change rests on the bench (`make formal-thresholds` fails for it).
-- Two hold classes stay within 2% of their period after their fixes: the APB
-  inputs at +0.325 ns against 0.4 ns and `scan_en` into the scan enables at
-  +0.587 ns against 0.8 ns (`runs/r07_paths.rst`). The SRAM data pins went from
-  +0.132 to +0.166 ns, past 2% of the 7.142 ns period.
-- Placed cells fell by 8.5%, less than the 15.2% of synthesized cells, since the
-  new clock gates and the ECO's delay cells come in at layout.
+- Setup slack fell from +0.405 to +0.273 ns. The worst path is in a lane, whose
+  margin moves with small placement changes such as the spare clusters'.
+- Synthesis redraws the whole netlist on any RTL change. With the revision bits
+  one build gave 47,541 cells, over the target, so synthesis keeps the best of
+  eight builds (47,435), and every unit of the unit table moved by up to 63
+  cells, not only the register file.
+- The macros take random enables in shift, so the rule against an access next
+  to an `A_BIST_EN` change does not hold there.
+- The current-density limits of the cut layers are read as mA per cut, since the
+  LEF gives no unit, and they hold for 105 C with no derating to 125 C.
 
 `signoff/pending` is empty, and there is no `tb/pending`.
 
 RTL: release 1.1's RTL changes are each named with their saving in the
-history from commit 99500ff. A change to `rtl/` from here on needs a reason
+history from commit 99500ff, and release 1.2's one change is the revision field. A change to `rtl/` from here on needs a reason
 from a report, a review finding or a failing test.
 
 ## Running it
@@ -126,11 +154,13 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It checks the lock copy, the model and cases, the testbench, mutants and coverage
-by sign-off, then synthesizes, places, proves the synthesized and the placed netlists
-equal to the RTL, runs the early sign-off on the placed DEF and holds the placement to the
-floorplan and scan targets. It took about 7 minutes on the build machine, with
-eight threads for layout.
+It checks the lock copy, the model and cases, the testbench and its pin checks on
+their bad cases, mutants and coverage by sign-off, then synthesizes, places, proves
+the synthesized and the placed netlists equal to the RTL, runs the early sign-off on
+the placed DEF and holds the placement to the floorplan, spare-cell and scan
+targets, with the spare distance check seen to fail on a placement with one cluster
+removed. It took about 10 minutes on the build machine at 0d65db7, with
+eight threads for layout and a sign-off run beside it.
 
 Other targets: `make synth`, `make place`, `make place-report`, `make gds`,
 `make layout` (the routed design and its timing ECO), `make signoff` (the whole
@@ -138,7 +168,8 @@ run from synthesis, with the views, the sign-off command and every own check),
 `make signoff-timing`, `make layout-check`, the netlist checks `make
 xprop-final bist-sim-final scan-sim-final`, the layout reports `make
 clock-report hold-share cancel-activity shift-activity pass-activity ir-maps`
-(maps and tables in `build/reports/ir`), `make checks-bad`, and after a sign-off
+(maps and tables in `build/reports/ir`), `make current-density decap-report
+base-check spares-picture`, `make checks-bad`, and after a sign-off
 run `make timing-table worst-paths RUN_NAME=rNN` (`SIGNOFF_RUN=` names another run folder). `build/` is a scratch folder.
 
 ## Rebuilding the views
@@ -149,7 +180,7 @@ its own from the routed layout (`make layout`):
 | View | Target | Where |
 |---|---|---|
 | GDS, routed netlist, SPEF, database | `make layout` | `build/pnr/results/ihp-sg13g2/rbd_top/eco/` |
-| LEF, Liberty at slow and fast, chip-flow SDCs per mode and corner | `make handoff-views` | `build/views/`, committed in `views/` |
+| LEF, Liberty at slow, typical and fast, chip-flow SDCs per mode and corner | `make handoff-views` | `build/views/`, committed in `views/` |
 | Chain order note | `make scan-chains` | `build/views/scan_chains.txt`, committed as `doc/scan_chains.txt` |
 | Timing table | `make timing-table` after a sign-off run | `runs/rNN_timing.rst` |
 | IR maps | `make cancel-activity shift-activity pass-activity ir-maps` | `build/reports/ir/` |
