@@ -301,8 +301,30 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_WORK=build/verif/placed/equiv \
 	  EQUIV_GROUP_GATES=and
 
+# Metal revision 1 (release 1.2.1) on the release 1.2 base. The base's RTL and bench stay
+# as released; the fix's changes are patches that apply to a copy under build/, with no
+# fuzz. The copy is refreshed by content, so unchanged files keep their dates.
+ECO1 = build/eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_CONFIG = signoff/rbd_top_eco1.toml
+ECO1_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+.PHONY: eco1-copy eco1-bench
+eco1-copy:
+	rm -rf $(ECO1)/copy.new
+	mkdir -p $(ECO1)/copy.new $(ECO1_SRC)
+	cp -r rtl tb $(ECO1)/copy.new/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1)/copy.new -p1 -F0 -s --no-backup-if-mismatch < $$patch \
+	    || { echo "eco1-copy: $$patch does not apply"; exit 1; }; \
+	done
+	rsync -rc --delete $(ECO1)/copy.new/ $(ECO1_SRC)/
+	rm -rf $(ECO1)/copy.new
+
+eco1-bench: eco1-copy
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
 
 ci:
