@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/backend.mk
 -include tools/sim.mk
+include tools/eco1.mk
 include formal/formal.mk
 
 .PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check floorplan-check-bad layout-check equiv-placed signoff signoff-run signoff-timing
@@ -322,6 +323,13 @@ eco1-copy:
 
 eco1-bench: eco1-copy
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+# Synthesis of the patched copy with the base's script, the reference that the fixed
+# netlist is proved against
+ECO1_SYNTH = $(ECO1)/synth
+.PHONY: eco1-synth
+eco1-synth: eco1-copy
+	$(MAKE) --no-print-directory synth SYNTH_WORK=$(ECO1_SYNTH) RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))"
 
 # Checks of every landing
 CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
