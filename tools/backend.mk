@@ -106,7 +106,7 @@ checks-bad:
 	  VERIF_WORK=$(OWN_BAD)/bist
 	rm -rf $(OWN_BAD)/views
 	mkdir -p $(OWN_BAD)/views
-	cp views/* $(OWN_BAD)/views/
+	cp $(VIEWS_CHECK_IN)/*.lef $(VIEWS_CHECK_IN)/*.lib $(VIEWS_CHECK_IN)/*.sdc $(OWN_BAD)/views/
 	sed -i -e 's/^  PIN tone_valid$$/  PIN tone_valid_renamed/' -e 's/^  END tone_valid$$/  END tone_valid_renamed/' \
 	  $(OWN_BAD)/views/rbd_top.lef
 	! $(MAKE) --no-print-directory views-check VIEWS_CHECK_IN=$(OWN_BAD)/views VIEWS_CHECK_WORK=$(OWN_BAD)/views_check
