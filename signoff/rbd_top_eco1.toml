@@ -12,6 +12,31 @@ synth = "build/eco1/synth/rbd_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Against the rebuilt base: a metal-only change from spare cells. The fix routes Metal1
+# to Metal5 and their vias, so the top metals and their vias must stay as they are.
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal revision 1 rewires spare cells of the release 1.2 base in Metal1 to Metal5 only"
+
+# No cell is added, removed, moved or resized, filler and decap included.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # Modes
 [[mode]]
 name = "func"
@@ -83,3 +108,20 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_test_clock.phase_count"]
 reason = "the shift-phase counter takes the reset port directly; outside test mode its input is 0, its reset value, so the release cannot change it"
+
+# Hand-off views of the fixed layout, committed beside the base's
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/views_eco1/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/views_eco1/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/views_eco1/*.sdc"
+
+[[rebuilt]]
+committed = "doc/scan_chains_eco1.txt"
+built = "build/views_eco1/scan_chains.txt"
