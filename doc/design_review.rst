@@ -442,3 +442,99 @@ leakage against the IR budget, and found them sound.
      - ``make current-density`` on the release run's IR currents, and in
        ``make checks-bad`` on a file with one segment's current raised past its
        limit
+
+Release 1.2.1 metal-only fix
+============================
+
+The plan of release 1.2.1 adds ``FLAGS`` bit 4, set while the result queue is
+full and a record is waiting for it, and raises the metal revision to 1. Both
+are made in metal from release 1.2's spare cells, on the taped-out base. Its
+review gave C1 to C5. The review also found sound the ``ID`` value 0x52423106,
+the fit of the patch in one east cluster and ``spare_006`` with a repeater or
+two, the setup of the read and clear paths with the flop in the east (about
+3.0 and 4.5 ns against 6.9 ns), a new event over a clear in the same cycle, a
+reset of either domain alone, the taken flop's chain position and group clock,
+the chain balance, and the base record and frozen layers for a change in metal
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first plan put the fix into ``rtl/`` and built the base from it with
+       the fix taken out again. The placed base netlist was then proved against
+       RTL that it does not implement, so the flow's equivalence step and the
+       early sign-off of the placed base failed at bit 4 of the ``FLAGS`` read
+       data, at the range check of a ``FLAGS`` write of 0x10 and at ``ID`` bit
+       8, and the bench's new checks failed on the base netlist.
+     - high
+     - ``rtl/``, ``tb/`` and the base stages stay as released in 1.2. The RTL
+       and bench changes of the fix are patches in ``eco/``, which ``make
+       eco1-copy`` applies to a copy under ``build/eco1/src``. The fix has a
+       sign-off configuration of its own, ``rbd_top_eco1``, with the same
+       limits, a ``[frozen]`` table against the rebuilt base and its own
+       targets.
+     - ``make signoff`` with both configurations, and in CI the
+       ``--only lock,design,bench`` run of each (``make bench`` and ``make
+       eco1-bench``)
+   * - C2
+     - A flag set on ``res_valid`` high with ``res_ready`` low did not show
+       that the block had been held back. With one record in the port register
+       and an empty queue, a single cycle of ``res_ready`` low set it, although
+       no producer waited, because the four-deep queue takes up short stalls.
+       The event also began at the ``res_ready`` port, so after its 3.9 ns
+       input delay it had about 3 ns to cross the die, and the taken flop would
+       have become a port register.
+     - high
+     - The event is the queue being full while a ranging, BR or error record
+       is offered to it, taken from nets inside ``rbd_result``. The flag's flop
+       is a spare flop of a cluster in the east, next to where the event is
+       formed.
+     - The bench cases of ``eco/bench.patch``: a short stall that the queue
+       absorbs leaves bit 4 clear, and long back-pressure that fills the queue
+       sets it
+   * - C3
+     - The plan had the router rework only the touched nets. On a routed
+       database the detailed router also moves neighbouring wires and the
+       clock trunks, and fixed wires and ``dont_touch`` do not stop it. The
+       clear and read nets run about 1,000 um along the south band beside the
+       clock trunk. A moved trunk shifts the insertion and the macros'
+       0.20 to 0.36 ns clock lead, which a metal fix cannot restore with a
+       cell, and every layer that changes is one more mask.
+     - high
+     - Only the patch's nets are routed, and the wiring of every other net is
+       held. A check compares the wiring of every untouched net with the base,
+       and the run record names the metal and via layers whose masks change.
+     - ``make eco1-wire-check`` (``scripts/wire_compare.py``), which is seen
+       to fail on its bad case, and the clock report on the fixed layout
+   * - C4
+     - The kit's Liberty allows eight loads on a net, and the flow fills some
+       nets up to that, such as the ``scan_en`` leaves and the tie-low nets.
+       The patch adds a load to a core reset net, to ``held_data[4]``, to the
+       ``FLAGS`` write decode and read select and to the queue's nets. Any of
+       them already at eight goes to nine and fails the electrical sign-off.
+     - low
+     - The loads of every tapped net are counted in the base netlist. The spare
+       flop's ``RESET_B`` is taken from a core reset net with room for a load,
+       and a net that already has eight hands one of them, together with the
+       new load, to a spare buffer.
+     - The electrical group of the ``rbd_top_eco1`` sign-off, and the load
+       counts in the specification's section on the fix
+   * - C5
+     - ``CTRL`` and ``BIST_CTRL`` check bits 7:1 of a write, ``FLAGS`` bits 7:4
+       and ``SCALE`` bits 7:5, and synthesis may build them from one OR tree.
+       Tying off bit 4 of a shared gate would let a write of 0x11 to
+       ``BIST_CTRL`` start BIST without ``apb_pslverr``.
+     - low
+     - A gate of the base is rewired only when everything it drives serves
+       ``FLAGS``. Otherwise ``FLAGS`` takes its error from an existing OR of
+       bits 7:5 through a spare gate.
+     - Equivalence of the fixed netlist with the patched RTL (the equiv check
+       of the ``rbd_top_eco1`` sign-off), and the bench case that writes 0x11
+       to ``BIST_CTRL``
