@@ -398,7 +398,8 @@ increasing code, then the second-pass detections in the same order, then the
 done record. Ranging, BR and error records meet at a four-deep result queue.
 When more than one producer offers a record in the same cycle, a ranging record
 goes first, then a BR record, then an error record. A producer that finds the
-queue full stalls until there is room, so no record is ever dropped.
+queue full stalls until there is room, so no record is ever dropped, and
+``FLAGS`` bit 4 is set while it waits.
 
 
 Registers
@@ -426,6 +427,10 @@ Writes to read-only registers are ignored without an error.
 Map
 ---
 
+The map is that of release 1.2.1 (metal revision 1). It differs from release
+1.2 in ``FLAGS`` bit 4, which reports a full result queue and widens the
+``FLAGS`` write range to bits 4:0, and in the metal revision field of ``ID``.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 14 7 34 14 23
@@ -440,7 +445,7 @@ Map
      - ``ID``
      - RO
      - table below
-     - 0x52423006 with 6 lanes
+     - 0x52423106 with 6 lanes
      -
    * - 0x004
      - ``CTRL``
@@ -459,7 +464,7 @@ Map
      - W1C
      - table below
      - 0
-     - bits 3:0 only
+     - bits 4:0 only
    * - 0x010
      - ``NCS``
      - RW
@@ -529,26 +534,40 @@ with one another.
    * - 31:16
      - 0x5242
    * - 15:12
-     - base revision, 3 in release 1.2
+     - base revision, 3 since release 1.2
    * - 11:8
-     - metal revision, 0 in release 1.2
+     - metal revision, 1 in release 1.2.1
    * - 7:0
      - ``LANES``, 6 in this build
 
 The base revision counts the layouts of the layers below Metal1 and is fixed in
 the RTL. Releases 1.0 and 1.1 have no such split and read 0x01 in bits 15:8, so
 software should take 0x01 there as release 1.0 or 1.1 and not as base revision 0.
-Release 1.2 is the third base and reads 0x52423006 at 6 lanes.
+Release 1.2 is the third base.
 
 The metal revision starts at 0 on each new base and is raised by fixes that change
-only Metal1 and the layers above it. Each of its bits is the output of its own
-tie-low cell, ``u_regs.g_metal_rev[N].u_bit.u_cell`` for bit ``8 + N``, whose net
-runs to the register file's read logic alone. The cell is placed beside a spare
-cell cluster next to the register file. A metal fix sets bit ``8 + N`` by
+only Metal1 and the layers above it. In the base each of its bits comes from its
+own tie-low cell, ``u_regs.g_metal_rev[N].u_bit.u_cell`` for bit ``8 + N``,
+whose net runs to the register file's read logic alone. The cell is placed
+beside a spare cell cluster next to the register file. A metal fix sets bit ``8 + N`` by
 disconnecting that net from its own tie-low cell and connecting it to the
 tie-high cell of the spare cluster beside it, and clears it again by moving the
-net back. The tie cells and the transistor layers stay as they are. For example, a
-first metal fix that moves the net of bit 8 makes ``ID`` read 0x52423106.
+net back. The tie cells and the transistor layers stay as they are. Release
+1.2.1 moves the net of bit 8 to the tie-high cell of ``spare_006``.
+
+.. list-table:: ``ID`` by metal revision
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Metal revision
+     - Release
+     - ``ID`` with 6 lanes
+   * - 0
+     - 1.2
+     - 0x52423006
+   * - 1
+     - 1.2.1
+     - 0x52423106
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -598,10 +617,22 @@ first metal fix that moves the net of bit 8 makes ``ID`` read 0x52423106.
      - a BIST start is refused
    * - 3
      - a slot has more than 10 passing windows in a pass
+   * - 4
+     - the result queue is full while a ranging, BR or error record is offered
+       to it
 
 A flag stays set until a write of 1 to its bit clears it. When a new event and
 the clearing write fall in the same cycle, the event wins and the flag stays
-set.
+set. The core reset clears every flag, and an APB reset alone leaves them as
+they are. A ``FLAGS`` write may set bits 4:0 only, and one with any of bits
+31:5 set ends in ``apb_pslverr`` and clears nothing.
+
+Bit 4 is set in every ``clk`` cycle in which the four-deep result queue is full
+and a producer offers a record to it, so it shows that a producer was held
+back. A short stall at ``res_ready`` that the queue absorbs leaves it clear.
+For example, with one record in the port register and the queue empty, a
+single cycle of ``res_ready`` low sets nothing, while back-pressure that lasts
+until the queue fills sets bit 4 as soon as the next record is offered.
 
 .. list-table:: ``BIST_STATUS``
    :header-rows: 1
@@ -675,6 +706,9 @@ Where requests meet
        together only while no first beat can arrive.
    * - A flag event and a write of 1 to that flag in the same cycle
      - The event wins and the flag stays set.
+   * - A producer waiting on the full result queue and a write of 1 to
+       ``FLAGS`` bit 4 in the same cycle
+     - The event wins and bit 4 stays set.
    * - An APB access while the core is in reset
      - The access ends with ``apb_pslverr`` and has no effect, and a read
        returns 0.
@@ -683,7 +717,8 @@ Where requests meet
    * - Result back-pressure
      - Producers stall and nothing is dropped. Long back-pressure stops the
        ranging and BR processing, then the input once no set or half is free.
-       No record changes.
+       No record changes. ``FLAGS`` bit 4 is set once a producer waits on the
+       full queue.
    * - Ranging, BR and error records offered in the same cycle
      - The ranging record enters the queue first, then the BR record, then the
        error record.
