@@ -467,7 +467,8 @@ Nothing is left in the project's pending lists. What a chip team should know:
 * The APB inputs hold by +0.594 ns and ``scan_en`` by +1.168 ns at the fast
   corner, past 2% of their periods since release 1.2's two and three delay cells.
   A minimum input delay from the chip adds to both.
-* The block's setup slack is +0.273 ns at the slow corner, on a lane path.
+* The block's setup slack is +0.273 ns at the slow corner, on the product
+  unit's 12-by-12 multiply (``u_product.sample[20]`` to ``u_product.cos_i[22]``).
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
   so the models can be tighter than the block's own timing.
 * The IR figures come from zero-delay simulations, so glitch power is not

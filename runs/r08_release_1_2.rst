@@ -194,9 +194,15 @@ Release 1.1 against release 1.2
 Synthesis redraws the whole netlist on any RTL change, so every unit moved by
 up to 63 cells with the revision bits, not only the register file. One build
 gave 47,541 cells, over the target of 47,500, so synthesis now keeps the best of
-eight builds. Setup fell by 0.13 ns to +0.273 ns on a lane path, whose margin
-moves with small placement changes. Power rose by 1.1 mW with the 113 spare
-flops on the clock tree and the tree's new branches.
+eight builds. Setup fell by 0.13 ns to +0.273 ns, and the worst path is no
+longer in a lane (+0.405 ns in r07) but in the product unit's 12-by-12 multiply,
+``u_product.sample[20]`` to ``u_product.cos_i[22]`` (``r08_paths.rst``). No path
+inside the product unit was among the ten worst of r07, which reach +0.557 ns,
+and the lanes' worst is now +0.454 ns. The product unit lies in the centre,
+where the spare clusters' 140 um grid changed the placement, and its netlist
+also changed with the new synthesis (3,845 to 3,796 cells). The records do not
+separate the two, so the cause was not isolated. Power rose by 1.1 mW with the
+113 spare flops on the clock tree and the tree's new branches.
 
 Current density by layer
 ------------------------

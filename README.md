@@ -129,8 +129,14 @@ Open, and listed with their figures:
 - The request decoder's serial threshold has its arithmetic proved, but the
   proof that it is complete before its first use ended undecided, so that
   change rests on the bench (`make formal-thresholds` fails for it).
-- Setup slack fell from +0.405 to +0.273 ns. The worst path is in a lane, whose
-  margin moves with small placement changes such as the spare clusters'.
+- Setup slack fell from +0.405 to +0.273 ns, and the worst path moved from a
+  lane to the product unit's 12-by-12 multiply (`u_product.sample[20]` to
+  `u_product.cos_i[22]`, `runs/r08_paths.rst`). In release 1.1 no path inside
+  the product unit was among the ten worst, which reach +0.557 ns, and the
+  lanes' worst is now +0.454 ns. The product unit lies in the centre, where
+  the spare clusters' 140 um grid changed the placement, and its netlist also
+  changed with the new synthesis (3,845 to 3,796 cells). The records do not
+  separate the two, so the cause was not isolated.
 - Synthesis redraws the whole netlist on any RTL change. With the revision bits
   one build gave 47,541 cells, over the target, so synthesis keeps the best of
   eight builds (47,435), and every unit of the unit table moved by up to 63
