@@ -127,8 +127,9 @@ proc correlation_activity {} {
 }
 
 # Assigned shift rates, kept as a bound. Every scan flop output, scan_in and macro output
-# gets 0.5 transitions per 40 ns group period. The macros are not read in shift, so this
-# overstates their share. The shift-phase counter gets one transition per clk cycle.
+# gets 0.5 transitions per 40 ns group period. In shift the macros take random enables
+# from chain flops and read and write at random during the load, so their outputs get the
+# same rate. The shift-phase counter gets one transition per clk cycle.
 proc shift_bound_activity {} {
   # A generated clock has no period until the timer derives it.
   sta::update_generated_clks
