@@ -141,10 +141,22 @@ Open, and listed with their figures:
   one build gave 47,541 cells, over the target, so synthesis keeps the best of
   eight builds (47,435), and every unit of the unit table moved by up to 63
   cells, not only the register file.
-- The macros take random enables in shift, so the rule against an access next
-  to an `A_BIST_EN` change does not hold there.
 - The current-density limits of the cut layers are read as mA per cut, since the
   LEF gives no unit, and they hold for 105 C with no derating to 125 C.
+
+Open for the next base, because each changes the layers below Metal1 and so
+cannot be made in metal:
+
+- The spare cluster beside the register file (`spare_006`, which also holds the
+  four revision tie cells) is placed from a constant point (x 860 um,
+  y 30 um) taken from release 1.1's placement of `rbd_apb_regs`, and not from
+  a query of where the register file lies. A base in which the register file
+  moves would leave the cluster behind.
+- In shift and capture the macros take random enables from chain flops, so
+  every scan load writes the arrays at random, and 601 captured bits must be
+  masked in every pattern (chain note, section Unknown captures). For the same
+  reason the rule against an access next to an `A_BIST_EN` change does not hold
+  in shift.
 
 `signoff/pending` is empty, and there is no `tb/pending`.
 
