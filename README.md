@@ -129,16 +129,34 @@ Open, and listed with their figures:
 - The request decoder's serial threshold has its arithmetic proved, but the
   proof that it is complete before its first use ended undecided, so that
   change rests on the bench (`make formal-thresholds` fails for it).
-- Setup slack fell from +0.405 to +0.273 ns. The worst path is in a lane, whose
-  margin moves with small placement changes such as the spare clusters'.
+- Setup slack fell from +0.405 to +0.273 ns, and the worst path moved from a
+  lane to the product unit's 12-by-12 multiply (`u_product.sample[20]` to
+  `u_product.cos_i[22]`, `runs/r08_paths.rst`). In release 1.1 no path inside
+  the product unit was among the ten worst, which reach +0.557 ns, and the
+  lanes' worst is now +0.454 ns. The product unit lies in the centre, where
+  the spare clusters' 140 um grid changed the placement, and its netlist also
+  changed with the new synthesis (3,845 to 3,796 cells). The records do not
+  separate the two, so the cause was not isolated.
 - Synthesis redraws the whole netlist on any RTL change. With the revision bits
   one build gave 47,541 cells, over the target, so synthesis keeps the best of
   eight builds (47,435), and every unit of the unit table moved by up to 63
   cells, not only the register file.
-- The macros take random enables in shift, so the rule against an access next
-  to an `A_BIST_EN` change does not hold there.
 - The current-density limits of the cut layers are read as mA per cut, since the
   LEF gives no unit, and they hold for 105 C with no derating to 125 C.
+
+Open for the next base, because each changes the layers below Metal1 and so
+cannot be made in metal:
+
+- The spare cluster beside the register file (`spare_006`, which also holds the
+  four revision tie cells) is placed from a constant point (x 860 um,
+  y 30 um) taken from release 1.1's placement of `rbd_apb_regs`, and not from
+  a query of where the register file lies. A base in which the register file
+  moves would leave the cluster behind.
+- In shift and capture the macros take random enables from chain flops, so
+  every scan load writes the arrays at random, and 601 captured bits must be
+  masked in every pattern (chain note, section Unknown captures). For the same
+  reason the rule against an access next to an `A_BIST_EN` change does not hold
+  in shift.
 
 `signoff/pending` is empty, and there is no `tb/pending`.
 
