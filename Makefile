@@ -331,6 +331,35 @@ ECO1_SYNTH = $(ECO1)/synth
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory synth SYNTH_WORK=$(ECO1_SYNTH) RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))"
 
+# The fixed layout's own checks are the base's, run with the fixed layout, the
+# patched copy's RTL and bench, the fix's sign-off folder and its own views.
+ECO1_OUT = build/signoff/eco1
+ECO1_VIEWS = build/views_eco1
+ECO1_VIEWS_COMMITTED = views/eco1
+ECO1_CHAIN_NOTE = doc/scan_chains_eco1.txt
+ECO1_RUN_NAME ?= r09
+eco1_make = $(MAKE) --no-print-directory $(1) FINAL_VARIANT=eco1 CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(ECO1_OUT) \
+  HANDOFF_DIR=$(ECO1_VIEWS) CHAIN_NOTE_BUILT=$(ECO1_VIEWS)/scan_chains.txt SCAN_MASK=$(ECO1_VIEWS)/scan_chains.txt \
+  VIEWS_CHECK_IN=$(ECO1_VIEWS_COMMITTED) RUN_NAME=$(ECO1_RUN_NAME) \
+  RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))"
+ECO1_OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
+  cancel-activity shift-activity pass-activity ir-maps current-density decap-report base-check checks-bad \
+  scan-chains-bad handoff
+.PHONY: eco1-views eco1-views-commit eco1-signoff-run eco1-own $(addprefix eco1-,$(ECO1_OWN_CHECKS))
+eco1-views:
+	$(call eco1_make,handoff-views)
+
+eco1-views-commit:
+	mkdir -p $(ECO1_VIEWS_COMMITTED)
+	cp $(ECO1_VIEWS)/*.lef $(ECO1_VIEWS)/*.lib $(ECO1_VIEWS)/*.sdc $(ECO1_VIEWS_COMMITTED)/
+	cp $(ECO1_VIEWS)/scan_chains.txt $(ECO1_CHAIN_NOTE)
+
+eco1-signoff-run:
+	$(call eco1_make,signoff-run)
+
+$(addprefix eco1-,$(ECO1_OWN_CHECKS)): eco1-%:
+	$(call eco1_make,$*)
+
 # Checks of every landing
 CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad

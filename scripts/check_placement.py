@@ -385,15 +385,46 @@ def main():
     return report(failures)
 
 
+def taken_spares(design):
+    """Spare cells that a metal fix has wired into the function: a pin on a net outside
+    their own cluster (for a flop, its D or RESET_B), or a tie cell that drives a cell
+    outside it."""
+    pins_of = {}
+    loads_of = {}
+    for net, connections in design["nets"].items():
+        net = unescape(net)
+        loads_of[net] = [unescape(instance) for instance, _ in connections]
+        for instance, pin in connections:
+            pins_of.setdefault(unescape(instance), {})[pin] = net
+    taken = set()
+    for name, component in design["components"].items():
+        name = unescape(name)
+        match = SPARE.match(name)
+        if not match:
+            continue
+        own = f"spare_{match.group(1)}_"
+        pins = pins_of.get(name, {})
+        if re.match(r"^sg13g2_tie(hi|lo)$", component["master"]):
+            if any(not load.startswith(own) for net in pins.values() for load in loads_of[net]):
+                taken.add(name)
+        elif name.endswith("_flop"):
+            if any(not pins.get(pin, own).startswith(own) for pin in ("D", "RESET_B")):
+                taken.add(name)
+        elif any(not net.startswith(own) for net in pins.values()):
+            taken.add(name)
+    return taken
+
+
 def check_spares(design, cells, failures):
     """Every row site within SPARE_REACH (Manhattan) of a spare cell, from the site's
     centre to the centre of the nearest cell of any spare cluster."""
     check = failures.check
     centres = []
     clusters = set()
+    taken = taken_spares(design)
     for name, component in design["components"].items():
         match = SPARE.match(unescape(name))
-        if not match or not component["location"]:
+        if not match or not component["location"] or unescape(name) in taken:
             continue
         clusters.add(match.group(1))
         box = cell_box(component, cells)
@@ -428,6 +459,8 @@ def check_spares(design, cells, failures):
         if row_worst > worst:
             worst = row_worst
             worst_site = (sites[best.index(row_worst)], y)
+    if taken:
+        print(f"check_placement: {len(taken)} spare cells taken by a metal fix are left out: {', '.join(sorted(taken))}")
     print(f"check_placement: {len(clusters)} spare clusters of {len(centres)} cells; the farthest row site, at "
           f"({worst_site[0]:.2f}, {worst_site[1]:.2f}), lies {worst:.1f} um from a spare cell (at most {SPARE_REACH:.0f})")
     check(worst <= SPARE_REACH, f"the row site at ({worst_site[0]:.2f}, {worst_site[1]:.2f}) is {worst:.1f} um "

@@ -598,13 +598,14 @@ def main():
             "",
             f"{'Cluster':<10} {'Cells':<6} {'x (um)':<9} {'y (um)':<9} {'Group':<6} {'Chain':<6} Position",
         ]
+        taken = taken_spares(layout, clusters)
         for number in sorted(clusters):
-            members = clusters[number]
+            members = [name for name in clusters[number] if name not in taken]
             flop = f"spare_{number}_flop"
             if flop not in position_of:
                 sys.exit(f"scan chains: FAIL spare cluster {number} has no flop on a chain")
-            placed = [layout.places[name] for name in members if name in layout.places]
-            if len(placed) != len(members):
+            placed = [layout.places[name] for name in clusters[number] if name in layout.places]
+            if len(placed) != len(clusters[number]):
                 sys.exit(f"scan chains: FAIL spare cluster {number} is not placed")
             x = min(place[0] for place in placed) / layout.units
             y = min(place[1] for place in placed) / layout.units
@@ -615,6 +616,21 @@ def main():
             by_group[position_of[f"spare_{number}_flop"][2]] += 1
         lines += ["", f"{len(clusters)} spare clusters, by group: "
                       + ", ".join(f"{by_group[group]} in group {group}" for group in range(GROUPS)) + "."]
+        if taken:
+            lines += [
+                "",
+                "Spare cells taken",
+                "",
+                "A metal fix has wired these spare cells into the function, so the Cells column above",
+                "counts only the cells still free. A taken flop keeps its place in the chain and is",
+                "functional, and its captures are compared like any other flop's.",
+                "",
+                f"{'Cell':<18} {'Master':<18} Pins",
+            ]
+            for name in sorted(taken):
+                pins = ", ".join(f"{pin} {net}" for (instance, pin), net in sorted(layout.pin_net.items())
+                                 if instance == name)
+                lines.append(f"{name:<18} {layout.masters[name]:<18} {pins}")
 
     for chain in chains:
         lines += ["", f"Chain {chain['index']}, group {chain['group']}, scan_in[{chain['index']}] to "
@@ -632,6 +648,29 @@ def main():
     print(f"scan chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({spread:.2f}% apart), "
           f"groups {', '.join(str(len([c for c in chains if c['group'] == g])) + ' chains' for g in range(GROUPS))}; "
           f"wrote {arguments.out}")
+
+
+def taken_spares(layout, clusters):
+    """Spare cells with a pin on a net other than their own cluster's, which a metal fix has taken."""
+    pins_of = defaultdict(dict)
+    for (instance, pin), net in layout.pin_net.items():
+        pins_of[instance][pin] = net
+    taken = set()
+    for number, members in clusters.items():
+        own = f"spare_{number}_"
+        for name in members:
+            master = layout.masters[name]
+            pins = pins_of.get(name, {})
+            if re.match(r"^sg13g2_tie(hi|lo)$", master):
+                loads = [instance for net in pins.values() for instance, _ in layout.nets.get(net, [])]
+                if any(not instance.startswith(own) for instance in loads):
+                    taken.add(name)
+            elif name.endswith("_flop"):
+                if any(not pins.get(pin, own).startswith(own) for pin in ("D", "RESET_B")):
+                    taken.add(name)
+            elif any(not net.startswith(own) for net in pins.values()):
+                taken.add(name)
+    return taken
 
 
 # Unknown captures
