@@ -336,3 +336,51 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Metal revision 1: wiring and masks of the fixed layout against the base. Every net whose
+# connections the fix leaves alone must keep its wiring exactly, and no layer below Metal1
+# may change in the GDS.
+ECO1_BASE_DEF ?= $(FINAL_DEF)
+ECO1_FIXED_DEF ?= $(PNR_WORK)/results/ihp-sg13g2/rbd_top/eco1/6_final.def
+ECO1_BASE_GDS ?= $(dir $(ECO1_BASE_DEF))6_final.gds
+ECO1_FIXED_GDS ?= $(dir $(ECO1_FIXED_DEF))6_final.gds
+ECO1_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ECO1_REPORTS = build/reports/eco1
+ECO1_BAD = build/reports/eco1/bad
+ECO1_MASK_JOBS ?= 4
+.PHONY: wire-compare wire-compare-bad mask-changes mask-changes-bad
+wire-compare:
+	mkdir -p $(ECO1_REPORTS)
+	$(PYTHON) scripts/wire_compare.py $(ECO1_BASE_DEF) $(ECO1_FIXED_DEF) --tech-lef $(ECO1_TECH_LEF) \
+	  --out $(ECO1_REPORTS)/wire_compare.txt
+
+mask-changes:
+	mkdir -p $(ECO1_REPORTS)
+	$(PYTHON_EXE) scripts/mask_changes.py $(ECO1_BASE_GDS) $(ECO1_FIXED_GDS) --layers $(BASE_LAYERS) \
+	  --jobs $(ECO1_MASK_JOBS) --out $(ECO1_REPORTS)/mask_changes.txt
+
+# The base against itself must pass, and a copy with one Metal3 segment of a signal net
+# moved by a track must fail on that net.
+wire-compare-bad:
+	mkdir -p $(ECO1_BAD)
+	$(PYTHON) scripts/wire_compare.py $(ECO1_BASE_DEF) $(ECO1_BASE_DEF) --tech-lef $(ECO1_TECH_LEF) \
+	  > $(ECO1_BAD)/wire_self.txt || { tail -3 $(ECO1_BAD)/wire_self.txt; exit 1; }
+	$(PYTHON) scripts/bad_layouts.py --def $(ECO1_BASE_DEF) --out $(ECO1_BAD) --only wire_moved \
+	  | tee $(ECO1_BAD)/wire_moved.log
+	net=$$(sed -n 's/^bad layouts: moved a wire of net \(.*\) from .*/\1/p' $(ECO1_BAD)/wire_moved.log); \
+	test -n "$$net" || exit 1; \
+	! $(PYTHON) scripts/wire_compare.py $(ECO1_BASE_DEF) $(ECO1_BAD)/wire_moved.def --tech-lef $(ECO1_TECH_LEF) \
+	  > $(ECO1_BAD)/wire_moved.txt || exit 1; \
+	grep -A2 -F "FAIL untouched net $$net moved" $(ECO1_BAD)/wire_moved.txt || exit 1; \
+	grep -q "1 differ$$" $(ECO1_BAD)/wire_moved.txt
+	@echo "wire-compare-bad: the base matched itself, and the moved wire failed on its net"
+
+# A copy of the base with one decap moved by a site must fail on the base layers.
+mask-changes-bad:
+	mkdir -p $(ECO1_BAD)
+	$(PYTHON_EXE) scripts/bad_base.py --def $(ECO1_BASE_DEF) --gds $(ECO1_BASE_GDS) --out $(ECO1_BAD)
+	! $(PYTHON_EXE) scripts/mask_changes.py $(ECO1_BASE_GDS) $(ECO1_BAD)/moved.gds --layers $(BASE_LAYERS) \
+	  --jobs $(ECO1_MASK_JOBS) > $(ECO1_BAD)/mask_moved.txt
+	grep "^FAIL base layer" $(ECO1_BAD)/mask_moved.txt
+	grep -q "^FAIL base layer 1/0 Activ" $(ECO1_BAD)/mask_moved.txt
+	@echo "mask-changes-bad: the moved decap failed on the base layers"

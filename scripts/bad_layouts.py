@@ -81,6 +81,25 @@ def remove_spare_cluster(text):
     return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", text, count=1, flags=re.M)
 
 
+def move_signal_wire(text, track=420):
+    # One horizontal Metal3 segment of a signal net, halfway through NETS, moved north by a
+    # track. Its connections stay, so a wiring comparison with the original must name it.
+    nets = text.index("\nNETS ")
+    segments = list(re.finditer(r"^      NEW Metal3 \( (\d+) (\d+) \) \( (\d+) \* \)$", text[nets:], re.M))
+    for segment in segments[len(segments) // 2:]:
+        start = nets + segment.start()
+        header = text.rindex("\n    - ", 0, start)
+        name, statement = text[header:].split()[1], text[header:text.index("\n", header + 1)]
+        if "+ USE SIGNAL" in statement and not name.startswith("spare_"):
+            break
+    else:
+        raise SystemExit("bad layouts: no horizontal Metal3 segment of a signal net")
+    x1, y, x2 = segment.group(1), int(segment.group(2)), segment.group(3)
+    print(f"bad layouts: moved a wire of net {name} from y {y} to {y + track} on Metal3")
+    moved = f"      NEW Metal3 ( {x1} {y + track} ) ( {x2} * )"
+    return text[:start] + moved + text[nets + segment.end():]
+
+
 CASES = {
     "hold_renamed": rename_hold_buffers,
     "clock_unhooked": unhook_macro_clock,
@@ -89,6 +108,7 @@ CASES = {
     "macro_flipped": flip_macro,
     "scan_cut": cut_scan_connection,
     "cluster_removed": remove_spare_cluster,
+    "wire_moved": move_signal_wire,
 }
 
 
