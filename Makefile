@@ -195,17 +195,18 @@ floorplan-check-bad:
 signoff-timing:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
 
-# The whole run from a checkout: synthesis to GDS with the timing ECO, the views, the
-# sign-off command and the own checks of the routed layout. Every step runs, and the
-# run fails if any did. Wall times by step go to build/signoff_steps.txt.
+# The whole run from a checkout: the release 1.2 base from synthesis to GDS with its
+# timing ECO and views, then metal revision 1 on it (the patched copy, its synthesis, the
+# fix stage and its views). Sign-off judges both configurations; the base gets its base
+# check, and the fixed layout every own check. Every step runs, and the run fails if any
+# did. Wall times by step go to build/signoff_steps.txt.
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
-OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report \
-  hold-share cancel-activity shift-activity pass-activity ir-maps current-density decap-report base-check checks-bad \
-  scan-chains-bad handoff
+SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views eco1-copy eco1-synth eco1-fix eco1-views
+BASE_CHECKS = base-check
+OWN_CHECKS = $(addprefix eco1-,$(ECO1_OWN_CHECKS)) wire-compare wire-compare-bad mask-changes mask-changes-bad
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
-  printf '%-16s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
+  printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
 
 signoff:
 	mkdir -p build
@@ -215,13 +216,18 @@ signoff:
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; cat $(STEP_TIMES); exit 1; fi; \
 	done; \
-	echo "== sign-off"; $(call timed_step,signoff-run); [ $$status -eq 0 ] || failed=1; \
+	echo "== sign-off of the base"; $(call timed_step,signoff-run); [ $$status -eq 0 ] || failed=1; \
+	for step in $(BASE_CHECKS); do \
+	  echo "== $$step"; $(call timed_step,$$step); \
+	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
+	done; \
+	echo "== sign-off of metal revision 1"; $(call timed_step,eco1-signoff-run); [ $$status -eq 0 ] || failed=1; \
 	for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
 	done; \
 	cat $(STEP_TIMES); \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log || true; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log $(ECO1_OUT).log || true; \
 	test $$failed -eq 0
 
 signoff-run:
@@ -308,7 +314,7 @@ equiv-placed: $(PLACED_NETLIST)
 ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_CONFIG = signoff/rbd_top_eco1.toml
-ECO1_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO1_PATCHES = eco/rtl.patch eco/bench.patch
 .PHONY: eco1-copy eco1-bench
 eco1-copy:
 	rm -rf $(ECO1)/copy.new
@@ -338,9 +344,10 @@ ECO1_VIEWS = build/views_eco1
 ECO1_VIEWS_COMMITTED = views/eco1
 ECO1_CHAIN_NOTE = doc/scan_chains_eco1.txt
 ECO1_RUN_NAME ?= r09
+export NETLIST_BENCH_DIR
 eco1_make = $(MAKE) --no-print-directory $(1) FINAL_VARIANT=eco1 CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(ECO1_OUT) \
   HANDOFF_DIR=$(ECO1_VIEWS) CHAIN_NOTE_BUILT=$(ECO1_VIEWS)/scan_chains.txt SCAN_MASK=$(ECO1_VIEWS)/scan_chains.txt \
-  VIEWS_CHECK_IN=$(ECO1_VIEWS_COMMITTED) RUN_NAME=$(ECO1_RUN_NAME) \
+  VIEWS_CHECK_IN=$(ECO1_VIEWS_COMMITTED) RUN_NAME=$(ECO1_RUN_NAME) NETLIST_BENCH_DIR=$(abspath $(ECO1_SRC))/tb/netlist \
   RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))"
 ECO1_OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   cancel-activity shift-activity pass-activity ir-maps current-density decap-report base-check checks-bad \

@@ -40,7 +40,9 @@ def rtl_files():
 
 
 def bench(*names):
-    files = [ROOT / "tb" / "netlist" / f"{name}.sv" for name in names]
+    # A patched copy of the benches, such as a metal fix's, may stand in for tb/netlist.
+    folder = Path(os.environ.get("NETLIST_BENCH_DIR") or ROOT / "tb" / "netlist")
+    files = [folder / f"{name}.sv" for name in names]
     for path in files:
         if not path.is_file():
             raise CheckError(f"missing bench file {path}")
