@@ -331,6 +331,41 @@ ECO1_SYNTH = $(ECO1)/synth
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory synth SYNTH_WORK=$(ECO1_SYNTH) RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))"
 
+# Metal revision 1: timing through the patch nets of the fixed layout, from a sign-off
+# timing run of it, in every mode and corner
+ECO1_SIGNOFF ?= build/signoff/eco1
+ECO1_DEF ?= $(PNR_WORK)/results/ihp-sg13g2/rbd_top/eco1/6_final.def
+ECO1_TOUCHED ?= $(dir $(ECO1_DEF))eco1_touched.txt
+ECO1_PATCH_PATHS = build/reports/eco1_patch_paths.rst
+ECO1_PATCH_PATHS_KEEP = build/reports/eco1_patch_paths
+.PHONY: eco1-patch-paths eco1-patch-paths-bad
+eco1-patch-paths:
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/patch_paths.py --signoff $(ECO1_SIGNOFF) \
+	  --layout $(ECO1_DEF) --touched $(ECO1_TOUCHED) --out $(ECO1_PATCH_PATHS) \
+	  --keep $(ECO1_PATCH_PATHS_KEEP) --threads 4
+
+# The table must fail on a copy of the run without the fast corner's parasitics. The copy
+# holds the session scripts and report, and links to the rest of what the table reads.
+ECO1_PATCH_PATHS_BAD = build/reports/bad/eco1_patch_paths
+eco1-patch-paths-bad:
+	rm -rf $(ECO1_PATCH_PATHS_BAD)
+	mkdir -p $(ECO1_PATCH_PATHS_BAD)/run/parasitics
+	cp $(ECO1_SIGNOFF)/report.json $(ECO1_PATCH_PATHS_BAD)/run/
+	ln -s $(abspath $(ECO1_SIGNOFF))/liberty $(ECO1_PATCH_PATHS_BAD)/run/liberty
+	for spef in $(ECO1_SIGNOFF)/parasitics/*.spef; do \
+	  ln -s $$(realpath $$spef) $(ECO1_PATCH_PATHS_BAD)/run/parasitics/; \
+	done
+	rm $(ECO1_PATCH_PATHS_BAD)/run/parasitics/fast_1p32V_m40C.spef
+	cd $(ECO1_SIGNOFF) && for script in timing/*/*/sta.tcl; do \
+	  mkdir -p $(abspath $(ECO1_PATCH_PATHS_BAD))/run/$$(dirname $$script); \
+	  cp $$script $(abspath $(ECO1_PATCH_PATHS_BAD))/run/$$script; \
+	done
+	! $(MAKE) --no-print-directory eco1-patch-paths ECO1_SIGNOFF=$(ECO1_PATCH_PATHS_BAD)/run \
+	  ECO1_PATCH_PATHS=$(ECO1_PATCH_PATHS_BAD)/table.rst ECO1_PATCH_PATHS_KEEP=$(ECO1_PATCH_PATHS_BAD)/sessions \
+	  > $(ECO1_PATCH_PATHS_BAD)/log 2>&1
+	grep 'input of the slack check not found: .*/parasitics/fast_1p32V_m40C.spef' $(ECO1_PATCH_PATHS_BAD)/log
+	@echo "eco1-patch-paths-bad: the table failed on the run without the fast corner's parasitics"
+
 # Checks of every landing
 CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
