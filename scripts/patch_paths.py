@@ -306,7 +306,7 @@ def main():
                 if slack < 0:
                     misses.append(f"{net}: {side} slack {slack:+.3f} ns in {mode} at {corner}")
             else:
-                worst[side] = "unconstrained only" if loose else "no path in any mode"
+                worst[side] = "unconstrained only" if loose else "no path in any mode or corner"
         drivers = sessions[(MODES[0], CORNERS[0])]["drivers"].get(net, [])
         driver = ", ".join(f"{literal(item['pin'])} ({item['cell']})" for item in drivers) or "no driver"
         length = f"{lengths[net]:,.1f}" if net in lengths else "not routed"
@@ -393,7 +393,8 @@ def main():
         f"eco1_* net of the fix and every base net whose pins it moved, apart from the spare clusters' tie nets. "
         f"A slack is the worst of the paths through the net. Where it comes from a recovery or removal check, "
         f"the check is named. \"Unconstrained only\" means that paths cross the net but none of them is timed "
-        f"(a false path, such as hold between clk and apb_clk), and \"no path\" that none crosses it.",
+        f"(a false path, such as hold between clk and apb_clk), and \"no path\" that the timer finds no path "
+        f"of that side through it, timed or not.",
         "",
         "Agreement with sign-off",
         "-----------------------",
