@@ -196,12 +196,16 @@ worst slacks agree with sign-off's to 0.1 ps.
 .. code-block:: text
 
    setup, func, slow_1p08V_125C (2% = 0.143 ns)
-    1  u_product.sample[14]$_DFF_P_/Q   u_product.cos_i[21]$_DFF_P_/D     +0.405
+    1  g_lane[3].u_lane.ramp_sin[2]$_DFF_P_/Q   g_lane[3].u_lane.rounded_re[11]$_DFF_P_/D   +0.405
    hold, fast_1p32V_m40C, worst of each class
        SRAM data pins, func            u_rng_buf_b01.u_macro/A_DIN[40]   +0.166 (2% = 0.143)
        SRAM data pins, shift           u_rng_buf_b01.u_macro/A_DIN[22]   +0.173 (2% = 0.800)
        APB inputs, func                u_regs.held_data[4]/D             +0.325 (2% = 0.400)
        scan_en into SCE, shift         u_tone_input.rng_wr_addr[5]/SCE   +0.587 (2% = 0.800)
+
+The setup line above first named a product-unit path. ``r07_paths.rst`` ranks this
+lane path first at +0.405 ns, with no product-unit path among the ten worst, and
+the line was corrected to it in release 1.2.1.
 
 Every setup path class has more than 2% of its period to spare. The three hold
 classes that release 1.0 left within 2% of their period got the fixes that run
