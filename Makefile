@@ -403,6 +403,19 @@ eco1-patch-paths-bad:
 	grep 'input of the slack check not found: .*/parasitics/fast_1p32V_m40C.spef' $(ECO1_PATCH_PATHS_BAD)/log
 	@echo "eco1-patch-paths-bad: the table failed on the run without the fast corner's parasitics"
 
+# Picture of the fixed layout with the patch's nets and spare cells marked, whole and
+# close up
+ECO1_PICTURE ?= build/reports/eco1_patch.png
+.PHONY: eco1-picture
+eco1-picture:
+	mkdir -p $(dir $(ECO1_PICTURE))
+	PICTURE_DEF=$(abspath $(ECO1_DEF)) PICTURE_TOUCHED=$(abspath $(ECO1_TOUCHED)) \
+	  PICTURE=$(abspath $(ECO1_PICTURE:.png=_full.png)) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/patch_picture.tcl > $(ECO1_PICTURE:.png=.log) 2>&1
+	grep "^patch picture" $(ECO1_PICTURE:.png=.log)
+	convert $(ECO1_PICTURE:.png=_full.png) -resize 700x -colors 256 PNG8:$(ECO1_PICTURE)
+	convert $(ECO1_PICTURE:.png=_full_zoom.png) -resize 700x -colors 256 PNG8:$(ECO1_PICTURE:.png=_zoom.png)
+
 # Checks of every landing
 CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
