@@ -34,6 +34,7 @@ rbd_top_eco1,exceptions,41
 rbd_top_eco1,hold_slack_ns,0.150091
 rbd_top_eco1,max_delays_ns,37.142
 rbd_top_eco1,multicycles,7
+rbd_top_eco1,pass_lane_cycles,20106
 rbd_top_eco1,period_ns,7.142
 rbd_top_eco1,power_mw,40.0869
 rbd_top_eco1,setup_slack_ns,0.272919
