@@ -447,6 +447,41 @@ move or remove it. A fix on every layer may take a decap's site where it needs
 one.
 
 
+Metal revision 1 (release 1.2.1)
+--------------------------------
+
+Release 1.2.1 is the first metal fix on this base. It adds FLAGS bit 4 (result
+queue full), which is set in every clk cycle in which the result queue is full
+and a record is offered to it, and it widens the FLAGS write range to bits 4:0.
+The interface description gives the bit's rules. The ID reads by metal revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Metal revision
+     - Release
+     - ID at six lanes
+   * - 0
+     - 1.2
+     - 0x5242_3006
+   * - 1
+     - 1.2.1
+     - 0x5242_3106
+
+The fix takes twelve spare cells in ``spare_006``, ``spare_007`` and
+``spare_010`` and changes Metal2 to Metal5 and Via1 to Via4. Metal1, TopMetal1,
+TopMetal2 and their vias, every base layer and every instance stay as release
+1.2's, so the chip's LEF and its pins are unchanged. ``make`` rebuilds the base
+from the checkout, applies ``eco/rtl.patch`` and ``eco/bench.patch`` to a copy,
+and runs the fix stage (``eco/fix.tcl``, then ``eco/route.tcl``) on the routed
+base. The views of the fixed layout are committed in ``views/eco1/`` and its
+chain note in ``doc/scan_chains_eco1.txt``. A chip that takes release 1.2.1
+reads those. The taken flop, ``spare_010_flop``, keeps chain 12, position 254,
+and is now functional, so its captures are compared like any other flop's.
+The list of bits to mask is the same as the base's.
+
+
 Open items
 ==========
 
