@@ -101,3 +101,13 @@ figures of the last whole run, written by ``signoff run --record``.
      - 0
      - 855,733
      - 54.77%
+   * - r09 metal revision 1, release 1.2.1
+     - 6ce8e42, release runs at 640fb9e
+     - ``make signoff`` on a fresh clone: the base rebuilt and signed off, the fix stage, the fix's sign-off, then both release runs
+     - +0.273
+     - 0.0
+     - +0.150
+     - not judged (0 router violations)
+     - 0
+     - 855,733
+     - 54.77%

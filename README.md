@@ -11,6 +11,38 @@ mbist.
 
 <img src="runs/r08_layout.png" width="420" alt="Routed layout of rbd_top (run r08)">
 
+## Release 1.2.1
+
+Release 1.2.1 is metal revision 1 of the release 1.2 base. It adds FLAGS bit 4,
+set in every clk cycle in which the result queue is full and a record is
+offered to it, widens the FLAGS write range to bits 4:0, and reads ID
+0x5242_3106. It is made in metal only, from twelve spare cells: no instance is
+added, removed, moved or resized, every layer below Metal1 matches release
+1.2's base record, and eight masks change (Via1 to Via4 and Metal2 to Metal5).
+It is tagged `v1.2.1`. Its figures come from run r09: `make signoff` on a fresh
+clone of commit 6ce8e42 rebuilt the base, signed it off (SIGNOFF PASS) and ran
+the base check, then built the fix and ran its sign-off and every own check on
+the fixed layout. The fix's sign-off failed only its record check, for one goal
+figure missing from `runs/signoff.csv`. Commit 640fb9e records it, and on that
+commit `signoff run --release` passed for both `signoff/rbd_top.toml` and
+`signoff/rbd_top_eco1.toml`, with nothing open.
+
+- The base stays as released: `rtl/`, `tb/` and every script, setting and
+  constraint of the base stages are release 1.2's. The fix's RTL and bench
+  changes are `eco/rtl.patch` and `eco/bench.patch`, applied to a copy under
+  `build/eco1/src`, with their own design file `eco/design.json` and sign-off
+  configuration `signoff/rbd_top_eco1.toml` (same limits, a [frozen] table
+  against the rebuilt base, and goals of no cell added, removed, moved or
+  resized).
+- The fix stage `eco/fix.tcl` takes the spare cells and moves three base pins,
+  and `eco/route.tcl` routes only the 30 touched nets with every other net held.
+  `make wire-compare` shows the other 60,722 nets' wiring identical to the
+  base's. The specification's section Metal revision 1 lists every cell and net.
+- The bench gains the run `+test=queue_full` and new cases in `resets`, `apb`,
+  `backpressure` and `br_pair`, and CI runs the bench of both configurations.
+- Views of the fixed layout are in `views/eco1/`, and its chain note in
+  `doc/scan_chains_eco1.txt`.
+
 ## Release 1.2
 
 Release 1.2 is an ECO-ready base in release 1.1's outline, with release 1.1's
@@ -56,38 +88,43 @@ one frozen at commit e82247c.
 
 ## Targets and results
 
-Measured on the layout of run r08 by its whole sign-off run (record
-`runs/r08_release_1_2.rst`), unless another source is named. Release 1.1's
-figures (run r07) are given for comparison.
+Measured on the fixed layout of run r09 by its whole sign-off run and its own
+checks (record `runs/r09_release_1_2_1.rst`, commit 6ce8e42, release runs at
+640fb9e), unless another source is named. Release 1.2's figures (run r08) are
+given for comparison. The fix moved no timing figure by more than 0.2 ps.
 
-| Target | Specification | Release 1.2 (r08) | Release 1.1 (r07) |
+| Target | Specification | Release 1.2.1 (r09) | Release 1.2 (r08) |
 |---|---|---|---|
-| Clock, func and mbist | 7.142 ns (140 MHz) at slow_1p08V_125C | setup slack +0.273 ns | +0.405 ns |
-| Hold, every mode | no negative slack at any corner | +0.150 ns (fast_1p32V_m40C) | +0.153 ns |
-| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.439 ns, hold +0.150 ns | +2.457 ns, +0.153 ns |
-| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r08_timing.rst`; worst paths in `runs/r08_paths.rst` | `runs/r07_timing.rst` |
-| Hold within 2% of the period | none | APB inputs +0.594 ns (2% = 0.4), `scan_en` +1.168 ns (0.8), SRAM data pins +0.181 ns (0.143) | +0.325, +0.587, +0.166 ns |
-| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 | 47,435 synthesized, 61,306 placed of which 1,695 spare | 47,435, 59,090 |
-| Utilization | 54% within a point, spares counted | 54.77% by sign-off, 54.61% by `make layout-check` (53.85% without the spares); cells 855,733 um2 | 53.98% |
-| Outline | 3:2, die area at most 2,741,800 um2 | die 2,027.97 x 1,351.98 um (2,741,775 um2), as release 1.1 | the same |
-| Spare cells | every row site within 150 um of a cluster | 113 clusters, farthest site 132.2 um (`make layout-check`) | none |
-| Clock insertion | at most 3.0 ns | 2.40 ns by sign-off, 2.63 ns at the latest register (`make clock-report`) | 2.51 ns, 2.62 ns |
-| Clock skew | within 0.6 ns per domain and group | 0.309 ns; 0.368 ns in clk, 0.026 ns in apb_clk (`make clock-report`) | 0.345 ns; 0.321 ns |
-| Macro clock lead | about 0.3 ns ahead of the register mean | 0.196 to 0.357 ns, all ten (`make clock-report`) | 0.177 to 0.372 ns |
-| Hold buffers | under 8% of cell area | 3.49% (`make hold-share`) | 3.82% |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.76% (8.2 mV) at 1.25 times the cancellation window (0.61% at 1x); 0.48% in shift and 0.99% over a correlation pass, each at 1.25 times (`make ir-maps`) | 0.73% |
-| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | worst ratio 0.39 (Metal1 joins at minimum width), 0.07 on TopMetal2 (`make current-density`) | not checked |
-| Power | reported | 40.1 mW over the cancellation window; 26.0 mW in shift, 55.6 mW over a correlation pass (`make ir-maps`) | 38.9, 25.7 and 54.7 mW |
-| Decap | reported | 29,379 cells, 284,418 um2, leakage 4.2 uW slow and 16.8 uW typical (`make decap-report`) | none |
-| Base record | a rebuild equals the committed record | `make base-check` passes, 10 base layers and 175,636 instances | none |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault | the same |
-| Scan | 16 chains within 5% | 325 to 326 flops (0.31% apart), with the 113 spare flops | 318 to 319 |
-| Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | the same |
-| Coverage | 90% of lines and branches | 98.8% and 97.5% | the same |
+| Clock, func and mbist | 7.142 ns (140 MHz) at slow_1p08V_125C | setup slack +0.273 ns | setup slack +0.273 ns |
+| Hold, every mode | no negative slack at any corner | +0.150 ns (fast_1p32V_m40C) | +0.150 ns (fast_1p32V_m40C) |
+| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.439 ns, hold +0.150 ns | setup +2.439 ns, hold +0.150 ns |
+| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r09_timing.rst`; worst paths in `runs/r09_paths.rst`, paths through the patch in `runs/r09_patch_paths.rst` | `runs/r08_timing.rst`; worst paths in `runs/r08_paths.rst` |
+| Hold within 2% of the period | none | APB inputs +0.594 ns (2% = 0.4), `scan_en` +1.168 ns (0.8), SRAM data pins +0.181 ns (0.143) | APB inputs +0.594 ns (2% = 0.4), `scan_en` +1.168 ns (0.8), SRAM data pins +0.181 ns (0.143) |
+| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 | 47,467 synthesized for the patched copy (the base's 47,435 stays in the layout), 61,306 placed, none added | 47,435 synthesized, 61,306 placed of which 1,695 spare |
+| Utilization | 54% within a point, spares counted | 54.77% by sign-off, 54.61% by `make eco1-layout-check` (53.85% without the spares); cells 855,733 um2 | 54.77% by sign-off, 54.61% by `make layout-check` (53.85% without the spares); cells 855,733 um2 |
+| Outline | 3:2, die area at most 2,741,800 um2 | die 2,027.97 x 1,351.98 um (2,741,775 um2), as release 1.1 | die 2,027.97 x 1,351.98 um (2,741,775 um2), as release 1.1 |
+| Spare cells | every row site within 150 um of a cluster | 12 taken, 1,683 free in 113 clusters, farthest site 132.2 um from a free one (`make eco1-layout-check`) | 113 clusters, farthest site 132.2 um (`make layout-check`) |
+| Clock insertion | at most 3.0 ns | 2.40 ns by sign-off, 2.63 ns at the latest register (`make eco1-clock-report`) | 2.40 ns by sign-off, 2.63 ns at the latest register (`make clock-report`) |
+| Clock skew | within 0.6 ns per domain and group | 0.309 ns; 0.368 ns in clk, 0.025 ns in apb_clk (`make eco1-clock-report`) | 0.309 ns; 0.368 ns in clk, 0.026 ns in apb_clk (`make clock-report`) |
+| Macro clock lead | about 0.3 ns ahead of the register mean | 0.196 to 0.357 ns, all ten (`make eco1-clock-report`) | 0.196 to 0.357 ns, all ten (`make clock-report`) |
+| Hold buffers | under 8% of cell area | 3.49% (`make eco1-hold-share`) | 3.49% (`make hold-share`) |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.76% (8.2 mV) at 1.25 times the cancellation window (0.61% at 1x); 0.48% in shift and 0.99% over a correlation pass, each at 1.25 times (`make eco1-ir-maps`) | 0.76% (8.2 mV) at 1.25 times the cancellation window (0.61% at 1x); 0.48% in shift and 0.99% over a correlation pass, each at 1.25 times (`make ir-maps`) |
+| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | worst ratio 0.39 (Metal1 joins at minimum width), 0.07 on TopMetal2 (`make eco1-current-density`) | worst ratio 0.39 (Metal1 joins at minimum width), 0.07 on TopMetal2 (`make current-density`) |
+| Power | reported | 40.1 mW over the cancellation window; 26.0 mW in shift, 55.6 mW over a correlation pass (`make eco1-ir-maps`) | 40.1 mW over the cancellation window; 26.0 mW in shift, 55.6 mW over a correlation pass (`make ir-maps`) |
+| Decap | reported | 29,379 cells, 284,418 um2, leakage 4.2 uW slow and 16.8 uW typical (`make eco1-decap-report`) | 29,379 cells, 284,418 um2, leakage 4.2 uW slow and 16.8 uW typical (`make decap-report`) |
+| Base record | a rebuild equals the committed record | `make base-check` passes on the rebuilt base and on the fixed layout | `make base-check` passes, 10 base layers and 175,636 instances |
+| Metal-only fix | no cell added, removed, moved or resized; untouched wiring held | 0 of each by sign-off's [frozen] check; 60,722 of 60,722 untouched nets identical (`make wire-compare`); 8 masks changed (`make mask-changes`) | none |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault | 0 router violations, DRC and LVS pass, no antenna fault |
+| Scan | 16 chains within 5% | 325 to 326 flops (0.31% apart), the taken spare flop now functional | 325 to 326 flops (0.31% apart), with the 113 spare flops |
+| Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 | 3,351 x 6 = 20,106 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | 93.3% (28 of 30) and 100% (20 of 20) |
+| Coverage | 90% of lines and branches | 98.8% and 97.5% | 98.8% and 97.5% |
 
-The whole sign-off run on this layout ended in **SIGNOFF PASS** (31 checks passed;
-frozen, levels and faults have nothing to judge), and so did the release run.
+On release 1.2.1 the base's sign-off ended in **SIGNOFF PASS** (31 checks passed;
+frozen, levels and faults have nothing to judge). The fix's sign-off passed 31
+checks, frozen among them, and failed only `record` for one goal figure missing
+from `runs/signoff.csv`. With that figure recorded, the release runs of both
+configurations ended in **SIGNOFF PASS** with nothing open.
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -117,7 +154,30 @@ functional enables at the macros (`+test=bist_late` and `make bench-pins-bad`),
 the list of captured bits a tester must mask (chain note, section Unknown
 captures), and the two hold classes that release 1.1 left within 2%.
 
+Closed in release 1.2.1: FLAGS bit 4 and metal revision 1 as a metal-only fix
+from spare cells, the review findings C1 to C5, the patches and sign-off
+configuration of the fix, the own checks of a fixed layout (untouched wiring,
+masks, paths through the patch, taken spares in the distance check and the chain
+note), and the corrected worst-path statements of release 1.2.
+
 Open, and listed with their figures:
+
+- The plan rewires a base gate only where all that it drives serves FLAGS. Two
+  moved pins sit on gates that serve every register: `_044023_` A1 (bit 4 of
+  the read data) and `_061908_` A2 (the range check). Each changed term is
+  ANDed with the FLAGS index, so only a FLAGS access sees it, and sign-off's
+  equivalence proves the fixed netlist equal to the patched RTL. Finding C5's
+  spare gate was not needed, because the OR of held_high and held_data[7:5]
+  already existed with room for a load.
+- The bench's case of an event and a clear in one cycle finds that cycle by a
+  sweep of offsets, and assumes that a read and a write started on the same
+  edge are taken in the same clk cycle.
+- Sign-off's [frozen] layer list holds TopVia1 to TopMetal2 only: with Metal1
+  listed it counts the new Via1 shapes against Metal1. `make mask-changes`
+  shows the Metal1 mask unchanged.
+- In run r09 the fix's sign-off failed its record check, because the first
+  `--record` run of the new configuration had not run the goals; the release
+  runs passed after the figure was recorded, on the same layout.
 
 - Mutants 12 and 15 survive the testbench. Mutant 12 reloads a data-out
   register with the word it already holds, and every reader of it waits for a
