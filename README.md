@@ -19,7 +19,7 @@ offered to it, widens the FLAGS write range to bits 4:0, and reads ID
 0x5242_3106. It is made in metal only, from twelve spare cells: no instance is
 added, removed, moved or resized, every layer below Metal1 matches release
 1.2's base record, and eight masks change (Via1 to Via4 and Metal2 to Metal5).
-It is tagged `v1.2.1`. Its figures come from run r09: `make signoff` on a fresh
+It is tagged `v1.2.1`, at commit 762c892, and later commits change only this README. Its figures come from run r09: `make signoff` on a fresh
 clone of commit 6ce8e42 rebuilt the base, signed it off (SIGNOFF PASS) and ran
 the base check, then built the fix and ran its sign-off and every own check on
 the fixed layout. The fix's sign-off failed only its record check, for one goal
