@@ -30,7 +30,7 @@ module rbd_apb_regs (
   output logic [7:0]  cfg_br_factor,
 
   input  logic [31:0] status,
-  input  logic [3:0]  flag_set,
+  input  logic [4:0]  flag_set,
   input  logic [15:0] pass_cycles,
   output logic        bist_start,
   input  logic [31:0] bist_status,
@@ -56,7 +56,7 @@ module rbd_apb_regs (
   localparam logic [9:0] INDEX_BIST_STATUS = 10'h011;
 
   localparam logic [15:0] ID_CODE       = 16'h5242;
-  localparam logic [3:0]  BASE_REVISION = 4'h3;
+  localparam logic [3:0]  BASE_REVISION = 4'h4;
 
   // APB half
 
@@ -173,7 +173,7 @@ module rbd_apb_regs (
   logic [7:0]  factor_q;
   logic [4:0]  br_scale_q;
   logic [7:0]  br_factor_q;
-  logic [3:0]  flags_q;
+  logic [4:0]  flags_q;
 
   // Request into the core domain
   rbd_sync #(
@@ -237,7 +237,7 @@ module rbd_apb_regs (
       INDEX_ID:          read_value = {ID_CODE, BASE_REVISION, metal_revision, lanes};
       INDEX_CTRL:        read_value = {31'd0, enable_q};
       INDEX_STATUS:      read_value = status;
-      INDEX_FLAGS:       read_value = {28'd0, flags_q};
+      INDEX_FLAGS:       read_value = {27'd0, flags_q};
       INDEX_NCS:         read_value = {24'd0, ncs_q};
       INDEX_ROOT0:       read_value = {24'd0, root_q[0]};
       INDEX_ROOT1:       read_value = {24'd0, root_q[1]};
@@ -263,7 +263,7 @@ module rbd_apb_regs (
     if (held_write) begin
       case (index)
         INDEX_CTRL:       value_error = held_high || (held_data[7:1] != 7'd0);
-        INDEX_FLAGS:      value_error = held_high || (held_data[7:4] != 4'd0);
+        INDEX_FLAGS:      value_error = held_high || (held_data[7:5] != 3'd0);
         INDEX_NCS:        value_error = held_high || (held_data < 8'd7) || (held_data > 8'd139);
         INDEX_ROOT0:      value_error = held_high || (held_data < 8'd1) || (held_data > 8'd138);
         INDEX_ROOT1:      value_error = held_high || (held_data < 8'd1) || (held_data > 8'd138);
@@ -330,9 +330,9 @@ module rbd_apb_regs (
   // Flags, where a new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flags_q <= 4'd0;
+      flags_q <= 5'd0;
     end else if (write_strobe && (index == INDEX_FLAGS)) begin
-      flags_q <= (flags_q & ~held_data[3:0]) | flag_set;
+      flags_q <= (flags_q & ~held_data[4:0]) | flag_set;
     end else begin
       flags_q <= flags_q | flag_set;
     end

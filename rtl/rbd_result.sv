@@ -23,7 +23,9 @@ module rbd_result (
 
   output logic        res_valid,
   input  logic        res_ready,
-  output logic [63:0] res_data
+  output logic [63:0] res_data,
+
+  output logic        stalled
 );
 
   logic        full;
@@ -43,6 +45,9 @@ module rbd_result (
   assign brec_ready = ~full & ~rrec_valid;
   assign erec_ready = ~full & ~rrec_valid & ~brec_valid;
   assign push = ~full & (rrec_valid | brec_valid | erec_valid);
+
+  // A producer waits on a full queue
+  assign stalled = full & (rrec_valid | brec_valid | erec_valid);
 
   always_comb begin
     if (rrec_valid) begin

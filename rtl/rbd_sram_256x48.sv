@@ -1,8 +1,12 @@
 // 256x48 single-port SRAM with its BIST port and data-out register
 
-module rbd_sram_256x48 (
+module rbd_sram_256x48 #(
+  // Fold the bit mask into the bypass word: set where the bit mask is functional
+  parameter bit BM_FOLD = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        bist_run,
   input  logic        men,
@@ -22,13 +26,19 @@ module rbd_sram_256x48 (
 
   logic        macro_men;
   logic        macro_bist_men;
+  logic        macro_bist_en;
   logic [47:0] macro_dout;
+  logic [47:0] bypass;
   logic        read_valid;
+  logic        dout_load;
   logic        dout_clk;
 
-  // Port select by the BIST run register
-  assign macro_men = men & ~bist_run;
-  assign macro_bist_men = bist_men & bist_run;
+  // Port select by the BIST run register. In test mode (shift and capture) neither port
+  // is accessed and A_BIST_EN rests at its functional value 0, whatever the chain flops
+  // hold.
+  assign macro_men = men & ~bist_run & ~test_mode;
+  assign macro_bist_men = bist_men & bist_run & ~test_mode;
+  assign macro_bist_en = bist_run & ~test_mode;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -41,7 +51,7 @@ module rbd_sram_256x48 (
     .A_DOUT      (macro_dout),
     .A_BM        (bm),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_run),
+    .A_BIST_EN   (macro_bist_en),
     .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
@@ -59,38 +69,61 @@ module rbd_sram_256x48 (
     end
   end
 
-  // The register is loaded through a clock gate, so no logic sits between the macro output and its D pins
+  // Memory bypass word: the functional data-in with the address, write, read and chip
+  // enables folded onto its low bits, and where the bit mask is functional, the bit mask
+  // folded onto the data bits. Capture in test mode observes through it the logic that
+  // drives the macro's functional pins, and the logic behind the data-out register sees
+  // values that the scan load sets.
+  always_comb begin
+    bypass = din;
+    if (BM_FOLD) begin
+      bypass = bypass ^ bm;
+    end
+    bypass[7:0] = bypass[7:0] ^ addr;
+    bypass[8] = bypass[8] ^ wen;
+    bypass[9] = bypass[9] ^ ren;
+    bypass[10] = bypass[10] ^ men;
+  end
+
+  // The register is loaded through a clock gate: after a read, and on every capture pulse
+  // in test mode, when it takes the bypass word in place of the macro output.
+  assign dout_load = read_valid | test_mode;
+
   rbd_clock_gate u_dout_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (dout_load),
     .test_enable (scan_en),
     .gated_clk   (dout_clk)
   );
 
   always_ff @(posedge dout_clk) begin
-    dout <= macro_dout;
+    dout <= test_mode ? bypass : macro_dout;
   end
 
-  // A_BIST_EN rule: no access in the cycle before or after it changes
+  // A_BIST_EN rule: no access in the cycle before or after it changes; and no access
+  // while test_mode is high
   logic macro_access;
-  logic bist_run_last;
+  logic bist_en_last;
   logic access_last;
 
   assign macro_access = macro_men | macro_bist_men;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_run_last <= 1'b0;
+      bist_en_last <= 1'b0;
       access_last <= 1'b0;
     end else begin
-      bist_run_last <= bist_run;
+      bist_en_last <= macro_bist_en;
       access_last <= macro_access;
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && (bist_run != bist_run_last)) begin
+    if (rst_n && (macro_bist_en != bist_en_last)) begin
       assert (!macro_access && !access_last);
+    end
+    if (test_mode) begin
+      assert (!macro_men && !macro_bist_men && !macro_bist_en);
     end
   end
 

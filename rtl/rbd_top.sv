@@ -59,7 +59,8 @@ module rbd_top #(
   logic [4:0]   cfg_br_scale;
   logic [7:0]   cfg_br_factor;
   logic [31:0]  status;
-  logic [3:0]   flag_set;
+  logic [4:0]   flag_set;
+  logic         queue_stalled;
   logic [15:0]  pass_cycles;
   logic         bist_start;
   logic [31:0]  bist_status;
@@ -289,7 +290,7 @@ module rbd_top #(
   assign status[23:20] = status_entries;
   assign status[31:24] = 8'd0;
 
-  assign flag_set = {limit_found, bist_refused, stray_flag, framing_flag};
+  assign flag_set = {queue_stalled, limit_found, bist_refused, stray_flag, framing_flag};
 
   // Tone input
   rbd_tone_input u_tone_input (
@@ -595,7 +596,8 @@ module rbd_top #(
     .erec_data  (erec_data),
     .res_valid  (res_valid),
     .res_ready  (res_ready),
-    .res_data   (res_data)
+    .res_data   (res_data),
+    .stalled    (queue_stalled)
   );
 
   // Memory BIST
@@ -638,9 +640,12 @@ module rbd_top #(
     assign rng_bm[b] = tone_write ? 48'hFFFF_FFFF_FFFF : buffer_bm;
   end
 
-  rbd_sram_256x48 u_rng_buf_a01 (
+  rbd_sram_256x48 #(
+    .BM_FOLD   (1'b1)
+  ) u_rng_buf_a01 (
     .clk       (group_clk[0]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (rng_men[0]),
@@ -658,9 +663,12 @@ module rbd_top #(
     .dout      (rng_dout[0])
   );
 
-  rbd_sram_256x48 u_rng_buf_a23 (
+  rbd_sram_256x48 #(
+    .BM_FOLD   (1'b1)
+  ) u_rng_buf_a23 (
     .clk       (group_clk[0]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (rng_men[1]),
@@ -678,9 +686,12 @@ module rbd_top #(
     .dout      (rng_dout[1])
   );
 
-  rbd_sram_256x48 u_rng_buf_b01 (
+  rbd_sram_256x48 #(
+    .BM_FOLD   (1'b1)
+  ) u_rng_buf_b01 (
     .clk       (group_clk[0]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (rng_men[2]),
@@ -698,9 +709,12 @@ module rbd_top #(
     .dout      (rng_dout[2])
   );
 
-  rbd_sram_256x48 u_rng_buf_b23 (
+  rbd_sram_256x48 #(
+    .BM_FOLD   (1'b1)
+  ) u_rng_buf_b23 (
     .clk       (group_clk[0]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (rng_men[3]),
@@ -724,6 +738,7 @@ module rbd_top #(
   rbd_sram_256x48 u_br_buf01 (
     .clk       (group_clk[3]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (br_wr_men || dec_men),
@@ -744,6 +759,7 @@ module rbd_top #(
   rbd_sram_256x48 u_br_buf23 (
     .clk       (group_clk[3]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (br_wr_men || dec_men),
@@ -765,6 +781,7 @@ module rbd_top #(
   rbd_sram_256x32 u_profile0 (
     .clk       (group_clk[3]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (profile_men[0]),
@@ -785,6 +802,7 @@ module rbd_top #(
   rbd_sram_256x32 u_profile1 (
     .clk       (group_clk[3]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (profile_men[1]),
@@ -805,6 +823,7 @@ module rbd_top #(
   rbd_sram_256x32 u_profile2 (
     .clk       (group_clk[3]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (profile_men[2]),
@@ -825,6 +844,7 @@ module rbd_top #(
   rbd_sram_256x32 u_profile3 (
     .clk       (group_clk[3]),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .bist_run  (bist_run),
     .men       (profile_men[3]),

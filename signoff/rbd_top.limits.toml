@@ -95,7 +95,8 @@ figure = "pass_lane_cycles"
 value = "bench_pass_cycles * bench_lanes"
 max = 22400
 
-# Outline of release 1.1, kept for its ECO-ready base: 2,027.97 x 1,351.98 um die (3:2) at 54% utilization
+# Outline of base revision 4 at 54% utilization (3:2): the memory bypass adds about 11,900 um2 of
+# cells, so the die grows from release 1.1's 2,741,775 um2 to about 2,803,400 um2 at whole rows
 [[goal]]
 figure = "die_area_um2"
-max = 2741800
+max = 2820000
