@@ -14,7 +14,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/backend.mk
 -include tools/sim.mk
-include tools/eco1.mk
+include tools/metal_fix.mk
 include formal/formal.mk
 
 .PHONY: help ci lock model-test cases-check bench mutants coverage early floorplan-check floorplan-check-bad layout-check equiv-placed signoff signoff-run signoff-timing
@@ -195,16 +195,14 @@ floorplan-check-bad:
 signoff-timing:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
 
-# The whole run from a checkout: the release 1.2 base from synthesis to GDS with its
-# timing ECO and views, then metal revision 1 on it (the patched copy, its synthesis, the
-# fix stage and its views). Sign-off judges both configurations; the base gets its base
-# check, and the fixed layout every own check. Every step runs, and the run fails if any
+# The whole run from a checkout: synthesis to GDS with the timing ECO and views, then
+# sign-off and every own check of the layout. Every check runs, and the run fails if any
 # did. Wall times by step go to build/signoff_steps.txt.
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views eco1-copy eco1-synth eco1-fix eco1-views
-BASE_CHECKS = base-check
-OWN_CHECKS = $(addprefix eco1-,$(ECO1_OWN_CHECKS)) wire-compare wire-compare-bad mask-changes mask-changes-bad \
-  eco1-patch-paths eco1-patch-paths-bad
+SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
+OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
+  cancel-activity shift-activity pass-activity ir-maps current-density decap-report base-check checks-bad \
+  scan-chains-bad handoff read-paths wire-compare-bad mask-changes-bad
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
@@ -217,18 +215,13 @@ signoff:
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; cat $(STEP_TIMES); exit 1; fi; \
 	done; \
-	echo "== sign-off of the base"; $(call timed_step,signoff-run); [ $$status -eq 0 ] || failed=1; \
-	for step in $(BASE_CHECKS); do \
-	  echo "== $$step"; $(call timed_step,$$step); \
-	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
-	done; \
-	echo "== sign-off of metal revision 1"; $(call timed_step,eco1-signoff-run); [ $$status -eq 0 ] || failed=1; \
+	echo "== sign-off"; $(call timed_step,signoff-run); [ $$status -eq 0 ] || failed=1; \
 	for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
 	done; \
 	cat $(STEP_TIMES); \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log $(ECO1_OUT).log || true; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log || true; \
 	test $$failed -eq 0
 
 signoff-run:
@@ -309,115 +302,18 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_WORK=build/verif/placed/equiv \
 	  EQUIV_GROUP_GATES=and
 
-# Metal revision 1 (release 1.2.1) on the release 1.2 base. The base's RTL and bench stay
-# as released; the fix's changes are patches that apply to a copy under build/, with no
-# fuzz. The copy is refreshed by content, so unchanged files keep their dates.
-ECO1 = build/eco1
-ECO1_SRC = $(ECO1)/src
-ECO1_CONFIG = signoff/rbd_top_eco1.toml
-ECO1_PATCHES = eco/rtl.patch eco/bench.patch
-.PHONY: eco1-copy eco1-bench
-eco1-copy:
-	rm -rf $(ECO1)/copy.new
-	mkdir -p $(ECO1)/copy.new $(ECO1_SRC)
-	cp -r rtl tb $(ECO1)/copy.new/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1)/copy.new -p1 -F0 -s --no-backup-if-mismatch < $$patch \
-	    || { echo "eco1-copy: $$patch does not apply"; exit 1; }; \
-	done
-	rsync -rc --delete $(ECO1)/copy.new/ $(ECO1_SRC)/
-	rm -rf $(ECO1)/copy.new
-
-eco1-bench: eco1-copy
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
-
-# Synthesis of the patched copy with the base's script, the reference that the fixed
-# netlist is proved against
-ECO1_SYNTH = $(ECO1)/synth
-.PHONY: eco1-synth
-eco1-synth: eco1-copy
-	$(MAKE) --no-print-directory synth SYNTH_WORK=$(ECO1_SYNTH) RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))"
-
-# The fixed layout's own checks are the base's, run with the fixed layout, the
-# patched copy's RTL and bench, the fix's sign-off folder and its own views.
-ECO1_OUT = build/signoff/eco1
-ECO1_VIEWS = build/views_eco1
-ECO1_VIEWS_COMMITTED = views/eco1
-ECO1_CHAIN_NOTE = doc/scan_chains_eco1.txt
-ECO1_RUN_NAME ?= r09
-export NETLIST_BENCH_DIR
-eco1_make = $(MAKE) --no-print-directory $(1) FINAL_VARIANT=eco1 CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(ECO1_OUT) \
-  HANDOFF_DIR=$(ECO1_VIEWS) CHAIN_NOTE_BUILT=$(ECO1_VIEWS)/scan_chains.txt SCAN_MASK=$(ECO1_VIEWS)/scan_chains.txt \
-  VIEWS_CHECK_IN=$(ECO1_VIEWS_COMMITTED) RUN_NAME=$(ECO1_RUN_NAME) NETLIST_BENCH_DIR=$(abspath $(ECO1_SRC))/tb/netlist \
-  RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(BENCH_FILES))"
-ECO1_OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
-  cancel-activity shift-activity pass-activity ir-maps current-density decap-report base-check checks-bad \
-  scan-chains-bad handoff
-.PHONY: eco1-views eco1-views-commit eco1-signoff-run eco1-own $(addprefix eco1-,$(ECO1_OWN_CHECKS))
-eco1-views:
-	$(call eco1_make,handoff-views)
-
-eco1-views-commit:
-	mkdir -p $(ECO1_VIEWS_COMMITTED)
-	cp $(ECO1_VIEWS)/*.lef $(ECO1_VIEWS)/*.lib $(ECO1_VIEWS)/*.sdc $(ECO1_VIEWS_COMMITTED)/
-	cp $(ECO1_VIEWS)/scan_chains.txt $(ECO1_CHAIN_NOTE)
-
-eco1-signoff-run:
-	$(call eco1_make,signoff-run)
-
-$(addprefix eco1-,$(ECO1_OWN_CHECKS)): eco1-%:
-	$(call eco1_make,$*)
-
-# Metal revision 1: timing through the patch nets of the fixed layout, from a sign-off
-# timing run of it, in every mode and corner
-ECO1_SIGNOFF ?= build/signoff/eco1
-ECO1_DEF ?= $(PNR_WORK)/results/ihp-sg13g2/rbd_top/eco1/6_final.def
-ECO1_TOUCHED ?= $(dir $(ECO1_DEF))eco1_touched.txt
-ECO1_PATCH_PATHS = build/reports/eco1_patch_paths.rst
-ECO1_PATCH_PATHS_KEEP = build/reports/eco1_patch_paths
-.PHONY: eco1-patch-paths eco1-patch-paths-bad
-eco1-patch-paths:
-	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/patch_paths.py --signoff $(ECO1_SIGNOFF) \
-	  --layout $(ECO1_DEF) --touched $(ECO1_TOUCHED) --out $(ECO1_PATCH_PATHS) \
-	  --keep $(ECO1_PATCH_PATHS_KEEP) --threads 4
-
-# The table must fail on a copy of the run without the fast corner's parasitics. The copy
-# holds the session scripts and report, and links to the rest of what the table reads.
-ECO1_PATCH_PATHS_BAD = build/reports/bad/eco1_patch_paths
-eco1-patch-paths-bad:
-	rm -rf $(ECO1_PATCH_PATHS_BAD)
-	mkdir -p $(ECO1_PATCH_PATHS_BAD)/run/parasitics
-	cp $(ECO1_SIGNOFF)/report.json $(ECO1_PATCH_PATHS_BAD)/run/
-	ln -s $(abspath $(ECO1_SIGNOFF))/liberty $(ECO1_PATCH_PATHS_BAD)/run/liberty
-	for spef in $(ECO1_SIGNOFF)/parasitics/*.spef; do \
-	  ln -s $$(realpath $$spef) $(ECO1_PATCH_PATHS_BAD)/run/parasitics/; \
-	done
-	rm $(ECO1_PATCH_PATHS_BAD)/run/parasitics/fast_1p32V_m40C.spef
-	cd $(ECO1_SIGNOFF) && for script in timing/*/*/sta.tcl; do \
-	  mkdir -p $(abspath $(ECO1_PATCH_PATHS_BAD))/run/$$(dirname $$script); \
-	  cp $$script $(abspath $(ECO1_PATCH_PATHS_BAD))/run/$$script; \
-	done
-	! $(MAKE) --no-print-directory eco1-patch-paths ECO1_SIGNOFF=$(ECO1_PATCH_PATHS_BAD)/run \
-	  ECO1_PATCH_PATHS=$(ECO1_PATCH_PATHS_BAD)/table.rst ECO1_PATCH_PATHS_KEEP=$(ECO1_PATCH_PATHS_BAD)/sessions \
-	  > $(ECO1_PATCH_PATHS_BAD)/log 2>&1
-	grep 'input of the slack check not found: .*/parasitics/fast_1p32V_m40C.spef' $(ECO1_PATCH_PATHS_BAD)/log
-	@echo "eco1-patch-paths-bad: the table failed on the run without the fast corner's parasitics"
-
-# Picture of the fixed layout with the patch's nets and spare cells marked, whole and
-# close up
-ECO1_PICTURE ?= build/reports/eco1_patch.png
-.PHONY: eco1-picture
-eco1-picture:
-	mkdir -p $(dir $(ECO1_PICTURE))
-	PICTURE_DEF=$(abspath $(ECO1_DEF)) PICTURE_TOUCHED=$(abspath $(ECO1_TOUCHED)) \
-	  PICTURE=$(abspath $(ECO1_PICTURE:.png=_full.png)) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init scripts/patch_picture.tcl > $(ECO1_PICTURE:.png=.log) 2>&1
-	grep "^patch picture" $(ECO1_PICTURE:.png=.log)
-	convert $(ECO1_PICTURE:.png=_full.png) -resize 700x -colors 256 PNG8:$(ECO1_PICTURE)
-	convert $(ECO1_PICTURE:.png=_full_zoom.png) -resize 700x -colors 256 PNG8:$(ECO1_PICTURE:.png=_zoom.png)
+# Read path of each macro at the slow corner from the whole sign-off run, beside the
+# committed table of release 1.2 (run r08)
+READ_PATHS_BEFORE = runs/r08_read_paths.rst
+READ_PATHS = build/reports/read_paths.rst
+.PHONY: read-paths
+read-paths:
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/read_paths.py --signoff $(SIGNOFF_RUN) \
+	  --layout $(FINAL_DEF) --run $(RUN_NAME) --before $(READ_PATHS_BEFORE) --out $(READ_PATHS) \
+	  --keep build/reports/read_paths
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+CI_STEPS = lock model-test cases-check bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
 
 ci:
@@ -430,50 +326,73 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Metal revision 1: wiring and masks of the fixed layout against the base. Every net whose
-# connections the fix leaves alone must keep its wiring exactly, and no layer below Metal1
-# may change in the GDS.
-ECO1_BASE_DEF ?= $(FINAL_DEF)
-ECO1_FIXED_DEF ?= $(PNR_WORK)/results/ihp-sg13g2/rbd_top/eco1/6_final.def
-ECO1_BASE_GDS ?= $(dir $(ECO1_BASE_DEF))6_final.gds
-ECO1_FIXED_GDS ?= $(dir $(ECO1_FIXED_DEF))6_final.gds
-ECO1_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-ECO1_REPORTS = build/reports/eco1
-ECO1_BAD = build/reports/eco1/bad
-ECO1_MASK_JOBS ?= 4
+# Metal-only fix: wiring and masks of the fixed layout (variant METAL_FIX) against the
+# base. Every net whose connections the fix leaves alone must keep its wiring exactly, and
+# no layer below Metal1 may change in the GDS. The bad cases run on the base alone.
+FIX_BASE_DEF ?= $(FINAL_DEF)
+FIX_DEF ?= $(FIX_RESULTS)/6_final.def
+FIX_BASE_GDS ?= $(dir $(FIX_BASE_DEF))6_final.gds
+FIX_GDS ?= $(dir $(FIX_DEF))6_final.gds
+FIX_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FIX_REPORTS = build/reports/$(METAL_FIX)
+FIX_BAD = build/reports/metal_fix_bad
+FIX_MASK_JOBS ?= 4
 .PHONY: wire-compare wire-compare-bad mask-changes mask-changes-bad
 wire-compare:
-	mkdir -p $(ECO1_REPORTS)
-	$(PYTHON) scripts/wire_compare.py $(ECO1_BASE_DEF) $(ECO1_FIXED_DEF) --tech-lef $(ECO1_TECH_LEF) \
-	  --out $(ECO1_REPORTS)/wire_compare.txt
+	mkdir -p $(FIX_REPORTS)
+	$(PYTHON) scripts/wire_compare.py $(FIX_BASE_DEF) $(FIX_DEF) --tech-lef $(FIX_TECH_LEF) \
+	  --out $(FIX_REPORTS)/wire_compare.txt
 
 mask-changes:
-	mkdir -p $(ECO1_REPORTS)
-	$(PYTHON_EXE) scripts/mask_changes.py $(ECO1_BASE_GDS) $(ECO1_FIXED_GDS) --layers $(BASE_LAYERS) \
-	  --jobs $(ECO1_MASK_JOBS) --out $(ECO1_REPORTS)/mask_changes.txt
+	mkdir -p $(FIX_REPORTS)
+	$(PYTHON_EXE) scripts/mask_changes.py $(FIX_BASE_GDS) $(FIX_GDS) --layers $(BASE_LAYERS) \
+	  --jobs $(FIX_MASK_JOBS) --out $(FIX_REPORTS)/mask_changes.txt
 
 # The base against itself must pass, and a copy with one Metal3 segment of a signal net
 # moved by a track must fail on that net.
 wire-compare-bad:
-	mkdir -p $(ECO1_BAD)
-	$(PYTHON) scripts/wire_compare.py $(ECO1_BASE_DEF) $(ECO1_BASE_DEF) --tech-lef $(ECO1_TECH_LEF) \
-	  > $(ECO1_BAD)/wire_self.txt || { tail -3 $(ECO1_BAD)/wire_self.txt; exit 1; }
-	$(PYTHON) scripts/bad_layouts.py --def $(ECO1_BASE_DEF) --out $(ECO1_BAD) --only wire_moved \
-	  | tee $(ECO1_BAD)/wire_moved.log
-	net=$$(sed -n 's/^bad layouts: moved a wire of net \(.*\) from .*/\1/p' $(ECO1_BAD)/wire_moved.log); \
+	mkdir -p $(FIX_BAD)
+	$(PYTHON) scripts/wire_compare.py $(FIX_BASE_DEF) $(FIX_BASE_DEF) --tech-lef $(FIX_TECH_LEF) \
+	  > $(FIX_BAD)/wire_self.txt || { tail -3 $(FIX_BAD)/wire_self.txt; exit 1; }
+	$(PYTHON) scripts/bad_layouts.py --def $(FIX_BASE_DEF) --out $(FIX_BAD) --only wire_moved \
+	  | tee $(FIX_BAD)/wire_moved.log
+	net=$$(sed -n 's/^bad layouts: moved a wire of net \(.*\) from .*/\1/p' $(FIX_BAD)/wire_moved.log); \
 	test -n "$$net" || exit 1; \
-	! $(PYTHON) scripts/wire_compare.py $(ECO1_BASE_DEF) $(ECO1_BAD)/wire_moved.def --tech-lef $(ECO1_TECH_LEF) \
-	  > $(ECO1_BAD)/wire_moved.txt || exit 1; \
-	grep -A2 -F "FAIL untouched net $$net moved" $(ECO1_BAD)/wire_moved.txt || exit 1; \
-	grep -q "1 differ$$" $(ECO1_BAD)/wire_moved.txt
+	! $(PYTHON) scripts/wire_compare.py $(FIX_BASE_DEF) $(FIX_BAD)/wire_moved.def --tech-lef $(FIX_TECH_LEF) \
+	  > $(FIX_BAD)/wire_moved.txt || exit 1; \
+	grep -A2 -F "FAIL untouched net $$net moved" $(FIX_BAD)/wire_moved.txt || exit 1; \
+	grep -q "1 differ$$" $(FIX_BAD)/wire_moved.txt
 	@echo "wire-compare-bad: the base matched itself, and the moved wire failed on its net"
 
 # A copy of the base with one decap moved by a site must fail on the base layers.
 mask-changes-bad:
-	mkdir -p $(ECO1_BAD)
-	$(PYTHON_EXE) scripts/bad_base.py --def $(ECO1_BASE_DEF) --gds $(ECO1_BASE_GDS) --out $(ECO1_BAD)
-	! $(PYTHON_EXE) scripts/mask_changes.py $(ECO1_BASE_GDS) $(ECO1_BAD)/moved.gds --layers $(BASE_LAYERS) \
-	  --jobs $(ECO1_MASK_JOBS) > $(ECO1_BAD)/mask_moved.txt
-	grep "^FAIL base layer" $(ECO1_BAD)/mask_moved.txt
-	grep -q "^FAIL base layer 1/0 Activ" $(ECO1_BAD)/mask_moved.txt
+	mkdir -p $(FIX_BAD)
+	$(PYTHON_EXE) scripts/bad_base.py --def $(FIX_BASE_DEF) --gds $(FIX_BASE_GDS) --out $(FIX_BAD)
+	! $(PYTHON_EXE) scripts/mask_changes.py $(FIX_BASE_GDS) $(FIX_BAD)/moved.gds --layers $(BASE_LAYERS) \
+	  --jobs $(FIX_MASK_JOBS) > $(FIX_BAD)/mask_moved.txt
+	grep "^FAIL base layer" $(FIX_BAD)/mask_moved.txt
+	grep -q "^FAIL base layer 1/0 Activ" $(FIX_BAD)/mask_moved.txt
 	@echo "mask-changes-bad: the moved decap failed on the base layers"
+
+# Slack of every path through the fix's nets, from a sign-off timing run of the fixed
+# layout, in every mode and corner. Its bad case needs a fix's list of touched nets, so it
+# cannot run on a base alone.
+FIX_SIGNOFF ?= build/signoff/$(METAL_FIX)
+FIX_TOUCHED ?= $(FIX_RESULTS)/$(METAL_FIX)_touched.txt
+FIX_PATCH_PATHS = build/reports/$(METAL_FIX)_patch_paths.rst
+.PHONY: patch-paths patch-picture
+patch-paths:
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/patch_paths.py --signoff $(FIX_SIGNOFF) \
+	  --layout $(FIX_DEF) --touched $(FIX_TOUCHED) --new-prefix $(METAL_FIX)_ --out $(FIX_PATCH_PATHS) \
+	  --keep build/reports/$(METAL_FIX)_patch_paths --threads 4
+
+# Picture of the fixed layout with the fix's nets and spare cells marked, whole and close up
+FIX_PICTURE ?= build/reports/$(METAL_FIX)_patch.png
+patch-picture:
+	mkdir -p $(dir $(FIX_PICTURE))
+	PICTURE_DEF=$(abspath $(FIX_DEF)) PICTURE_TOUCHED=$(abspath $(FIX_TOUCHED)) \
+	  PICTURE=$(abspath $(FIX_PICTURE:.png=_full.png)) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/patch_picture.tcl > $(FIX_PICTURE:.png=.log) 2>&1
+	grep "^patch picture" $(FIX_PICTURE:.png=.log)
+	convert $(FIX_PICTURE:.png=_full.png) -resize 700x -colors 256 PNG8:$(FIX_PICTURE)
+	convert $(FIX_PICTURE:.png=_full_zoom.png) -resize 700x -colors 256 PNG8:$(FIX_PICTURE:.png=_zoom.png)

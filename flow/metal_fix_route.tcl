@@ -1,11 +1,12 @@
 # Routing of the fix's nets alone, with the wiring of every other net held
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco1_edit.odb 6_final.sdc
+set fix $::env(METAL_FIX)
+load_design 6_${fix}_edit.odb 6_final.sdc
 set block [ord::get_db_block]
 
 set touched [dict create]
-set stream [open $::env(RESULTS_DIR)/eco1_touched.txt]
+set stream [open $::env(RESULTS_DIR)/${fix}_touched.txt]
 foreach name [split [string trim [read $stream]] "\n"] {
   dict set touched $name 1
 }
@@ -60,7 +61,7 @@ global_route -verbose
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 set_thread_count $threads
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_eco1_route_drc.rpt -verbose 1
+  -output_drc $::env(REPORTS_DIR)/6_${fix}_route_drc.rpt -verbose 1
 
 # Held nets take their own wires back.
 foreach entry $held {
@@ -70,7 +71,7 @@ foreach entry $held {
   odb::dbWire_attach $wire $net
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antenna.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/6_${fix}_antenna.rpt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
