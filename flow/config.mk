@@ -37,7 +37,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SETTINGS)place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)place_repair_legal.tcl
 

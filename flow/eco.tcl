@@ -42,6 +42,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The bypass multiplexers were held at the macro outputs through the flow's repairs. The
+# edits may buffer their select, so the hold ends here for every cell but the metal
+# revision ties.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![regexp {g_metal_rev} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Edits: a script of insert_buffer and the like where given, then repair
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
@@ -51,6 +60,7 @@ if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 repair_timing_helper
+source [file join [file dirname [info script]] bypass_taps.tcl]
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -81,6 +91,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::rewired_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -382,9 +382,11 @@ def write_pins(plan, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    # Measured: the release 1.1 netlist routed with its timing ECO in the release 1.0 outline
-    # came to 838,095 um2 of standard cells without filler (run record r06).
-    parser.add_argument("--cell-area", type=float, default=838100.0,
+    # Release 1.2's routed cells without filler, spares included, came to 855,733 um2
+    # (run record r08), and the memory bypass of base revision 4 adds 10,394 um2 in
+    # synthesis. The plan's 11,900 um2 for the bypass gives 867,600 um2, which rounds
+    # to the same 359 rows.
+    parser.add_argument("--cell-area", type=float, default=867600.0,
                         help="standard-cell area of the routed design without fill, um2")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--lanes", type=int, default=6)

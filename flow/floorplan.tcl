@@ -135,38 +135,38 @@ proc claim_cones {} {
 }
 
 # west column: ranging set A, set B, then the BR tiles, from the north edge
-place_sram u_rng_buf_a01 64.800 1225.980
-place_sram u_rng_buf_a23 64.800 1029.420
-place_sram u_rng_buf_b01 64.800 832.860
-place_sram u_rng_buf_b23 64.800 636.300
-place_sram u_br_buf01 64.800 439.740
-place_sram u_br_buf23 64.800 243.180
+place_sram u_rng_buf_a01 64.800 1241.100
+place_sram u_rng_buf_a23 64.800 1044.540
+place_sram u_rng_buf_b01 64.800 847.980
+place_sram u_rng_buf_b23 64.800 651.420
+place_sram u_br_buf01 64.800 454.860
+place_sram u_br_buf23 64.800 258.300
 
 # east column: delay profiles of root slots 0 to 3
-place_sram u_profile0 1606.080 1225.980
-place_sram u_profile1 1606.080 1029.420
-place_sram u_profile2 1606.080 832.860
-place_sram u_profile3 1606.080 636.300
+place_sram u_profile0 1629.120 1241.100
+place_sram u_profile1 1629.120 1044.540
+place_sram u_profile2 1629.120 847.980
+place_sram u_profile3 1629.120 651.420
 
 # macro halos
-keep_out 60.800 1221.980 665.280 1346.940
-keep_out 60.800 1025.420 665.280 1152.200
-keep_out 60.800 828.860 665.280 955.640
-keep_out 60.800 632.300 665.280 759.080
-keep_out 60.800 435.740 665.280 562.520
-keep_out 60.800 239.180 665.280 365.960
-keep_out 1602.080 1221.980 2022.720 1346.940
-keep_out 1602.080 1025.420 2022.720 1152.200
-keep_out 1602.080 828.860 2022.720 955.640
-keep_out 1602.080 632.300 2022.720 759.080
+keep_out 60.800 1237.100 665.280 1362.060
+keep_out 60.800 1040.540 665.280 1167.320
+keep_out 60.800 843.980 665.280 970.760
+keep_out 60.800 647.420 665.280 774.200
+keep_out 60.800 450.860 665.280 577.640
+keep_out 60.800 254.300 665.280 381.080
+keep_out 1625.120 1237.100 2045.760 1362.060
+keep_out 1625.120 1040.540 2045.760 1167.320
+keep_out 1625.120 843.980 2045.760 970.760
+keep_out 1625.120 647.420 2045.760 774.200
 
 # lane strips, north to south
-make_region lane0 784.800 1146.600 1522.720 1346.940 {^(?:[gu]_lanes?\[0\][./]|u_lane_0[./])}
-make_region lane1 784.800 946.260 1522.720 1146.600 {^(?:[gu]_lanes?\[1\][./]|u_lane_1[./])}
-make_region lane2 784.800 745.920 1522.720 946.260 {^(?:[gu]_lanes?\[2\][./]|u_lane_2[./])}
-make_region lane3 784.800 545.580 1522.720 745.920 {^(?:[gu]_lanes?\[3\][./]|u_lane_3[./])}
-make_region lane4 784.800 345.240 1522.720 545.580 {^(?:[gu]_lanes?\[4\][./]|u_lane_4[./])}
-make_region lane5 784.800 144.900 1522.720 345.240 {^(?:[gu]_lanes?\[5\][./]|u_lane_5[./])}
+make_region lane0 784.800 1157.940 1545.760 1362.060 {^(?:[gu]_lanes?\[0\][./]|u_lane_0[./])}
+make_region lane1 784.800 953.820 1545.760 1157.940 {^(?:[gu]_lanes?\[1\][./]|u_lane_1[./])}
+make_region lane2 784.800 749.700 1545.760 953.820 {^(?:[gu]_lanes?\[2\][./]|u_lane_2[./])}
+make_region lane3 784.800 545.580 1545.760 749.700 {^(?:[gu]_lanes?\[3\][./]|u_lane_3[./])}
+make_region lane4 784.800 341.460 1545.760 545.580 {^(?:[gu]_lanes?\[4\][./]|u_lane_4[./])}
+make_region lane5 784.800 137.340 1545.760 341.460 {^(?:[gu]_lanes?\[5\][./]|u_lane_5[./])}
 
 # clocking at the southwest corner
 make_region clocking 4.800 5.040 164.800 105.040 {^(u_test_clock|u_core_reset|u_apb_reset)[./]}

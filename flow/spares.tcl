@@ -1,19 +1,7 @@
-# Spare cells: fixed clusters within reach of every row site, and the metal revision ties
+# Spare cells: fixed clusters within reach of every row site
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-
-proc dbu {microns} {
-  return [ord::microns_to_dbu $microns]
-}
-
-proc microns {value} {
-  return [ord::dbu_to_microns $value]
-}
-
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Every row site must lie within 150 um of a spare cell, measured from the site's centre
 # to the nearest spare cell's centre. The script samples the rows, so it aims 10 um short.
@@ -21,153 +9,8 @@ set reach 150.0
 set ::aim [expr {$reach - 10.0}]
 set sample_step 4.8
 
-# Cluster content, lower row then upper row: master and name. The 20 logic inputs share
-# three tie-low cells, because the kit's fanout limit is 8. Cell names differ from the
-# net names (high, low0 to low2, q), since a Verilog netlist can't hold both.
-set cluster_rows {
-  {sg13g2_sdfrbpq_1 flop sg13g2_tiehi tiehi sg13g2_tielo tielo0 sg13g2_inv_1 inv0 sg13g2_inv_1 inv1}
-  {sg13g2_nand2_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nor2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_a21oi_1 aoi0
-   sg13g2_xor2_1 xor0 sg13g2_mux2_1 mux0 sg13g2_buf_1 buf0 sg13g2_tielo tielo1 sg13g2_tielo tielo2}
-}
-set tie_fanout 8
-
-# Release 1.1's placement put rbd_apb_regs about x 890 um, y 50 um, beside the APB pins
-# at x 766 to 842 um on the south edge, so one cluster goes there on purpose. Its third
-# row holds the metal revision ties, which a metal fix rewires to this cluster's ties.
-set apb_point [list [dbu 860.0] [dbu 30.0]]
-set revision_pattern {^u_regs[./]g_metal_rev\[([0-9]+)\][./]u_bit[./]u_cell$}
-
-# Rows by index from the lowest, each a list of spans
-set rows [$block getRows]
-set first_site [[lindex $rows 0] getSite]
-set ::site_width [$first_site getWidth]
-set ::row_height [$first_site getHeight]
-set ::row_y0 [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 1}]]
-set ::row_x0 [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 0}]]
-set ::spans [dict create]
-set ::orients [dict create]
-foreach row $rows {
-  lassign [$row getOrigin] x y
-  set index [expr {($y - $::row_y0) / $::row_height}]
-  set x1 [expr {$x + [$row getSiteCount] * [$row getSpacing]}]
-  dict lappend ::spans $index [list $x $x1]
-  dict set ::orients $index [$row getOrient]
-}
-set ::row_count [expr {[tcl::mathfunc::max {*}[dict keys $::spans]] + 1}]
-
-# Obstacles: macros and hard keep-outs; the clusters join as they are placed.
-set ::obstacles {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set box [$inst getBBox]
-    lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc row_spans {index} {
-  if {[dict exists $::spans $index]} {
-    return [lsort -integer -index 0 [dict get $::spans $index]]
-  }
-  return {}
-}
-
-proc intersect_spans {a b} {
-  set result {}
-  foreach span_a $a {
-    foreach span_b $b {
-      set lo [expr {max([lindex $span_a 0], [lindex $span_b 0])}]
-      set hi [expr {min([lindex $span_a 1], [lindex $span_b 1])}]
-      if {$hi > $lo} {
-        lappend result [list $lo $hi]
-      }
-    }
-  }
-  return $result
-}
-
-proc cut_span {spans lo hi} {
-  set result {}
-  foreach span $spans {
-    lassign $span a b
-    if {$hi <= $a || $lo >= $b} {
-      lappend result $span
-      continue
-    }
-    if {$lo > $a} {
-      lappend result [list $a $lo]
-    }
-    if {$hi < $b} {
-      lappend result [list $hi $b]
-    }
-  }
-  return $result
-}
-
-# free spans common to rows index .. index + count - 1
-proc free_spans {index count} {
-  set spans [row_spans $index]
-  for {set row [expr {$index + 1}]} {$row < $index + $count} {incr row} {
-    set spans [intersect_spans $spans [row_spans $row]]
-  }
-  set y0 [expr {$::row_y0 + $index * $::row_height}]
-  set y1 [expr {$y0 + $count * $::row_height}]
-  foreach box $::obstacles {
-    lassign $box bx0 by0 bx1 by1
-    if {$by1 > $y0 && $by0 < $y1} {
-      set spans [cut_span $spans $bx0 $bx1]
-    }
-  }
-  return $spans
-}
-
-# The legal place of a cluster nearest to a point: its lowest row and west edge.
-proc find_spot {point width count} {
-  lassign $point x y
-  set target_row [expr {int(round(double($y - $::row_y0) / $::row_height - $count / 2.0))}]
-  set best {}
-  set best_cost {}
-  for {set offset 0} {$offset < $::row_count} {incr offset} {
-    set row_cost [expr {max(0, ($offset - 1)) * $::row_height}]
-    if {$best_cost ne "" && $row_cost > $best_cost} {
-      break
-    }
-    foreach index [lsort -unique [list [expr {$target_row - $offset}] [expr {$target_row + $offset}]]] {
-      if {$index < 0 || $index + $count > $::row_count} {
-        continue
-      }
-      set centre_y [expr {$::row_y0 + $index * $::row_height + $count * $::row_height / 2}]
-      foreach span [free_spans $index $count] {
-        lassign $span lo hi
-        if {$hi - $lo < $width} {
-          continue
-        }
-        set left [expr {min(max($x - $width / 2, $lo), $hi - $width)}]
-        set left [expr {$::row_x0 + $::site_width * int(ceil(double($left - $::row_x0) / $::site_width))}]
-        if {$left + $width > $hi} {
-          set left [expr {$left - $::site_width}]
-        }
-        if {$left < $lo} {
-          continue
-        }
-        set cost [expr {abs($left + $width / 2 - $x) + abs($centre_y - $y)}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best [list $index $left]
-          set best_cost $cost
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "spares: no free place near [microns $x] [microns $y] um"
-  }
-  return $best
-}
+load_rows
+load_obstacles
 
 # Distance samples along every row, kept per row, and the distance of each to the spares
 set ::samples [dict create]
@@ -211,7 +54,7 @@ proc cover {left width index count} {
 
 set ::spots {}
 proc take_spot {point count kind} {
-  set width [dbu 24.48]
+  set width $::cluster_width
   lassign [find_spot $point $width $count] index left
   set y0 [expr {$::row_y0 + $index * $::row_height}]
   lappend ::obstacles [list [expr {$left - $::site_width * 4}] $y0 \
@@ -219,9 +62,6 @@ proc take_spot {point count kind} {
   lappend ::spots [list $index $left $count $kind]
   cover $left $width $index $count
 }
-
-# the cluster beside rbd_apb_regs
-take_spot $apb_point 3 apb
 
 # Channels below the macros: three along a west channel and two along an east one,
 # spread evenly over the row length beside the macro.
@@ -291,19 +131,6 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
   }
 }
 
-# the grid point nearest the APB cluster gives way to it
-set nearest {}
-set nearest_distance {}
-set index 0
-foreach point $grid {
-  set distance [expr {abs([lindex $point 0] - [lindex $apb_point 0]) + abs([lindex $point 1] - [lindex $apb_point 1])}]
-  if {$nearest_distance eq "" || $distance < $nearest_distance} {
-    set nearest $index
-    set nearest_distance $distance
-  }
-  incr index
-}
-set grid [lreplace $grid $nearest $nearest]
 foreach point $grid {
   take_spot $point 2 grid
 }
@@ -368,210 +195,33 @@ dict for {row entry} $::samples {
 puts [format "spares: %d clusters (%d in the grid, %d added by the distance check), worst sampled distance %.1f um" \
   [llength $::spots] [llength $grid] $added [microns $worst_sample]]
 
-# Group clocks: the gates of the test clock unit, by the group index in their names
-set group_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
-      && [regexp {^u_test_clock[./].*\[([0-9]+)\][./]u_gate[./]} [plain_name $inst] -> group]} {
-    dict set group_nets $group [[$inst findITerm GCLK] getNet]
-  }
-}
-if {[lsort [dict keys $group_nets]] ne {0 1 2 3}} {
-  error "spares: expected four group clocks, found [dict keys $group_nets]"
-}
+load_group_nets
+load_anchors
 
-# group of a clock net, back through repeaters and unit clock gates
-proc clock_group {net group_nets} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    dict for {group group_net} $group_nets {
-      if {$net eq $group_net} {
-        return $group
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return -1
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return -1
-    }
-    set net [$input getNet]
-  }
-  return -1
-}
-
-# Anchors of the groups for the spare flops: the macros and the regions' flops, placed
-# or boxed by now. Stitching later moves each spare flop to the group of the nearest
-# group centre, once the flops stand in place.
-set anchors {}
-foreach macro $macros {
-  set group [clock_group [[$macro findITerm A_CLK] getNet] $group_nets]
-  set box [$macro getBBox]
-  if {$group >= 0} {
-    lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group]
-  }
-}
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  foreach inst [$region getRegionInsts] {
-    set clock [$inst findITerm CLK]
-    if {[[$inst getMaster] isSequential] && $clock ne "NULL"} {
-      set group [clock_group [$clock getNet] $group_nets]
-      if {$group >= 0} {
-        lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group]
-        break
-      }
-    }
-  }
-}
-if {[llength $anchors] == 0} {
-  error "spares: no macro or region clock leads to a group clock"
-}
-
-# Clusters are numbered from the south-west, row band by row band.
+# Clusters are numbered from the south-west, row band by row band. The register file's
+# cluster, which holds the metal revision ties, follows after global placement
+# (spares_apb.tcl).
 set band [dbu 100.0]
 set ordered [lsort -integer -index 0 [lmap spot $::spots {
   list [expr {([lindex $spot 0] * $::row_height / $band) * 100000000 + [lindex $spot 1]}] $spot
 }]]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-  error "spares: scan_en has no net"
-}
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc make_net {name} {
-  set block [ord::get_db_block]
-  if {[$block findNet $name] ne "NULL"} {
-    error "spares: net $name exists already"
-  }
-  return [odb::dbNet_create $block $name]
-}
-
 set number 0
-set placed_cells 0
 set area 0.0
 set listing {}
 foreach item $ordered {
   lassign [lindex $item 1] index left count kind
   set prefix [format "spare_%03d" $number]
-  set cells [dict create]
-  set row $index
-  foreach row_cells $cluster_rows {
-    set x $left
-    set orient [dict get $::orients $row]
-    set y [expr {$::row_y0 + $row * $::row_height}]
-    foreach {master_name name} $row_cells {
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} {
-        error "spares: no master $master_name"
-      }
-      set inst [odb::dbInst_create $block $master "${prefix}_$name"]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus LOCKED
-      dict set cells $name $inst
-      incr x [$master getWidth]
-      incr placed_cells
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    incr row
-  }
-
-  # ties
-  set high [make_net "${prefix}_high"]
-  [[dict get $cells tiehi] findITerm L_HI] connect $high
-  set lows {}
-  foreach tie {0 1 2} {
-    set net [make_net "${prefix}_low$tie"]
-    [[dict get $cells tielo$tie] findITerm L_LO] connect $net
-    lappend lows $net
-  }
-
-  # logic inputs on the tie-low cells, outputs open
-  set loads 0
-  set flop [dict get $cells flop]
-  set inputs [list [$flop findITerm D]]
-  dict for {name inst} $cells {
-    if {$inst eq $flop || [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-  }
-  foreach iterm $inputs {
-    $iterm connect [lindex $lows [expr {$loads / $tie_fanout}]]
-    incr loads
-  }
-  if {$loads > $tie_fanout * [llength $lows]} {
-    error "spares: $loads tie-low loads exceed three cells"
-  }
-
-  # Scan flop: D low, reset high, on scan and on a group clock; SCD takes its own Q until
-  # the chains are stitched.
-  set output [make_net "${prefix}_q"]
-  [$flop findITerm Q] connect $output
-  [$flop findITerm SCD] connect $output
-  [$flop findITerm RESET_B] connect $high
-  [$flop findITerm SCE] connect $scan_enable
-  lassign [centre_of $flop] fx fy
-  set group {}
-  set group_distance {}
-  foreach anchor $anchors {
-    lassign $anchor ax ay anchor_group
-    set distance [expr {abs($ax - $fx) + abs($ay - $fy)}]
-    if {$group_distance eq "" || $distance < $group_distance} {
-      set group $anchor_group
-      set group_distance $distance
-    }
-  }
-  [$flop findITerm CLK] connect [dict get $group_nets $group]
-
-  # the metal revision ties in the third row of the APB cluster
-  if {$kind eq "apb"} {
-    set ties {}
-    foreach inst [$block getInsts] {
-      if {[regexp $revision_pattern [plain_name $inst] -> bit]} {
-        lappend ties [list $bit $inst]
-      }
-    }
-    if {[llength $ties] != 4} {
-      error "spares: [llength $ties] metal revision tie cells found, expected 4 (u_regs.g_metal_rev\[0..3\].u_bit.u_cell)"
-    }
-    set x $left
-    set y [expr {$::row_y0 + ($index + 2) * $::row_height}]
-    foreach tie [lsort -integer -index 0 $ties] {
-      lassign $tie bit inst
-      if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
-        error "spares: metal revision bit $bit is a [[$inst getMaster] getName], not a tie cell"
-      }
-      $inst setOrient [dict get $::orients [expr {$index + 2}]]
-      $inst setLocation $x $y
-      $inst setPlacementStatus LOCKED
-      incr x [[$inst getMaster] getWidth]
-      puts "spares: metal revision bit $bit, [[$inst getMaster] getName], fixed beside $prefix"
-    }
-  }
-
+  lassign [build_cluster $prefix $index $left] cluster_area group
+  set area [expr {$area + $cluster_area}]
   lappend listing [format "%s %s %.2f %.2f, first on group %d" $prefix $kind [microns $left] \
     [microns [expr {$::row_y0 + $index * $::row_height}]] $group]
   incr number
 }
 
-puts [format "spares: %d clusters of %d cells, %d cells of %.1f um2 in all" $number \
-  [expr {$placed_cells / $number}] $placed_cells $area]
+set cluster_cells [llength [concat {*}[lmap row $::cluster_rows {lmap {master name} $row {set name}}]]]
+puts [format "spares: %d clusters of %d cells, %d cells of %.1f um2 in all" $number $cluster_cells \
+  [expr {$number * $cluster_cells}] $area]
 foreach line $listing {
   puts "spares: $line"
 }

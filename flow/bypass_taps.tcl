@@ -1,0 +1,120 @@
+# Bypass taps on the macro side of the hold delay
+
+# Hold repair puts its delay cells on the branch to a macro input, after the fork where
+# the wrapper's bypass logic taps the same signal, so capture never sees them. Each tap
+# load moves from the fork onto the net at the macro pin, which leaves the delay on the
+# stem of the tap. The chain is the same signal through non-inverting cells, so the
+# function stays as it is; the tap only adds its input load to the delayed net.
+set block [ord::get_db_block]
+set ::rewired_nets {}
+
+proc is_delay_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A tap is a cell whose fan-out ends only on the wrapper's data-out flops, within a few
+# levels: the bypass word's XOR gates and the multiplexer.
+proc is_tap {inst wrapper} {
+  set seen [dict create]
+  set front [list $inst]
+  for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      if {[dict exists $seen [$cell getName]]} {
+        continue
+      }
+      dict set seen [$cell getName] 1
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          return 0
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set target [$load getInst]
+          set master [$target getMaster]
+          if {[$target isBlock]} {
+            return 0
+          }
+          if {[$master isSequential]} {
+            if {![regexp "^${wrapper}\[./\]dout\\\[\[0-9\]+\\\]" [string map {\\ {}} [$target getName]]]
+                || [[$load getMTerm] getName] ne "D"} {
+              return 0
+            }
+            continue
+          }
+          lappend next $target
+        }
+      }
+    }
+    set front $next
+  }
+  return [expr {[llength $front] == 0}]
+}
+
+set moved 0
+set pins 0
+foreach macro [$block getInsts] {
+  if {![$macro isBlock]} {
+    continue
+  }
+  if {![regexp {^(.*)[./]u_macro$} [string map {\\ {}} [$macro getName]] -> wrapper]} {
+    error "bypass taps: macro [$macro getName] is not a wrapper's u_macro"
+  }
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^A_(WEN|REN|ADDR|DIN|BM)(\[|$)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL"} {
+      continue
+    }
+    incr pins
+
+    # back through delay cells to the net that the bypass taps
+    set net $pin_net
+    set chain {}
+    set taps {}
+    for {set depth 0} {$depth < 16} {incr depth} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[$load getInst] isBlock] && [is_tap [$load getInst] $wrapper]} {
+          lappend taps $load
+        }
+      }
+      if {[llength $taps] > 0} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_delay_cell [$driver getInst]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [input_net [$driver getInst]]
+    }
+    if {[llength $taps] == 0 || [llength $chain] == 0} {
+      continue
+    }
+    foreach load $taps {
+      $load disconnect
+      $load connect $pin_net
+      incr moved
+    }
+    lappend ::rewired_nets $pin_net $net
+    puts "bypass taps: [$macro getName] [[$iterm getMTerm] getName], [llength $taps] tap(s) moved past [llength $chain] cell(s)"
+  }
+}
+puts "bypass taps: $moved tap loads moved onto the macro side of the delay, $pins functional macro pins seen"
