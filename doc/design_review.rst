@@ -455,7 +455,8 @@ two, the setup of the read and clear paths with the flop in the east (about
 3.0 and 4.5 ns against 6.9 ns), a new event over a clear in the same cycle, a
 reset of either domain alone, the taken flop's chain position and group clock,
 the chain balance, and the base record and frozen layers for a change in metal
-only.
+only. Base revision 4 holds the fix in its RTL, so the patches, make targets
+and sign-off configuration named below are kept in release 1.2.1's tag.
 
 .. list-table::
    :header-rows: 1
@@ -538,3 +539,91 @@ only.
      - Equivalence of the fixed netlist with the patched RTL (the equiv check
        of the ``rbd_top_eco1`` sign-off), and the bench case that writes 0x11
        to ``BIST_CTRL``
+
+Release 1.3 base revision 4
+===========================
+
+The plan of release 1.3 makes base revision 4. It holds the macros in test mode
+and reads them in capture through a memory bypass, takes metal revision 1's
+function into the RTL and places the register file's spare cluster by query.
+Its review gave D1 to D4. The review also found sound the read path through
+the bypass multiplexer (about 0.6 to 1.0 ns of slack at slow with OCV, from a
+clock-to-output of 5.26 to 5.57 ns, about 0.2 ns in the multiplexer, a macro
+clock lead of 0.18 to 0.37 ns and 0.34 ns of setup), at least 10 ns of hold on
+the bypass capture paths between groups, since capture is staggered like
+shift, ``A_BIST_EN`` at 0 through a change of ``test_mode`` under reset, the
+``ID`` value 0x52424006, the room under the cell ceiling and a lighter shift IR
+workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan put the bypass at 55.4% utilization against the cell area
+       alone. Counted with the macros, as the specification defines it,
+       release 1.2's core comes to (855,733 + 623,053 + 11,900) / 2,707,847
+       um2 = 55.05% by the layout check and about 55.2% by sign-off's figure,
+       so the outline must grow. At 54% the floorplan script rounds to 359
+       rows, a die of 2,050.65 by 1,367.10 um (2,803,444 um2), which fails a
+       die limit of 2,800,000 um2. If hold buffers take the cells past about
+       872,700 um2, it rounds to 360 rows (about 2,818,900 um2).
+     - medium
+     - The figures are corrected. The lock holds the die at most
+       2,820,000 um2, and the utilization check bounds it from the other side.
+     - The ``die_area_um2`` goal of the release run (@@TBD:release run name
+       and its die area@@) and the utilization check of ``make layout-check``
+       (@@TBD:utilization of the release run by make layout-check@@)
+   * - D2
+     - The ``test_mode`` gate on ``A_MEN``, stuck at 0, still gives the right
+       value in test mode, and BIST writes and reads through ``A_BIST_MEN``,
+       so scan and BIST both pass while set A is never written in the field.
+       The same holds for a hold delay cell on a macro pin's branch after the
+       bypass tap (about 1 ns of hold at slow on up to 1,884 pins).
+     - medium
+     - The tap is taken on the macro-pin side of the hold delay where the flow
+       can put the delay on the net's stem. The cells left between tap and pin
+       are counted and listed, and the specification names the short
+       functional patterns after BIST (a single ranging and a single BR
+       opportunity) that exercise the functional port.
+     - The tap-to-pin count in the chain note (@@TBD:count of cells between
+       bypass tap and macro pin@@) and in the specification's section Test,
+       and the functional patterns after BIST (cases ``r1_single`` and
+       ``br_single``). A single ranging opportunity is written to set A, so
+       set B's functional port has no test yet.
+   * - D3
+     - The plan's bad case of the capture check removed the ``~test_mode``
+       term from ``A_MEN``. The bypass select (``test_mode``) still feeds
+       every data-out register, so the capture simulation found no unknown
+       and could not fail. Equivalence holds ``test_mode`` at 0, the wrapper's
+       RTL assertions vanish in synthesis and the scan bench checked no macro
+       pin, so random array accesses in shift, and ``A_BIST_EN`` changes if its
+       gating went too, would return unseen.
+     - medium
+     - The capture check's bad case is a netlist with the bypass select held
+       on ``A_DOUT``, which must bring the unknown captures back. The netlist
+       scan bench binds a pin check on all ten macros (no ``A_MEN`` or
+       ``A_BIST_MEN`` high and no ``A_BIST_EN`` change while ``test_mode`` is
+       high), whose bad case is a netlist with the wrapper gating removed.
+     - ``make scan-sim-final`` (no unknown capture) and its bad case with the
+       bypass select held on ``A_DOUT`` in ``make checks-bad``; the pin check
+       in the netlist scan bench and its bad case with the gating removed
+       (@@TBD:make target that runs the pin check's bad case@@)
+   * - D4
+     - In a march element with ``A_BIST_MEN`` high in every cycle, ``rst_n``
+       falls, the core reset asserts at once and clears the run register, so
+       ``A_BIST_EN`` falls one cycle after an access. The plan said that this
+       never happens in any mode.
+     - low
+     - The rule's break stays, because its only effect is a word that may be
+       corrupted, and every user writes a buffer before it reads it. The
+       specification states that the arrays' contents are undefined after a
+       core reset during BIST.
+     - The bench case that resets the core in the middle of a march, with the
+       memory model's rule check set aside for that edge only
+       (@@TBD:bench run of the core reset during a march@@)
