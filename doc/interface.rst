@@ -427,9 +427,10 @@ Writes to read-only registers are ignored without an error.
 Map
 ---
 
-The map is that of release 1.2.1 (metal revision 1). It differs from release
-1.2 in ``FLAGS`` bit 4, which reports a full result queue and widens the
-``FLAGS`` write range to bits 4:0, and in the metal revision field of ``ID``.
+The map is that of base revision 4 (release 1.3). Against release 1.2 it adds
+``FLAGS`` bit 4, which reports a full result queue, and widens the ``FLAGS``
+write range to bits 4:0. Release 1.2.1 first delivered both by metal revision
+1, and base revision 4 holds them in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +446,7 @@ The map is that of release 1.2.1 (metal revision 1). It differs from release
      - ``ID``
      - RO
      - table below
-     - 0x52423106 with 6 lanes
+     - 0x52424006 with 6 lanes
      -
    * - 0x004
      - ``CTRL``
@@ -534,16 +535,16 @@ with one another.
    * - 31:16
      - 0x5242
    * - 15:12
-     - base revision, 3 since release 1.2
+     - base revision, 4 in release 1.3
    * - 11:8
-     - metal revision, 1 in release 1.2.1
+     - metal revision, 0 on base revision 4
    * - 7:0
      - ``LANES``, 6 in this build
 
 The base revision counts the layouts of the layers below Metal1 and is fixed in
 the RTL. Releases 1.0 and 1.1 have no such split and read 0x01 in bits 15:8, so
 software should take 0x01 there as release 1.0 or 1.1 and not as base revision 0.
-Release 1.2 is the third base.
+Release 1.2 was base revision 3, and release 1.3 is base revision 4.
 
 The metal revision starts at 0 on each new base and is raised by fixes that change
 only Metal1 and the layers above it. In the base each of its bits comes from its
@@ -553,21 +554,28 @@ beside a spare cell cluster next to the register file. A metal fix sets bit ``8 
 disconnecting that net from its own tie-low cell and connecting it to the
 tie-high cell of the spare cluster beside it, and clears it again by moving the
 net back. The tie cells and the transistor layers stay as they are. Release
-1.2.1 moves the net of bit 8 to the tie-high cell of ``spare_006``.
+1.2.1 moved the net of bit 8 of base revision 3 in this way.
 
-.. list-table:: ``ID`` by metal revision
+.. list-table:: ``ID`` by release
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 20 20 20 40
 
-   * - Metal revision
-     - Release
+   * - Release
+     - Base revision
+     - Metal revision
      - ``ID`` with 6 lanes
-   * - 0
-     - 1.2
+   * - 1.2
+     - 3
+     - 0
      - 0x52423006
-   * - 1
-     - 1.2.1
+   * - 1.2.1
+     - 3
+     - 1
      - 0x52423106
+   * - 1.3
+     - 4
+     - 0
+     - 0x52424006
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -625,7 +633,9 @@ A flag stays set until a write of 1 to its bit clears it. When a new event and
 the clearing write fall in the same cycle, the event wins and the flag stays
 set. The core reset clears every flag, and an APB reset alone leaves them as
 they are. A ``FLAGS`` write may set bits 4:0 only, and one with any of bits
-31:5 set ends in ``apb_pslverr`` and clears nothing.
+31:5 set ends in ``apb_pslverr`` and clears nothing. For example, a write of
+0x10 clears bit 4, and a write of 0x30 clears nothing and ends in
+``apb_pslverr``.
 
 Bit 4 is set in every ``clk`` cycle in which the four-deep result queue is full
 and a producer offers a record to it, so it shows that a producer was held
@@ -749,8 +759,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - The core, the register file, the buffer bookkeeping, the result queue,
        BIST and the shift-phase counter are reset. Opportunities in flight and
        records in the queue are lost without a record, and every set and half
-       is free. The macros keep their contents, which are overwritten before
-       they are read again. ``scan_phase`` is 0, and every APB access ends
+       is free. The macros keep their contents, except after a reset during
+       a BIST run, when they are undefined. Either way they are overwritten
+       before they are read again. ``scan_phase`` is 0, and every APB access ends
        with ``apb_pslverr`` and no effect.
      - The core leaves reset on the second ``clk`` edge after ``rst_n`` rises.
        The registers hold their reset values, so ``tone_ready`` stays low
