@@ -2,8 +2,9 @@
 Donghaera-RBD integration
 =========================
 
-Donghaera-RBD is one hard block, ``rbd_top``, of 2,027.97 by 1,351.98 um on IHP
-SG13G2, and a chip places three of them, one per sector. Each takes the tones
+Donghaera-RBD is one hard block, ``rbd_top``, of @@TBD:die of base revision 4
+from the release run, estimated at 2,050.65 by 1,367.10 um@@ on IHP SG13G2,
+and a chip places three of them, one per sector. Each takes the tones
 of its sector on the west edge, returns 64-bit result records on the east edge
 and is configured over APB on the south edge. Its clocks, resets and test ports
 sit at the southwest corner, and its supply enters on the north edge. What the
@@ -48,7 +49,8 @@ them equal to the ones rebuilt from the checkout.
        (committed)
    * - ``scan_chains.txt``
      - shift groups, every chain's flops in shift order, the spare clusters
-       and the captured bits to mask (committed as ``doc/scan_chains.txt``)
+       and the cells between the memory bypass taps and the macro pins
+       (committed as ``doc/scan_chains.txt``)
    * - ``rbd_top.base.txt``
      - record of the base layers and of every instance's place (committed in
        ``views/``, see Metal-only fixes)
@@ -298,6 +300,8 @@ netlist (``make ir-maps``). The cancellation is the heavier of the two workloads
 with a worst drop from the taps of 6.5 mV (0.61%), 8.2 mV at 1.25 times. The
 correlation pass reaches 8.5 mV (0.79%) on VDD. Release 1.1 drew 38.9, 25.7 and
 54.7 mW, and the spare flops and their branches of the tree add about 1 mW.
+Base revision 4 no longer accesses the macros in shift, which makes the shift
+workload lighter (@@TBD:shift power and drop of base revision 4@@).
 
 The grid's segments and vias carry at most 0.39 of the technology LEF's DC
 current-density limit at 1.25 times the cancellation window, on Metal1 at the
@@ -360,27 +364,23 @@ output, and each group's clock, its value on ``scan_phase`` and its place in the
 capture sequence. It is traced from the routed layout by ``make scan-chains``.
 The chains hold no lockup latch and no inversion, so a bit shifted in leaves the
 chain unchanged. The two flops of the shift-phase counter are on no chain,
-because they make the group clocks. The chains also hold the 113 spare flops,
-each on its own region's group, so that a flop taken by a metal fix is already on
+because they make the group clocks. The chains also hold the spare flops, one
+in every spare cluster and each on its own region's group, so that a flop taken by a metal fix is already on
 scan (section Metal-only fixes). ``make scan-sim-final`` shifts random data
 through every chain of the routed netlist and checks the capture order.
 
-The macros are clocked in shift and in capture, and their ports take the
-enables and addresses that the loaded flops give. During the load each macro
-therefore reads and writes at random in an array whose contents after power-up
-are unknown, so a pattern generator cannot predict its outputs. The data-out
-register of every wrapper (416 flops) captures the macro output whenever its
-gate is open, which the wrapper's loaded ``read_valid`` bit decides. Flops of a
-later capture pulse take that unknown on through logic or a clock-gate enable,
-in the BIST collars and status and in the peak search. The tester must mask the
-601 bits that section Unknown captures of ``doc/scan_chains.txt`` lists by chain
-and position, in every pattern, for a capture that starts at ``scan_phase`` 0.
-The list is generated from the routed layout by ``make scan-chains``, and ``make
-scan-sim-final`` fails on any unknown capture outside it. In run r08 that
-simulation captured 48 unknowns, all in group 0 and all in the list. Because the
-macros take random enables in shift, the rule against an access next to an
-``A_BIST_EN`` change does not hold there, and the shift workload includes that
-macro activity.
+The macros are not accessed in shift or capture. With ``test_mode`` high every
+wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low and ``A_BIST_EN`` at 0, whatever
+the loaded flops hold, so a scan load neither reads nor writes the arrays. On
+every capture pulse of its group, the data-out register of each wrapper (416
+flops) loads a bypass word made from the macro's functional inputs in place of
+the macro output. The specification, section Memories in test mode, gives the
+word bit by bit. A pattern generator can therefore treat the macros as black
+boxes and still predict every captured bit, and no captured bit needs masking
+for the macros. Section Unknown captures of ``doc/scan_chains.txt`` is empty.
+``make scan-sim-final`` shifts random data through the routed netlist with every
+array word and macro output unknown and fails on any unknown capture
+(@@TBD:unknown captures in the release run's scan-sim-final@@).
 
 
 Memory BIST
@@ -400,17 +400,31 @@ mode. It is started and read over APB:
 5. Write ``CTRL`` = 1. ``tone_ready`` rises once ``STATUS`` bit 7 has cleared.
 
 The macros keep no data through BIST, so it is run before traffic or between
-bursts of it. ``make bist-sim`` runs BIST on the synthesized netlist,
-once with the kit's memories and then once for each of two stuck bits,
-and ``make bist-sim-final`` does the same on the routed one.
+bursts of it. A core reset during a run stops it and leaves the arrays'
+contents undefined, which does no harm because every user writes a buffer
+before it reads it. ``BIST_STATUS`` then reads 0, and the run must be started
+again. ``make bist-sim`` runs BIST on the synthesized netlist, once with the
+kit's memories and then once for each of two stuck bits, and ``make
+bist-sim-final`` does the same on the routed one.
+
+Neither scan nor BIST sees the ``test_mode`` gating of each functional
+``A_MEN``, nor a cell left between a bypass tap and a macro pin (listed in the
+chain note). After BIST the tester therefore runs two short functional
+patterns, a single ranging opportunity and a single BR opportunity, whose
+register writes, tones and expected records are the bench's cases
+``r1_single`` and ``br_single`` (``tests/cases``). The specification, section
+Memories in test mode, gives the macros that each one writes and reads. The
+ranging pattern reaches set A alone, so set B's functional port is not
+exercised (section Open items).
 
 
 Metal-only fixes
 ================
 
-Release 1.2 is a base for fixes that change only Metal1 to TopMetal2 and their
-vias. It holds 113 clusters of spare cells, placed so that every row site lies
-within 150 um of a spare cell (132.2 um at most in run r08). Each cluster has two
+The base is made for fixes that change only Metal1 to TopMetal2 and their vias.
+It holds clusters of spare cells, placed so that every row site lies within
+150 um of a spare cell (@@TBD:cluster count and farthest row site of base
+revision 4@@). Each cluster has two
 inverters, two NAND2, two NOR2, an AND-OR-invert, an XOR2, a MUX2, a buffer, a
 scan flop (``sg13g2_sdfrbpq_1``), a tie-high and three tie-low cells. Every spare
 input is tied low and every output is open. The specification, section ECO-ready
@@ -423,12 +437,13 @@ chain and position. A fix keeps to these rules:
   hold loop (Q to A0, the new data to A1, the enable to S, X to D).
 * A constant high comes from the cluster's tie-high cell.
 
-ID[15:12] reads the base revision, 3 in release 1.2, and ID[11:8] the metal
-revision, 0 on this base (ID = 0x5242_3006 at six lanes). Each metal revision bit
+ID[15:12] reads the base revision, 4 in release 1.3, and ID[11:8] the metal
+revision, 0 on this base (ID = 0x5242_4006 at six lanes). Each metal revision bit
 N is the net of its own tie-low cell ``u_regs.g_metal_rev[N].u_bit.u_cell``,
-fixed beside the cluster ``spare_006`` next to the register file in the south
-band. A fix sets the bit by moving that net to ``spare_006``'s tie-high cell, and
-every fix should step the field.
+fixed in the spare cluster next to the register file in the south band. The
+floorplan places that cluster from where ``rbd_apb_regs`` lies, found by query.
+A fix sets the bit by moving that net to the cluster's tie-high cell, and every
+fix should step the field.
 
 The base is rebuilt from the checkout and not kept, so the release commits
 ``views/rbd_top.base.txt``: a digest of each GDS layer below Metal1 (Activ,
@@ -450,46 +465,31 @@ one.
 Metal revision 1 (release 1.2.1)
 --------------------------------
 
-Release 1.2.1 is the first metal fix on this base. It adds FLAGS bit 4 (result
-queue full), which is set in every clk cycle in which the result queue is full
-and a record is offered to it, and it widens the FLAGS write range to bits 4:0.
-The interface description gives the bit's rules. The ID reads by metal revision:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 50
-
-   * - Metal revision
-     - Release
-     - ID at six lanes
-   * - 0
-     - 1.2
-     - 0x5242_3006
-   * - 1
-     - 1.2.1
-     - 0x5242_3106
-
-The fix takes twelve spare cells in ``spare_006``, ``spare_007`` and
-``spare_010`` and changes Metal2 to Metal5 and Via1 to Via4. Metal1, TopMetal1,
-TopMetal2 and their vias, every base layer and every instance stay as release
-1.2's, so the chip's LEF and its pins are unchanged. ``make`` rebuilds the base
-from the checkout, applies ``eco/rtl.patch`` and ``eco/bench.patch`` to a copy,
-and runs the fix stage (``eco/fix.tcl``, then ``eco/route.tcl``) on the routed
-base. The views of the fixed layout are committed in ``views/eco1/`` and its
-chain note in ``doc/scan_chains_eco1.txt``. A chip that takes release 1.2.1
-reads those. The taken flop, ``spare_010_flop``, keeps chain 12, position 254,
-and is now functional, so its captures are compared like any other flop's.
-The list of bits to mask is the same as the base's.
+Release 1.2.1 was metal revision 1 of base revision 3 (release 1.2). It added
+``FLAGS`` bit 4 and the ``FLAGS`` write range 4:0 in metal, from twelve spare
+cells, with the chip's LEF and pins unchanged, and read ID 0x5242_3106. Base
+revision 4 holds that function in its RTL, so the fixed layout's views
+(``views/eco1/``) and chain note (``doc/scan_chains_eco1.txt``) leave the
+repository. A chip that takes release 1.2.1 builds it, with those views, from
+the tag ``v1.2.1`` (commit @@TBD:tag commit@@). Its tester masks the captured
+bits that its own chain note lists.
 
 
 Open items
 ==========
 
-Nothing is left in the project's pending lists. What a chip team should know:
+@@TBD:state of the pending list at release 1.3@@ What a chip team should know:
 
-* Release 1.1 moved the outline to 2,027.97 by 1,351.98 um, so the north edge
-  and its ten supply taps sit 41.58 um further south than in release 1.0, and
-  the pins of each edge moved with it. The committed LEF gives every place.
+* Base revision 4 grows the outline from release 1.2's 2,027.97 by 1,351.98 um
+  to @@TBD:die of base revision 4 from the release run@@, so the north edge with
+  its ten supply taps and the east edge move out, and the pins of each edge
+  move with them. The committed LEF gives every place.
+* The functional patterns after BIST reach ranging set A alone. Set B's
+  functional port (``u_rng_buf_b01`` and ``u_rng_buf_b23``), with the
+  ``test_mode`` gating of its ``A_MEN`` and any cell between its bypass taps
+  and its pins, is exercised by no test. The patterns are not fault-graded
+  either, so a fault on a single data or address pin is found only where the
+  case's data makes a record differ.
 * Mutants 12 and 15 of the sign-off draw survive the testbench. Each changes a
   wrapper only where no port can see it. Mutant 12 reloads a data-out register
   with the word it already holds, and every reader of it waits for a read that
@@ -499,11 +499,12 @@ Nothing is left in the project's pending lists. What a chip team should know:
 * The request decoder's serial BR threshold is proved as arithmetic, but not
   that it is complete before the first comparison that reads it. The bench
   covers that order.
-* The APB inputs hold by +0.594 ns and ``scan_en`` by +1.168 ns at the fast
-  corner, past 2% of their periods since release 1.2's two and three delay cells.
-  A minimum input delay from the chip adds to both.
-* The block's setup slack is +0.273 ns at the slow corner, on the product
-  unit's 12-by-12 multiply (``u_product.sample[20]`` to ``u_product.cos_i[22]``).
+* In run r08 the APB inputs held by +0.594 ns and ``scan_en`` by +1.168 ns at
+  the fast corner, past 2% of their periods since release 1.2's two and three
+  delay cells. A minimum input delay from the chip adds to both.
+* In run r08 the block's setup slack was +0.273 ns at the slow corner, on the
+  product unit's 12-by-12 multiply (``u_product.sample[20]`` to
+  ``u_product.cos_i[22]``).
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
   so the models can be tighter than the block's own timing.
 * The IR figures come from zero-delay simulations, so glitch power is not
