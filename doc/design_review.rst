@@ -455,8 +455,9 @@ two, the setup of the read and clear paths with the flop in the east (about
 3.0 and 4.5 ns against 6.9 ns), a new event over a clear in the same cycle, a
 reset of either domain alone, the taken flop's chain position and group clock,
 the chain balance, and the base record and frozen layers for a change in metal
-only. Base revision 4 holds the fix in its RTL, so the patches, make targets
-and sign-off configuration named below are kept in release 1.2.1's tag.
+only. Base revision 4 holds the fix in its RTL, so the patches, make targets,
+sign-off configuration and specification section named below are those of
+release 1.2.1's tag.
 
 .. list-table::
    :header-rows: 1
