@@ -365,9 +365,10 @@ capture sequence. It is traced from the routed layout by ``make scan-chains``.
 The chains hold no lockup latch and no inversion, so a bit shifted in leaves the
 chain unchanged. The two flops of the shift-phase counter are on no chain,
 because they make the group clocks. The chains also hold the spare flops, one
-in every spare cluster and each on its own region's group, so that a flop taken by a metal fix is already on
-scan (section Metal-only fixes). ``make scan-sim-final`` shifts random data
-through every chain of the routed netlist and checks the capture order.
+in every spare cluster and each on its own region's group, so that a flop
+taken by a metal fix is already on scan (section Metal-only fixes). ``make
+scan-sim-final`` shifts random data through every chain of the routed netlist
+and checks the capture order.
 
 The macros are not accessed in shift or capture. With ``test_mode`` high every
 wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low and ``A_BIST_EN`` at 0, whatever
