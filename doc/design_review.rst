@@ -577,8 +577,9 @@ workload.
      - medium
      - The figures are corrected. The lock holds the die at most
        2,820,000 um2, and the utilization check bounds it from the other side.
-     - The ``die_area_um2`` goal of the release run (@@TBD:release run name
-       and its die area@@) and the utilization check of ``make layout-check``
+     - The ``die_area_um2`` goal of the release run
+       (@@TBD:release run name and its die area@@) and the utilization
+       check of ``make layout-check``
        (@@TBD:utilization of the release run by make layout-check@@)
    * - D2
      - The ``test_mode`` gate on ``A_MEN``, stuck at 0, still gives the right
@@ -592,9 +593,9 @@ workload.
        are counted and listed, and the specification names the short
        functional patterns after BIST (a single ranging and a single BR
        opportunity) that exercise the functional port.
-     - The tap-to-pin count in the chain note (@@TBD:count of cells between
-       bypass tap and macro pin@@) and in the specification's section Test,
-       and the functional patterns after BIST (cases ``r1_single`` and
+     - The tap-to-pin count in the chain note
+       (@@TBD:count of cells between bypass tap and macro pin@@) and in the
+       specification's section Test, and the functional patterns after BIST (cases ``r1_single`` and
        ``br_single``). A single ranging opportunity is written to set A, so
        set B's functional port has no test yet.
    * - D3
