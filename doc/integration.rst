@@ -6,9 +6,9 @@ Donghaera-RBD is one hard block, ``rbd_top``, of
 @@TBD:die of base revision 4 from the release run, estimated at 2,050.65 by 1,367.10 um@@
 on IHP SG13G2, and a chip places three of them, one per sector. Each takes the
 tones of its sector on the west edge, returns 64-bit result records on the east
-edge and is configured over APB on the south edge. Its clocks, resets and test ports
-sit at the southwest corner, and its supply enters on the north edge. What the
-ports do is specified in the interface document, and why the block looks as it
+edge and is configured over APB on the south edge. Its clocks, resets and test
+ports sit at the southwest corner, and its supply enters on the north edge. What
+the ports do is specified in the interface document, and why the block looks as it
 does in the specification. These notes give what the chip team needs to place,
 connect, time and test it.
 
@@ -428,10 +428,9 @@ It holds clusters of spare cells, placed so that every row site lies within
 (@@TBD:cluster count and farthest row site of base revision 4@@). Each
 cluster has two inverters, two NAND2, two NOR2, an AND-OR-invert, an XOR2, a
 MUX2, a buffer, a scan flop (``sg13g2_sdfrbpq_1``), a tie-high and three
-tie-low cells. Every spare
-input is tied low and every output is open. The specification, section ECO-ready
-base, lists the clusters by area, and ``doc/scan_chains.txt`` by place, group,
-chain and position. A fix keeps to these rules:
+tie-low cells. Every spare input is tied low and every output is open. The
+specification, section ECO-ready base, lists the clusters by area, and
+``doc/scan_chains.txt`` by place, group, chain and position. A fix keeps to these rules:
 
 * A spare flop stays on its own group's clock branch, because on another
   group's branch it breaks the staggered shift of its chain.
