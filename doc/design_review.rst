@@ -568,9 +568,9 @@ workload.
    * - D1
      - The plan put the bypass at 55.4% utilization against the cell area
        alone. Counted with the macros, as the specification defines it,
-       release 1.2's core comes to (855,733 + 623,053 + 11,900) / 2,707,847
-       um2 = 55.05% by the layout check and about 55.2% by sign-off's figure,
-       so the outline must grow. At 54% the floorplan script rounds to 359
+       release 1.2's core would be at (855,733 + 623,053 + 11,900) /
+       2,707,847 um2 = 55.05% by the layout check and about 55.2% by
+       sign-off's figure, so the outline must grow. At 54% the floorplan script rounds to 359
        rows, a die of 2,050.65 by 1,367.10 um (2,803,444 um2), which fails a
        die limit of 2,800,000 um2. If hold buffers take the cells past about
        872,700 um2, it rounds to 360 rows (about 2,818,900 um2).
