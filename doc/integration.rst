@@ -472,7 +472,7 @@ cells, with the chip's LEF and pins unchanged, and read ID 0x5242_3106. Base
 revision 4 holds that function in its RTL, so the fixed layout's views
 (``views/eco1/``) and chain note (``doc/scan_chains_eco1.txt``) leave the
 repository. A chip that takes release 1.2.1 builds it, with those views, from
-the tag ``v1.2.1`` (commit @@TBD:tag commit@@). Its tester masks the captured
+the tag ``v1.2.1`` (commit 762c892). Its tester masks the captured
 bits that its own chain note lists.
 
 
