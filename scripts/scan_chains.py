@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+import macro_logic
+
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 # Cells that a chain may pass through between two flops: buffers, delay cells, inverters
 # and lockup latches, each with one data input
@@ -440,12 +442,10 @@ def main():
     parser.add_argument("--run", default="", help="run name for the heading, such as r04")
     arguments = parser.parse_args()
 
-    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    lef_pins = read_lef_pins([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")])
-    functions = read_functions(os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"))
-    if not lef_pins or not functions:
-        sys.exit("scan chains: cannot read the cell views")
+    try:
+        lef_pins, functions = macro_logic.read_views()
+    except macro_logic.Broken as error:
+        sys.exit(f"scan chains: FAIL {error}")
 
     try:
         layout = Layout(arguments.def_file, lef_pins, functions)
@@ -637,9 +637,12 @@ def main():
                       f"scan_out[{chain['index']}], {len(chain['flops'])} flops", ""]
         lines += [f"{position:>4} {flop}" for position, flop in enumerate(chain["flops"], 1)]
     try:
-        lines += unknown_captures(layout, chains)
-    except Broken as error:
+        logic = macro_logic.Logic(layout)
+        captures, unknown = unknown_captures(logic, chains)
+        pins, between = tap_to_pin(logic)
+    except (Broken, macro_logic.Broken) as error:
         sys.exit(f"scan chains: FAIL {error}")
+    lines += captures + pins
     lines.append("")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
@@ -648,6 +651,9 @@ def main():
     print(f"scan chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({spread:.2f}% apart), "
           f"groups {', '.join(str(len([c for c in chains if c['group'] == g])) + ' chains' for g in range(GROUPS))}; "
           f"wrote {arguments.out}")
+    print(f"scan chains: {unknown} flops can capture an unknown value; {between}")
+    if unknown:
+        sys.exit(f"scan chains: FAIL {unknown} flops can capture an unknown value")
 
 
 def taken_spares(layout, clusters):
@@ -675,115 +681,172 @@ def taken_spares(layout, clusters):
 
 # Unknown captures
 
-MACROS = re.compile(r"^RM_IHPSG13_")
-SEQUENTIAL = re.compile(r"^sg13g2_(.*df|dl|slgcp)")
-
-
-def unknown_captures(layout, chains):
-    """Captured bits that a tester masks: flops whose D is a macro output, and flops of later
-    capture pulses that such a flop reaches through logic."""
+def unknown_captures(logic, chains):
+    """Flops that can capture an unknown in a capture from scan_phase 0, with test_mode at 1:
+    those whose D, reset or clock enable an unknown macro output can reach through logic,
+    and flops of later pulses that such a flop reaches in turn."""
+    layout = logic.layout
     place = {}
     for chain in chains:
         for position, flop in enumerate(chain["flops"], 1):
             place[flop] = (chain["index"], position, chain["group"])
-
-    def sinks(net):
-        driver = layout.drivers.get(net)
-        return [(instance, pin) for instance, pin in layout.nets.get(net, [])
-                if instance != "PIN" and (instance, pin) != driver]
+    values = logic.constants({"test_mode": 1, "scan_en": 0, "rst_n": 1, "apb_rst_n": 1})
 
     def gated_flops(gate):
-        """Flops clocked through a clock gate, which hold or load as its unknown enable says."""
+        """Flops clocked through a clock gate, which hold or load as its enable says."""
         found = set()
         pending = [layout.pin_net.get((gate, "GCLK"))]
         while pending:
             net = pending.pop()
-            for instance, pin in sinks(net):
+            for instance, pin in logic.loads.get(net, []):
                 master = layout.masters.get(instance, "")
                 if instance in place and pin == "CLK":
                     found.add(instance)
-                elif re.match(r"^sg13g2_(buf|inv)", master) or (master == CLOCK_GATE and pin == "CLK"):
-                    for output, way in layout.lef_pins.get(master, {}).items():
-                        if way == "OUTPUT" and (instance, output) in layout.pin_net:
-                            pending.append(layout.pin_net[(instance, output)])
+                elif logic.single_input(instance) or (master == CLOCK_GATE and pin == "CLK"):
+                    pending += list(logic.outputs[instance].values())
         return found
 
-    def reached_flops(nets):
-        """Flops whose D, SCD-free data or reset input lies in the logic cone of the nets."""
+    def captured(sources):
         found = set()
-        seen = set(nets)
-        pending = list(nets)
-        while pending:
-            net = pending.pop()
-            for instance, pin in sinks(net):
-                master = layout.masters.get(instance, "")
-                if MACROS.match(master):
-                    continue
-                if master == CLOCK_GATE and pin == "GATE":
-                    found |= gated_flops(instance)
-                    continue
-                if SEQUENTIAL.match(master):
-                    if instance in place and pin in ("D", "RESET_B"):
-                        found.add(instance)
-                    elif re.match(r"^sg13g2_.*df", master) and instance not in place:
-                        raise Broken(f"unknown value reaches {instance} ({master}) pin {pin}, off every chain")
-                    continue
-                for output, way in layout.lef_pins.get(master, {}).items():
-                    out_net = layout.pin_net.get((instance, output))
-                    if way == "OUTPUT" and out_net and out_net not in seen:
-                        seen.add(out_net)
-                        pending.append(out_net)
+        reach, reached = logic.unknown_reach(sources, values)
+        for instance, pin in sorted(reached):
+            master = layout.masters[instance]
+            net = layout.pin_net[(instance, pin)]
+            if macro_logic.MACRO.match(master) or not logic.can_be_unknown(net, set(sources), values, reach):
+                continue
+            if master == CLOCK_GATE and pin == "GATE":
+                found |= gated_flops(instance)
+            elif instance in place and pin in ("D", "RESET_B", "CLK"):
+                found.add(instance)
+            elif re.match(r"^sg13g2_.*df", master) and instance not in place:
+                raise Broken(f"unknown value reaches {instance} ({master}) pin {pin}, off every chain")
         return found
 
     # macro outputs, captured on each flop's own pulse
-    sources = {}
-    for instance, master in layout.masters.items():
-        if MACROS.match(master):
-            for (owner, pin), net in layout.pin_net.items():
-                if owner == instance and pin.startswith("A_DOUT"):
-                    sources.setdefault(instance, []).append(net)
-    if not sources:
-        raise Broken("no macro output found")
-    masked = {}
-    for macro, nets in sorted(sources.items()):
-        for flop in reached_flops(nets):
-            masked.setdefault(flop, f"output of {macro}")
+    unknown = {}
+    for macro in logic.macros:
+        outputs = [net for _, net in logic.macro_pins(macro, "A_DOUT")]
+        if not outputs:
+            raise Broken(f"{macro}: A_DOUT is not connected")
+        for flop in captured(outputs):
+            unknown.setdefault(flop, f"output of {macro}")
 
-    # later pulses see the new, unknown value of an earlier group's flop
+    # later pulses see the new value of an earlier group's flop
     for group in range(GROUPS):
-        earlier = [flop for flop in masked if place[flop][2] == group]
+        earlier = [flop for flop in unknown if place[flop][2] == group]
         nets = [layout.pin_net[(flop, "Q")] for flop in earlier if (flop, "Q") in layout.pin_net]
-        for flop in reached_flops(nets):
-            if place[flop][2] > group and flop not in masked:
-                masked[flop] = f"logic of group {group} flops"
+        for flop in captured(nets) if nets else ():
+            if place[flop][2] > group and flop not in unknown:
+                unknown[flop] = f"logic of group {group} flops"
 
-    registers = defaultdict(list)
-    for flop, reason in masked.items():
-        register = re.sub(r"(\\?\[\d+\\?\])?(\$_[A-Z0-9_]+_)?$", "", flop)
-        registers[(register, reason)].append(flop)
     lines = [
         "",
         "Unknown captures",
         "",
-        "The macros are clocked in shift and in capture, and their ports take the enables and",
-        "addresses that the loaded flops give, so during the load each macro reads and writes at",
-        "random in an array whose contents after power-up are unknown. A pattern generator that",
-        "treats the macros as black boxes can therefore never predict A_DOUT. A flop whose D is",
-        "a macro output captures that unknown on its own pulse whenever its wrapper's data-out",
-        "gate is open, which the loaded read_valid bit decides. The logic behind these flops",
-        "passes the unknown on to flops of a later capture pulse, either through their D or",
-        "through the enable of their clock gate. The tester masks every bit below in every",
-        "pattern. The list holds for a capture that starts at scan_phase 0.",
+        "In shift and capture test_mode is high, and each memory wrapper holds A_MEN and",
+        "A_BIST_MEN low and A_BIST_EN at 0, so no scan load reads or writes an array. The",
+        "data-out registers load the bypass word in place of A_DOUT on every capture pulse.",
+        "So no captured bit depends on array contents or macro outputs, and the tester masks",
+        "none.",
+        "",
+        "This layout was checked for it by structure. Every A_DOUT bit was taken as unknown,",
+        "with test_mode at 1, scan_en at 0, both resets released and the tie cells at their",
+        "values, and every other net free to take either value. The unknown was followed",
+        "through the logic to the D, reset and clock-gate enable pins of the flops of all four",
+        "capture pulses, for a capture that starts at scan_phase 0. The scan simulation of the",
+        "final netlist checks the same with every array word and macro output unknown and",
+        "random chain data.",
+        "",
+    ]
+    if not unknown:
+        return lines + ["No flop can capture an unknown value."], 0
+
+    registers = defaultdict(list)
+    for flop, reason in unknown.items():
+        register = re.sub(r"(\\?\[\d+\\?\])?(\$_[A-Z0-9_]+_)?$", "", flop)
+        registers[(register, reason)].append(flop)
+    lines += [
+        f"{len(unknown)} flops can capture an unknown value, which the design must not allow:",
         "",
         f"{'Register':<40} {'Bits':<5} {'Group':<6} Source",
     ]
     for (register, reason), flops in sorted(registers.items(), key=lambda item: (place[item[1][0]][2], item[0][0])):
         lines.append(f"{register:<40} {len(flops):<5} {place[flops[0]][2]:<6} {reason}")
-    lines += ["", f"{len(masked)} bits to mask, by chain and position:", "", "Chain  Position  Flop"]
-    for flop in sorted(masked, key=lambda name: place[name][:2]):
+    lines += ["", "Chain  Position  Flop"]
+    for flop in sorted(unknown, key=lambda name: place[name][:2]):
         chain, position, group = place[flop]
         lines.append(f"{chain:<6} {position:<9} {flop}")
-    return lines
+    return lines, len(unknown)
+
+
+# Cells between the bypass tap and the macro pins
+
+def tap_to_pin(logic):
+    """Cells between the memory bypass's taps and each macro's functional input pins."""
+    layout = logic.layout
+    ties = logic.constants({})
+    fixed = logic.mode_fixed()
+    excluded = set(ties) | set(fixed)
+    rows = []
+    listed = []
+    constant_pins = 0
+    all_cells = set()
+    for macro in logic.macros:
+        taps, _ = logic.bypass_taps(macro, fixed, ties)
+        for pin_name in macro_logic.FUNCTIONAL_PINS:
+            pins = logic.macro_pins(macro, pin_name)
+            if not pins:
+                raise Broken(f"{macro}: {pin_name} is not connected")
+            cells = set()
+            constant = 0
+            for pin, net in pins:
+                if net in ties:
+                    constant += 1
+                    continue
+                reached, passed = logic.tap_to_pin(net, taps, excluded)
+                if not reached:
+                    raise Broken(f"{macro}/{pin}: no bypass tap reached from the pin")
+                cells |= passed
+            delays = sum(1 for cell in cells if layout.masters[cell].startswith("sg13g2_dlygate"))
+            rows.append((macro, pin_name, len(pins), constant, len(cells), delays))
+            listed += [(macro, pin_name, cell, layout.masters[cell]) for cell in sorted(cells)]
+            constant_pins += constant
+            all_cells |= cells
+    total_delays = sum(1 for cell in all_cells if layout.masters[cell].startswith("sg13g2_dlygate"))
+    gating = sorted({cell for macro, pin_name, cell, master in listed if pin_name == "A_MEN"
+                     and not logic.single_input(cell)})
+
+    lines = [
+        "",
+        "Between the bypass tap and the macro pins",
+        "",
+        "The memory bypass observes the logic that drives a macro's functional inputs only up",
+        "to where it taps it. The cells between that tap and the pins A_MEN, A_WEN, A_REN,",
+        "A_ADDR, A_DIN and A_BM are seen by neither scan nor BIST, so the short functional",
+        "patterns after BIST (a single ranging and a single BR opportunity) must cover them.",
+        "They were found by structure. From each pin the fan-in was walked back to the first",
+        "nets that also feed the wrapper's bypass logic (the fan-in of its data-out flops' D",
+        "pins without the path from A_DOUT, the test_mode tree and the tie cells), and every",
+        "cell on a path from such a net to the pin is counted. Pins driven by a tie cell are",
+        "constant and have no tap. Delay cells are the hold fixes among them.",
+        "",
+        f"{'Macro':<23} {'Class':<7} {'Pins':<6} {'Constant':<9} {'Cells':<6} Delay cells",
+    ]
+    for macro, pin_name, count, constant, cells, delays in rows:
+        lines.append(f"{macro:<23} {pin_name:<7} {count:<6} {constant:<9} {cells:<6} {delays}")
+    lines += [
+        "",
+        f"{len(all_cells)} cells in all lie between a tap and a pin, {total_delays} of them delay cells, "
+        f"and {constant_pins} pins are constant.",
+        f"The test_mode gating of A_MEN is {', '.join(gating) if gating else 'not found'} "
+        f"({', '.join(sorted({layout.masters[cell] for cell in gating}))}).",
+        "",
+        f"{'Macro':<23} {'Class':<7} {'Cell':<28} Master",
+    ]
+    lines += [f"{macro:<23} {pin_name:<7} {cell:<28} {master}" for macro, pin_name, cell, master in listed]
+    summary = f"{len(all_cells)} cells between bypass taps and macro pins ({total_delays} delay cells), " \
+              f"{constant_pins} constant pins"
+    return lines, summary
 
 
 if __name__ == "__main__":
