@@ -10,6 +10,7 @@ from pathlib import Path
 import netlist_sim
 
 CHAINS = 16
+MACROS = 10
 MAX_SYNCHRONIZERS = 16
 SYNCHRONIZER = re.compile(r"reset[^./]*[./](stage|synced)(\$|$)")
 
@@ -42,25 +43,6 @@ def read_chains(report):
     return lengths, members, synchronizers
 
 
-def read_mask(note, drop=None):
-    """Chain and position of every bit in the chain note's list of masked bits."""
-    text = netlist_sim.require_file(note, "chain note").read_text()
-    found = re.search(r"^(\d+) bits to mask, by chain and position:\n\nChain  Position  Flop\n(.*?)(\n\n|\Z)",
-                      text, re.M | re.S)
-    if not found:
-        raise netlist_sim.CheckError(f"{note}: no list of masked bits")
-    masked = set()
-    for line in found.group(2).splitlines():
-        words = line.split()
-        if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
-            raise netlist_sim.CheckError(f"{note}: cannot read '{line}'")
-        masked.add((int(words[0]), int(words[1]), words[2]))
-    if len(masked) != int(found.group(1)):
-        raise netlist_sim.CheckError(f"{note}: {len(masked)} masked bits listed, the count says {found.group(1)}")
-    prefixes = tuple(drop.split(",")) if drop else ()
-    return {(chain, position) for chain, position, name in masked if not (prefixes and name.startswith(prefixes))}
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
@@ -68,8 +50,6 @@ def main():
     source.add_argument("--def", dest="def_file", help="stitched DEF, written out as Verilog first")
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--work", default="build/verif/scan")
-    parser.add_argument("--mask", help="chain note whose list of masked bits must hold every unknown capture")
-    parser.add_argument("--mask-drop", help="leave out the masked bits of registers whose names start so (a comma-separated list), to see the check fail")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
     parser.add_argument("--shift-cycles", type=int, default=0,
                         help="shift N cycles of random data per chain instead of the load, capture and unload")
@@ -110,15 +90,26 @@ def main():
     if args.vcd:
         plusargs += ["-vcd", str(raw)]
 
-    sources = netlist_sim.kit_models() + [str(netlist)] + netlist_sim.bench("rbd_scan_enable_check", "rbd_scan_tb")
+    sources = netlist_sim.kit_models() + [str(netlist)] + netlist_sim.bench("rbd_scan_enable_check", "rbd_macro_pin_check",
+                                                                                  "rbd_scan_tb")
     code, text, seconds = netlist_sim.simulate("rbd_scan_tb", sources, plusargs, work / "scan.log", gates=True,
                                                timeout_s=3600 if args.vcd else 600)
     problems = netlist_sim.verdict("SCAN", code, text)
 
+    # the bench's macro pin check, which must have seen all ten macros
+    macros = re.search(r"^SCAN MACROS checked (\d+) edges (\d+) violations (\d+) ", text, re.M)
+    if macros is None:
+        problems.append("no macro pin check line in the log")
+    elif int(macros.group(1)) != MACROS or int(macros.group(2)) == 0 or int(macros.group(3)) != 0:
+        problems.append(f"macro pin check: {macros.group(1)} macros, {macros.group(2)} clock edges, "
+                        f"{macros.group(3)} violations")
+
     if args.shift_cycles:
         for line in text.splitlines():
-            if line.startswith(("SCAN WINDOW", "FIGURE shift", "SCAN PROTOCOL")):
+            if line.startswith(("SCAN WINDOW", "FIGURE shift", "SCAN PROTOCOL", "SCAN MACROS")):
                 print(line)
+        if not re.search(r"^SCAN WINDOW macro accesses \d+$", text, re.M):
+            problems.append("no count of macro accesses in the window")
         if args.vcd:
             # the raw dump is large, so it goes once the window is cut
             cut = subprocess.run([sys.executable, str(Path(__file__).with_name("vcd_window.py")), "--vcd", str(raw),
@@ -140,7 +131,7 @@ def main():
         if measured.get(chain) != lengths[chain]:
             problems.append(f"chain {chain}: {measured.get(chain)} flops shifted, {lengths[chain]} in the report")
     for line in text.splitlines():
-        if line.startswith(("SCAN CHAINS", "SCAN CAPTURE", "SCAN PROTOCOL")):
+        if line.startswith(("SCAN CHAINS", "SCAN CAPTURE", "SCAN PROTOCOL", "SCAN MACROS")):
             print(line)
 
     # unknown captures by register, the full list in the work folder
@@ -152,11 +143,16 @@ def main():
             problems.append(f"unknown capture at chain {chain} position {position}, outside the report")
             continue
         unknown.append((chain, position, flops[position - 1]))
-    if args.mask:
-        masked = read_mask(args.mask, args.mask_drop)
-        for chain, position, name in unknown:
-            if (chain, position) not in masked:
-                problems.append(f"unknown capture in {name} (chain {chain} position {position}) is not masked")
+    # The macros are held in test mode and read behind the memory bypass, so no captured bit
+    # may be unknown.
+    if unknown:
+        problems.append(f"{len(unknown)} unknown captured bits, such as {unknown[0][2]} "
+                        f"(chain {unknown[0][0]} position {unknown[0][1]})")
+    captures = re.findall(r"^SCAN CAPTURE group \d+ changed \d+ unknown (\d+)$", text, re.M)
+    if len(captures) != 4:
+        problems.append(f"{len(captures)} capture lines in the log, not 4")
+    elif sum(int(count) for count in captures) != len(unknown):
+        problems.append("the capture lines and the list of unknown bits disagree")
     registers = {}
     for chain, position, name in unknown:
         register = re.sub(r"\[\d+\](\$_[A-Z_]+_)?$", "", name)
@@ -167,6 +163,7 @@ def main():
     for register, groups in sorted(registers.items()):
         by_group = ", ".join(f"group {group} {groups.count(group)}" for group in sorted(set(groups)))
         print(f"SCAN UNKNOWN {register}: {len(groups)} bits ({by_group})")
+    print(f"SCAN UNKNOWN {len(unknown)} captured bits in all")
     print(f"netlist {netlist}, {seconds:.0f} s, log {work / 'scan.log'}")
     netlist_sim.finish("scan-sim", problems)
 

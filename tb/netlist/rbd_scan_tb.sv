@@ -63,6 +63,33 @@ module rbd_scan_tb;
     .scan_en (scan_en)
   );
 
+  // Pin check on every macro, bound by type, since RTL assertions vanish in synthesis
+  localparam int MACROS = 10;
+
+  bind RM_IHPSG13_1P_256x48_c2_bm_bist rbd_macro_pin_check #(
+    .WIDTH (48)
+  ) u_pin_check (
+    .clk       (A_CLK),
+    .test_mode (rbd_scan_tb.test_mode),
+    .scan_en   (rbd_scan_tb.scan_en),
+    .men       (A_MEN),
+    .bist_men  (A_BIST_MEN),
+    .bist_en   (A_BIST_EN),
+    .dout      (A_DOUT)
+  );
+
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist rbd_macro_pin_check #(
+    .WIDTH (32)
+  ) u_pin_check (
+    .clk       (A_CLK),
+    .test_mode (rbd_scan_tb.test_mode),
+    .scan_en   (rbd_scan_tb.scan_en),
+    .men       (A_MEN),
+    .bist_men  (A_BIST_MEN),
+    .bist_en   (A_BIST_EN),
+    .dout      (A_DOUT)
+  );
+
   // Run settings
   int max_length = 0;
   int fill_edges;
@@ -97,6 +124,24 @@ module rbd_scan_tb;
   task automatic fail(input string text);
     failures++;
     $display("SCAN ERROR %0t: %s", $realtime, text);
+  endtask
+
+  task automatic check_macro_pins();
+    $display("SCAN MACROS checked %0d edges %0d violations %0d accesses %0d known outputs %0d known words %0d",
+             rbd_macro_pin_totals::macros, rbd_macro_pin_totals::edges, rbd_macro_pin_totals::violations,
+             rbd_macro_pin_totals::accesses, rbd_macro_pin_totals::known_outputs, rbd_macro_pin_totals::known_words);
+    if (rbd_macro_pin_totals::macros != MACROS) begin
+      fail($sformatf("%0d macros checked, not %0d", rbd_macro_pin_totals::macros, MACROS));
+    end
+    if (rbd_macro_pin_totals::edges == 0) begin
+      fail("no macro clock edge in test mode");
+    end
+    if (rbd_macro_pin_totals::violations > 0) begin
+      fail($sformatf("%0d macro pin violations in test mode", rbd_macro_pin_totals::violations));
+    end
+    if (rbd_macro_pin_totals::known_outputs > 0 || rbd_macro_pin_totals::known_words > 0) begin
+      fail("macro outputs or array words known at capture");
+    end
   endtask
 
   function automatic bit stimulus(input int chain, input int edge_index);
@@ -172,6 +217,7 @@ module rbd_scan_tb;
   // Random shift for the shift workload's activity. A fill of one chain length puts random
   // data into every flop, then the window's shifts are timed by two FIGURE lines.
   task automatic shift_window(input int fill, input int count);
+    int accesses;
     for (int g = 0; g < GROUPS; g++) begin
       edges[g] = 0;
     end
@@ -180,8 +226,10 @@ module rbd_scan_tb;
     end
     repeat (fill * GROUPS) tick(1'b1);
     $display("FIGURE shift_start_ns %0.1f", $realtime);
+    accesses = rbd_macro_pin_totals::accesses;
     repeat (count * GROUPS) tick(1'b1);
     $display("FIGURE shift_end_ns %0.1f", $realtime);
+    $display("SCAN WINDOW macro accesses %0d", rbd_macro_pin_totals::accesses - accesses);
   endtask
 
   // The random data must come out of each chain after its length from the chain report
@@ -445,6 +493,7 @@ module rbd_scan_tb;
       set_scan_enable(1'b1);
       shift_window(max_length, shift_cycles);
       check_window();
+      check_macro_pins();
       $display("SCAN PROTOCOL scan_en changes %0d violations %0d", u_enable_check.changes, u_enable_check.violations);
       if (u_enable_check.violations > 0) begin
         fail("scan_en protocol broken");
@@ -480,6 +529,7 @@ module rbd_scan_tb;
     check_synchronizers();
     check_unload();
     check_synchronizer_capture();
+    check_macro_pins();
     if (u_enable_check.changes < 3) begin
       fail($sformatf("scan_en changed only %0d times", u_enable_check.changes));
     end
