@@ -4,6 +4,11 @@
 import argparse
 import pathlib
 import re
+import sys
+from collections import Counter, defaultdict
+
+import macro_logic
+import scan_chains
 
 
 def rename_hold_buffers(text):
@@ -100,6 +105,103 @@ def move_signal_wire(text, track=420):
     return text[:start] + moved + text[nets + segment.end():]
 
 
+# Netlist faults of the memory wrappers, found by structure: the named pins move to the net
+# of a tie cell that the case adds.
+
+def net_statements(text):
+    """Span of every net's statement in NETS, by the net's name without escapes."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    spans = {}
+    for match in re.finditer(r"^ *- (\S+)", text[start:end], re.M):
+        close = text.index(";", start + match.end())
+        spans[scan_chains.unescape(match.group(1))] = (start + match.start(), close)
+    return spans
+
+
+def move_pins(text, layout, moves, prefix):
+    """Move each (instance, pin) to a new net: to the output of a tie cell added for a
+    value 0 or 1, or to the net of another (instance, pin)."""
+    spans = net_statements(text)
+    cuts = []
+    joined = defaultdict(list)
+    for instance, pin, target in moves:
+        net = layout.pin_net.get((instance, pin))
+        if net not in spans:
+            raise SystemExit(f"bad layouts: no net on {instance} {pin}")
+        first, last = spans[net]
+        for connection in re.finditer(r"\( (\S+) (\S+) \)", text[first:last]):
+            if (scan_chains.unescape(connection.group(1)), scan_chains.unescape(connection.group(2))) == (instance, pin):
+                cuts.append((first + connection.start() - 1, first + connection.end()))
+                joined[target].append(connection.group(0))
+                break
+        else:
+            raise SystemExit(f"bad layouts: {instance} {pin} not found on net {net}")
+    for first, last in sorted(cuts, reverse=True):
+        text = text[:first] + text[last:]
+
+    cells = []
+    nets = []
+    for target, connections in joined.items():
+        if target in (0, 1):
+            cell, master, output = (f"{prefix}_tie_high", "sg13g2_tiehi", "L_HI") if target else \
+                (f"{prefix}_tie_low", "sg13g2_tielo", "L_LO")
+            cells.append(f"    - {cell} {master} ;\n")
+            nets.append(f"    - {cell}_net ( {cell} {output} ) {' '.join(connections)} + USE SIGNAL ;\n")
+        else:
+            other = layout.pin_net.get(target)
+            if other not in spans:
+                raise SystemExit(f"bad layouts: no net on {target[0]} {target[1]}")
+            spans = net_statements(text)
+            first, _ = spans[other]
+            header = re.match(r" *- \S+", text[first:])
+            text = text[:first + header.end()] + " " + " ".join(connections) + text[first + header.end():]
+    end = text.index("\nEND COMPONENTS")
+    text = text[:end + 1] + "".join(cells) + text[end + 1:]
+    end = text.index("\nEND NETS")
+    text = text[:end + 1] + "".join(nets) + text[end + 1:]
+    for section, added in (("COMPONENTS", len(cells)), ("NETS", len(nets))):
+        count = int(re.search(r"^" + section + r" (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^" + section + r" \d+ ;", f"{section} {count + added} ;", text, count=1, flags=re.M)
+    return text
+
+
+def hold_bypass(text, logic):
+    # The bypass select held on A_DOUT: in every data bit of every wrapper, the cell that
+    # A_DOUT feeds gets its test_mode input at the functional value.
+    tree = logic.tree("test_mode")
+    selects = logic.bypass_selects(tree, logic.mode_fixed())
+    width = sum(len(logic.macro_pins(macro, "A_DOUT")) for macro in logic.macros)
+    if len(logic.macros) != macro_logic.MACRO_COUNT or len(selects) != width:
+        raise SystemExit(f"bad layouts: {len(selects)} bypass selects in {len(logic.macros)} macros, "
+                         f"expected one for each of {width} bits in {macro_logic.MACRO_COUNT} macros")
+    kinds = Counter((logic.layout.masters[instance], pin, value) for _, _, instance, pin, value in selects)
+    print(f"bad layouts: bypass held on A_DOUT at {len(selects)} cells in {len(logic.macros)} macros: "
+          + ", ".join(f"{count} {master} {pin}={value}" for (master, pin, value), count in sorted(kinds.items())))
+    moves = [(instance, pin, value) for _, _, instance, pin, value in selects]
+    return move_pins(text, logic.layout, moves, "bad_bypass")
+
+
+def remove_gating(text, logic):
+    # The wrapper gating removed: every input that test_mode decides in the fan-in of each
+    # macro's A_MEN, A_BIST_MEN and A_BIST_EN gets its functional value.
+    gates = logic.enable_gates(logic.mode_fixed())
+    moves = sorted({(instance, pin, value) for _, _, instance, pin, value in gates})
+    for macro in logic.macros:
+        for pin_name in macro_logic.GATED_PINS:
+            cells = sorted({instance for owner, name, instance, _, _ in gates if (owner, name) == (macro, pin_name)})
+            print(f"bad layouts: {macro} {pin_name} ungated at {', '.join(cells)}")
+    print(f"bad layouts: {len(moves)} gating inputs tied for {len(logic.macros)} macros")
+    return move_pins(text, logic.layout, moves, "bad_gating")
+
+
+def untap_pin(text, logic):
+    # The first macro's A_WEN moved to the net of its A_BIST_WEN, which the bypass never sees
+    macro = logic.macros[0]
+    print(f"bad layouts: {macro} A_WEN moved to the net of its A_BIST_WEN")
+    return move_pins(text, logic.layout, [(macro, "A_WEN", (macro, "A_BIST_WEN"))], "bad_untap")
+
+
 CASES = {
     "hold_renamed": rename_hold_buffers,
     "clock_unhooked": unhook_macro_clock,
@@ -109,7 +211,11 @@ CASES = {
     "scan_cut": cut_scan_connection,
     "cluster_removed": remove_spare_cluster,
     "wire_moved": move_signal_wire,
+    "bypass_held": hold_bypass,
+    "gating_removed": remove_gating,
+    "pin_untapped": untap_pin,
 }
+STRUCTURAL = {"bypass_held", "gating_removed", "pin_untapped"}
 
 
 def main():
@@ -121,8 +227,21 @@ def main():
     text = pathlib.Path(args.def_file).read_text()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    logic = None
     for name in args.only or CASES:
-        changed = CASES[name](text)
+        if name in STRUCTURAL:
+            if logic is None:
+                try:
+                    layout = scan_chains.Layout(args.def_file, *macro_logic.read_views())
+                    logic = macro_logic.Logic(layout)
+                except (scan_chains.Broken, macro_logic.Broken) as error:
+                    sys.exit(f"bad layouts: {error}")
+            try:
+                changed = CASES[name](text, logic)
+            except (scan_chains.Broken, macro_logic.Broken) as error:
+                sys.exit(f"bad layouts: {name}: {error}")
+        else:
+            changed = CASES[name](text)
         if changed == text:
             raise SystemExit(f"bad layouts: {name} changed nothing")
         (out / f"{name}.def").write_text(changed)
