@@ -80,10 +80,11 @@ ir-maps:
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
 # renamed, one SRAM clock pin off its net, VDD fed from one tap, the phase counter's
 # reset open, one SRAM mirrored, one spare cluster removed), the scan run with the
-# scan_en protocol broken and with every wrapper's data-out bits left off the mask
-# list (which of them capture an unknown depends on the layout), the BIST run with a stuck bit in its clean run, the views
-# check with one LEF pin renamed, the current density check on its own bad cases, and
-# the base check with one cell moved by a site and with no GDS.
+# scan_en protocol broken, with the bypass select held on A_DOUT (unknown captures) and
+# with the wrapper gating of the macro enables removed (macro pin check), the BIST run with
+# a stuck bit in its clean run, the views check with one LEF pin renamed, the current
+# density check on its own bad cases, and the base check with one cell moved by a site and
+# with no GDS.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
@@ -101,7 +102,7 @@ checks-bad:
 	! $(MAKE) --no-print-directory layout-check FINAL_DEF=$(OWN_BAD)/cluster_removed.def > $(OWN_BAD)/cluster_removed.txt
 	grep "farther than 150 um" $(OWN_BAD)/cluster_removed.txt
 	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS=--bad-protocol VERIF_WORK=$(OWN_BAD)/scan
-	! $(MAKE) --no-print-directory scan-sim-final SCAN_ARGS="--mask-drop u_rng_buf,u_br_buf,u_profile" VERIF_WORK=$(OWN_BAD)/scan_mask
+	$(MAKE) --no-print-directory scan-sim-bad SCAN_BAD=$(OWN_BAD)/scan_wrappers
 	! $(MAKE) --no-print-directory bist-sim-final BIST_ARGS="--faulty-memory u_profile2:195:31:0" \
 	  VERIF_WORK=$(OWN_BAD)/bist
 	rm -rf $(OWN_BAD)/views

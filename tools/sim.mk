@@ -42,11 +42,11 @@ scan-sim:
 	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(STITCHED_DEF) --chains $(SCAN_CHAINS) \
 	  --work $(VERIF_WORK)/scan $(SCAN_ARGS)
 
-# Every unknown capture of the final netlist must be among the chain note's masked bits.
-SCAN_MASK ?= build/views/scan_chains.txt
+# The final netlist, with every array word and macro output unknown, must capture no
+# unknown bit, and the macro pin check must pass on all ten macros.
 scan-sim-final:
 	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
-	  --work $(VERIF_WORK)/scan_final --mask $(SCAN_MASK) $(SCAN_ARGS)
+	  --work $(VERIF_WORK)/scan_final $(SCAN_ARGS)
 
 # Activity of a workload window for the IR maps: the RTL workload in Poppy for the
 # window's figures (FIGURE NAME_start_ns and NAME_end_ns), then the routed netlist in the
