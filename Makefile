@@ -252,9 +252,32 @@ scan-chains:
 	  --stitch-report $(STITCH_REPORT) $(if $(wildcard $(SHIFT_GROUPS)),--groups $(SHIFT_GROUPS))
 
 scan-chains-bad:
-	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out build/reports/bad
+	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out build/reports/bad --only scan_cut bypass_held pin_untapped
 	! $(PYTHON) scripts/scan_chains.py --def build/reports/bad/scan_cut.def --out build/reports/bad/scan_chains.txt
-	@echo "scan-chains-bad: the chain trace failed on the cut chain"
+	! $(PYTHON) scripts/scan_chains.py --def build/reports/bad/bypass_held.def \
+	  --out build/reports/bad/scan_chains_bypass_held.txt > build/reports/bad/scan_chains_bypass_held.log 2>&1
+	grep "FAIL [0-9]* flops can capture an unknown value" build/reports/bad/scan_chains_bypass_held.log
+	! $(PYTHON) scripts/scan_chains.py --def build/reports/bad/pin_untapped.def \
+	  --out build/reports/bad/scan_chains_pin_untapped.txt > build/reports/bad/scan_chains_pin_untapped.log 2>&1
+	grep "FAIL .*/A_WEN: no bypass tap reached" build/reports/bad/scan_chains_pin_untapped.log
+	@echo "scan-chains-bad: the chain note failed on the cut chain, the held bypass and the untapped pin"
+
+# The scan run must fail on a copy of the final layout with the bypass select held on
+# A_DOUT, for its unknown captures with the pin check clean, and on a copy with the test-mode
+# gating of the macro enables removed, for the pin check with no unknown capture.
+SCAN_BAD ?= build/reports/bad/scan_wrappers
+.PHONY: scan-sim-bad
+scan-sim-bad:
+	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out $(SCAN_BAD) --only bypass_held gating_removed
+	! $(MAKE) --no-print-directory scan-sim-final FINAL_DEF=$(SCAN_BAD)/bypass_held.def \
+	  VERIF_WORK=$(SCAN_BAD)/bypass_held > $(SCAN_BAD)/bypass_held.txt
+	grep -E "^SCAN MACROS checked 10 .* violations 0 " $(SCAN_BAD)/bypass_held.txt
+	grep -E "^  [0-9]+ unknown captured bits" $(SCAN_BAD)/bypass_held.txt
+	! $(MAKE) --no-print-directory scan-sim-final FINAL_DEF=$(SCAN_BAD)/gating_removed.def \
+	  VERIF_WORK=$(SCAN_BAD)/gating_removed > $(SCAN_BAD)/gating_removed.txt
+	grep -E "^SCAN UNKNOWN 0 captured" $(SCAN_BAD)/gating_removed.txt
+	grep -E "^  macro pin check: 10 macros, [0-9]+ clock edges, [1-9][0-9]* violations" $(SCAN_BAD)/gating_removed.txt
+	@echo "scan-sim-bad: unknown captures with the bypass held, pin check violations with the gating removed"
 
 # Supply grid current density of the sign-off's IR run against the technology LEF's DC
 # limits, at 1.25 times the heavier workload that ir-maps names
