@@ -126,10 +126,10 @@ proc correlation_activity {} {
   simulated_activity correlation CORRELATION_VCD rbd_tb/dut
 }
 
-# Assigned shift rates, kept as a bound. Every scan flop output, scan_in and macro output
-# gets 0.5 transitions per 40 ns group period. In shift the macros take random enables
-# from chain flops and read and write at random during the load, so their outputs get the
-# same rate. The shift-phase counter gets one transition per clk cycle.
+# Assigned shift rates, kept as a bound. Every scan flop output and scan_in gets 0.5
+# transitions per 40 ns group period, and the shift-phase counter one per clk cycle. The
+# wrappers hold the macros in test mode, and the shift run counts no macro access in its
+# window, so the macro outputs stay still.
 proc shift_bound_activity {} {
   # A generated clock has no period until the timer derives it.
   sta::update_generated_clks
@@ -143,7 +143,7 @@ proc shift_bound_activity {} {
   set_power_activity -input_ports [get_ports scan_in[*]] -density $density
   set_power_activity -pins [flop_outputs * sg13g2_sdf*] -density $density
   set_power_activity -pins [flop_outputs * sg13g2_df*] -activity 1.0 -clock clk
-  set_power_activity -pins [macro_outputs *] -density $density
+  set_power_activity -pins [macro_outputs *] -density 0.0
 }
 
 # Worst drop, its place and the worst drop per tile of the core, from the solver's voltage
