@@ -51,8 +51,12 @@ class Logic:
         self.loads = defaultdict(list)
         self.inputs = defaultdict(dict)
         self.outputs = defaultdict(dict)
+        # cells without an output (antenna diodes) carry no logic
+        driving = {instance for (instance, pin) in layout.pin_net if layout.direction(instance, pin) == "OUTPUT"}
         for (instance, pin), net in layout.pin_net.items():
             direction = layout.direction(instance, pin)
+            if instance not in driving:
+                continue
             if direction == "INPUT":
                 self.loads[net].append((instance, pin))
                 self.inputs[instance][pin] = net

@@ -331,23 +331,25 @@ def buffered_nets(layout, port):
 
 
 def phase_flops(layout):
-    """The flop behind each scan_phase bit, through buffers."""
+    """The flop behind each scan_phase bit, through buffers and pairs of inverters."""
     flops = []
     for bit in range(2):
         net = layout.port_net.get(f"scan_phase[{bit}]")
+        inversions = 0
         while True:
             driver = layout.drivers.get(net)
             if driver is None or driver[0] == "PIN":
                 raise Broken(f"scan_phase[{bit}] is driven by no flop")
             instance, pin = driver
             master = layout.masters[instance]
-            if re.match(r"^sg13g2_buf", master):
+            if re.match(r"^sg13g2_(buf|inv)", master):
+                inversions += master.startswith("sg13g2_inv")
                 net = layout.pin_net.get((instance, "A"))
                 continue
-            if re.match(r"^sg13g2_.*df", master) and pin == "Q":
+            if re.match(r"^sg13g2_.*df", master) and pin == "Q" and inversions % 2 == 0:
                 flops.append(instance)
                 break
-            raise Broken(f"scan_phase[{bit}] is driven by {instance} ({master})")
+            raise Broken(f"scan_phase[{bit}] is driven by {instance} ({master}) through {inversions} inverters")
     return flops
 
 
