@@ -836,6 +836,14 @@ def tap_to_pin(logic):
     ]
     for macro, pin_name, count, constant, cells, delays in rows:
         lines.append(f"{macro:<23} {pin_name:<7} {count:<6} {constant:<9} {cells:<6} {delays}")
+    lines += ["", "A cell that serves several macros (a shared gate or delay cell) is counted once in the totals.",
+              "", f"{'Class':<7} {'Pins':<6} {'Constant':<9} {'Cells':<6} Delay cells"]
+    for pin_name in macro_logic.FUNCTIONAL_PINS:
+        cells = {cell for _, name, cell, _ in listed if name == pin_name}
+        pins = sum(row[2] for row in rows if row[1] == pin_name)
+        constant = sum(row[3] for row in rows if row[1] == pin_name)
+        delays = sum(1 for cell in cells if layout.masters[cell].startswith("sg13g2_dlygate"))
+        lines.append(f"{pin_name:<7} {pins:<6} {constant:<9} {len(cells):<6} {delays}")
     lines += [
         "",
         f"{len(all_cells)} cells in all lie between a tap and a pin, {total_delays} of them delay cells, "
