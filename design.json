@@ -100,7 +100,8 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=bist_fault +sram_fault=u_profile2 +sram_fault_address=195 +sram_fault_bit=31 +sram_fault_value=0",
-      "+test=bist_late"
+      "+test=bist_late",
+      "+test=queue_full"
     ]
   },
   "spec": "doc/specification.rst",
