@@ -52,6 +52,7 @@
   "bench": {
     "top": "rbd_tb",
     "files": [
+      "tb/rbd_sram_rules.sv",
       "tb/rbd_tb_protocol.sv",
       "tb/rbd_tb.sv"
     ],

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "tb/rbd_sram_rules.sv"
+
 // Behavioural model of the single-port SRAM macros with their BIST port
 module rbd_sram_model #(
   parameter int WIDTH = 48
@@ -95,19 +97,48 @@ module rbd_sram_model #(
 
   assign A_DOUT = read_data;
 
+  initial begin
+    rbd_sram_rules::models++;
+  end
+
   // The macro allows no access in the cycle before or after A_BIST_EN changes.
   // The check starts at the first edge, after the bench has applied the reset.
   bit   checking = 1'b0;
   logic bist_last;
   logic access_last;
+  logic bist_access_last;
+  bit   waiver_taken = 1'b0;
+
+  // The one edge that the core reset waiver covers: A_BIST_EN falls with both ports
+  // idle, right after a BIST access and no functional one.
+  function automatic bit reset_cut();
+    return rbd_sram_rules::core_reset_in_march && !waiver_taken && A_BIST_EN === 1'b0 && bist_last === 1'b1
+           && A_MEN === 1'b0 && A_BIST_MEN === 1'b0 && bist_access_last === 1'b1 && access_last === 1'b1;
+  endfunction
 
   always @(posedge A_CLK) begin
     if (checking && (A_BIST_EN !== bist_last) && (A_MEN || A_BIST_MEN || access_last)) begin
-      $error("%m: access in the cycle before or after A_BIST_EN changes to %b", A_BIST_EN);
+      if (reset_cut()) begin
+        waiver_taken <= 1'b1;
+        rbd_sram_rules::core_reset_in_march_taken++;
+        $display("%m: A_BIST_EN fell one cycle after a BIST access, waived for the core reset in a March");
+      end else begin
+        $error("%m: access in the cycle before or after A_BIST_EN changes to %b", A_BIST_EN);
+      end
     end
     checking <= 1'b1;
     bist_last <= A_BIST_EN;
     access_last <= A_MEN || A_BIST_MEN;
+    bist_access_last <= A_BIST_MEN;
+  end
+
+  // In test mode neither port is accessed and A_BIST_EN stays at 0, checked whenever a
+  // pin moves as well as on every clock edge, because a group clock pulses only once in
+  // four clk cycles.
+  always @(posedge A_CLK or A_MEN or A_BIST_MEN or A_BIST_EN) begin
+    if (rbd_sram_rules::test_mode && (A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0 || A_BIST_EN !== 1'b0)) begin
+      $error("%m: A_MEN %b, A_BIST_MEN %b, A_BIST_EN %b in test mode", A_MEN, A_BIST_MEN, A_BIST_EN);
+    end
   end
 
   // Each port's enables stay low while the other port owns the macro, and the BIST
@@ -139,7 +170,7 @@ module rbd_sram_model #(
         march_length++;
       end else if (march_length > 0) begin
         marches++;
-        if (march_length != MARCH_ACCESSES || marches > 1) begin
+        if ((march_length != MARCH_ACCESSES && !reset_cut()) || marches > 1) begin
           $error("%m: BIST enable high for %0d cycles in March %0d of this run, expected one of %0d",
                  march_length, marches, MARCH_ACCESSES);
         end

@@ -134,6 +134,7 @@ module rbd_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_phase  (scan_phase),
+    .test_mode   (test_mode),
     .started     (started)
   );
 
@@ -1847,6 +1848,127 @@ module rbd_tb;
     expect_records(1, record_count);
     wait_records();
     check_flags(1'b1);
+
+    run_test_mode();
+    run_reset_in_march();
+    check_flags(1'b0);
+  endtask
+
+  // Both resets asserted, then released, as the tester does around scan test
+  task automatic assert_resets();
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_clk(4);
+  endtask
+
+  task automatic release_resets();
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    wait_clk(24);
+  endtask
+
+  // Test mode, entered and left only under both resets. With the resets released the
+  // group clocks run staggered, and the memory model checks that no macro is accessed and
+  // A_BIST_EN stays 0. The RTL probe bench loads the memory wrappers' inputs in the
+  // capture window and checks the bypass words.
+  localparam int CAPTURE_CYCLES = 260;
+  bit capture_window = 1'b0;
+
+  task automatic run_test_mode();
+    logic [31:0] value;
+    logic [3:0] phases;
+    assert_resets();
+    test_mode = 1'b1;
+    #1.0;
+    rbd_sram_rules::test_mode = 1'b1;
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    wait_clk(8);
+    capture_window = 1'b1;
+    phases = '0;
+    repeat (CAPTURE_CYCLES) begin
+      @(posedge clk);
+      phases[scan_phase] = 1'b1;
+    end
+    capture_window = 1'b0;
+    if (phases !== 4'hF) begin
+      fail($sformatf("scan_phase took only the values %04b in test mode", phases));
+    end
+    assert_resets();
+    rbd_sram_rules::test_mode = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
+    wait_clk(8);
+    release_resets();
+    note("test mode left under both resets");
+
+    // back in functional mode the March passes
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    wait_bist_done(value);
+    if (value[9:0] !== 10'd0 || value[31:20] !== 12'd0) begin
+      fail($sformatf("BIST after test mode: BIST_STATUS 0x%08h", value));
+    end
+  endtask
+
+  task automatic wait_bist_done(output logic [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      wait_clk(100);
+      apb_read(ADDR_BIST_STATUS, value);
+      polls++;
+    end while (value[16] !== 1'b1 && polls < 100);
+    if (value[16] !== 1'b1) begin
+      fail($sformatf("BIST never finished: BIST_STATUS 0x%08h", value));
+    end
+  endtask
+
+  // A core reset in the middle of a March clears the run register one cycle after a BIST
+  // access, against the A_BIST_EN rule; the specification leaves the arrays undefined
+  // then. The model's waiver is armed for that edge alone, and every macro must take it
+  // exactly once. The wrapper's own assertion of the rule is held off by the reset.
+  localparam int MARCH_RESET_CYCLES = 1200;
+
+  task automatic run_reset_in_march();
+    logic [31:0] value;
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    apb_read(ADDR_BIST_STATUS, value);
+    if (value[17] !== 1'b1) begin
+      fail($sformatf("BIST did not start for the core reset in a March: BIST_STATUS 0x%08h", value));
+    end
+    wait_clk(MARCH_RESET_CYCLES);
+    rbd_sram_rules::core_reset_in_march_taken = 0;
+    rbd_sram_rules::core_reset_in_march = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    wait_clk(4);
+    rbd_sram_rules::core_reset_in_march = 1'b0;
+    if (rbd_sram_rules::models == 0) begin
+      note("the macro models check no A_BIST_EN rule, so the waiver for the core reset in a March is not judged");
+    end else if (rbd_sram_rules::core_reset_in_march_taken != rbd_sram_rules::models) begin
+      fail($sformatf("the core reset in a March was waived at %0d of %0d macros",
+                     rbd_sram_rules::core_reset_in_march_taken, rbd_sram_rules::models));
+    end else begin
+      note($sformatf("core reset %0d cycles into a March: A_BIST_EN rule waived once at each of %0d macros",
+                     MARCH_RESET_CYCLES, rbd_sram_rules::models));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clk(24);
+    apb_expect(ADDR_BIST_STATUS, 32'd0);
+
+    // started again, the March passes
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    wait_bist_done(value);
+    if (value[9:0] !== 10'd0 || value[31:20] !== 12'd0) begin
+      fail($sformatf("BIST after the core reset in a March: BIST_STATUS 0x%08h", value));
+    end
   endtask
 
   // 8. Result back-pressure and a full input
@@ -2151,114 +2273,35 @@ module rbd_tb;
   endtask
 
   // 12. FLAGS bit 4: short and long stalls of the result port, its clears, and a
-  // clear in the cycle of an event
-  real clk_rise_ns = 0.0;
+  // clear while a producer waits on the full queue
 
-  always @(posedge clk) begin
-    clk_rise_ns = $realtime;
-  end
-
-  // Time from an apb_clk falling edge to the next clk rising edge for which the next
-  // six apb_clk rising edges lie farthest from any clk rising edge
-  function automatic real quiet_phase();
-    real best_phase;
-    real best_margin;
-    best_phase = 0.0;
-    best_margin = -1.0;
-    for (int step = 1; step < 1000; step++) begin
-      real phase;
-      real margin;
-      phase = clk_period_ns * step / 1000.0;
-      margin = clk_period_ns;
-      for (int n = 1; n <= 6; n++) begin
-        real offset;
-        offset = APB_PERIOD_NS * (n - 0.5) - phase;
-        offset = offset - clk_period_ns * $floor(offset / clk_period_ns);
-        if (offset < margin) begin
-          margin = offset;
-        end
-        if (clk_period_ns - offset < margin) begin
-          margin = clk_period_ns - offset;
-        end
-      end
-      if (margin > best_margin) begin
-        best_margin = margin;
-        best_phase = phase;
-      end
-    end
-    return best_phase;
-  endfunction
-
-  // Waits for an apb_clk falling edge at the given phase to clk, within 0.4 ns, so
-  // that an access started there crosses in the same clk cycle every time.
-  task automatic wait_phase_to_clk(input real phase);
-    real now;
-    real distance;
-    wait_apb(8);
-    forever begin
-      @(negedge apb_clk);
-      now = clk_rise_ns + clk_period_ns - $realtime;
-      distance = now > phase ? now - phase : phase - now;
-      if (distance < 0.4) begin
-        break;
-      end
-    end
-  endtask
-
-  // Five records stop in the port and queue, then a sixth short opportunity is
-  // offered 'delay' clk cycles after an apb_clk edge at the quiet phase, and one
-  // record is let out 'release_delay' cycles after it. With 'access' set, a FLAGS
-  // access starts on that edge: a write of 0x10, or a read. Returns bit 4 as read by
-  // the access, or after the write and the drain, and clears bits 4 and 0.
-  task automatic stall_trial(input int delay, input int release_delay, input bit access, input bit write,
-                             output bit flag);
+  // Five records stop in the port and queue, then a sixth short opportunity waits on
+  // the full queue until one record is let out 'release_delay' cycles after it is
+  // offered. Returns bit 4 after the drain, and clears bits 4 and 0.
+  task automatic stall_trial(input int release_delay, output bit flag);
     logic [31:0] value;
-    logic [31:0] data;
-    bit slverr;
-    bit completed;
-    real phase;
-    phase = quiet_phase();
     ready_mode = 4;
     release_budget = 0;
     send_shorts(QUEUE_ROOM);
     wait_clk(10);
-    wait_phase_to_clk(phase);
-    fork
-      if (access) begin
-        apb_transfer(write, ADDR_FLAGS, write ? 32'h10 : 32'h0, data, slverr, completed, 1'b1);
-        if (!completed || slverr) begin
-          fail($sformatf("FLAGS %s in a stall trial: completed %0d, PSLVERR %0d", write ? "write" : "read", completed, slverr));
-        end
-      end
-      begin
-        wait_clk(delay);
-        queue_short();
-        wait_clk(release_delay);
-        release_budget = 1;
-        wait_clk(20);
-      end
-    join
+    queue_short();
+    wait_clk(release_delay);
+    release_budget = 1;
+    wait_clk(20);
     ready_mode = 0;
     wait_records();
     apb_read(ADDR_FLAGS, value);
-    flag = access && !write ? data[4] : value[4];
-    if (access && !write && value[4] !== 1'b1) begin
-      fail($sformatf("FLAGS 0x%08h after the stall of a read trial, expected bit 4 set", value));
-    end
+    flag = value[4];
     apb_write(ADDR_FLAGS, 32'h11);
     mirror_errors = 0;
   endtask
 
   localparam int RELEASE_DELAYS = 8;
-  localparam int CLEAR_OFFSETS = 12;
 
   task automatic run_queue_full();
     logic [31:0] value;
     bit flag;
     int one_cycle;
-    bit read_saw [CLEAR_OFFSETS];
-    bit write_left [CLEAR_OFFSETS];
-    int meeting;
     watchdog_cycles = 120000;
     set_enable(1'b1);
 
@@ -2294,10 +2337,10 @@ module rbd_tb;
     apb_expect(ADDR_FLAGS, 32'h00);
 
     // The sixth record waits on the full queue for as many cycles as its release is
-    // late; the first delay that sets bit 4 gives a stall of exactly one cycle.
+    // late. Bit 4 must follow from some delay on, and a wait of one cycle sets it.
     one_cycle = -1;
     for (int d = 0; d < RELEASE_DELAYS; d++) begin
-      stall_trial(0, d, 1'b0, 1'b0, flag);
+      stall_trial(d, flag);
       note($sformatf("release %0d cycles after the sixth record: bit 4 %0d", d, flag));
       if (flag && one_cycle < 0) begin
         one_cycle = d;
@@ -2307,34 +2350,25 @@ module rbd_tb;
     end
     if (one_cycle <= 0) begin
       fail($sformatf("no release delay in 0 to %0d gave a one-cycle stall", RELEASE_DELAYS - 1));
-      return;
     end
 
-    // A one-cycle event is moved across the cycle in which a FLAGS access is taken. A
-    // read and a write started on the same edge are taken in the same clk cycle, as
-    // both cross on one handshake, and a read returns the value before that cycle's
-    // update. So wherever the event falls, exactly one of them must see bit 4: the read
-    // when the event came before that cycle, the write when it came in or after it.
-    meeting = -1;
-    for (int k = 0; k < CLEAR_OFFSETS; k++) begin
-      stall_trial(k, one_cycle, 1'b1, 1'b0, read_saw[k]);
-      stall_trial(k, one_cycle, 1'b1, 1'b1, write_left[k]);
-      if (read_saw[k] == write_left[k]) begin
-        fail($sformatf("event %0d cycles after the access edge: the read saw bit 4 %0d and the clear left it %0d",
-                       k, read_saw[k], write_left[k]));
-      end
-      if (k > 0 && read_saw[k] && !read_saw[k - 1]) begin
-        fail($sformatf("the read saw the event at offset %0d but not at %0d", k, k - 1));
-      end
-      if (k > 0 && !read_saw[k] && read_saw[k - 1]) begin
-        meeting = k;
-      end
-    end
-    if (meeting < 0) begin
-      fail($sformatf("offsets 0 to %0d did not span the cycle in which the access is taken", CLEAR_OFFSETS - 1));
-    end else begin
-      note($sformatf("the event meets the clearing write at offset %0d, and bit 4 stays set", meeting));
-    end
+    // A clear while the sixth record waits: the write of 1 falls in a cycle in which the
+    // producer waits, so the event wins and bit 4 reads set afterwards. A port read cannot
+    // tell this from a clear that the next cycle's event undoes; the RTL probe bench
+    // checks the very cycle.
+    ready_mode = 3;
+    send_shorts(QUEUE_ROOM + 1, 1'b1);
+    wait_clk(10);
+    apb_expect(ADDR_FLAGS, 32'h11);
+    apb_write(ADDR_FLAGS, 32'h10);
+    apb_expect(ADDR_FLAGS, 32'h11);
+    apb_write(ADDR_FLAGS, 32'h11);
+    mirror_errors = 0;
+    apb_expect(ADDR_FLAGS, 32'h10);
+    ready_mode = 0;
+    wait_records();
+    apb_write(ADDR_FLAGS, 32'h11);
+    mirror_errors = 0;
     check_flags(1'b0);
   endtask
 

@@ -25,6 +25,7 @@ module rbd_tb_protocol (
   input logic        apb_pready,
   input logic        apb_pslverr,
   input logic [1:0]  scan_phase,
+  input logic        test_mode,
   input logic        started
 );
 
@@ -113,15 +114,16 @@ module rbd_tb_protocol (
     end
   end
 
+  // In test mode the APB slave runs on group 3's clock instead of apb_clk.
   always @(apb_pready or apb_pslverr or apb_prdata) begin
-    if (started && apb_rst_n === 1'b1 && $realtime != apb_edge_ns) begin
+    if (started && apb_rst_n === 1'b1 && test_mode !== 1'b1 && $realtime != apb_edge_ns) begin
       complain("apb_pready, apb_pslverr or apb_prdata changed away from an apb_clk rising edge");
     end
   end
 
   // the shift-phase counter rests outside test mode
   always @(posedge clk) begin
-    if (started && rst_n) begin
+    if (started && rst_n && test_mode !== 1'b1) begin
       assert (scan_phase === 2'd0) else complain("scan_phase not 0 outside test mode");
     end
   end
