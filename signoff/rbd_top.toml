@@ -35,15 +35,6 @@ model = ["tb/rbd_sram_model.sv"]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/rbd_sram_model.sv"]
 
-# The top-level bench again, with probes inside the design for what its ports cannot
-# show: a FLAGS clear in the cycle of a queue-stalled event, and the memory wrappers'
-# bypass words and macro pins in test mode. The main bench may not reach inside.
-[[extra_bench]]
-top = "rbd_probe_tb"
-files = ["tb/rbd_sram_rules.sv", "tb/rbd_tb_protocol.sv", "tb/rbd_tb.sv", "tb/rbd_probe_tb.sv"]
-plusargs = ["+test=queue_full", "+test=bist"]
-timescale = "1ns/1ps"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -151,7 +151,10 @@ module rbd_sram_model #(
 
   always @(posedge A_CLK) begin
     if (checking) begin
-      if (A_BIST_EN === 1'b0 && (A_BIST_MEN !== 1'b0 || A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0)) begin
+      // In test mode the wrapper gates only the enables, so a BIST run there may move
+      // A_BIST_WEN and A_BIST_REN, which select nothing without A_BIST_MEN.
+      if (A_BIST_EN === 1'b0
+          && (A_BIST_MEN !== 1'b0 || (!rbd_sram_rules::test_mode && (A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0)))) begin
         $error("%m: BIST port enabled with A_BIST_EN low: A_BIST_MEN %b A_BIST_WEN %b A_BIST_REN %b",
                A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
       end

@@ -1871,15 +1871,55 @@ module rbd_tb;
   endtask
 
   // Test mode, entered and left only under both resets. With the resets released the
-  // group clocks run staggered, and the memory model checks that no macro is accessed and
-  // A_BIST_EN stays 0. The RTL probe bench loads the memory wrappers' inputs in the
-  // capture window and checks the bypass words.
+  // group clocks run staggered, and the register file, its APB slave and the BIST engine
+  // all run on group 3's clock, which pulses on the clk edges that follow a scan_phase of
+  // 3. A BIST run and tone writes there drive the macros' enables from inside, and the
+  // memory model checks that no macro is accessed and A_BIST_EN stays 0. The RTL probe
+  // bench loads the memory wrappers' inputs in the capture window and checks the bypass
+  // words, which no port shows.
   localparam int CAPTURE_CYCLES = 260;
+  localparam int TEST_MODE_BEATS = 40;
   bit capture_window = 1'b0;
 
-  task automatic run_test_mode();
-    logic [31:0] value;
-    logic [3:0] phases;
+  task automatic group3_edge();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (scan_phase !== 2'd3 && waited < 8);
+    if (scan_phase !== 2'd3) begin
+      fail("scan_phase never reached 3 in test mode");
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic apb_write_test_mode(input logic [11:0] addr, input logic [31:0] data);
+    int waited;
+    group3_edge();
+    @(negedge clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    group3_edge();
+    @(negedge clk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      group3_edge();
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("APB write 0x%03h = 0x%08h in test mode: PREADY %b, PSLVERR %b", addr, data, apb_pready, apb_pslverr));
+    end
+    @(negedge clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic enter_test_mode();
     assert_resets();
     test_mode = 1'b1;
     #1.0;
@@ -1888,7 +1928,34 @@ module rbd_tb;
     @(negedge clk);
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    wait_clk(8);
+    wait_clk(100);
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] value;
+    logic [3:0] phases;
+    wait (!apb_lock);
+    apb_lock = 1'b1;
+    ready_mode = 3;
+    enter_test_mode();
+
+    // a BIST run: the collars drive A_BIST_MEN at every macro
+    apb_write_test_mode(ADDR_BIST_CTRL, 32'd1);
+    wait_clk(400);
+
+    // tone writes to ranging set A and a BR half
+    assert_resets();
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    wait_clk(100);
+    apb_write_test_mode(ADDR_CTRL, 32'd1);
+    for (int i = 0; i < 2 * TEST_MODE_BEATS; i++) begin
+      tone_queue.push_back({1'b0, i % TEST_MODE_BEATS == 0, 1'b0, i >= TEST_MODE_BEATS, 8'hD0, 96'(i * 32'h0101_0101)});
+    end
+    wait_beats();
+    wait_clk(40);
+
     capture_window = 1'b1;
     phases = '0;
     repeat (CAPTURE_CYCLES) begin
@@ -1899,13 +1966,16 @@ module rbd_tb;
     if (phases !== 4'hF) begin
       fail($sformatf("scan_phase took only the values %04b in test mode", phases));
     end
+
     assert_resets();
     rbd_sram_rules::test_mode = 1'b0;
     #1.0;
     test_mode = 1'b0;
     wait_clk(8);
+    apb_lock = 1'b0;
+    ready_mode = 0;
     release_resets();
-    note("test mode left under both resets");
+    note($sformatf("test mode left under both resets, %0d tone beats offered in it", 2 * TEST_MODE_BEATS));
 
     // back in functional mode the March passes
     apb_write(ADDR_BIST_CTRL, 32'd1);

@@ -58,9 +58,10 @@ module rbd_tb_protocol (
 
   assert property (tone_held) else complain("bench dropped or changed a tone beat before tone_ready");
 
-  // APB access phase, as the bench drives it
+  // APB access phase, as the bench drives it; in test mode the slave runs on group 3's
+  // clock and the bench times its accesses by that clock instead
   property apb_held;
-    @(posedge apb_clk) disable iff (!apb_rst_n || !started)
+    @(posedge apb_clk) disable iff (!apb_rst_n || !started || test_mode)
       apb_psel && apb_penable && !apb_pready |=> apb_psel && apb_penable && $stable({apb_pwrite, apb_paddr, apb_pwdata});
   endproperty
 
