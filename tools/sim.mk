@@ -77,3 +77,41 @@ SHIFT_CYCLES ?= 400
 shift-activity:
 	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
 	  --work $(ACTIVITY_WORK)/shift --shift-cycles $(SHIFT_CYCLES) --vcd $(ACTIVITY_WORK)/shift/window.vcd
+
+# RTL probe bench: the top-level bench with probes inside the design, which the sign-off
+# bench may not have (a FLAGS clear in the cycle of a queue-stalled event, the memory
+# bypass words and macro pins in test mode), on the bench's own memory model. Each run
+# must exit cleanly and end in BENCH PASS.
+PROBE_RUNS ?= queue_full bist
+PROBE_WORK ?= build/probe
+PROBE_FILES = tb/rbd_probe_tb.sv
+PROBE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  tb/rbd_sram_model.sv
+.PHONY: bench-probe bench-probe-bad
+bench-probe:
+	mkdir -p $(PROBE_WORK)
+	failed=""; for run in $(PROBE_RUNS); do \
+	  nice $(POPPY) sim --top rbd_probe_tb --timescale 1ns/1ps --threads $(TOOL_THREADS) $(PROBE_MODELS) \
+	    $(RTL_FILES) $(BENCH_FILES) $(PROBE_FILES) +test=$$run > $(PROBE_WORK)/$$run.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(PROBE_WORK)/$$run.log || failed="$$failed $$run"; \
+	  grep -E '^(probe|ERROR)' $(PROBE_WORK)/$$run.log | grep -v ' ns: FLAGS write of 1'; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-probe: failed in$$failed"; exit 1; fi; \
+	echo "bench-probe: passed in $(PROBE_RUNS)"
+
+# Each tests/cases/probe_*.patch, applied to a copy of the checkout, must fail the probe
+# bench at one of its probes.
+PROBE_BAD_WORK = build/bench_probe_bad
+bench-probe-bad:
+	rm -rf $(PROBE_BAD_WORK)
+	mkdir -p $(PROBE_BAD_WORK)
+	for patch in tests/cases/probe_*.patch; do \
+	  name=$$(basename $$patch .patch); copy=$(PROBE_BAD_WORK)/$$name; mkdir -p $$copy; \
+	  git ls-files | tar cf - -T - | tar xf - -C $$copy; \
+	  patch -d $$copy -p1 -s < $$patch || exit 1; \
+	  $(MAKE) --no-print-directory -C $$copy bench-probe > $(PROBE_BAD_WORK)/$$name.log 2>&1 \
+	    && { echo "$$name: the probe bench passed"; exit 1; }; \
+	  grep -q 'ERROR: tb/rbd_probe_tb.sv:[0-9]*: probe' $(PROBE_BAD_WORK)/$$name.log \
+	    || { echo "$$name: the probe bench failed, but not at a probe"; exit 1; }; \
+	  echo "$$name: $$(grep -o 'ERROR: tb/rbd_probe_tb.sv:[0-9]*: probe .*' $(PROBE_BAD_WORK)/$$name.log | head -1)"; \
+	done
