@@ -417,7 +417,7 @@ eco1-picture:
 	convert $(ECO1_PICTURE:.png=_full_zoom.png) -resize 700x -colors 256 PNG8:$(ECO1_PICTURE:.png=_zoom.png)
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+CI_STEPS = lock model-test cases-check bench eco1-bench bench-pins-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
 
 ci:
