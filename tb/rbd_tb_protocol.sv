@@ -100,9 +100,11 @@ module rbd_tb_protocol (
   // (or in a reset); a domain clocked from the wrong source shows here first.
   realtime clk_edge_ns = 0.0;
   realtime apb_edge_ns = 0.0;
+  logic [1:0] edge_phase = 2'd0;
 
   always @(posedge clk) begin
     clk_edge_ns = $realtime;
+    edge_phase = scan_phase;
   end
 
   always @(posedge apb_clk) begin
@@ -119,6 +121,27 @@ module rbd_tb_protocol (
   always @(apb_pready or apb_pslverr or apb_prdata) begin
     if (started && apb_rst_n === 1'b1 && test_mode !== 1'b1 && $realtime != apb_edge_ns) begin
       complain("apb_pready, apb_pslverr or apb_prdata changed away from an apb_clk rising edge");
+    end
+  end
+
+  // In test mode group g's clock pulses on the clk edges that follow a scan_phase of g,
+  // so each output may change only on its own group's edges: tone_ready on group 0's,
+  // the result stream and the APB slave on group 3's.
+  always @(tone_ready) begin
+    if (started && test_mode === 1'b1 && rst_n === 1'b1 && edge_phase !== 2'd0) begin
+      complain($sformatf("tone_ready changed in test mode on a clk edge after scan_phase %0d", edge_phase));
+    end
+  end
+
+  always @(res_valid or res_data) begin
+    if (started && test_mode === 1'b1 && rst_n === 1'b1 && edge_phase !== 2'd3) begin
+      complain($sformatf("res_valid or res_data changed in test mode on a clk edge after scan_phase %0d", edge_phase));
+    end
+  end
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (started && test_mode === 1'b1 && apb_rst_n === 1'b1 && edge_phase !== 2'd3) begin
+      complain($sformatf("the APB slave's outputs changed in test mode on a clk edge after scan_phase %0d", edge_phase));
     end
   end
 
