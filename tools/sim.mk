@@ -100,18 +100,22 @@ bench-probe:
 	echo "bench-probe: passed in $(PROBE_RUNS)"
 
 # Each tests/cases/probe_*.patch, applied to a copy of the checkout, must fail the probe
-# bench at one of its probes.
+# bench at one of its probes, and each protocol_*.patch at a port protocol check.
 PROBE_BAD_WORK = build/bench_probe_bad
 bench-probe-bad:
 	rm -rf $(PROBE_BAD_WORK)
 	mkdir -p $(PROBE_BAD_WORK)
-	for patch in tests/cases/probe_*.patch; do \
+	for patch in tests/cases/probe_*.patch tests/cases/protocol_*.patch; do \
 	  name=$$(basename $$patch .patch); copy=$(PROBE_BAD_WORK)/$$name; mkdir -p $$copy; \
+	  case $$name in \
+	    probe_*) expected='ERROR: tb/rbd_probe_tb.sv:[0-9]*: probe .*';; \
+	    *) expected='ERROR [0-9.]* ns protocol: .*';; \
+	  esac; \
 	  git ls-files | tar cf - -T - | tar xf - -C $$copy; \
 	  patch -d $$copy -p1 -s < $$patch || exit 1; \
 	  $(MAKE) --no-print-directory -C $$copy bench-probe > $(PROBE_BAD_WORK)/$$name.log 2>&1 \
 	    && { echo "$$name: the probe bench passed"; exit 1; }; \
-	  grep -q 'ERROR: tb/rbd_probe_tb.sv:[0-9]*: probe' $(PROBE_BAD_WORK)/$$name.log \
-	    || { echo "$$name: the probe bench failed, but not at a probe"; exit 1; }; \
-	  echo "$$name: $$(grep -o 'ERROR: tb/rbd_probe_tb.sv:[0-9]*: probe .*' $(PROBE_BAD_WORK)/$$name.log | head -1)"; \
+	  grep -q "$$expected" $(PROBE_BAD_WORK)/$$name.log \
+	    || { echo "$$name: the probe bench failed, but not at the expected check"; exit 1; }; \
+	  echo "$$name: $$(grep -o "$$expected" $(PROBE_BAD_WORK)/$$name.log | head -1)"; \
 	done
