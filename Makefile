@@ -336,7 +336,7 @@ read-paths:
 	  --keep build/reports/read_paths
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench bench-pins-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+CI_STEPS = lock model-test cases-check bench bench-pins-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
 
 ci:

@@ -29,6 +29,9 @@ module rbd_tb;
   localparam logic [11:0] ADDR_BIST_CTRL = 12'h040;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h044;
 
+  // ID above the lane count: code, base revision 4, metal revision 0
+  localparam logic [23:0] ID_UPPER = 24'h5242_40;
+
   // sequencer phases in STATUS
   localparam int PHASE_IDLE = 0;
   localparam int PHASE_PASS_1 = 1;
@@ -131,6 +134,7 @@ module rbd_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_phase  (scan_phase),
+    .test_mode   (test_mode),
     .started     (started)
   );
 
@@ -574,9 +578,11 @@ module rbd_tb;
     end
   endfunction
 
-  // a core reset loses the open opportunity
+  // a core reset loses the open opportunity and clears the flags
   always @(negedge rst_n) begin
     mirror_open = 1'b0;
+    mirror_stray = 0;
+    mirror_errors = 0;
   end
 
   // transfers on the rising edge
@@ -657,6 +663,27 @@ module rbd_tb;
 
   task automatic send_case();
     send_beats(1, beat_count);
+  endtask
+
+  // A beat with both tone_first and tone_last is a short opportunity, which makes one
+  // error record right away. The result port register and the four-deep queue hold
+  // five records while res_ready is low.
+  localparam int QUEUE_ROOM = 5;
+  int short_tag = 8'hB0;
+
+  task automatic queue_short(input bit expected = 1'b1);
+    tone_queue.push_back({1'b0, 1'b1, 1'b1, 1'b1, 8'(short_tag), 96'h0});
+    if (expected) begin
+      expect_record({KIND_ERROR, 8'(short_tag), 4'd1, 48'd0});
+    end
+    short_tag = (short_tag + 1) % 256;
+  endtask
+
+  task automatic send_shorts(input int count, input bit expected = 1'b1);
+    for (int i = 0; i < count; i++) begin
+      queue_short(expected);
+    end
+    wait_beats();
   endtask
 
   // Index of the last beat of the n-th complete opportunity (1-based), or 0.
@@ -855,13 +882,13 @@ module rbd_tb;
     end
   endtask
 
-  task automatic check_flags(input bit bist_refused);
+  task automatic check_flags(input bit bist_refused, input bit queue_full = 1'b0);
     logic [31:0] flags;
-    logic [3:0] expected;
-    expected = {expect_limit_flag, bist_refused, mirror_stray != 0, mirror_errors != 0};
+    logic [4:0] expected;
+    expected = {queue_full, expect_limit_flag, bist_refused, mirror_stray != 0, mirror_errors != 0};
     apb_read(ADDR_FLAGS, flags);
-    if (flags[3:0] !== expected) begin
-      fail($sformatf("FLAGS 0x%01h, expected 0x%01h (limit, BIST refused, stray, framing)", flags[3:0], expected));
+    if (flags !== {27'd0, expected}) begin
+      fail($sformatf("FLAGS 0x%08h, expected 0x%02h (queue full, limit, BIST refused, stray, framing)", flags, expected));
     end
   endtask
 
@@ -908,7 +935,7 @@ module rbd_tb;
     wait_clk(4);
     apb_read(ADDR_ID, id);
     lanes = int'(id[7:0]);
-    if (id[31:16] !== 16'h5242 || id[15:12] !== 4'h3 || id[11:8] !== 4'h0 || lanes < 6 || lanes > 10) begin
+    if (id[31:8] !== ID_UPPER || lanes < 6 || lanes > 10) begin
       fail($sformatf("ID reads 0x%08h", id));
     end
   endtask
@@ -1177,6 +1204,12 @@ module rbd_tb;
     end
     wait_clk(100);
 
+    // short opportunities fill the queue behind it, and the last error record waits,
+    // so the core reset meets FLAGS bit 4 set; these records are lost in the reset
+    send_shorts(QUEUE_ROOM, 1'b0);
+    wait_clk(10);
+    apb_expect(ADDR_FLAGS, 32'h11);
+
     load_case(CASE_BR_SINGLE);
     base = beats_accepted;
     queue_beats(1, beat_count);
@@ -1212,7 +1245,7 @@ module rbd_tb;
         note($sformatf("APB write in the first cycle after the core reset: PSLVERR %0d", slverr));
         apb_expect(ADDR_CTRL, 32'd0);
         apb_expect(ADDR_STATUS, 32'd0);
-        apb_expect(ADDR_FLAGS, 32'd0, 32'h0000_000F);
+        apb_expect(ADDR_FLAGS, 32'd0);
         for (int s = 0; s < 4; s++) begin
           apb_expect(ADDR_ROOT0 + 12'(4 * s), 32'(s + 1));
         end
@@ -1228,6 +1261,13 @@ module rbd_tb;
     join
     wait_records();
 
+    // a stall that sets FLAGS bit 4 and ends before the APB resets
+    ready_mode = 3;
+    send_shorts(QUEUE_ROOM + 1);
+    wait_clk(10);
+    ready_mode = 0;
+    wait_records();
+
     // APB reset during request traffic and APB accesses; the core keeps running
     load_case(CASE_BR_SINGLE);
     base = beats_accepted;
@@ -1235,6 +1275,20 @@ module rbd_tb;
     while (beats_accepted < base + 30) begin
       @(posedge clk);
     end
+
+    // the flag outlives an APB reset, read in the first cycle after it
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS * 0.37);
+    apb_rst_n = 1'b0;
+    wait_apb(3);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_transfer(1'b0, ADDR_FLAGS, '0, value, slverr, completed, 1'b1);
+    if (!completed || slverr || value !== 32'h11) begin
+      fail($sformatf("FLAGS read in the first cycle after an APB reset: completed %0d, PSLVERR %0d, 0x%08h, expected 0x11",
+                     completed, slverr, value));
+    end
+
     apb_write(ADDR_SCALE, 32'd21);
     apb_write(ADDR_ROOT0, 32'd66);
     fork
@@ -1301,6 +1355,7 @@ module rbd_tb;
     // the register file kept its values
     apb_expect(ADDR_CTRL, 32'd1);
     apb_expect(ADDR_SCALE, 32'd21);
+    apb_expect(ADDR_FLAGS, 32'h11);
     wait_beats();
     wait_records();
 
@@ -1432,7 +1487,11 @@ module rbd_tb;
     apb_write(ADDR_SCALE, 32'h20, 1'b1);
     apb_write(ADDR_FACTOR, 32'h100, 1'b1);
     apb_write(ADDR_NCS, 32'h10D, 1'b1);
-    apb_write(ADDR_FLAGS, 32'h10, 1'b1);
+    apb_write(ADDR_FLAGS, 32'h10);
+    apb_write(ADDR_FLAGS, 32'h20, 1'b1);
+    apb_write(ADDR_FLAGS, 32'h40, 1'b1);
+    apb_write(ADDR_FLAGS, 32'h80, 1'b1);
+    apb_write(ADDR_FLAGS, 32'h110, 1'b1);
     apb_write(ADDR_BIST_CTRL, 32'd2, 1'b1);
     apb_write(ADDR_NCS + 12'd1, 32'd20, 1'b1);
     apb_read(ADDR_ROOT0 + 12'd2, value, 1'b1);
@@ -1442,13 +1501,14 @@ module rbd_tb;
     apb_expect(ADDR_NCS, 32'd139);
     apb_expect(ADDR_BIST_CTRL, 32'd0);
     apb_expect(ADDR_BIST_STATUS, 32'd0);
+    apb_expect(ADDR_FLAGS, 32'd0);
 
     // read-only registers ignore writes
     apb_write(ADDR_ID, 32'h0);
     apb_write(ADDR_PASS_CYCLES, 32'hFFFF);
     apb_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
     apb_read(ADDR_ID, value);
-    if (value[31:8] !== 24'h5242_30) begin
+    if (value[31:8] !== ID_UPPER) begin
       fail($sformatf("ID reads 0x%08h after a write", value));
     end
     apb_expect(ADDR_PASS_CYCLES, 32'd0);
@@ -1470,11 +1530,13 @@ module rbd_tb;
     tone_queue.push_back({1'b0, 1'b0, 1'b0, 1'b0, 8'h3C, 96'h0});
     wait_beats();
     wait_clk(10);
-    apb_expect(ADDR_FLAGS, 32'h2, 32'hF);
+    apb_expect(ADDR_FLAGS, 32'h2);
     apb_write(ADDR_FLAGS, 32'h1);
-    apb_expect(ADDR_FLAGS, 32'h2, 32'hF);
-    apb_write(ADDR_FLAGS, 32'h2);
-    apb_expect(ADDR_FLAGS, 32'h0, 32'hF);
+    apb_expect(ADDR_FLAGS, 32'h2);
+    apb_write(ADDR_FLAGS, 32'h22, 1'b1);
+    apb_expect(ADDR_FLAGS, 32'h2);
+    apb_write(ADDR_FLAGS, 32'h12);
+    apb_expect(ADDR_FLAGS, 32'h0);
     set_enable(1'b0);
 
     // length of one write handshake
@@ -1559,6 +1621,27 @@ module rbd_tb;
     apb_expect(ADDR_ROOT0, slverr ? 32'd1 : 32'd9);
     apb_write(ADDR_ROOT0, 32'd10);
     apb_expect(ADDR_ROOT0, 32'd10);
+
+    // Disabled and idle, a start would be taken, so BIST_CTRL = 0x11 must be refused
+    // as a whole and start nothing; 0x01 then starts a run.
+    wait_clk(10);
+    apb_write(ADDR_BIST_CTRL, 32'h11, 1'b1);
+    wait_clk(20);
+    apb_expect(ADDR_BIST_STATUS, 32'd0);
+    apb_expect(ADDR_STATUS, 32'd0, 32'h0000_0080);
+    apb_expect(ADDR_FLAGS, 32'd0);
+    apb_write(ADDR_BIST_CTRL, 32'h1);
+    apb_read(ADDR_BIST_STATUS, value);
+    if (value[17] !== 1'b1 && value[16] !== 1'b1) begin
+      fail($sformatf("BIST_CTRL = 1 after the refused 0x11 started no run: BIST_STATUS 0x%08h", value));
+    end
+    for (int polls = 0; polls < 100 && value[16] !== 1'b1; polls++) begin
+      wait_clk(100);
+      apb_read(ADDR_BIST_STATUS, value);
+    end
+    if (value[16] !== 1'b1 || value[9:0] !== 10'd0) begin
+      fail($sformatf("BIST after the refused 0x11: BIST_STATUS 0x%08h", value));
+    end
   endtask
 
   // 4. Two request opportunities back to back, one with a collision, then preambles
@@ -1594,11 +1677,15 @@ module rbd_tb;
       fail($sformatf("both BR halves were not full behind the held record: STATUS 0x%08h", value));
     end
     note($sformatf("both BR halves full behind a held record: STATUS 0x%08h", value));
+    apb_read(ADDR_FLAGS, value);
+    if (value[4] !== 1'b1) begin
+      fail($sformatf("FLAGS 0x%08h while a request record waits on a full queue, expected bit 4 set", value));
+    end
     ready_mode = 0;
     wait_records();
     note($sformatf("last three request records by tag: 0x%02h 0x%02h 0x%02h", request_tags[request_tags.size() - 3],
                    request_tags[request_tags.size() - 2], request_tags[request_tags.size() - 1]));
-    check_flags(1'b0);
+    check_flags(1'b0, 1'b1);
   endtask
 
   // 5. A slot with ten detections and the limit flag
@@ -1761,6 +1848,197 @@ module rbd_tb;
     expect_records(1, record_count);
     wait_records();
     check_flags(1'b1);
+
+    run_test_mode();
+    run_reset_in_march();
+    check_flags(1'b0);
+  endtask
+
+  // Both resets asserted, then released, as the tester does around scan test
+  task automatic assert_resets();
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_clk(4);
+  endtask
+
+  task automatic release_resets();
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    wait_clk(24);
+  endtask
+
+  // Test mode, entered and left only under both resets. With the resets released the
+  // group clocks run staggered, and the register file, its APB slave and the BIST engine
+  // all run on group 3's clock, which pulses on the clk edges that follow a scan_phase of
+  // 3. A BIST run and tone writes there drive the macros' enables from inside, and the
+  // memory model checks that no macro is accessed and A_BIST_EN stays 0. The RTL probe
+  // bench loads the memory wrappers' inputs in the capture window and checks the bypass
+  // words, which no port shows.
+  localparam int CAPTURE_CYCLES = 260;
+  localparam int TEST_MODE_BEATS = 40;
+  bit capture_window = 1'b0;
+
+  task automatic group3_edge();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (scan_phase !== 2'd3 && waited < 8);
+    if (scan_phase !== 2'd3) begin
+      fail("scan_phase never reached 3 in test mode");
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic apb_write_test_mode(input logic [11:0] addr, input logic [31:0] data);
+    int waited;
+    group3_edge();
+    @(negedge clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    group3_edge();
+    @(negedge clk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      group3_edge();
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("APB write 0x%03h = 0x%08h in test mode: PREADY %b, PSLVERR %b", addr, data, apb_pready, apb_pslverr));
+    end
+    @(negedge clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic enter_test_mode();
+    assert_resets();
+    test_mode = 1'b1;
+    #1.0;
+    rbd_sram_rules::test_mode = 1'b1;
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    wait_clk(100);
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] value;
+    logic [3:0] phases;
+    wait (!apb_lock);
+    apb_lock = 1'b1;
+    ready_mode = 3;
+    enter_test_mode();
+
+    // a BIST run: the collars drive A_BIST_MEN at every macro
+    apb_write_test_mode(ADDR_BIST_CTRL, 32'd1);
+    wait_clk(400);
+
+    // tone writes to ranging set A and a BR half
+    assert_resets();
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    wait_clk(100);
+    apb_write_test_mode(ADDR_CTRL, 32'd1);
+    for (int i = 0; i < 2 * TEST_MODE_BEATS; i++) begin
+      tone_queue.push_back({1'b0, i % TEST_MODE_BEATS == 0, 1'b0, i >= TEST_MODE_BEATS, 8'hD0, 96'(i * 32'h0101_0101)});
+    end
+    wait_beats();
+    wait_clk(40);
+
+    capture_window = 1'b1;
+    phases = '0;
+    repeat (CAPTURE_CYCLES) begin
+      @(posedge clk);
+      phases[scan_phase] = 1'b1;
+    end
+    capture_window = 1'b0;
+    if (phases !== 4'hF) begin
+      fail($sformatf("scan_phase took only the values %04b in test mode", phases));
+    end
+
+    assert_resets();
+    rbd_sram_rules::test_mode = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
+    wait_clk(8);
+    apb_lock = 1'b0;
+    ready_mode = 0;
+    release_resets();
+    note($sformatf("test mode left under both resets, %0d tone beats offered in it", 2 * TEST_MODE_BEATS));
+
+    // back in functional mode the March passes
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    wait_bist_done(value);
+    if (value[9:0] !== 10'd0 || value[31:20] !== 12'd0) begin
+      fail($sformatf("BIST after test mode: BIST_STATUS 0x%08h", value));
+    end
+  endtask
+
+  task automatic wait_bist_done(output logic [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      wait_clk(100);
+      apb_read(ADDR_BIST_STATUS, value);
+      polls++;
+    end while (value[16] !== 1'b1 && polls < 100);
+    if (value[16] !== 1'b1) begin
+      fail($sformatf("BIST never finished: BIST_STATUS 0x%08h", value));
+    end
+  endtask
+
+  // A core reset in the middle of a March clears the run register one cycle after a BIST
+  // access, against the A_BIST_EN rule; the specification leaves the arrays undefined
+  // then. The model's waiver is armed for that edge alone, and every macro must take it
+  // exactly once. The wrapper's own assertion of the rule is held off by the reset.
+  localparam int MARCH_RESET_CYCLES = 1200;
+
+  task automatic run_reset_in_march();
+    logic [31:0] value;
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    apb_read(ADDR_BIST_STATUS, value);
+    if (value[17] !== 1'b1) begin
+      fail($sformatf("BIST did not start for the core reset in a March: BIST_STATUS 0x%08h", value));
+    end
+    wait_clk(MARCH_RESET_CYCLES);
+    rbd_sram_rules::core_reset_in_march_taken = 0;
+    rbd_sram_rules::core_reset_in_march = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    wait_clk(4);
+    rbd_sram_rules::core_reset_in_march = 1'b0;
+    if (rbd_sram_rules::models == 0) begin
+      note("the macro models check no A_BIST_EN rule, so the waiver for the core reset in a March is not judged");
+    end else if (rbd_sram_rules::core_reset_in_march_taken != rbd_sram_rules::models) begin
+      fail($sformatf("the core reset in a March was waived at %0d of %0d macros",
+                     rbd_sram_rules::core_reset_in_march_taken, rbd_sram_rules::models));
+    end else begin
+      note($sformatf("core reset %0d cycles into a March: A_BIST_EN rule waived once at each of %0d macros",
+                     MARCH_RESET_CYCLES, rbd_sram_rules::models));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clk(24);
+    apb_expect(ADDR_BIST_STATUS, 32'd0);
+
+    // started again, the March passes
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    wait_bist_done(value);
+    if (value[9:0] !== 10'd0 || value[31:20] !== 12'd0) begin
+      fail($sformatf("BIST after the core reset in a March: BIST_STATUS 0x%08h", value));
+    end
   endtask
 
   // 8. Result back-pressure and a full input
@@ -1857,6 +2135,15 @@ module rbd_tb;
     if (status_phase(value) != 6) begin
       fail($sformatf("the done record did not wait behind the held queue: STATUS 0x%08h", value));
     end
+
+    // Only ranging records have met the full queue so far. A clear while the done
+    // record still waits leaves bit 4 set.
+    apb_read(ADDR_FLAGS, value);
+    if (value !== {27'd0, 1'b1, expect_limit_flag, 3'd0}) begin
+      fail($sformatf("FLAGS 0x%08h while the done record waits on a full queue, expected bit 4 set", value));
+    end
+    apb_write(ADDR_FLAGS, 32'h10);
+    apb_expect(ADDR_FLAGS, {27'd0, 1'b1, expect_limit_flag, 3'd0});
     ready_mode = 2;
 
     // request opportunities behind a full input
@@ -1877,6 +2164,10 @@ module rbd_tb;
     if (output_stall_cycles < 5000) begin
       fail("the result port saw too little back-pressure");
     end
+    check_flags(1'b0, 1'b1);
+
+    // with the traffic over, a write of 1 clears it
+    apb_write(ADDR_FLAGS, 32'h10);
     check_flags(1'b0);
   endtask
 
@@ -2051,6 +2342,106 @@ module rbd_tb;
     check_flags(1'b1);
   endtask
 
+  // 12. FLAGS bit 4: short and long stalls of the result port, its clears, and a
+  // clear while a producer waits on the full queue
+
+  // Five records stop in the port and queue, then a sixth short opportunity waits on
+  // the full queue until one record is let out 'release_delay' cycles after it is
+  // offered. Returns bit 4 after the drain, and clears bits 4 and 0.
+  task automatic stall_trial(input int release_delay, output bit flag);
+    logic [31:0] value;
+    ready_mode = 4;
+    release_budget = 0;
+    send_shorts(QUEUE_ROOM);
+    wait_clk(10);
+    queue_short();
+    wait_clk(release_delay);
+    release_budget = 1;
+    wait_clk(20);
+    ready_mode = 0;
+    wait_records();
+    apb_read(ADDR_FLAGS, value);
+    flag = value[4];
+    apb_write(ADDR_FLAGS, 32'h11);
+    mirror_errors = 0;
+  endtask
+
+  localparam int RELEASE_DELAYS = 8;
+
+  task automatic run_queue_full();
+    logic [31:0] value;
+    bit flag;
+    int one_cycle;
+    watchdog_cycles = 120000;
+    set_enable(1'b1);
+
+    // a short stall: res_ready low for a few cycles while four records arrive
+    ready_mode = 3;
+    send_shorts(4);
+    wait_clk(3);
+    ready_mode = 0;
+    wait_records();
+    apb_expect(ADDR_FLAGS, 32'h01);
+
+    // five records fill the stopped port and queue with no producer waiting, and a
+    // sixth waits on the full queue; bit 4 stays set after the stall ends
+    ready_mode = 3;
+    send_shorts(QUEUE_ROOM);
+    wait_clk(20);
+    apb_expect(ADDR_FLAGS, 32'h01);
+    send_shorts(1);
+    wait_clk(10);
+    apb_expect(ADDR_FLAGS, 32'h11);
+    ready_mode = 0;
+    wait_records();
+    apb_expect(ADDR_FLAGS, 32'h11);
+
+    // clears: bits 5 and up are refused with no effect, bits 3:0 leave bit 4, 0x10 clears it
+    apb_write(ADDR_FLAGS, 32'h30, 1'b1);
+    apb_write(ADDR_FLAGS, 32'h8000_0010, 1'b1);
+    apb_expect(ADDR_FLAGS, 32'h11);
+    apb_write(ADDR_FLAGS, 32'h0F);
+    mirror_errors = 0;
+    apb_expect(ADDR_FLAGS, 32'h10);
+    apb_write(ADDR_FLAGS, 32'h10);
+    apb_expect(ADDR_FLAGS, 32'h00);
+
+    // The sixth record waits on the full queue for as many cycles as its release is
+    // late. Bit 4 must follow from some delay on, and a wait of one cycle sets it.
+    one_cycle = -1;
+    for (int d = 0; d < RELEASE_DELAYS; d++) begin
+      stall_trial(d, flag);
+      note($sformatf("release %0d cycles after the sixth record: bit 4 %0d", d, flag));
+      if (flag && one_cycle < 0) begin
+        one_cycle = d;
+      end else if (!flag && one_cycle >= 0) begin
+        fail($sformatf("a release %0d cycles after the sixth record left bit 4 clear, one at %0d set it", d, one_cycle));
+      end
+    end
+    if (one_cycle <= 0) begin
+      fail($sformatf("no release delay in 0 to %0d gave a one-cycle stall", RELEASE_DELAYS - 1));
+    end
+
+    // A clear while the sixth record waits: the write of 1 falls in a cycle in which the
+    // producer waits, so the event wins and bit 4 reads set afterwards. A port read cannot
+    // tell this from a clear that the next cycle's event undoes; the RTL probe bench
+    // checks the very cycle.
+    ready_mode = 3;
+    send_shorts(QUEUE_ROOM + 1, 1'b1);
+    wait_clk(10);
+    apb_expect(ADDR_FLAGS, 32'h11);
+    apb_write(ADDR_FLAGS, 32'h10);
+    apb_expect(ADDR_FLAGS, 32'h11);
+    apb_write(ADDR_FLAGS, 32'h11);
+    mirror_errors = 0;
+    apb_expect(ADDR_FLAGS, 32'h10);
+    ready_mode = 0;
+    wait_records();
+    apb_write(ADDR_FLAGS, 32'h11);
+    mirror_errors = 0;
+    check_flags(1'b0);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2073,6 +2464,7 @@ module rbd_tb;
       "malformed": run_malformed();
       "bist_fault": run_bist_fault();
       "bist_late": run_bist_late();
+      "queue_full": run_queue_full();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

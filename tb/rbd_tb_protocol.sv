@@ -25,6 +25,7 @@ module rbd_tb_protocol (
   input logic        apb_pready,
   input logic        apb_pslverr,
   input logic [1:0]  scan_phase,
+  input logic        test_mode,
   input logic        started
 );
 
@@ -57,9 +58,10 @@ module rbd_tb_protocol (
 
   assert property (tone_held) else complain("bench dropped or changed a tone beat before tone_ready");
 
-  // APB access phase, as the bench drives it
+  // APB access phase, as the bench drives it; in test mode the slave runs on group 3's
+  // clock and the bench times its accesses by that clock instead
   property apb_held;
-    @(posedge apb_clk) disable iff (!apb_rst_n || !started)
+    @(posedge apb_clk) disable iff (!apb_rst_n || !started || test_mode)
       apb_psel && apb_penable && !apb_pready |=> apb_psel && apb_penable && $stable({apb_pwrite, apb_paddr, apb_pwdata});
   endproperty
 
@@ -98,9 +100,11 @@ module rbd_tb_protocol (
   // (or in a reset); a domain clocked from the wrong source shows here first.
   realtime clk_edge_ns = 0.0;
   realtime apb_edge_ns = 0.0;
+  logic [1:0] edge_phase = 2'd0;
 
   always @(posedge clk) begin
     clk_edge_ns = $realtime;
+    edge_phase = scan_phase;
   end
 
   always @(posedge apb_clk) begin
@@ -113,15 +117,37 @@ module rbd_tb_protocol (
     end
   end
 
+  // In test mode the APB slave runs on group 3's clock instead of apb_clk.
   always @(apb_pready or apb_pslverr or apb_prdata) begin
-    if (started && apb_rst_n === 1'b1 && $realtime != apb_edge_ns) begin
+    if (started && apb_rst_n === 1'b1 && test_mode !== 1'b1 && $realtime != apb_edge_ns) begin
       complain("apb_pready, apb_pslverr or apb_prdata changed away from an apb_clk rising edge");
+    end
+  end
+
+  // In test mode group g's clock pulses on the clk edges that follow a scan_phase of g,
+  // so each output may change only on its own group's edges: tone_ready on group 0's,
+  // the result stream and the APB slave on group 3's.
+  always @(tone_ready) begin
+    if (started && test_mode === 1'b1 && rst_n === 1'b1 && edge_phase !== 2'd0) begin
+      complain($sformatf("tone_ready changed in test mode on a clk edge after scan_phase %0d", edge_phase));
+    end
+  end
+
+  always @(res_valid or res_data) begin
+    if (started && test_mode === 1'b1 && rst_n === 1'b1 && edge_phase !== 2'd3) begin
+      complain($sformatf("res_valid or res_data changed in test mode on a clk edge after scan_phase %0d", edge_phase));
+    end
+  end
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (started && test_mode === 1'b1 && apb_rst_n === 1'b1 && edge_phase !== 2'd3) begin
+      complain($sformatf("the APB slave's outputs changed in test mode on a clk edge after scan_phase %0d", edge_phase));
     end
   end
 
   // the shift-phase counter rests outside test mode
   always @(posedge clk) begin
-    if (started && rst_n) begin
+    if (started && rst_n && test_mode !== 1'b1) begin
       assert (scan_phase === 2'd0) else complain("scan_phase not 0 outside test mode");
     end
   end
