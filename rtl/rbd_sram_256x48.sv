@@ -24,6 +24,15 @@ module rbd_sram_256x48 #(
   output logic [47:0] dout
 );
 
+  // Functional inputs, held as nets of their own so that the macro pins and the bypass
+  // word read the same net and synthesis leaves no logic between the bypass and a pin.
+  (* keep *) logic        port_men;
+  (* keep *) logic        port_wen;
+  (* keep *) logic        port_ren;
+  (* keep *) logic [7:0]  port_addr;
+  (* keep *) logic [47:0] port_din;
+  (* keep *) logic [47:0] port_bm;
+
   logic        macro_men;
   logic        macro_bist_men;
   logic        macro_bist_en;
@@ -33,23 +42,30 @@ module rbd_sram_256x48 #(
   logic        dout_load;
   logic        dout_clk;
 
+  assign port_men = men;
+  assign port_wen = wen;
+  assign port_ren = ren;
+  assign port_addr = addr;
+  assign port_din = din;
+  assign port_bm = bm;
+
   // Port select by the BIST run register. In test mode (shift and capture) neither port
   // is accessed and A_BIST_EN rests at its functional value 0, whatever the chain flops
   // hold.
-  assign macro_men = men & ~bist_run & ~test_mode;
+  assign macro_men = port_men & ~bist_run & ~test_mode;
   assign macro_bist_men = bist_men & bist_run & ~test_mode;
   assign macro_bist_en = bist_run & ~test_mode;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
-    .A_WEN       (wen),
-    .A_REN       (ren),
-    .A_ADDR      (addr),
-    .A_DIN       (din),
+    .A_WEN       (port_wen),
+    .A_REN       (port_ren),
+    .A_ADDR      (port_addr),
+    .A_DIN       (port_din),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
-    .A_BM        (bm),
+    .A_BM        (port_bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (macro_bist_en),
     .A_BIST_MEN  (macro_bist_men),
@@ -65,7 +81,7 @@ module rbd_sram_256x48 #(
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= (macro_men & ren) | (macro_bist_men & bist_ren);
+      read_valid <= (macro_men & port_ren) | (macro_bist_men & bist_ren);
     end
   end
 
@@ -75,14 +91,14 @@ module rbd_sram_256x48 #(
   // drives the macro's functional pins, and the logic behind the data-out register sees
   // values that the scan load sets.
   always_comb begin
-    bypass = din;
+    bypass = port_din;
     if (BM_FOLD) begin
-      bypass = bypass ^ bm;
+      bypass = bypass ^ port_bm;
     end
-    bypass[7:0] = bypass[7:0] ^ addr;
-    bypass[8] = bypass[8] ^ wen;
-    bypass[9] = bypass[9] ^ ren;
-    bypass[10] = bypass[10] ^ men;
+    bypass[7:0] = bypass[7:0] ^ port_addr;
+    bypass[8] = bypass[8] ^ port_wen;
+    bypass[9] = bypass[9] ^ port_ren;
+    bypass[10] = bypass[10] ^ port_men;
   end
 
   // The register is loaded through a clock gate: after a read, and on every capture pulse
