@@ -124,25 +124,35 @@ module rbd_tb_protocol (
     end
   end
 
-  // In test mode group g's clock pulses on the clk edges that follow a scan_phase of g,
-  // so each output may change only on its own group's edges: tone_ready on group 0's,
-  // the result stream and the APB slave on group 3's.
-  always @(tone_ready) begin
-    if (started && test_mode === 1'b1 && rst_n === 1'b1 && edge_phase !== 2'd0) begin
-      complain($sformatf("tone_ready changed in test mode on a clk edge after scan_phase %0d", edge_phase));
+  // In test mode group g's clock pulses on the clk edges that follow a scan_phase of g.
+  // Each output bit comes from one flop, so it may change on one group's edges only.
+  // Which group that is depends on where the layout puts the flop (stitching assigns
+  // flops to groups by place), so the bench learns it from the bit's first change.
+  localparam int OUTPUT_BITS = 100;
+  wire [OUTPUT_BITS-1:0] outputs_now = {apb_prdata, apb_pslverr, apb_pready, res_data, res_valid, tone_ready};
+  logic [OUTPUT_BITS-1:0] outputs_last = '0;
+  int output_group [OUTPUT_BITS];
+
+  initial begin
+    foreach (output_group[i]) begin
+      output_group[i] = -1;
     end
   end
 
-  always @(res_valid or res_data) begin
-    if (started && test_mode === 1'b1 && rst_n === 1'b1 && edge_phase !== 2'd3) begin
-      complain($sformatf("res_valid or res_data changed in test mode on a clk edge after scan_phase %0d", edge_phase));
+  always @(outputs_now) begin
+    if (started && test_mode === 1'b1 && rst_n === 1'b1 && apb_rst_n === 1'b1) begin
+      for (int i = 0; i < OUTPUT_BITS; i++) begin
+        if (outputs_now[i] !== outputs_last[i]) begin
+          if (output_group[i] < 0) begin
+            output_group[i] = int'(edge_phase);
+          end else if (output_group[i] != int'(edge_phase)) begin
+            complain($sformatf("output bit %0d changed in test mode after scan_phase %0d, earlier after %0d",
+                               i, edge_phase, output_group[i]));
+          end
+        end
+      end
     end
-  end
-
-  always @(apb_pready or apb_pslverr or apb_prdata) begin
-    if (started && test_mode === 1'b1 && apb_rst_n === 1'b1 && edge_phase !== 2'd3) begin
-      complain($sformatf("the APB slave's outputs changed in test mode on a clk edge after scan_phase %0d", edge_phase));
-    end
+    outputs_last = outputs_now;
   end
 
   // the shift-phase counter rests outside test mode
