@@ -41,9 +41,10 @@ export PRE_DETAIL_ROUTE_TCL = $(BACKEND_SETTINGS)decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Timing ECO on the routed design
-# Sign-off's extraction reads less hold into the SRAM data pins than the flow's, and
-# about 0.25 ns less setup on the product unit's multiply. With margins of 0.15 and 0.1
-# base revision 4's first layout closed at +0.045 ns of hold and -0.196 ns of setup
-# at sign-off, and with these at +0.188 and +0.180.
-export ECO_HOLD_SLACK_MARGIN = 0.25
+# Sign-off's extraction reads up to 0.11 ns less hold into the SRAM data pins than the
+# flow's, and about 0.25 ns less setup on the product unit's multiply. With a setup
+# margin of 0.1, base revision 4's first layout missed setup by 0.196 ns at sign-off,
+# and with 0.35 it closed. A hold margin of 0.25 took the hold buffers to 9.9% of the
+# cell area, against 8% at most.
+export ECO_HOLD_SLACK_MARGIN = 0.15
 export ECO_SETUP_SLACK_MARGIN = 0.35
