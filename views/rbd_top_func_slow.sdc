@@ -38,19 +38,19 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the slow corner:
-# clk 2.302 ns, apb_clk 1.293 ns.
+# clk 2.301 ns, apb_clk 1.293 ns.
 
 # Tone input
-set_input_delay -clock clk -max 5.202 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_input_delay -clock clk -min 2.302 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_output_delay -clock clk -max 0.598 [get_ports tone_ready]
-set_output_delay -clock clk -min -2.302 [get_ports tone_ready]
+set_input_delay -clock clk -max 5.201 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_input_delay -clock clk -min 2.301 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_output_delay -clock clk -max 0.599 [get_ports tone_ready]
+set_output_delay -clock clk -min -2.301 [get_ports tone_ready]
 
 # Results
-set_input_delay -clock clk -max 6.202 [get_ports res_ready]
-set_input_delay -clock clk -min 2.302 [get_ports res_ready]
-set_output_delay -clock clk -max 1.598 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -2.302 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 6.201 [get_ports res_ready]
+set_input_delay -clock clk -min 2.301 [get_ports res_ready]
+set_output_delay -clock clk -max 1.599 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -2.301 [get_ports {res_valid res_data[*]}]
 
 # APB
 set_input_delay -clock apb_clk -max 10.293 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

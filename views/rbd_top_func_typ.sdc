@@ -38,7 +38,7 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the typ corner:
-# clk 1.468 ns, apb_clk 0.816 ns.
+# clk 1.468 ns, apb_clk 0.815 ns.
 
 # Tone input
 set_input_delay -clock clk -max 4.368 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
@@ -53,10 +53,10 @@ set_output_delay -clock clk -max 2.432 [get_ports {res_valid res_data[*]}]
 set_output_delay -clock clk -min -1.468 [get_ports {res_valid res_data[*]}]
 
 # APB
-set_input_delay -clock apb_clk -max 9.816 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_clk -min 0.816 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_clk -max 8.184 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -0.816 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_clk -max 9.815 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_clk -min 0.815 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_clk -max 8.185 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -0.815 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Test outputs
 # scan_phase rests at 0 while test_mode is low, and nothing outside strobes scan_out

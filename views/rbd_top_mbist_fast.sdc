@@ -38,19 +38,19 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the fast corner:
-# clk 0.984 ns, apb_clk 0.545 ns.
+# clk 0.983 ns, apb_clk 0.545 ns.
 
 # Tone input
-set_input_delay -clock clk -max 3.884 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_input_delay -clock clk -min 0.984 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_output_delay -clock clk -max 1.916 [get_ports tone_ready]
-set_output_delay -clock clk -min -0.984 [get_ports tone_ready]
+set_input_delay -clock clk -max 3.883 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_input_delay -clock clk -min 0.983 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_output_delay -clock clk -max 1.917 [get_ports tone_ready]
+set_output_delay -clock clk -min -0.983 [get_ports tone_ready]
 
 # Results
-set_input_delay -clock clk -max 4.884 [get_ports res_ready]
-set_input_delay -clock clk -min 0.984 [get_ports res_ready]
-set_output_delay -clock clk -max 2.916 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -0.984 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 4.883 [get_ports res_ready]
+set_input_delay -clock clk -min 0.983 [get_ports res_ready]
+set_output_delay -clock clk -max 2.917 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -0.983 [get_ports {res_valid res_data[*]}]
 
 # APB
 set_input_delay -clock apb_clk -max 9.545 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
