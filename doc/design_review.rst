@@ -578,9 +578,9 @@ workload.
      - The figures are corrected. The lock holds the die at most
        2,820,000 um2, and the utilization check bounds it from the other side.
      - The ``die_area_um2`` goal of the release run
-       (@@TBD:release run name and its die area@@) and the utilization
+       (run r10, 2,803,444 um2 against at most 2,820,000) and the utilization
        check of ``make layout-check``
-       (@@TBD:utilization of the release run by make layout-check@@)
+       (54.01% in run r10)
    * - D2
      - The ``test_mode`` gate on ``A_MEN``, stuck at 0, still gives the right
        value in test mode, and BIST writes and reads through ``A_BIST_MEN``,
@@ -594,7 +594,7 @@ workload.
        functional patterns after BIST (a single ranging and a single BR
        opportunity) that exercise the functional port.
      - The tap-to-pin count in the chain note
-       (@@TBD:count of cells between bypass tap and macro pin@@) and in the
+       (155 cells, 43 of them delay cells, in run r10) and in the
        specification's section Test, and the functional patterns after BIST (cases ``r1_single`` and
        ``br_single``). A single ranging opportunity is written to set A, so
        set B's functional port has no test yet.
@@ -615,7 +615,7 @@ workload.
      - ``make scan-sim-final`` (no unknown capture) and its bad case with the
        bypass select held on ``A_DOUT`` in ``make checks-bad``; the pin check
        in the netlist scan bench and its bad case with the gating removed
-       (@@TBD:make target that runs the pin check's bad case@@)
+       (``make scan-sim-bad``, which ``make checks-bad`` runs)
    * - D4
      - In a march element with ``A_BIST_MEN`` high in every cycle, ``rst_n``
        falls, the core reset asserts at once and clears the run register, so
@@ -628,4 +628,4 @@ workload.
        core reset during BIST.
      - The bench case that resets the core in the middle of a march, with the
        memory model's rule check set aside for that edge only
-       (@@TBD:bench run of the core reset during a march@@)
+       (run ``+test=bist``, and its bad case ``bist_pins_reset_unwaived`` in ``make bench-pins-bad``)

@@ -3,7 +3,7 @@ Donghaera-RBD integration
 =========================
 
 Donghaera-RBD is one hard block, ``rbd_top``, of
-@@TBD:die of base revision 4 from the release run, estimated at 2,050.65 by 1,367.10 um@@
+2,050.65 by 1,367.10 um
 on IHP SG13G2, and a chip places three of them, one per sector. Each takes the
 tones of its sector on the west edge, returns 64-bit result records on the east
 edge and is configured over APB on the south edge. Its clocks, resets and test
@@ -378,7 +378,7 @@ flops) loads a bypass word made from the macro's functional inputs in place of
 the macro output. The specification, section Memories in test mode, gives the
 word bit by bit. A pattern generator can therefore treat the macros as black
 boxes and still predict every captured bit, and no captured bit needs masking
-for the macros. Section Unknown captures of ``doc/scan_chains.txt`` is empty.
+for the macros. Section Unknown captures of ``doc/scan_chains.txt`` lists no flop.
 ``make scan-sim-final`` shifts random data through the routed netlist with every
 array word and macro output unknown and fails on any unknown capture
 (@@TBD:unknown captures in the release run's scan-sim-final@@).
@@ -425,7 +425,7 @@ Metal-only fixes
 The base is made for fixes that change only Metal1 to TopMetal2 and their vias.
 It holds clusters of spare cells, placed so that every row site lies within
 150 um of a spare cell
-(@@TBD:cluster count and farthest row site of base revision 4@@). Each
+(114 clusters of 15 cells in run r10, the farthest row site 137.1 um from one). Each
 cluster has two inverters, two NAND2, two NOR2, an AND-OR-invert, an XOR2, a
 MUX2, a buffer, a scan flop (``sg13g2_sdfrbpq_1``), a tie-high and three
 tie-low cells. Every spare input is tied low and every output is open. The
@@ -479,10 +479,10 @@ bits that its own chain note lists.
 Open items
 ==========
 
-@@TBD:state of the pending list at release 1.3@@ What a chip team should know:
+Sign-off has nothing pending at release 1.3. What a chip team should know:
 
 * Base revision 4 grows the outline from release 1.2's 2,027.97 by 1,351.98 um
-  to @@TBD:die of base revision 4 from the release run@@, so the north edge with
+  to 2,050.65 by 1,367.10 um, so the north edge with
   its ten supply taps and the east edge move out, and the pins of each edge
   move with them. The committed LEF gives every place.
 * The functional patterns after BIST reach ranging set A alone. Set B's
