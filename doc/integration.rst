@@ -293,20 +293,20 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 1.25 times the heavier workload is measured from its taps, so the drop in the
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
-On the layout of run r08 at slow_1p08V_125C the block drew 40.0 mW over the
-cancellation window, 26.0 mW in shift with random chain data and 55.6 mW over a
+On the layout of run r10 at slow_1p08V_125C the block drew 40.4 mW over the
+cancellation window, 23.7 mW in shift with random chain data and 56.4 mW over a
 correlation pass, each with every pin's activity from a simulation of the routed
 netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
-with a worst drop from the taps of 6.5 mV (0.61%), 8.2 mV at 1.25 times. The
-correlation pass reaches 8.5 mV (0.79%) on VDD. Release 1.1 drew 38.9, 25.7 and
-54.7 mW, and the spare flops and their branches of the tree add about 1 mW.
-Base revision 4 no longer accesses the macros in shift, which makes the shift
-workload lighter (@@TBD:shift power and drop of base revision 4@@).
+with a worst drop from the taps of 6.5 mV (0.60%), 8.1 mV at 1.25 times. The
+correlation pass reaches 8.6 mV (0.79%) on VDD. Base revision 4 no longer
+accesses the macros in shift, which makes the shift workload lighter: 23.7 mW
+against release 1.2's 26.0 mW, with a worst drop of 4.9 mV (0.45%) at 1.25
+times against 0.48%.
 
-The grid's segments and vias carry at most 0.39 of the technology LEF's DC
-current-density limit at 1.25 times the cancellation window, on Metal1 at the
-cells' supply pins taken at minimum width, and 0.07 on the TopMetal2 straps next
-to the taps, with 5.3 mA in each (``make current-density``). The decap adds 4.2
+The grid's segments and vias carry at most 0.56 of the technology LEF's DC
+current-density limit at 1.25 times the cancellation window (run r10), on Metal1
+at the cells' supply pins taken at minimum width, and 0.07 on the TopMetal2
+straps next to the taps, with up to 5.6 mA in each (``make current-density``). The decap adds 4.2
 uW of leakage at the slow corner and 16.8 uW at the typical one, which the
 block's Liberty views do not include.
 
@@ -381,7 +381,7 @@ boxes and still predict every captured bit, and no captured bit needs masking
 for the macros. Section Unknown captures of ``doc/scan_chains.txt`` lists no flop.
 ``make scan-sim-final`` shifts random data through the routed netlist with every
 array word and macro output unknown and fails on any unknown capture
-(@@TBD:unknown captures in the release run's scan-sim-final@@).
+(none in run r10).
 
 
 Memory BIST
