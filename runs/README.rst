@@ -111,3 +111,13 @@ figures of the last whole run, written by ``signoff run --record``.
      - 0
      - 855,733
      - 54.77%
+   * - r10 base revision 4, release 1.3
+     - 4e709df
+     - ``make signoff`` on a fresh clone, every own check, then the release run
+     - +0.205
+     - 0.0
+     - +0.045
+     - not judged (0 router violations)
+     - 0
+     - 872,737
+     - 54.16%
