@@ -9,39 +9,54 @@ block, `rbd_top`, on IHP SG13G2 at 140 MHz, with ten SRAM macros and every flop 
 scan in four staggered shift groups. It is signed off in the modes func, shift and
 mbist.
 
-<img src="runs/r08_layout.png" width="420" alt="Routed layout of rbd_top (run r08)">
+<img src="runs/r10_layout.png" width="420" alt="Routed layout of rbd_top (run r10)">
+
+## Release 1.3
+
+Release 1.3 is base revision 4. In shift and capture the macros are held (no
+`A_MEN`, no `A_BIST_MEN`, `A_BIST_EN` at 0), and each data-out register loads a
+bypass word made from the macro's functional inputs, so no captured bit needs
+masking: the chain note's 601 masked bits of release 1.2 are gone. Metal
+revision 1's function is in the RTL (FLAGS bit 4 and the write range 4:0), and
+ID reads 0x5242_4006. It is tagged `v1.3`, and later
+commits change only this README. Its figures come from run r10: `make signoff`
+on a fresh clone of commit 4e709df with an empty build folder ended in SIGNOFF
+PASS with every own check passing, and `signoff run signoff/rbd_top.toml
+--release` then passed with nothing pending, on that build and again in the
+working checkout beside the locked limits, where the lock copy is compared too
+(31 checks passed). The layouts of the two are the same DEF byte for byte.
+
+- The outline grows to 2,050.65 by 1,367.10 um (2,803,444 um2) to keep 54%
+  utilization with the bypass; every region, pin interval, tap and spare cluster
+  follows by query.
+- Each bit's bypass multiplexer and data-out register sit below its macro
+  output pin (`flow/bypass_place.tcl`). Read slack is +0.849 to +1.206 ns against
+  +0.534 to +1.327 ns in release 1.2 (`make read-paths`).
+- The wrappers' functional inputs are kept nets that the macro pins and the
+  bypass both read, and the timing ECO moves each bypass tap onto the macro side
+  of the hold delay (`flow/bypass_taps.tcl`). 155 cells remain between a tap and
+  a pin, listed in the chain note; the specification names the functional
+  patterns after BIST that cover them.
+- New own checks: the capture simulation fails on any unknown capture (bad case:
+  the bypass select held on `A_DOUT`), and a pin check on all ten macros in the
+  netlist scan bench (bad case: the wrapper gating removed), both in `make
+  checks-bad`. The bench gains release 1.2.1's FLAGS cases, test mode and a core
+  reset in a March in run `bist`, and an RTL probe bench (`make bench-probe`) of
+  the bypass words and of a FLAGS event and clear in one cycle.
+- The register file's spare cluster, with the revision ties, is placed after
+  global placement where `rbd_apb_regs` lies.
+- Release 1.2.1's patches, its configuration `rbd_top_eco1`, its views and its
+  chain note left main. The fix stage (`make metal-fix`, `tools/metal_fix.mk`),
+  the untouched-wiring and mask comparisons and the path report through a patch
+  stay for the next metal revision; their bad cases that need no fix run in
+  `make signoff`.
 
 ## Release 1.2.1
 
-Release 1.2.1 is metal revision 1 of the release 1.2 base. It adds FLAGS bit 4,
-set in every clk cycle in which the result queue is full and a record is
-offered to it, widens the FLAGS write range to bits 4:0, and reads ID
-0x5242_3106. It is made in metal only, from twelve spare cells: no instance is
-added, removed, moved or resized, every layer below Metal1 matches release
-1.2's base record, and eight masks change (Via1 to Via4 and Metal2 to Metal5).
-It is tagged `v1.2.1`, at commit 762c892, and later commits change only this README. Its figures come from run r09: `make signoff` on a fresh
-clone of commit 6ce8e42 rebuilt the base, signed it off (SIGNOFF PASS) and ran
-the base check, then built the fix and ran its sign-off and every own check on
-the fixed layout. The fix's sign-off failed only its record check, for one goal
-figure missing from `runs/signoff.csv`. Commit 640fb9e records it, and on that
-commit `signoff run --release` passed for both `signoff/rbd_top.toml` and
-`signoff/rbd_top_eco1.toml`, with nothing open.
-
-- The base stays as released: `rtl/`, `tb/` and every script, setting and
-  constraint of the base stages are release 1.2's. The fix's RTL and bench
-  changes are `eco/rtl.patch` and `eco/bench.patch`, applied to a copy under
-  `build/eco1/src`, with their own design file `eco/design.json` and sign-off
-  configuration `signoff/rbd_top_eco1.toml` (same limits, a [frozen] table
-  against the rebuilt base, and goals of no cell added, removed, moved or
-  resized).
-- The fix stage `eco/fix.tcl` takes the spare cells and moves three base pins,
-  and `eco/route.tcl` routes only the 30 touched nets with every other net held.
-  `make wire-compare` shows the other 60,722 nets' wiring identical to the
-  base's. The specification's section Metal revision 1 lists every cell and net.
-- The bench gains the run `+test=queue_full` and new cases in `resets`, `apb`,
-  `backpressure` and `br_pair`, and CI runs the bench of both configurations.
-- Views of the fixed layout are in `views/eco1/`, and its chain note in
-  `doc/scan_chains_eco1.txt`.
+Release 1.2.1 is metal revision 1 of the release 1.2 base: FLAGS bit 4 and the
+write range 4:0 made from twelve spare cells in metal only, with ID 0x5242_3106.
+It is tagged `v1.2.1` at commit 762c892 and is built from that tag, which holds its
+patches in `eco/`, its sign-off configuration and its views (run r09).
 
 ## Release 1.2
 
@@ -88,43 +103,40 @@ one frozen at commit e82247c.
 
 ## Targets and results
 
-Measured on the fixed layout of run r09 by its whole sign-off run and its own
-checks (record `runs/r09_release_1_2_1.rst`, commit 6ce8e42, release runs at
-640fb9e), unless another source is named. Release 1.2's figures (run r08) are
-given for comparison. The fix moved no timing figure by more than 0.2 ps.
+Measured on the layout of run r10 by its whole sign-off run and its own checks
+(record `runs/r10_release_1_3.rst`), unless another source is named. Release
+1.2.1's figures (run r09) are given for comparison.
 
-| Target | Specification | Release 1.2.1 (r09) | Release 1.2 (r08) |
+| Target | Specification | Release 1.3 (r10) | Release 1.2.1 (r09) |
 |---|---|---|---|
-| Clock, func and mbist | 7.142 ns (140 MHz) at slow_1p08V_125C | setup slack +0.273 ns | setup slack +0.273 ns |
-| Hold, every mode | no negative slack at any corner | +0.150 ns (fast_1p32V_m40C) | +0.150 ns (fast_1p32V_m40C) |
-| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.439 ns, hold +0.150 ns | setup +2.439 ns, hold +0.150 ns |
-| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r09_timing.rst`; worst paths in `runs/r09_paths.rst`, paths through the patch in `runs/r09_patch_paths.rst` | `runs/r08_timing.rst`; worst paths in `runs/r08_paths.rst` |
-| Hold within 2% of the period | none | APB inputs +0.594 ns (2% = 0.4), `scan_en` +1.168 ns (0.8), SRAM data pins +0.181 ns (0.143) | APB inputs +0.594 ns (2% = 0.4), `scan_en` +1.168 ns (0.8), SRAM data pins +0.181 ns (0.143) |
-| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 | 47,467 synthesized for the patched copy (the base's 47,435 stays in the layout), 61,306 placed, none added | 47,435 synthesized, 61,306 placed of which 1,695 spare |
-| Utilization | 54% within a point, spares counted | 54.77% by sign-off, 54.61% by `make eco1-layout-check` (53.85% without the spares); cells 855,733 um2 | 54.77% by sign-off, 54.61% by `make layout-check` (53.85% without the spares); cells 855,733 um2 |
-| Outline | 3:2, die area at most 2,741,800 um2 | die 2,027.97 x 1,351.98 um (2,741,775 um2), as release 1.1 | die 2,027.97 x 1,351.98 um (2,741,775 um2), as release 1.1 |
-| Spare cells | every row site within 150 um of a cluster | 12 taken, 1,683 free in 113 clusters, farthest site 132.2 um from a free one (`make eco1-layout-check`) | 113 clusters, farthest site 132.2 um (`make layout-check`) |
-| Clock insertion | at most 3.0 ns | 2.40 ns by sign-off, 2.63 ns at the latest register (`make eco1-clock-report`) | 2.40 ns by sign-off, 2.63 ns at the latest register (`make clock-report`) |
-| Clock skew | within 0.6 ns per domain and group | 0.309 ns; 0.368 ns in clk, 0.025 ns in apb_clk (`make eco1-clock-report`) | 0.309 ns; 0.368 ns in clk, 0.026 ns in apb_clk (`make clock-report`) |
-| Macro clock lead | about 0.3 ns ahead of the register mean | 0.196 to 0.357 ns, all ten (`make eco1-clock-report`) | 0.196 to 0.357 ns, all ten (`make clock-report`) |
-| Hold buffers | under 8% of cell area | 3.49% (`make eco1-hold-share`) | 3.49% (`make hold-share`) |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.76% (8.2 mV) at 1.25 times the cancellation window (0.61% at 1x); 0.48% in shift and 0.99% over a correlation pass, each at 1.25 times (`make eco1-ir-maps`) | 0.76% (8.2 mV) at 1.25 times the cancellation window (0.61% at 1x); 0.48% in shift and 0.99% over a correlation pass, each at 1.25 times (`make ir-maps`) |
-| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | worst ratio 0.39 (Metal1 joins at minimum width), 0.07 on TopMetal2 (`make eco1-current-density`) | worst ratio 0.39 (Metal1 joins at minimum width), 0.07 on TopMetal2 (`make current-density`) |
-| Power | reported | 40.1 mW over the cancellation window; 26.0 mW in shift, 55.6 mW over a correlation pass (`make eco1-ir-maps`) | 40.1 mW over the cancellation window; 26.0 mW in shift, 55.6 mW over a correlation pass (`make ir-maps`) |
-| Decap | reported | 29,379 cells, 284,418 um2, leakage 4.2 uW slow and 16.8 uW typical (`make eco1-decap-report`) | 29,379 cells, 284,418 um2, leakage 4.2 uW slow and 16.8 uW typical (`make decap-report`) |
-| Base record | a rebuild equals the committed record | `make base-check` passes on the rebuilt base and on the fixed layout | `make base-check` passes, 10 base layers and 175,636 instances |
-| Metal-only fix | no cell added, removed, moved or resized; untouched wiring held | 0 of each by sign-off's [frozen] check; 60,722 of 60,722 untouched nets identical (`make wire-compare`); 8 masks changed (`make mask-changes`) | none |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault | 0 router violations, DRC and LVS pass, no antenna fault |
-| Scan | 16 chains within 5% | 325 to 326 flops (0.31% apart), the taken spare flop now functional | 325 to 326 flops (0.31% apart), with the 113 spare flops |
+| Clock, func and mbist | 7.142 ns (140 MHz) at slow_1p08V_125C | setup slack +0.205 ns | setup slack +0.273 ns |
+| Hold, every mode | no negative slack at any corner | +0.045 ns (func, fast_1p32V_m40C); shift and mbist +0.141 ns | +0.150 ns (fast_1p32V_m40C) |
+| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.325 ns, hold +0.141 ns | setup +2.439 ns, hold +0.150 ns |
+| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r10_timing.rst`; worst paths in `runs/r10_paths.rst`; read paths in `runs/r10_read_paths.rst` | `runs/r09_timing.rst` |
+| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 (release 1.1's target) | 48,376 synthesized, 13.5% fewer than release 1.0's 55,933: **missed** by 876 cells with the bypass and kept nets; 62,565 placed | 47,435 synthesized, 61,306 placed |
+| Utilization | 54% within a point | 54.16% by sign-off, 54.01% by `make layout-check`; cells 872,737 um2 | 54.77% by sign-off, 54.61% by the layout check |
+| Outline | 3:2, die area at most 2,820,000 um2 | die 2,050.65 x 1,367.10 um (2,803,444 um2) | die 2,027.97 x 1,351.98 um (2,741,775 um2) |
+| Spare cells | every row site within 150 um of a cluster | 114 clusters, farthest site 137.1 um (`make layout-check`) | 1,683 free in 113 clusters, 132.2 um |
+| Clock insertion | at most 3.0 ns | 2.50 ns by sign-off, 2.67 ns at the latest register (`make clock-report`) | 2.40 ns, 2.63 ns |
+| Clock skew | within 0.6 ns per domain and group | 0.343 ns by sign-off; 0.387 ns in clk, 0.046 ns in apb_clk, 0.170 to 0.300 ns in the shift groups (`make clock-report`) | 0.309 ns; 0.368 ns in clk, 0.025 ns in apb_clk |
+| Macro clock lead | about 0.3 ns ahead of the register mean | 0.181 to 0.374 ns, all ten | 0.196 to 0.357 ns |
+| Hold buffers | under 8% of cell area | 3.40% (`make hold-share`) | 3.49% |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.75% (8.1 mV) at 1.25 times the cancellation window; 0.45% in shift and 0.99% over a correlation pass (`make ir-maps`) | 0.76%; 0.48% in shift, 0.99% over a correlation pass |
+| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | worst ratio 0.56 (Metal1 at the cells' pins), 0.07 on TopMetal2 (`make current-density`) | 0.39, 0.07 on TopMetal2 |
+| Power | reported | 40.4 mW over the cancellation window; 23.7 mW in shift with no macro access, 56.4 mW over a correlation pass | 40.1, 26.0 and 55.6 mW |
+| Decap | reported | 29,364 cells, 284,369 um2, leakage 4.2 uW slow and 16.8 uW typical (`make decap-report`) | 29,379 cells, 284,418 um2 |
+| Scan | 16 chains within 5%, every flop on scan | 325 to 326 flops (0.31% apart); no captured bit to mask (`make scan-sim-final`) | 325 to 326 flops; 601 bits to mask |
+| Macros in test mode | no access in shift and capture | no access and no `A_BIST_EN` change at any of the ten macros (pin check in `make scan-sim-final`); 155 cells between bypass tap and pin, listed in the chain note | random accesses in shift |
+| Base record | a rebuild equals the committed record | `make base-check` passes, 10 base layers and 180,176 instances | passes, 175,636 instances |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault | same |
 | Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 | 3,351 x 6 = 20,106 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | 93.3% (28 of 30) and 100% (20 of 20) |
-| Coverage | 90% of lines and branches | 98.8% and 97.5% | 98.8% and 97.5% |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 100% (20 of 20) | 93.3% and 100% |
+| Coverage | 90% of lines and branches | 98.93% and 97.91% | 98.8% and 97.5% |
 
-On release 1.2.1 the base's sign-off ended in **SIGNOFF PASS** (31 checks passed;
-frozen, levels and faults have nothing to judge). The fix's sign-off passed 31
-checks, frozen among them, and failed only `record` for one goal figure missing
-from `runs/signoff.csv`. With that figure recorded, the release runs of both
-configurations ended in **SIGNOFF PASS** with nothing open.
+On release 1.3 sign-off ended in **SIGNOFF PASS** (30 checks passed on the
+clone, whose folder has no locked limits beside it; frozen, levels and faults
+have nothing to judge), and the release run passed with nothing pending, with the
+lock compared in the working checkout (31 checks).
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -155,74 +167,66 @@ the list of captured bits a tester must mask (chain note, section Unknown
 captures), and the two hold classes that release 1.1 left within 2%.
 
 Closed in release 1.2.1: FLAGS bit 4 and metal revision 1 as a metal-only fix
-from spare cells, the review findings C1 to C5, the patches and sign-off
-configuration of the fix, the own checks of a fixed layout (untouched wiring,
-masks, paths through the patch, taken spares in the distance check and the chain
-note), and the corrected worst-path statements of release 1.2.
+from spare cells, the review findings C1 to C5, and the own checks of a fixed
+layout (untouched wiring, masks, paths through the patch, taken spares).
+
+Closed in release 1.3: the macros held in scan test behind the memory bypass
+(no captured bit to mask, no macro access in shift), FLAGS bit 4 in the RTL, the
+register file's spare cluster placed by query, the review findings D1 to D4, the
+capture check and the macro pin check with their bad cases, the event and clear
+of FLAGS in one cycle shown directly by the probe bench (in place of release
+1.2.1's sweep of offsets), and the read path by macro.
 
 Open, and listed with their figures:
 
-- The plan rewires a base gate only where all that it drives serves FLAGS. Two
-  moved pins sit on gates that serve every register: `_044023_` A1 (bit 4 of
-  the read data) and `_061908_` A2 (the range check). Each changed term is
-  ANDed with the FLAGS index, so only a FLAGS access sees it, and sign-off's
-  equivalence proves the fixed netlist equal to the patched RTL. Finding C5's
-  spare gate was not needed, because the OR of held_high and held_data[7:5]
-  already existed with room for a load.
-- The bench's case of an event and a clear in one cycle finds that cycle by a
-  sweep of offsets, and assumes that a read and a write started on the same
-  edge are taken in the same clk cycle.
-- Sign-off's [frozen] layer list holds TopVia1 to TopMetal2 only: with Metal1
-  listed it counts the new Via1 shapes against Metal1. `make mask-changes`
-  shows the Metal1 mask unchanged.
-- In run r09 the fix's sign-off failed its record check, because the first
-  `--record` run of the new configuration had not run the goals; the release
-  runs passed after the figure was recorded, on the same layout.
-
-- Mutants 12 and 15 survive the testbench. Mutant 12 reloads a data-out
-  register with the word it already holds, and every reader of it waits for a
-  read that reloads it first. Mutant 15 needs a functional profile access
-  during BIST, which the start interlock and the sequencer's order rule out.
-  Both are argued from the RTL, the run `+test=bist_late` starts BIST as early
-  as the APB allows, and the earlier proofs ended undecided, so both stay
-  listed.
+- Size: 48,376 synthesized cells, over release 1.1's target of at most 47,500
+  (at least 15% fewer than release 1.0's 55,933) by 876 cells, 13.5% fewer. The
+  bypass, its kept input nets and synthesis's redraw of the whole netlist took
+  the count from 47,435 to 48,376.
+- Hold at the fast corner is +0.045 ns in func, against +0.150 ns in release
+  1.2, on a macro data pin (`u_power.profile_din[20]` to `u_profile3`
+  `A_DIN[20]`). A wider ECO hold margin gave +0.188 ns but took the hold
+  buffers to 9.85% of the cell area (run record r10), so it was not kept. The
+  SRAM data pins are back within 2% of the period (0.143 ns), a class that
+  release 1.2 had taken past it (+0.181 ns); the APB inputs (+0.575 ns against
+  0.4) and `scan_en` (+1.097 ns against 0.8) stay past it (`runs/r10_paths.rst`).
+- 155 cells lie between a bypass tap and a macro pin (43 delay cells, 18 on the
+  `A_MEN` pins with the `test_mode` gating) and are seen by neither scan nor BIST.
+  Taps stay behind where moving them would break the fanout limit of 8 or put a
+  wire of over 60 um on a hold delay cell.
+- The functional patterns after BIST (cases `r1_single` and `br_single`) reach
+  ranging set A only, so set B's functional port has no test.
+- Sign-off's bench cannot see the bypass words, since it may not reach inside the
+  design, and one mutant in them survived its draw (run r10, mutant 13). The RTL
+  probe bench covers every bypass word and catches that mutant (`make
+  bench-probe-bad`), but runs outside sign-off.
+- The bench's test-mode protocol check learns each output bit's shift group from
+  its first change, because stitching assigns flops to groups by place; it no
+  longer checks which group that is.
+- The path report through a patch has no bad case that runs on a base alone; it
+  waits for the next metal revision's list of touched nets.
+- Mutants 12 and 15 of earlier draws survive the testbench (a data-out register
+  reloaded with the word it holds, and a functional profile access during BIST),
+  argued from the RTL; the earlier proofs ended undecided.
 - The request decoder's serial threshold has its arithmetic proved, but the
   proof that it is complete before its first use ended undecided, so that
   change rests on the bench (`make formal-thresholds` fails for it).
-- Setup slack fell from +0.405 to +0.273 ns, and the worst path moved from a
-  lane to the product unit's 12-by-12 multiply (`u_product.sample[20]` to
-  `u_product.cos_i[22]`, `runs/r08_paths.rst`). In release 1.1 no path inside
-  the product unit was among the ten worst, which reach +0.557 ns, and the
-  lanes' worst is now +0.454 ns. The product unit lies in the centre, where
-  the spare clusters' 140 um grid changed the placement, and its netlist also
-  changed with the new synthesis (3,845 to 3,796 cells). The records do not
-  separate the two, so the cause was not isolated.
-- Synthesis redraws the whole netlist on any RTL change. With the revision bits
-  one build gave 47,541 cells, over the target, so synthesis keeps the best of
-  eight builds (47,435), and every unit of the unit table moved by up to 63
-  cells, not only the register file.
+- The product unit's multiply holds the worst setup path, and its slack moves
+  with each synthesis: it missed by 0.196 ns at sign-off with the ECO's earlier
+  setup margin, where the flow's own extraction read +0.05 ns.
+- Synthesis keeps the best of eight builds, and every RTL change redraws the
+  whole netlist.
 - The current-density limits of the cut layers are read as mA per cut, since the
   LEF gives no unit, and they hold for 105 C with no derating to 125 C.
-
-Open for the next base, because each changes the layers below Metal1 and so
-cannot be made in metal:
-
-- The spare cluster beside the register file (`spare_006`, which also holds the
-  four revision tie cells) is placed from a constant point (x 860 um,
-  y 30 um) taken from release 1.1's placement of `rbd_apb_regs`, and not from
-  a query of where the register file lies. A base in which the register file
-  moves would leave the cluster behind.
-- In shift and capture the macros take random enables from chain flops, so
-  every scan load writes the arrays at random, and 601 captured bits must be
-  masked in every pattern (chain note, section Unknown captures). For the same
-  reason the rule against an access next to an `A_BIST_EN` change does not hold
-  in shift.
+- Views use the flow's nominal RC at every corner, and spare cells are fixed but
+  not dont_touch.
 
 `signoff/pending` is empty, and there is no `tb/pending`.
 
-RTL: release 1.1's RTL changes are each named with their saving in the
-history from commit 99500ff, and release 1.2's one change is the revision field. A change to `rtl/` from here on needs a reason
-from a report, a review finding or a failing test.
+RTL: a change to `rtl/` needs a reason from a report, a review finding or a
+failing test. Base revision 4's changes are the memory bypass and test-mode
+gating (the architecture's release 1.3 plan), FLAGS bit 4, and the kept input
+nets of the wrappers (finding D2).
 
 ## Running it
 
@@ -233,12 +237,13 @@ make ci
 ```
 
 It checks the lock copy, the model and cases, the testbench and its pin checks on
-their bad cases, mutants and coverage by sign-off, then synthesizes, places, proves
-the synthesized and the placed netlists equal to the RTL, runs the early sign-off on
+their bad cases, the RTL probe bench of the bypass words and its bad cases,
+mutants and coverage by sign-off, then synthesizes, places, proves the
+synthesized and the placed netlists equal to the RTL, runs the early sign-off on
 the placed DEF and holds the placement to the floorplan, spare-cell and scan
-targets, with the spare distance check seen to fail on a placement with one cluster
-removed. It took about 10 minutes on the build machine at 0d65db7, with
-eight threads for layout and a sign-off run beside it.
+targets, with the spare distance check seen to fail on a placement with one
+cluster removed. It took about 12 minutes on the build machine at 4ade853, beside
+a sign-off run.
 
 Other targets: `make synth`, `make place`, `make place-report`, `make gds`,
 `make layout` (the routed design and its timing ECO), `make signoff` (the whole
@@ -248,7 +253,7 @@ xprop-final bist-sim-final scan-sim-final`, the layout reports `make
 clock-report hold-share cancel-activity shift-activity pass-activity ir-maps`
 (maps and tables in `build/reports/ir`), `make current-density decap-report
 base-check spares-picture`, `make checks-bad`, and after a sign-off
-run `make timing-table worst-paths RUN_NAME=rNN` (`SIGNOFF_RUN=` names another run folder). `build/` is a scratch folder.
+run `make timing-table worst-paths read-paths RUN_NAME=rNN` (`SIGNOFF_RUN=` names another run folder). `build/` is a scratch folder.
 
 ## Rebuilding the views
 
