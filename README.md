@@ -18,7 +18,7 @@ Release 1.3 is base revision 4. In shift and capture the macros are held (no
 bypass word made from the macro's functional inputs, so no captured bit needs
 masking: the chain note's 601 masked bits of release 1.2 are gone. Metal
 revision 1's function is in the RTL (FLAGS bit 4 and the write range 4:0), and
-ID reads 0x5242_4006. It is tagged `v1.3`, and later
+ID reads 0x5242_4006. It is tagged `v1.3`, at commit 13e8216, and later
 commits change only this README. Its figures come from run r10: `make signoff`
 on a fresh clone of commit 4e709df with an empty build folder ended in SIGNOFF
 PASS with every own check passing, and `signoff run signoff/rbd_top.toml
