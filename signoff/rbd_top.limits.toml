@@ -95,8 +95,9 @@ figure = "pass_lane_cycles"
 value = "bench_pass_cycles * bench_lanes"
 max = 22400
 
-# Outline of base revision 4 at 54% utilization (3:2): the memory bypass adds about 11,900 um2 of
-# cells, so the die grows from release 1.1's 2,741,775 um2 to about 2,803,400 um2 at whole rows
+# Outline of base revision 4 at 54% utilization (3:2). Release 1.3's layout is 2,803,444 um2; the
+# layout built against 150 MHz may carry about 5% more cell area, which at 54% gives up to about
+# 2,890,000 um2 at whole rows
 [[goal]]
 figure = "die_area_um2"
-max = 2820000
+max = 2900000
