@@ -6,6 +6,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/rbd_top.toml
 
+# Core clock grade of synthesis, the layout and the own checks that read the mode
+# constraints: the layout is built against 150 MHz. The sign-off configurations give the
+# constraints each grade's values themselves.
+export CORE_PERIOD ?= 6.666
+export CORE_SETUP_UNCERTAINTY ?= 0.2
+
 # The layout that sign-off reads is the timing ECO's variant of the routed design.
 FINAL_VARIANT = eco
 FINAL_DEF = $(PNR_WORK)/results/ihp-sg13g2/rbd_top/$(FINAL_VARIANT)/6_final.def

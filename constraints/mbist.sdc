@@ -1,8 +1,18 @@
 # Memory BIST mode: core and APB clocks, BIST running
 
 # Core clock
-create_clock -name clk -period 7.142 [get_ports clk]
-set_clock_uncertainty -setup 0.215 [get_clocks clk]
+# The core period and its setup uncertainty are given as values by the configuration
+# that reads this file: 7.142 and 0.215 ns for the 140 MHz grade, 6.666 and 0.2 ns for
+# the 150 MHz grade. Sign-off passes them as mode variables, make as environment
+# variables. Every bound below that follows the core period takes it from here.
+foreach name {CORE_PERIOD CORE_SETUP_UNCERTAINTY} {
+  if {![info exists ::env($name)]} {
+    error "the core clock needs $name, the configuration's value in ns"
+  }
+}
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $::env(CORE_SETUP_UNCERTAINTY) [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # APB clock
@@ -67,20 +77,20 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 # in function, so neither has a budget here. A bound of one core period keeps both
 # checked without one.
 set test_outputs [get_ports {scan_out[*] scan_phase[*]}]
-set_max_delay -ignore_clock_latency 7.142 -to $test_outputs
+set_max_delay -ignore_clock_latency $core_period -to $test_outputs
 set_false_path -hold -to $test_outputs
 
 # Scan inputs
 # scan_in reaches only the scan input of each chain's first flop, which scan_en held
 # low deselects here. It gets the same one-period bound in place of a budget.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports scan_in[*]]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 
 # Resets
 # Both resets assert asynchronously and release through a two-flop synchronizer of
 # their own domain, so only the assertion edge travels untimed. It is bounded by one
 # period of the clock that it reaches, which holds the reset tree to a cycle.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
@@ -90,7 +100,7 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # address, data and response they qualify are held while they are high. A bound of
 # one core period keeps that held data ahead of the synchronized handshake in both
 # directions.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -2,8 +2,18 @@
 # left free so that scan, shift and BIST paths are repaired as well
 
 # Core clock
-create_clock -name clk -period 7.142 [get_ports clk]
-set_clock_uncertainty -setup 0.215 [get_clocks clk]
+# The core period and its setup uncertainty are given as values by the configuration
+# that reads this file: 7.142 and 0.215 ns for the 140 MHz grade, 6.666 and 0.2 ns for
+# the 150 MHz grade. Sign-off passes them as mode variables, make as environment
+# variables. Every bound below that follows the core period takes it from here.
+foreach name {CORE_PERIOD CORE_SETUP_UNCERTAINTY} {
+  if {![info exists ::env($name)]} {
+    error "the core clock needs $name, the configuration's value in ns"
+  }
+}
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $::env(CORE_SETUP_UNCERTAINTY) [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # APB clock
@@ -80,9 +90,9 @@ if {$clock_tree_done} {
 # Scan chains
 # The shift mode gives the chain ends 20 ns against a 40 ns group clock. Here they
 # get the same half period of the core clock.
-set_input_delay {*}$core -max 3.571 [get_ports scan_in[*]]
+set_input_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 3.571 [get_ports scan_out[*]]
+set_output_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # Scan enable
@@ -99,22 +109,22 @@ set_multicycle_path -hold -start 3 -from [get_ports scan_en]
 # scan_en reaches the APB registers only to shift them, when their clock is group 3's
 # and the shift mode times it there. Against apb_clk the crossing bound of one core
 # period would take precedence over the multicycle and ask 20 ns of input delay to
-# fit into 7.142 ns.
+# fit into one core period.
 set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
 
 # Static controls
 # test_mode and scan_phase change only with the clocks stopped. A bound of one core
 # period keeps their nets short without a budget.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports test_mode]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
-set_max_delay -ignore_clock_latency 7.142 -to [get_ports scan_phase[*]]
+set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_phase[*]]
 set_false_path -hold -to [get_ports scan_phase[*]]
 
 # Resets
 # Both resets assert asynchronously and release through a two-flop synchronizer of
 # their own domain, or in test mode drive it directly. The assertion is bounded by one
 # period of the clock that it reaches, which holds the reset tree to a cycle.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
@@ -124,7 +134,7 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # address, data and response they qualify are held while they are high. A bound of
 # one core period keeps that held data ahead of the synchronized handshake in both
 # directions.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

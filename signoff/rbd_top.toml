@@ -12,9 +12,14 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # Modes
+# The 140 MHz grade: the core period and its setup uncertainty go to the functional and
+# BIST constraints as values, since 3% of 7.142 ns worked out in an SDC (0.21426 ns) falls
+# below the specification's 0.215 ns. The shift mode runs clk at the tester's 10 ns in
+# both grades and takes neither.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "7.142", CORE_SETUP_UNCERTAINTY = "0.215" }
 
 [[mode]]
 name = "shift"
@@ -23,6 +28,7 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD = "7.142", CORE_SETUP_UNCERTAINTY = "0.215" }
 
 # Memories
 # Both macros take the bench's own model, which can hold one stuck bit for a run and
