@@ -46,16 +46,19 @@ foreach master {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_tielo sg13g2_tiehi} {
 }
 set_dont_touch $placed
 
+# The functional constraints at the grade that make gives (CORE_PERIOD and
+# CORE_SETUP_UNCERTAINTY in the environment; the layout is built against 150 MHz)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+set setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY)
 
 # Build margin
 # gatesyn turns any spare time into area, so a netlist built at the real period
 # arrives at placement with nothing left for wires. It builds against 2 ns more
-# setup uncertainty on clk and reports at the specification's 0.215 ns. More than
+# setup uncertainty on clk and reports at the grade's own uncertainty. More than
 # that makes the SRAM read paths miss the build clock by over 15%, and the tool
 # then relaxes the whole clock (FLOW-042).
 set build_margin 2.0
-set_clock_uncertainty -setup [expr {0.215 + $build_margin}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $build_margin}] [get_clocks clk]
 
 # Margin by unit
 # The product and cancel units hold the block's worst setup paths and keep the full
@@ -85,7 +88,7 @@ set_path_margin -setup [expr {$reduced_margin - $build_margin}] -to $reduced_reg
 file delete -force $out/stages
 synthesize -tries 8 -stages $out/stages
 write_netlist $out/rbd_top.v
-set_clock_uncertainty -setup 0.215 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 
 # Reports
 report_results > $out/results.txt

@@ -3,8 +3,8 @@
 #
 # PARAMETERS is a comma-separated list such as LANES=6,COPIES=3, or - for none.
 #
-# The unit gets the core clock at the specification's period (7.142 ns) and the
-# specification's 0.215 ns setup uncertainty, plus MARGIN ns of build margin, as
+# The unit gets the core clock at the grade's period and setup uncertainty that make
+# gives (CORE_PERIOD and CORE_SETUP_UNCERTAINTY), plus MARGIN ns of build margin, as
 # tools/synth.tcl adds 2 ns on clk for the whole block. Its inputs arrive 0.5 ns after
 # the clock and its outputs are due 2.0 ns before the next one: a unit's ports are
 # register outputs and inputs of its neighbours, with a wire across the core between.
@@ -50,8 +50,9 @@ if {[llength $placed]} {
     set_dont_touch $placed
 }
 
-create_clock -name clk -period 7.142 [get_ports clk]
-set_clock_uncertainty -setup [expr {0.215 + $margin}] [get_clocks clk]
+set setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY)
+create_clock -name clk -period $::env(CORE_PERIOD) [get_ports clk]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set data_inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input" *] [get_ports clk]]
 set_input_delay 0.5 -clock clk $data_inputs
@@ -66,7 +67,7 @@ set_timing_derate -late 1.05 -net_delay
 file delete -force $out/stages
 synthesize -stages $out/stages
 write_netlist $out/$unit.v
-set_clock_uncertainty -setup 0.215 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 report_checks -path_count 5 > $out/paths.txt
 
 set cells [get_cells *]

@@ -34,7 +34,14 @@ $(SYNTH_WORK)/lanes.$(LANES):
 	rm -f $(SYNTH_WORK)/lanes.*
 	touch $@
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(SYNTH_WORK)/lanes.$(LANES)
+# and so does a change of the core clock grade
+SYNTH_GRADE = $(SYNTH_WORK)/grade.$(CORE_PERIOD)_$(CORE_SETUP_UNCERTAINTY)
+$(SYNTH_GRADE):
+	mkdir -p $(SYNTH_WORK)
+	rm -f $(SYNTH_WORK)/grade.*
+	touch $@
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(SYNTH_WORK)/lanes.$(LANES) $(SYNTH_GRADE)
 	nice $(GATESYN) tools/synth.tcl $(SYNTH_WORK) $(LANES) $(TOOL_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_WORK)/synth.log 2>&1 || { tail -20 $(SYNTH_WORK)/synth.log; exit 1; }
 	cat $(SYNTH_WORK)/counts.txt
