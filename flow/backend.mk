@@ -40,11 +40,21 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SETTINGS)antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(BACKEND_SETTINGS)decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# Extraction by corner (flow/rc_corners.tcl): factors on capacitance and resistance that
+# take the flow's extraction, with the technology LEF's cut resistances, to sign-off's
+# maximum RC at slow, minimum RC at fast and nominal RC at typical. Measured on release
+# 1.3's layout by scripts/rc_calibration.py and scripts/rc_gap.tcl (run record r11): the
+# resistance sums agree within 0.42%. At slow the ratio of the capacitance sums, 1.0976,
+# reads the worst setup slack within 1 ps of sign-off's (the flow's nominal extraction
+# read it 0.26 ns better). At fast the sums' ratio, 0.8624, read hold 8 ps better than
+# sign-off, and the median per-net ratio, 0.8164, within 2 ps: the hold paths run on
+# short nets, whose capacitance sign-off reads lower than the long ones'. The typical
+# corner takes the sums' ratio.
+export RC_CORNER_FACTORS = slow 1.0976 1.0042 fast 0.8164 1.0042 typ 0.9800 1.0042
+
 # Timing ECO on the routed design
-# Sign-off's extraction reads up to 0.11 ns less hold into the SRAM data pins than the
-# flow's, and about 0.25 ns less setup on the product unit's multiply. With a setup
-# margin of 0.1, base revision 4's first layout missed setup by 0.196 ns at sign-off,
-# and with 0.35 it closed. A hold margin of 0.25 took the hold buffers to 9.9% of the
-# cell area, against 8% at most.
-export ECO_HOLD_SLACK_MARGIN = 0.15
-export ECO_SETUP_SLACK_MARGIN = 0.35
+# With the extraction calibrated by corner, the ECO's margins are what sign-off should
+# find left over: release 1.3, on the flow's nominal extraction, needed 0.35 ns of setup
+# margin to close and ended at +0.045 ns of hold by sign-off with a margin of 0.15.
+export ECO_HOLD_SLACK_MARGIN = 0.12
+export ECO_SETUP_SLACK_MARGIN = 0.10

@@ -5,20 +5,16 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# The timer takes an extraction through a SPEF file.
-proc extract_for_timing {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/$name.spef
-  read_spef $::env(OBJECTS_DIR)/$name.spef
-}
-
-# Parasitics: those of sign-off where given, else our own extraction
+# Parasitics by corner: those of sign-off where given, else our own extraction with
+# each corner calibrated against sign-off's (flow/rc_corners.tcl), so that setup repair
+# aims at sign-off's slow corner and hold repair at its fast one.
+source [file join [file dirname [info script]] rc_corners.tcl]
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_for_timing 6_eco_before
+  rc_corner_parasitics $::env(OBJECTS_DIR)/6_eco_before
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -119,7 +115,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $decap_after of $decap_before decap cells kept, [expr {$decap_before - $decap_after}] removed"
 
-extract_for_timing 6_eco_after
+# The final extraction by corner stays beside the layout, for the views and own reports.
+rc_corner_parasitics $::env(OBJECTS_DIR)/6_eco_after
+foreach {corner c_factor r_factor} $::env(RC_CORNER_FACTORS) {
+  file copy -force $::env(OBJECTS_DIR)/6_eco_after_$corner.spef $::env(RESULTS_DIR)/6_final_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
