@@ -382,11 +382,10 @@ def write_pins(plan, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    # Release 1.2's routed cells without filler, spares included, came to 855,733 um2
-    # (run record r08), and the memory bypass of base revision 4 adds 10,394 um2 in
-    # synthesis. The plan's 11,900 um2 for the bypass gives 867,600 um2, which rounds
-    # to the same 359 rows.
-    parser.add_argument("--cell-area", type=float, default=867600.0,
+    # The layout built against 150 MHz: its first routed layout, with the spares and
+    # after the timing ECO, came to 883,567 um2 of cells without filler (run record r11),
+    # against release 1.3's 872,737 um2 at 140 MHz. 883,600 um2 at 54% gives 361 rows.
+    parser.add_argument("--cell-area", type=float, default=883600.0,
                         help="standard-cell area of the routed design without fill, um2")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--lanes", type=int, default=6)

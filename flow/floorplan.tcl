@@ -135,38 +135,38 @@ proc claim_cones {} {
 }
 
 # west column: ranging set A, set B, then the BR tiles, from the north edge
-place_sram u_rng_buf_a01 64.800 1241.100
-place_sram u_rng_buf_a23 64.800 1044.540
-place_sram u_rng_buf_b01 64.800 847.980
-place_sram u_rng_buf_b23 64.800 651.420
-place_sram u_br_buf01 64.800 454.860
-place_sram u_br_buf23 64.800 258.300
+place_sram u_rng_buf_a01 64.800 1248.660
+place_sram u_rng_buf_a23 64.800 1052.100
+place_sram u_rng_buf_b01 64.800 855.540
+place_sram u_rng_buf_b23 64.800 658.980
+place_sram u_br_buf01 64.800 462.420
+place_sram u_br_buf23 64.800 265.860
 
 # east column: delay profiles of root slots 0 to 3
-place_sram u_profile0 1629.120 1241.100
-place_sram u_profile1 1629.120 1044.540
-place_sram u_profile2 1629.120 847.980
-place_sram u_profile3 1629.120 651.420
+place_sram u_profile0 1640.160 1248.660
+place_sram u_profile1 1640.160 1052.100
+place_sram u_profile2 1640.160 855.540
+place_sram u_profile3 1640.160 658.980
 
 # macro halos
-keep_out 60.800 1237.100 665.280 1362.060
-keep_out 60.800 1040.540 665.280 1167.320
-keep_out 60.800 843.980 665.280 970.760
-keep_out 60.800 647.420 665.280 774.200
-keep_out 60.800 450.860 665.280 577.640
-keep_out 60.800 254.300 665.280 381.080
-keep_out 1625.120 1237.100 2045.760 1362.060
-keep_out 1625.120 1040.540 2045.760 1167.320
-keep_out 1625.120 843.980 2045.760 970.760
-keep_out 1625.120 647.420 2045.760 774.200
+keep_out 60.800 1244.660 665.280 1369.620
+keep_out 60.800 1048.100 665.280 1174.880
+keep_out 60.800 851.540 665.280 978.320
+keep_out 60.800 654.980 665.280 781.760
+keep_out 60.800 458.420 665.280 585.200
+keep_out 60.800 261.860 665.280 388.640
+keep_out 1636.160 1244.660 2056.800 1369.620
+keep_out 1636.160 1048.100 2056.800 1174.880
+keep_out 1636.160 851.540 2056.800 978.320
+keep_out 1636.160 654.980 2056.800 781.760
 
 # lane strips, north to south
-make_region lane0 784.800 1157.940 1545.760 1362.060 {^(?:[gu]_lanes?\[0\][./]|u_lane_0[./])}
-make_region lane1 784.800 953.820 1545.760 1157.940 {^(?:[gu]_lanes?\[1\][./]|u_lane_1[./])}
-make_region lane2 784.800 749.700 1545.760 953.820 {^(?:[gu]_lanes?\[2\][./]|u_lane_2[./])}
-make_region lane3 784.800 545.580 1545.760 749.700 {^(?:[gu]_lanes?\[3\][./]|u_lane_3[./])}
-make_region lane4 784.800 341.460 1545.760 545.580 {^(?:[gu]_lanes?\[4\][./]|u_lane_4[./])}
-make_region lane5 784.800 137.340 1545.760 341.460 {^(?:[gu]_lanes?\[5\][./]|u_lane_5[./])}
+make_region lane0 784.800 1165.500 1556.800 1369.620 {^(?:[gu]_lanes?\[0\][./]|u_lane_0[./])}
+make_region lane1 784.800 961.380 1556.800 1165.500 {^(?:[gu]_lanes?\[1\][./]|u_lane_1[./])}
+make_region lane2 784.800 757.260 1556.800 961.380 {^(?:[gu]_lanes?\[2\][./]|u_lane_2[./])}
+make_region lane3 784.800 553.140 1556.800 757.260 {^(?:[gu]_lanes?\[3\][./]|u_lane_3[./])}
+make_region lane4 784.800 349.020 1556.800 553.140 {^(?:[gu]_lanes?\[4\][./]|u_lane_4[./])}
+make_region lane5 784.800 144.900 1556.800 349.020 {^(?:[gu]_lanes?\[5\][./]|u_lane_5[./])}
 
 # clocking at the southwest corner
 make_region clocking 4.800 5.040 164.800 105.040 {^(u_test_clock|u_core_reset|u_apb_reset)[./]}

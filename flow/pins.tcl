@@ -14,10 +14,10 @@ set_io_pin_constraint -region left:10.04-50.04 -pin_names [port_names {clk apb_c
 set_io_pin_constraint -region bottom:9.80-169.80 -pin_names [port_names {scan_in* scan_out*}]
 
 # tone input on the west edge
-set_io_pin_constraint -region left:125.04-1342.06 -pin_names [port_names {tone_*}]
+set_io_pin_constraint -region left:125.04-1349.62 -pin_names [port_names {tone_*}]
 
 # results on the east edge, below the profile macros
-set_io_pin_constraint -region right:45.04-566.94 -pin_names [port_names {res_*}]
+set_io_pin_constraint -region right:45.04-574.50 -pin_names [port_names {res_*}]
 
 # APB on the south edge
-set_io_pin_constraint -region bottom:764.80-1525.76 -pin_names [port_names {apb_p*}]
+set_io_pin_constraint -region bottom:764.80-1536.80 -pin_names [port_names {apb_p*}]
