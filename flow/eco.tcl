@@ -57,6 +57,7 @@ set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 repair_timing_helper
 source [file join [file dirname [info script]] bypass_taps.tcl]
+source [file join [file dirname [info script]] eco_macro_hold.tcl]
 
 # Only new and resized cells move in legalization.
 set locked {}
