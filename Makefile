@@ -341,6 +341,18 @@ read-paths:
 	  --layout $(FINAL_DEF) --run $(RUN_NAME) --before $(READ_PATHS_BEFORE) --out $(READ_PATHS) \
 	  --keep build/reports/read_paths
 
+# Setup gap at slow and hold gap at fast between the layout flow's parasitics and those of
+# a whole sign-off run of the same layout: the flow's nominal extraction, as release 1.3's
+# ECO read it, and its extraction calibrated by corner, as the ECO now reads it
+RC_GAP_RUN ?= $(SIGNOFF_OUT)
+RC_GAP_OUT ?= build/reports/rc/rc_gap.rst
+.PHONY: rc-gap
+rc-gap:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/rc_gap.py --def $(FINAL_DEF) --nominal $(FINAL_RESULTS)6_final.spef \
+	  --calibrated $(FINAL_RESULTS)6_final_slow.spef $(FINAL_RESULTS)6_final_fast.spef --signoff-run $(RC_GAP_RUN) \
+	  --period $(CORE_PERIOD) --uncertainty $(CORE_SETUP_UNCERTAINTY) --name "$(RUN_NAME)" --timer $(OPENROAD) \
+	  --out $(RC_GAP_OUT)
+
 # Checks of every landing
 CI_STEPS = lock model-test cases-check bench bench-pins-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
