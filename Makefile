@@ -75,7 +75,9 @@ views-commit:
 IR_MAPS_DIR ?= build/reports/ir
 handoff: handoff-views
 	cp -L $(FINAL_RESULTS)6_final.gds $(HANDOFF_DIR)/rbd_top.gds
-	cp -L $(FINAL_RESULTS)6_final.spef $(HANDOFF_DIR)/rbd_top.spef
+	for corner in $(VIEWS_CORNERS); do \
+	  cp -L $(FINAL_RESULTS)6_final_$$corner.spef $(HANDOFF_DIR)/rbd_top_$$corner.spef || exit 1; \
+	done
 	cp -L $(FINAL_RESULTS)6_final.odb $(HANDOFF_DIR)/rbd_top.odb
 	cp -L $(FINAL_RESULTS)6_final.def $(HANDOFF_DIR)/rbd_top.def
 	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_RUN) --run $(RUN_NAME) --out $(HANDOFF_DIR)/timing.rst

@@ -6,9 +6,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set chip_corner [lindex $::env(CORNERS) 0]
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+read_corner_parasitics $chip_corner
 set chip_views $::env(VIEWS_DIR)
 file mkdir $chip_views
 

@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set corner [lindex $::env(CORNERS) 0]
 set views $::env(VIEWS_DIR)
 file mkdir $views
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 
 # The writer's own first line names the tool and its build, so a committed view gets a
 # line naming its make target in its place.
@@ -39,8 +40,7 @@ foreach line [split $sdc_text \n] {
   }
 }
 close $channel
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_corner_parasitics $corner
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 set liberty $views/$::env(DESIGN_NAME)_$corner.lib
