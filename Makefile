@@ -31,9 +31,11 @@ help:
 	@echo "make place        floorplan, grid, scan and placement into build/pnr/"
 	@echo "make gds          clock tree, routing and GDS"
 	@echo "make layout       the routed design and its timing ECO, the layout that sign-off reads"
-	@echo "make handoff      GDS, LEF, Liberty and chip SDCs per corner, netlist, SPEF, database,"
-	@echo "                  chain note, timing table and IR maps into build/views"
-	@echo "make views-check  the committed LEF, Liberty and chip SDC read as a chip flow would"
+	@echo "make handoff      GDS, LEF, Liberty per corner, chip SDCs per mode, grade and corner,"
+	@echo "                  netlist, SPEF per corner, database, chain note, timing table and"
+	@echo "                  IR maps into build/views"
+	@echo "make views-check  the committed LEF, Liberty and both grades' chip SDCs read as a chip"
+	@echo "                  flow would"
 	@echo "make signoff      the whole sign-off run on the routed design"
 
 # Reference model and generated files
@@ -86,20 +88,30 @@ handoff: handoff-views
 	cp -L $(IR_MAPS_DIR)/*.png $(IR_MAPS_DIR)/ir_report.txt $(HANDOFF_DIR)/ir/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/ir
 
-# The committed views read into a fresh session at each corner as a chip flow would.
-# Besides the script's own checks, any error and any warning of an object not found or
-# not linked fails it. Every corner runs, so that a fault shows at each one it reaches.
+# The committed views read into a fresh session as a chip flow would, once for each
+# grade's functional and BIST SDC at each corner. Besides the script's own checks, any
+# error and any warning of an object not found or not linked fails it. Every session
+# runs, so that a fault shows at each one it reaches. The shift SDCs are not read here:
+# their group clocks are generated on pins inside the block, which the Liberty model
+# lacks, so they can only be read against the netlist.
+VIEWS_CONFIGS = signoff/rbd_top.toml signoff/rbd_top_150.toml
 VIEWS_CHECK_IN ?= views
 VIEWS_CHECK_WORK ?= build/views_check
 VIEWS_CHECK_BAD = \[ERROR|\[WARNING [A-Z]+-[0-9]+\].*(not found|unresolved|not linked|no pin|unknown)
 .PHONY: views-check
 views-check:
 	mkdir -p $(VIEWS_CHECK_WORK)
+	plan=$$($(PYTHON) scripts/view_grades.py --modes func,mbist $(VIEWS_CONFIGS)) || exit 1; \
 	failed=""; for corner in $(VIEWS_CORNERS); do \
-	  VIEWS=$(abspath $(VIEWS_CHECK_IN)) VIEWS_CORNER=$$corner WORK_DIR=$(abspath $(VIEWS_CHECK_WORK)) FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -exit -no_init scripts/views_check.tcl > $(VIEWS_CHECK_WORK)/$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(views check|Error)|$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log; \
-	  if [ $$status -ne 0 ] || grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$corner.log; then failed="$$failed $$corner"; fi; \
+	  while read stem mode grades values; do \
+	    sdc=$${stem}_$${mode}_$$corner; \
+	    period=$$(echo " $$values" | sed -n 's/.* CORE_PERIOD=\([^ ]*\).*/\1/p'); \
+	    VIEWS=$(abspath $(VIEWS_CHECK_IN)) VIEWS_CORNER=$$corner VIEWS_SDC=$$sdc.sdc VIEWS_CLK_PERIOD=$$period \
+	      WORK_DIR=$(abspath $(VIEWS_CHECK_WORK)) FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD) -exit -no_init scripts/views_check.tcl < /dev/null > $(VIEWS_CHECK_WORK)/$$sdc.log 2>&1; \
+	    status=$$?; grep -E '^(views check|Error)|$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$sdc.log; \
+	    if [ $$status -ne 0 ] || grep -qE '$(VIEWS_CHECK_BAD)' $(VIEWS_CHECK_WORK)/$$sdc.log; then failed="$$failed $$sdc"; fi; \
+	  done <<< "$$plan"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views check: failed at$$failed"; exit 1; fi
 

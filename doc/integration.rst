@@ -39,13 +39,21 @@ them equal to the ones rebuilt from the checkout.
        the only fast corner that the kit gives for them (committed)
    * - ``rbd_top.v``
      - netlist of the routed block, without fill and tap cells
-   * - ``rbd_top.spef``
-     - parasitics of the routed block, from the flow's extraction
+   * - ``rbd_top_slow.spef``, ``rbd_top_typ.spef``, ``rbd_top_fast.spef``
+     - parasitics of the routed block at each corner, from the timing ECO's
+       extraction calibrated against sign-off's maximum, nominal and minimum RC
    * - ``rbd_top.odb``, ``rbd_top.def``
      - the routed database
    * - ``rbd_top_func_slow.sdc``, ``rbd_top_func_typ.sdc``,
-       ``rbd_top_func_fast.sdc``, and the same for ``shift`` and ``mbist``
-     - the block's constraints for a chip flow, one file per mode and corner
+       ``rbd_top_func_fast.sdc``, and the same for ``mbist``
+     - the block's constraints for a chip flow at the 140 MHz grade (clk
+       7.142 ns), one file per mode and corner (committed)
+   * - ``rbd_top_150_func_slow.sdc``, ``rbd_top_150_func_typ.sdc``,
+       ``rbd_top_150_func_fast.sdc``, and the same for ``mbist``
+     - the same at the 150 MHz grade (clk 6.666 ns) (committed)
+   * - ``rbd_top_shift_slow.sdc``, ``rbd_top_shift_typ.sdc``,
+       ``rbd_top_shift_fast.sdc``
+     - the scan shift constraints, which are the same in both grades
        (committed)
    * - ``scan_chains.txt``
      - shift groups, every chain's flops in shift order, the spare clusters
@@ -60,13 +68,26 @@ them equal to the ones rebuilt from the checkout.
      - IR maps of the two workloads and of a correlation pass, per rail, with
        the report and tile tables
 
-The Liberty models are timed in the functional mode from the chip-flow SDC of
-their corner, without its driving cells, which would otherwise count the clock
-port's driver into every arc. Shift and BIST timing at the chip level therefore
-needs the netlist, the SPEF and the mode's SDC. Each corner's views are written
-in a session of their own, from the flow's extraction with its single, nominal
-rule set at every corner, where sign-off uses maximum RC at the slow corner and
-minimum RC at the fast one.
+Each grade has its own functional and BIST files, which differ in the period of
+``clk``, its setup uncertainty (0.215 ns at 140 MHz, 0.2 ns at 150 MHz) and the
+bounds that follow the period. The second line of every file names the grades it
+serves and the period of ``clk``. The 140 MHz files keep the names of release
+1.3. Shift runs ``clk`` at the tester's 10 ns in both grades, so it has one file
+per corner and no grade in its name.
+
+One set of Liberty models and one LEF serve both grades. The models are timed in
+the functional mode from the 140 MHz chip-flow SDC of their corner, without its
+driving cells, which would otherwise count the clock port's driver into every
+arc. The minimum period that a model gives ``clk`` includes that SDC's setup
+uncertainty, and 0.215 ns makes it the more cautious of the two grades' figures.
+Shift and BIST timing at the chip level therefore needs the netlist, the SPEF
+and the mode's SDC.
+
+Each corner's views are written in a session of their own, from the parasitics
+of that corner: the timing ECO's extraction, calibrated against sign-off's
+maximum RC at the slow corner, minimum RC at the fast one and nominal RC at the
+typical one. A corner without its parasitics stops ``make handoff``. Release
+1.3's views took the flow's one nominal extraction at every corner.
 
 The typical views serve the chip's power analysis. The models carry timing
 only, with no leakage or internal power, so a power analysis of the block takes
@@ -75,9 +96,13 @@ timing derates as the slow and fast views.
 
 ``make views-check`` reads the committed LEF and Liberty with the kit's
 technology and cell LEFs into a fresh OpenROAD session, puts the block into a
-placeholder top, times it with the functional chip-flow SDC of each corner and
-places it in an empty die. It reads them without an error or an unresolved
-reference, and on the views of run r08 it gave worst slacks of 1.213 ns (setup)
+placeholder top, times it with one chip-flow SDC and places it in an empty die.
+It does so for the functional and the BIST SDC of each grade at each corner,
+and fails where a file's ``clk`` period is not its grade's. The shift SDCs are
+not read there, because their group clocks are generated on pins inside the
+block, which the models lack. The check reads the views without an error or an
+unresolved reference. On the views of run r08, with the functional SDC of the
+140 MHz grade and the flow's nominal extraction, it gave worst slacks of 1.213 ns (setup)
 and 0.439 ns (hold) at the slow corner, 1.903 and 0.255 ns at the typical one
 and 2.304 and 0.151 ns at the fast one.
 
@@ -127,14 +152,15 @@ corner that it times, and must not mix the slow file with the fast Liberty.
 
 These arrivals are the mean, over every rising-edge register of the clock
 (macros and clock gates left out), of the point midway between the early and
-the late arrival, measured with the flow's extraction of the routed block, which
-is the SPEF that is handed over. Sign-off extracts the block afresh for each
-corner, and its arrivals on the same layout are higher (section Clocks): 2.421
-against 2.291 ns for ``clk`` at the slow corner and 1.017 against 0.980 ns at
-the fast one. The handed-over delays therefore give the chip up to 0.130 ns more
-on an input's setup side, and ask up to 0.130 ns less of an output's, than
-sign-off checked. The block's worst port setup slack at the slow corner in
-sign-off is 0.960 ns (``res_ready``), which covers the difference.
+the late arrival. The table's figures were measured with the flow's one nominal
+extraction, and sign-off's arrivals on the same layout were higher (section
+Clocks): 2.421 against 2.291 ns for ``clk`` at the slow corner and 1.017 against
+0.980 ns at the fast one. Those delays gave the chip up to 0.130 ns more on an
+input's setup side, and asked up to 0.130 ns less of an output's, than sign-off
+checked, which the block's worst port setup slack at the slow corner in sign-off
+(0.960 ns, ``res_ready``) covered. The views are now measured with the
+parasitics of their own corner, calibrated against sign-off's, which is the SPEF
+of that corner that is handed over.
 
 
 Clocks

@@ -29,7 +29,10 @@ proc restamp {path opening closing} {
 # Liberty view
 # It is timed in the functional mode from the corner's chip-flow SDC, written before
 # this session, but without the driving cells, which would count the clock port's
-# driver into every arc of the model.
+# driver into every arc of the model. One Liberty set serves both grades. It is timed
+# with the 140 MHz grade's SDC because the minimum period that the model gives clk
+# includes the setup uncertainty, and that grade's 0.215 ns makes it the more cautious
+# figure. The two grades' SDCs give models that differ in that figure alone.
 set sdc_text [read [set channel [open $views/$::env(DESIGN_NAME)_func_$corner.sdc]]]
 close $channel
 set views_sdc $::env(OBJECTS_DIR)/views_$corner.sdc

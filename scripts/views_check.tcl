@@ -1,9 +1,11 @@
 # Load test of the hand-off views at one corner, as a chip flow reads them
 #
-# VIEWS holds rbd_top.lef, rbd_top_CORNER.lib and rbd_top_func_CORNER.sdc; WORK_DIR gets
-# the placeholder top and the reports.
+# VIEWS holds rbd_top.lef, rbd_top_CORNER.lib and the chip SDC VIEWS_SDC of that corner,
+# whose clk must have the period VIEWS_CLK_PERIOD; WORK_DIR gets the placeholder top and
+# the reports.
 
 set corner $::env(VIEWS_CORNER)
+set sdc_name [file rootname $::env(VIEWS_SDC)]
 set views $::env(VIEWS)
 set work $::env(WORK_DIR)
 file mkdir $work
@@ -105,8 +107,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # The chip-flow SDC applies to the top's ports as it stands, since they carry the block's
 # pin names. Its commands on objects inside the block have nothing to act on in a timing
 # model and are left out.
-set sdc_in $views/rbd_top_func_$corner.sdc
-set sdc_out $work/chip_top_func_$corner.sdc
+set sdc_in $views/$::env(VIEWS_SDC)
+set sdc_out $work/chip_top_$sdc_name.sdc
 set channel [open $sdc_in]
 set lines [split [read $channel] \n]
 close $channel
@@ -126,6 +128,20 @@ puts "views check: [file tail $sdc_in] read with $dropped commands on inner obje
 read_sdc $sdc_out
 set_propagated_clock [all_clocks]
 
+# Grade
+# The file must time clk at its own grade's period, so that the two grades' files
+# can't be taken for each other.
+set clk [sta::find_clock clk]
+if {$clk eq "NULL"} {
+  problem "[file tail $sdc_in] creates no clock clk"
+} else {
+  set period [sta::time_sta_ui [$clk period]]
+  puts [format "views check: %s times clk at %.3f ns" [file tail $sdc_in] $period]
+  if {abs($period - $::env(VIEWS_CLK_PERIOD)) > 0.0005} {
+    problem [format "%s times clk at %.3f ns, its grade at %s ns" [file tail $sdc_in] $period $::env(VIEWS_CLK_PERIOD)]
+  }
+}
+
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
 set unconstrained [regexp -all -line {^\s+\S} $unconstrained]
 if {$unconstrained} {
@@ -134,13 +150,13 @@ if {$unconstrained} {
 foreach side {max min} {
   set worst [sta::worst_slack_cmd $side]
   set figure [sta::time_sta_ui $worst]
-  puts [format "views check: %s %s worst slack %.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] $figure]
+  puts [format "views check: %s %s worst slack %.3f ns" $sdc_name [expr {$side eq "max" ? "setup" : "hold"}] $figure]
   if {$figure < 0} {
-    problem "negative [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner"
+    problem "negative [expr {$side eq "max" ? "setup" : "hold"}] slack with $sdc_name"
   }
 }
-report_checks -path_delay max -group_path_count 5 > $work/setup_$corner.rpt
-report_checks -path_delay min -group_path_count 5 > $work/hold_$corner.rpt
+report_checks -path_delay max -group_path_count 5 > $work/setup_$sdc_name.rpt
+report_checks -path_delay min -group_path_count 5 > $work/hold_$sdc_name.rpt
 
 # Placement
 # An empty die with a margin round the block, which is placed as a fixed macro.
@@ -164,7 +180,7 @@ puts [format "views check: u_block placed at (%.2f, %.2f) to (%.2f, %.2f) um, st
   [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$block getPlacementStatus]]
 
 if {$problems} {
-  puts "views check: $corner failed with $problems problems"
+  puts "views check: $sdc_name failed with $problems problems"
   exit 1
 }
-puts "views check: $corner passed"
+puts "views check: $sdc_name passed"
