@@ -14,19 +14,27 @@ export TRUNK_ROUTING_TCL = $(TOOL_SETTINGS)trunk_layers.tcl
 .PHONY: views eco layout-pictures
 
 # Views of the variant's routed block, each corner's in sessions of its own: the
-# chip-flow SDC of each mode, then the Liberty view from the functional one, and the
-# corner-free views with the slow corner. The typical corner serves the chip's power
-# analysis.
+# chip-flow SDC of each mode and grade, then the Liberty view from the functional one,
+# and the corner-free views with the slow corner. The typical corner serves the chip's
+# power analysis.
+#
+# Each grade's chip SDCs take the values that its sign-off configuration passes the mode
+# (scripts/view_grades.py), and no others: the make default of the core grade is taken
+# out of their sessions. The 140 MHz files keep release 1.3's names (rbd_top_func_slow.sdc),
+# and the 150 MHz grade's carry its configuration's name (rbd_top_150_func_slow.sdc).
+# Shift takes no grade values, so its one file per corner serves both grades.
 PNR_VIEWS ?= build/views
-VIEWS_MODES = func shift mbist
 VIEWS_CORNERS ?= slow fast typ
 views:
 	rm -rf $(PNR_VIEWS)
+	plan=$$($(PYTHON) scripts/view_grades.py $(VIEWS_CONFIGS)) || exit 1; \
 	for corner in $(VIEWS_CORNERS); do \
-	  for mode in $(VIEWS_MODES); do \
-	    $(call pnr_run,flow/chip_sdc.tcl,chip_sdc_$${mode}_$${corner}) CORNERS=$$corner \
-	      VIEWS_DIR=$(abspath $(PNR_VIEWS)) CHIP_SDC_MODE=$(abspath constraints)/$$mode.sdc || exit 1; \
-	  done; \
+	  echo "$$plan" | while read stem mode grades values; do \
+	    env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY \
+	      $(call pnr_run,flow/chip_sdc.tcl,chip_sdc_$${stem}_$${mode}_$${corner}) CORNERS=$$corner \
+	      VIEWS_DIR=$(abspath $(PNR_VIEWS)) CHIP_SDC_MODE=$(abspath constraints)/$$mode.sdc \
+	      CHIP_SDC_STEM=$$stem CHIP_SDC_GRADES=$$grades $$values < /dev/null || exit 1; \
+	  done || exit 1; \
 	  $(call pnr_run,flow/views.tcl,views_$${corner}) CORNERS=$$corner VIEWS_DIR=$(abspath $(PNR_VIEWS)) || exit 1; \
 	done
 
