@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set corner [lindex $::env(CORNERS) 0]
 set views $::env(VIEWS_DIR)
 file mkdir $views
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 
 # The writer's own first line names the tool and its build, so a committed view gets a
 # line naming its make target in its place.
@@ -28,7 +29,10 @@ proc restamp {path opening closing} {
 # Liberty view
 # It is timed in the functional mode from the corner's chip-flow SDC, written before
 # this session, but without the driving cells, which would count the clock port's
-# driver into every arc of the model.
+# driver into every arc of the model. One Liberty set serves both grades. It is timed
+# with the 140 MHz grade's SDC because the minimum period that the model gives clk
+# includes the setup uncertainty, and that grade's 0.215 ns makes it the more cautious
+# figure. The two grades' SDCs give models that differ in that figure alone.
 set sdc_text [read [set channel [open $views/$::env(DESIGN_NAME)_func_$corner.sdc]]]
 close $channel
 set views_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
@@ -39,8 +43,7 @@ foreach line [split $sdc_text \n] {
   }
 }
 close $channel
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_corner_parasitics $corner
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 set liberty $views/$::env(DESIGN_NAME)_$corner.lib
