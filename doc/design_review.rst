@@ -629,3 +629,106 @@ workload.
      - The bench case that resets the core in the middle of a march, with the
        memory model's rule check set aside for that edge only
        (run ``+test=bist``, and its bad case ``bist_pins_reset_unwaived`` in ``make bench-pins-bad``)
+
+Release 1.4 150 MHz speed grade
+===============================
+
+The plan of release 1.4 builds one new layout of base revision 4's RTL against
+150 MHz and signs it off at 140 and at 150 MHz, so that its parts serve both
+speed grades. The RTL and the bench stay as released in 1.3, and the speed comes
+from synthesis, floorplan, clock tree, placement and the timing ECO. Its review
+gave E1 to E4. The review also recomputed these from run r10's sign-off and
+found them sound: at 150 MHz every ``clk`` to ``clk`` path loses 0.461 ns, and
+26 setup endpoints have less than 0.47 ns (23 of them fail at 6.666 ns), the
+SRAM read paths keep about +0.39 ns, the worst port path (``res_ready``) goes
+from +1.02 to +0.56 ns, the APB crossing bound from +2.21 to +1.75 ns, the
+release of the synchronized core reset (recovery) from +0.552 to +0.091 ns,
+the paths that only the mbist mode times keep at least +3.29 ns, and shift is
+unchanged. The die limit of 2,900,000 um2 allows 365 rows (2,897,233 um2), or
+about 5.7% more cell area at 54%. Static IR at 150 MHz comes to about 0.80% for
+the cancellation and 1.06% for a correlation pass, and the current density to
+about 0.60 of the limit. At the fast corner only two hold endpoints lie under
++0.10 ns and about 5,800 under +0.25 ns, which explains release 1.3's 9.85%
+hold-buffer share at a 0.25 ns hold margin. These are estimates from release
+1.3's layout, and release 1.4's own figures come from its release run, whose run
+record is r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.4 synthesizes and places base revision 4's RTL again, in an
+       outline of up to about 2,084.67 by 1,389.78 um (365 rows) against
+       release 1.3's 2,050.65 by 1,367.10 um, so every layer below Metal1 and
+       every instance of the base record changes. Both layouts would read
+       ``ID`` 0x5242_4006, although ID[15:12] counts the layouts of those
+       layers, and a first metal fix on either would read 0x5242_4106 with its
+       spare clusters in different places. The RTL and the bench, which checks
+       0x5242_40, cannot change. Release 1.3's parts cannot serve 150 MHz
+       either: timed at 6.666 ns its layout has 23 failing setup endpoints
+       (worst -0.257 ns), and the block has no at-speed logic test to sort
+       parts by.
+     - high
+     - Release 1.3's base is withdrawn and is not to be taped out. Release
+       1.4's layout becomes base revision 4, its base record replaces release
+       1.3's, and the integration notes tell the chip team to take release
+       1.4's GDS. The specification states that the grade needs new masks and
+       a larger outline. A later change of the RTL makes base revision 5.
+     - The interface (section Registers, ``ID``) and the integration notes
+       (sections Views and Metal-only fixes). ``make base-check`` on release
+       1.4's layout against the base record that its release run commits
+       (run record r11).
+   * - E2
+     - Useful skew has about 0.04 ns of room, not 0.2 ns. In run r10 the macro
+       clock pins arrive from 2.114 ns (``u_br_buf01``) and the registers up
+       to 2.673 ns, a window of 0.559 ns with the macros at its early end.
+       Capturing ``cos_q`` later to close ``code_cos[3]`` to ``cos_q[23]``
+       (-0.196 ns at 150 MHz) widens it to 0.726 ns, and an earlier launch of
+       the ``code_*`` registers hurts ``phase1`` to ``code_cos`` (+0.441 ns at
+       140 MHz, -0.020 ns at 150 MHz). The plan also named the multiply as run
+       r10's worst path, but the worst is the peak search's clock gate enable
+       (+0.2045 ns, against +0.218 ns for the multiply).
+     - medium
+     - The macro clock pins count in ``clk``'s skew in the clock report. The
+       ``code_*`` paths are closed by placement and synthesis, an earlier
+       launch is taken only from the ``sample`` registers, and any later
+       capture is paid for by a smaller macro clock lead, which the read path
+       can spare in part.
+     - ``make clock-report`` with the macro clock pins counted in ``clk``'s
+       skew, and the setup tables at 150 MHz by mode and corner in run record
+       r11.
+   * - E3
+     - Sign-off extracts the slow corner with maximum RC and the fast corner
+       with minimum RC (690.2 and 542.3 pF of wire capacitance in run r10),
+       while the flow's timing ECO extracted one set for both. With nominal RC
+       and a 0.15 ns hold margin, run r10 ended at +0.045 ns of hold by
+       sign-off. Calibrating the one set to the slow corner would make the
+       flow's capacitance at the fast corner about 1.27 times sign-off's, so
+       its hold would read more optimistic still.
+     - low
+     - The flow's extraction is calibrated by corner, slow against sign-off's
+       maximum RC and fast against its minimum RC, so that setup repair and
+       hold repair each aim at what sign-off will measure. The hold gap at the
+       fast corner is reported beside the setup gap at the slow one.
+     - The setup gap at slow and the hold gap at fast, flow against sign-off,
+       before and after the calibration (``scripts/rc_calibration.py`` and
+       ``scripts/rc_gap.tcl``) in run record r11, and hold of at least
+       +0.10 ns at the fast corner in every mode by sign-off.
+   * - E4
+     - A 3% setup uncertainty worked out in the constraints falls below the
+       specification's values: 0.03 x 7.142 = 0.21426 ns against 0.215 ns, and
+       0.03 x 6.666 = 0.19998 ns against 0.2 ns, so sign-off's constraint
+       check would fail both configurations.
+     - low
+     - Each sign-off configuration passes its core period and setup
+       uncertainty to the constraints as values (7.142 and 0.215 ns, 6.666
+       and 0.2 ns), and the constraints stop with an error when either is
+       missing.
+     - The sdc group of the sign-off of both configurations,
+       ``signoff/rbd_top.toml`` and ``signoff/rbd_top_150.toml``.
