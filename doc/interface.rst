@@ -4,10 +4,18 @@ Donghaera-RBD interface
 
 Donghaera-RBD takes tones on one valid/ready stream, is configured over APB and
 returns its results as 64-bit records on a second valid/ready stream. The core
-runs on ``clk`` at 140 MHz. Only the APB slave and its half of the register
-crossing run on ``apb_clk``, which is asynchronous to ``clk``. This document
-gives what can be seen at the ports and registers. The processing behind them
-is in the specification, whose rules the records follow bit for bit.
+runs on ``clk`` at 140 MHz, or at 150 MHz in the faster speed grade. Only the
+APB slave and its half of the register crossing run on ``apb_clk``, which is
+asynchronous to ``clk``. This document gives what can be seen at the ports and
+registers. The processing behind them is in the specification, whose rules the
+records follow bit for bit.
+
+Release 1.4 is one layout that serves both speed grades. A 140 MHz part and a
+150 MHz part of release 1.4 are the same silicon, with the same ports,
+registers, records and cycle counts, and they differ only in the ``clk`` period
+that the chip runs them at. Both grades are judged on the one layout, so
+nothing on the die tells them apart, and ``ID`` reads the same in both (section
+Registers).
 
 
 Ports
@@ -32,7 +40,7 @@ high.
      - in
      - 1
      -
-     - 7.142 ns period, 10 ns in shift
+     - 7.142 ns period (6.666 ns in the 150 MHz grade), 10 ns in shift
      - core clock
    * - ``apb_clk``
      - in
@@ -176,7 +184,9 @@ high.
 
 The budgets are the external input and output delays in func and mbist, except
 the scan ports, which are timed in shift. They count from the mean clock
-arrival at the port registers. The constraints drive every data input with
+arrival at the port registers, and they are the same number of ns in both
+speed grades, so at 150 MHz a tone or result port leaves 0.476 ns less of the
+cycle to the block. The constraints drive every data input with
 ``sg13g2_buf_2`` and the clock ports with ``sg13g2_buf_8``, and load every
 output with 20 fF. ``test_mode`` changes only while both resets are asserted.
 The tester changes ``scan_en``, and reads ``scan_phase``, only while ``clk``
@@ -427,7 +437,7 @@ Writes to read-only registers are ignored without an error.
 Map
 ---
 
-The map is that of base revision 4 (release 1.3). Against release 1.2 it adds
+The map is that of base revision 4 (release 1.4). Against release 1.2 it adds
 ``FLAGS`` bit 4, which reports a full result queue, and widens the ``FLAGS``
 write range to bits 4:0. Release 1.2.1 first delivered both by metal revision
 1, and base revision 4 holds them in its RTL.
@@ -535,7 +545,7 @@ with one another.
    * - 31:16
      - 0x5242
    * - 15:12
-     - base revision, 4 in release 1.3
+     - base revision, 4 in release 1.4
    * - 11:8
      - metal revision, 0 on base revision 4
    * - 7:0
@@ -544,7 +554,17 @@ with one another.
 The base revision counts the layouts of the layers below Metal1 and is fixed in
 the RTL. Releases 1.0 and 1.1 have no such split and read 0x01 in bits 15:8, so
 software should take 0x01 there as release 1.0 or 1.1 and not as base revision 0.
-Release 1.2 was base revision 3, and release 1.3 is base revision 4.
+Release 1.2 was base revision 3, and release 1.4 is base revision 4.
+
+Release 1.4 keeps the RTL and the testbench of release 1.3 as they are, so
+``ID`` stays 0x52424006 at six lanes in both speed grades. Its layout is new,
+however, built against 150 MHz in a larger outline, so every layer below Metal1
+differs from release 1.3's. Since the base revision counts those layouts, two
+released layouts must not share a value. Release 1.3's base is therefore
+withdrawn and must not be taped out, and release 1.4's layout is base revision
+4. Its base record replaces release 1.3's, and a chip takes release 1.4's GDS.
+Release 1.3 is kept only as history and can still be built from its tag. The
+next change of the RTL makes base revision 5.
 
 The metal revision starts at 0 on each new base and is raised by fixes that change
 only Metal1 and the layers above it. In the base each of its bits comes from its
@@ -572,7 +592,11 @@ net back. The tie cells and the transistor layers stay as they are. Release
      - 3
      - 1
      - 0x52423106
-   * - 1.3
+   * - 1.3, withdrawn
+     - 4
+     - 0
+     - 0x52424006
+   * - 1.4, 140 and 150 MHz
      - 4
      - 0
      - 0x52424006
