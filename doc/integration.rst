@@ -2,15 +2,34 @@
 Donghaera-RBD integration
 =========================
 
-Donghaera-RBD is one hard block, ``rbd_top``, of
-2,050.65 by 1,367.10 um
-on IHP SG13G2, and a chip places three of them, one per sector. Each takes the
+Donghaera-RBD is one hard block, ``rbd_top``, of 2,061.99 by 1,374.66 um on
+IHP SG13G2, and a chip places three of them, one per sector. Each takes the
 tones of its sector on the west edge, returns 64-bit result records on the east
 edge and is configured over APB on the south edge. Its clocks, resets and test
 ports sit at the southwest corner, and its supply enters on the north edge. What
 the ports do is specified in the interface document, and why the block looks as it
 does in the specification. These notes give what the chip team needs to place,
 connect, time and test it.
+
+
+Release and speed grades
+========================
+
+Release 1.4 is base revision 4 in a new layout, built against 150 MHz, and a
+chip takes its GDS. It serves two speed grades: ``clk`` runs at 7.142 ns
+(140 MHz) in the one and at 6.666 ns (150 MHz) in the other, in function and
+BIST. A part of either grade is the same silicon, so a chip takes one GDS, one
+LEF and one set of Liberty models for both, and only the constraints differ
+(section Views).
+
+Release 1.3 was base revision 4 as well, in a smaller outline of 2,050.65 by
+1,367.10 um, and every layer below Metal1 of its layout differs from release
+1.4's. The RTL is the same, so both read ``ID`` 0x5242_4006, and two layouts
+must not share a base revision. Release 1.3's base is therefore withdrawn and
+must not be taped out. Release 1.4's base record replaces release 1.3's, and a
+chip that holds release 1.3's views replaces them all, because the outline, the
+pins of the north and east edges and the supply taps move. A later change of
+the RTL makes base revision 5.
 
 
 Views
@@ -36,17 +55,25 @@ them equal to the ones rebuilt from the checkout.
    * - ``rbd_top_slow.lib``, ``rbd_top_typ.lib``, ``rbd_top_fast.lib``
      - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
        fast (1.32 V, -40 C) corners, with the SRAMs' own fast view at -55 C,
-       the only fast corner that the kit gives for them (committed)
+       the only fast corner that the kit gives for them, for both grades
+       (committed)
    * - ``rbd_top.v``
      - netlist of the routed block, without fill and tap cells
-   * - ``rbd_top.spef``
-     - parasitics of the routed block, from the flow's extraction
+   * - ``rbd_top_slow.spef``, ``rbd_top_typ.spef``, ``rbd_top_fast.spef``
+     - parasitics of the routed block, one file per corner: maximum RC at the
+       slow corner, minimum RC at the fast one and nominal RC at the typical
+       one
    * - ``rbd_top.odb``, ``rbd_top.def``
      - the routed database
    * - ``rbd_top_func_slow.sdc``, ``rbd_top_func_typ.sdc``,
        ``rbd_top_func_fast.sdc``, and the same for ``shift`` and ``mbist``
-     - the block's constraints for a chip flow, one file per mode and corner
-       (committed)
+     - the block's constraints for a chip flow at 140 MHz, one file per mode
+       and corner (committed)
+   * - ``rbd_top_150_func_slow.sdc``, ``rbd_top_150_func_typ.sdc``,
+       ``rbd_top_150_func_fast.sdc``, and the same for ``mbist``
+     - the same at 150 MHz for func and mbist. The shift mode runs at the
+       tester's 10 ns in both grades, so the 150 MHz grade takes
+       ``rbd_top_shift_*.sdc`` too (committed)
    * - ``scan_chains.txt``
      - shift groups, every chain's flops in shift order, the spare clusters
        and the cells between the memory bypass taps and the macro pins
@@ -62,11 +89,14 @@ them equal to the ones rebuilt from the checkout.
 
 The Liberty models are timed in the functional mode from the chip-flow SDC of
 their corner, without its driving cells, which would otherwise count the clock
-port's driver into every arc. Shift and BIST timing at the chip level therefore
-needs the netlist, the SPEF and the mode's SDC. Each corner's views are written
-in a session of their own, from the flow's extraction with its single, nominal
-rule set at every corner, where sign-off uses maximum RC at the slow corner and
-minimum RC at the fast one.
+port's driver into every arc. Their arcs do not depend on the clock period, so
+the same models and the same LEF serve both grades, and the chip times the
+block at its grade's period from its own constraints. Shift and BIST timing at
+the chip level needs the netlist, the SPEF and the mode's SDC of the grade.
+Each corner's views are written in a session of their own, from that corner's
+own parasitics as sign-off extracts them: maximum RC at the slow corner,
+minimum RC at the fast one and nominal RC at the typical one. Release 1.3's
+views took the flow's nominal extraction at every corner.
 
 The typical views serve the chip's power analysis. The models carry timing
 only, with no leakage or internal power, so a power analysis of the block takes
@@ -77,9 +107,9 @@ timing derates as the slow and fast views.
 technology and cell LEFs into a fresh OpenROAD session, puts the block into a
 placeholder top, times it with the functional chip-flow SDC of each corner and
 places it in an empty die. It reads them without an error or an unresolved
-reference, and on the views of run r08 it gave worst slacks of 1.213 ns (setup)
-and 0.439 ns (hold) at the slow corner, 1.903 and 0.255 ns at the typical one
-and 2.304 and 0.151 ns at the fast one.
+reference. On release 1.3's views at 140 MHz (run r10) it gave worst slacks of
+1.181 ns (setup) and 0.440 ns (hold) at the slow corner, 1.867 and 0.256 ns at
+the typical one and 2.277 and 0.152 ns at the fast one.
 
 Port delays for a chip flow
 ---------------------------
@@ -94,13 +124,18 @@ timed with. The minimum delays, which are 0 in the block's constraints, become
 the mean arrival itself on inputs and its negative on outputs.
 
 The arrival moves with the corner, so each mode has one file per corner. For
-``clk`` in the functional mode, for example, the tone inputs get 2.9 + 2.247 =
-5.147 ns of input delay at the slow corner and 2.9 + 0.958 = 3.858 ns at the
-fast one, and ``tone_ready`` gets 2.9 - 2.247 = 0.653 ns of output delay at the
-slow corner. A chip flow that keeps one SDC per mode takes the file of the
-corner that it times, and must not mix the slow file with the fast Liberty.
+``clk`` in the functional mode of release 1.3 (run r10), for example, the tone
+inputs get 2.9 + 2.301 = 5.201 ns of input delay at the slow corner and
+2.9 + 0.983 = 3.883 ns at the fast one, and ``tone_ready`` gets
+2.9 - 2.301 = 0.599 ns of output delay at the slow corner. A chip flow that
+keeps one SDC per mode takes the file of the corner that it times, and must not
+mix the slow file with the fast Liberty. The budgets are in ns and the clock
+tree is the same in both grades, so the 150 MHz files carry the same port
+delays as the 140 MHz ones. They differ in the ``clk`` period, its setup
+uncertainty and the bounds of one core period (the register crossing, the
+``rst_n`` assertion, ``scan_in`` and the test outputs in function).
 
-.. list-table:: Mean arrivals in the chip-flow SDCs (flow extraction, run r08)
+.. list-table:: Mean arrivals in the chip-flow SDCs of release 1.3 (run r10)
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -110,31 +145,34 @@ corner that it times, and must not mix the slow file with the fast Liberty.
      - fast_1p32V_m40C (ns)
    * - ``clk``
      - func, mbist
-     - 2.247
-     - 0.958
+     - 2.301
+     - 0.983
    * - ``apb_clk``
      - func, mbist
-     - 1.306
-     - 0.558
+     - 1.293
+     - 0.545
    * - ``clk`` (the phase counter only)
      - shift
-     - 2.239
-     - 0.945
+     - 2.251
+     - 0.950
    * - ``shift_clk0`` to ``shift_clk3``
      - shift
-     - 2.303, 2.265, 2.204, 2.213
-     - 0.980, 0.963, 0.931, 0.959
+     - 2.387, 2.303, 2.223, 2.292
+     - 1.023, 0.984, 0.943, 0.982
 
 These arrivals are the mean, over every rising-edge register of the clock
 (macros and clock gates left out), of the point midway between the early and
-the late arrival, measured with the flow's extraction of the routed block, which
-is the SPEF that is handed over. Sign-off extracts the block afresh for each
-corner, and its arrivals on the same layout are higher (section Clocks): 2.421
-against 2.291 ns for ``clk`` at the slow corner and 1.017 against 0.980 ns at
-the fast one. The handed-over delays therefore give the chip up to 0.130 ns more
-on an input's setup side, and ask up to 0.130 ns less of an output's, than
-sign-off checked. The block's worst port setup slack at the slow corner in
-sign-off is 0.960 ns (``res_ready``), which covers the difference.
+the late arrival, measured on the routed block with the SPEF of that corner
+that is handed over. Release 1.3's views took the flow's nominal extraction at
+every corner, and sign-off's arrivals on the same layout were higher (section
+Clocks): 2.411 against 2.301 ns for ``clk`` at the slow corner and 1.003
+against 0.983 ns at the fast one. Its delays therefore gave the chip up to
+0.110 ns more on an input's setup side, and asked up to 0.110 ns less of an
+output's, than sign-off checked, which the block's worst port setup slack at
+the slow corner, +1.021 ns (``res_ready``, run r10), covered. Release 1.4's
+views take each corner's own parasitics, as sign-off does. At 150 MHz a core
+port has 0.461 ns less slack than at 140 MHz on the same layout, so the same
+``res_ready`` path would keep about +0.56 ns.
 
 
 Clocks
@@ -152,8 +190,8 @@ each clock port is driven by an ``sg13g2_buf_8``.
      - Period
      - Notes
    * - ``clk``
-     - 7.142 ns (140 MHz) in function and BIST, 10 ns (100 MHz) from the
-       tester in shift
+     - 7.142 ns (140 MHz) or 6.666 ns (150 MHz) by grade in function and
+       BIST, 10 ns (100 MHz) from the tester in shift
      - core clock. It reaches the registers through four group clock gates,
        which in shift open one at a time.
    * - ``apb_clk``
@@ -168,8 +206,8 @@ group. The chip needs no timing between ``clk`` and ``apb_clk``, because the
 block's own crossing takes care of it.
 
 The mean arrival at the registers, from the clock port, is what a chip tree
-balances against. Sign-off measured these on the registers that the ports
-reach, on the layout of run r08:
+balances against. It does not depend on the grade. Sign-off measured these on
+the registers that the ports reach, on release 1.3's layout (run r10):
 
 .. list-table::
    :header-rows: 1
@@ -180,17 +218,17 @@ reach, on the layout of run r08:
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``, func and mbist
-     - 2.364 ns
-     - 1.482 ns
-     - 0.985 ns
+     - 2.411 ns
+     - 1.511 ns
+     - 1.003 ns
    * - ``apb_clk``, func and mbist
-     - 1.391 ns
-     - 0.871 ns
-     - 0.579 ns
+     - 1.369 ns
+     - 0.846 ns
+     - 0.559 ns
    * - ``shift_clk0`` to ``shift_clk3``, shift
-     - 2.329 to 2.403 ns
-     - 1.445 to 1.501 ns
-     - 0.948 to 1.003 ns
+     - 2.326 to 2.495 ns
+     - 1.452 to 1.570 ns
+     - 0.955 to 1.049 ns
 
 
 Ports
@@ -199,7 +237,9 @@ Ports
 The budgets are the external delays that the chip may spend on each side of a
 port, in the modes given. They count from the mean clock arrival at the
 block's registers, not from the clock port, so the chip's own paths see the
-block's insertion delay as well. Minimum delays are 0. The constraints drive
+block's insertion delay as well. Minimum delays are 0. The budgets are the same
+number of ns in both grades, so at 150 MHz the chip keeps its share of a tone
+or result port, and the block's share is 0.476 ns shorter. The constraints drive
 every data input with an ``sg13g2_buf_2`` and load every output with 20 fF.
 
 .. list-table::
@@ -293,15 +333,17 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 1.25 times the heavier workload is measured from its taps, so the drop in the
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
-On the layout of run r10 at slow_1p08V_125C the block drew 40.4 mW over the
-cancellation window, 23.7 mW in shift with random chain data and 56.4 mW over a
-correlation pass, each with every pin's activity from a simulation of the routed
-netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
+On release 1.3's layout (run r10) at 140 MHz and slow_1p08V_125C the block
+drew 40.4 mW over the cancellation window, 23.7 mW in shift with random chain
+data and 56.4 mW over a correlation pass, each with every pin's activity from a
+simulation of the routed netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
 with a worst drop from the taps of 6.5 mV (0.60%), 8.1 mV at 1.25 times. The
 correlation pass reaches 8.6 mV (0.79%) on VDD. Base revision 4 no longer
 accesses the macros in shift, which makes the shift workload lighter: 23.7 mW
 against release 1.2's 26.0 mW, with a worst drop of 4.9 mV (0.45%) at 1.25
-times against 0.48%.
+times against 0.48%. The functional workloads draw more at 150 MHz, so the
+150 MHz grade's sign-off takes power and drop with the bench at 150 MHz, against
+the same limit. Shift runs at the tester's clock in both grades.
 
 The grid's segments and vias carry at most 0.56 of the technology LEF's DC
 current-density limit at 1.25 times the cancellation window (run r10), on Metal1
@@ -387,15 +429,15 @@ array word and macro output unknown and fails on any unknown capture
 Memory BIST
 ===========
 
-BIST runs March C- on all ten SRAMs in parallel at 140 MHz, in the mbist
-mode. It is started and read over APB:
+BIST runs March C- on all ten SRAMs in parallel on ``clk``, at 140 or
+150 MHz by grade, in the mbist mode. It is started and read over APB:
 
 1. Write ``CTRL`` = 0 and wait until ``STATUS`` bits 0 to 6 are all 0, so that
    no opportunity is stored, in flight or waiting in the skid register.
 2. Write ``BIST_CTRL`` = 1. If ``FLAGS`` bit 2 is then set, the start was
    refused and nothing ran.
 3. Poll ``BIST_STATUS`` until bit 16 (done) is set. That takes 2,566 ``clk``
-   cycles, 18.3 us.
+   cycles, 18.3 us at 140 MHz and 17.1 us at 150 MHz.
 4. Bits 9:0 give a fail flag per macro, and bits 31:28 and 27:20 the first
    failing macro and its address.
 5. Write ``CTRL`` = 1. ``tone_ready`` rises once ``STATUS`` bit 7 has cleared.
@@ -406,7 +448,9 @@ contents undefined, which does no harm because every user writes a buffer
 before it reads it. ``BIST_STATUS`` then reads 0, and the run must be started
 again. ``make bist-sim`` runs BIST on the synthesized netlist, once with the
 kit's memories and then once for each of two stuck bits, and ``make
-bist-sim-final`` does the same on the routed one.
+bist-sim-final`` does the same on the routed one. These simulations are
+functional. BIST at speed rests on the mbist mode's timing, at 6.666 ns in
+the 150 MHz grade's sign-off.
 
 Neither scan nor BIST sees the ``test_mode`` gating of each functional
 ``A_MEN``, nor a cell left between a bypass tap and a macro pin (listed in the
@@ -438,7 +482,7 @@ specification, section ECO-ready base, lists the clusters by area, and
   hold loop (Q to A0, the new data to A1, the enable to S, X to D).
 * A constant high comes from the cluster's tie-high cell.
 
-ID[15:12] reads the base revision, 4 in release 1.3, and ID[11:8] the metal
+ID[15:12] reads the base revision, 4 in release 1.4, and ID[11:8] the metal
 revision, 0 on this base (ID = 0x5242_4006 at six lanes). Each metal revision bit
 N is the net of its own tie-low cell ``u_regs.g_metal_rev[N].u_bit.u_cell``,
 fixed in the spare cluster next to the register file in the south band. The
@@ -453,7 +497,9 @@ master, place and orientation, fill and decap included. A metal-only fix is made
 on the layout rebuilt from the release tag, and ``make base-check`` is then run
 on its GDS and DEF against the committed record. It must pass unchanged, since a
 changed digest or a moved, added or removed instance means that the fix is not
-metal-only. The record is never rewritten by a fix.
+metal-only. The record is never rewritten by a fix. Release 1.4's record
+replaces release 1.3's, whose base is withdrawn (section Release and speed
+grades).
 
 The rows also carry decap (``sg13g2_decap_8`` and ``_4``) in the lanes, the
 product, cancel and power units and beside the clock tree, with a fifth of the
@@ -479,12 +525,13 @@ bits that its own chain note lists.
 Open items
 ==========
 
-Sign-off has nothing pending at release 1.3. What a chip team should know:
+What a chip team should know:
 
-* Base revision 4 grows the outline from release 1.2's 2,027.97 by 1,351.98 um
-  to 2,050.65 by 1,367.10 um, so the north edge with
-  its ten supply taps and the east edge move out, and the pins of each edge
-  move with them. The committed LEF gives every place.
+* Release 1.3's base is withdrawn and must not be taped out. Release 1.4 grows
+  the outline from release 1.3's 2,050.65 by 1,367.10 um to 2,061.99 by
+  1,374.66 um, so the north edge with its ten supply taps and the east edge move
+  out, and the pins of each edge move with them. The committed LEF gives every
+  place.
 * The functional patterns after BIST reach ranging set A alone. Set B's
   functional port (``u_rng_buf_b01`` and ``u_rng_buf_b23``), with the
   ``test_mode`` gating of its ``A_MEN`` and any cell between its bypass taps
@@ -500,12 +547,15 @@ Sign-off has nothing pending at release 1.3. What a chip team should know:
 * The request decoder's serial BR threshold is proved as arithmetic, but not
   that it is complete before the first comparison that reads it. The bench
   covers that order.
-* In run r08 the APB inputs held by +0.594 ns and ``scan_en`` by +1.168 ns at
+* In run r10 the APB inputs held by +0.575 ns and ``scan_en`` by +1.097 ns at
   the fast corner, past 2% of their periods since release 1.2's two and three
-  delay cells. A minimum input delay from the chip adds to both.
-* In run r08 the block's setup slack was +0.273 ns at the slow corner, on the
-  product unit's 12-by-12 multiply (``u_product.sample[20]`` to
-  ``u_product.cos_i[22]``).
+  delay cells. A minimum input delay from the chip adds to both. Hold does not
+  depend on the grade.
+* In run r10, release 1.3 at 140 MHz, the block's setup slack was +0.205 ns at
+  the slow corner, on the peak search's window-maximum clock gate enable, with
+  the product unit's multiply next at +0.218 ns. At 6.666 ns every such path
+  loses 0.461 ns, and release 1.3's layout fails 23 endpoints, which is why the
+  150 MHz grade is a new layout.
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
   so the models can be tighter than the block's own timing.
 * The IR figures come from zero-delay simulations, so glitch power is not
