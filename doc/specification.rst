@@ -96,7 +96,11 @@ feeds, and the register's name gives the unit. The block went from 55,933 to
 47,435 cells, 15.2% fewer (run record r06). The lanes still take half of the
 design, and in each lane the complex multiplier (about 2,900 cells) and the
 twiddle table with its phase ramp (about 650) are the largest parts. The memory
-wrappers hold each macro's registered read data.
+wrappers hold each macro's registered read data. Release 1.4 synthesizes the
+same RTL against the 150 MHz grade's 6.666 ns with the same build margin, which
+gives 48,824 cells by unit (48,834 with the ties and the macros counted, run
+record r11), against release 1.3's 48,376 at 7.142 ns: the product and power
+units grow most (207 and 105 cells), and the lanes shrink by 166.
 
 .. unit-cells-begin
 
@@ -114,67 +118,67 @@ wrappers hold each macro's registered read data.
    * - ``rbd_tone_input``
      - 700
      - 1,039
-     - 797
+     - 799
      - 372
      - 
    * - ``rbd_sequencer``
      - 600
      - 1,398
-     - 1,069
+     - 1,079
      - 302
      - 
    * - ``rbd_product``
      - 2,000
      - 3,864
-     - 3,730
+     - 3,937
      - 296
      - 
    * - ``rbd_lane``
      - 1,800 x 8 = 14,400
      - 30,195
-     - 24,184
+     - 24,018
      - 1,314
-     - 4,030
+     - 4,003
    * - ``rbd_cancel``
      - 1,100
      - 3,324
-     - 2,855
+     - 2,865
      - 341
      - 
    * - ``rbd_power``
      - 1,700
      - 3,428
-     - 3,270
+     - 3,375
      - 216
      - 
    * - ``rbd_peak_search``
      - 1,600
      - 4,138
-     - 2,943
+     - 2,982
      - 344
      - 
    * - ``rbd_request_decoder``
      - 1,600
      - 4,956
-     - 4,478
+     - 4,467
      - 723
      - 
    * - ``rbd_result``
      - 600
      - 823
-     - 750
+     - 748
      - 328
      - 
    * - ``rbd_apb_regs``
      - 1,000
      - 802
-     - 801
+     - 802
      - 177
      - 
    * - ``rbd_mbist``
      - 1,200
      - 1,025
-     - 1,042
+     - 1,010
      - 256
      - 
    * - ``rbd_test_clock``
@@ -186,13 +190,13 @@ wrappers hold each macro's registered read data.
    * - memory wrappers
      - 
      - 522
-     - 2,422
+     - 2,704
      - 426
      - 
    * - reset synchronizers
      - 
      - 5
-     - 5
+     - 8
      - 4
      - 
    * - top level
@@ -204,7 +208,7 @@ wrappers hold each macro's registered read data.
    * - Total
      - 26,520
      - 55,933
-     - 48,376
+     - 48,824
      - 5,101
      - 
 
@@ -215,19 +219,19 @@ wrappers hold each macro's registered read data.
      - Cells, all lanes
      - Per lane
    * - twiddle table and phase
-     - 3,181
-     - 530
+     - 3,139
+     - 523
    * - complex multiplier
-     - 17,721
-     - 2,953
+     - 17,555
+     - 2,925
    * - accumulators
-     - 1,107
-     - 184
+     - 1,132
+     - 188
    * - result and rebuild select
-     - 1,541
-     - 256
+     - 1,557
+     - 259
    * - lane control
-     - 634
+     - 635
      - 105
 
 .. unit-cells-end
