@@ -55,6 +55,9 @@ export RC_CORNER_FACTORS = slow 1.0976 1.0042 fast 0.8164 1.0042 typ 0.9800 1.00
 # Timing ECO on the routed design
 # With the extraction calibrated by corner, the ECO's margins are what sign-off should
 # find left over: release 1.3, on the flow's nominal extraction, needed 0.35 ns of setup
-# margin to close and ended at +0.045 ns of hold by sign-off with a margin of 0.15.
+# margin to close and ended at +0.045 ns of hold by sign-off with a margin of 0.15. That
+# hold miss was no extraction error: the flow's own extraction read +0.042 ns on the same
+# macro data pin, which the bypass taps, moved after repair, had made faster (run record
+# r11).
 export ECO_HOLD_SLACK_MARGIN = 0.12
 export ECO_SETUP_SLACK_MARGIN = 0.10

@@ -6,7 +6,12 @@
 # stem of the tap. The chain is the same signal through non-inverting cells, so the
 # function stays as it is; the tap only adds its input load to the delayed net.
 set block [ord::get_db_block]
-set ::rewired_nets {}
+# The script runs before and after repair, so the rewired nets and the inverter names
+# carry over from the first run.
+if {![info exists ::rewired_nets]} {
+  set ::rewired_nets {}
+  set ::tap_inverter_index 0
+}
 
 proc is_delay_cell {inst} {
   return [regexp {^sg13g2_(buf|dlygate)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
@@ -150,7 +155,8 @@ foreach macro [$block getInsts] {
     }
     set tap_net $pin_net
     if {$inverted} {
-      set name "bypass_tap_inverter_$inverters"
+      set name "bypass_tap_inverter_$::tap_inverter_index"
+      incr ::tap_inverter_index
       set tap_net [odb::dbNet_create $block $name]
       set inverter [odb::dbInst_create $block $inverter_master "${name}_cell"]
       lassign [[lindex $taps 0] getInst] tap_cell

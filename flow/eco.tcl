@@ -55,6 +55,11 @@ if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
 # reads worse than the flow's.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+
+# The bypass taps move onto the macro side of the delay cells before repair as well as
+# after it. Moving a tap takes its wire off the stem, which made a macro data pin up to
+# 0.17 ns faster after repair had timed it (u_profile3 A_DIN[20] on release 1.3's layout).
+source [file join [file dirname [info script]] bypass_taps.tcl]
 repair_timing_helper
 source [file join [file dirname [info script]] bypass_taps.tcl]
 
