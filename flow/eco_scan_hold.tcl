@@ -1,11 +1,12 @@
 # ECO edits: delay cells where hold is short of its margin
 
-# In shift the APB registers take group 3's clock through the test clock mux. At the
-# fast corner sign-off reads that branch later against group 3 than the flow's own
-# extraction does, by up to 0.1 ns. So each chain input that an APB register drives
-# gets a delay cell where its hold slack here is under 0.3 ns.
+# In shift the APB registers take group 3's clock through the test clock mux. The
+# nominal extraction read hold on that branch up to 0.1 ns better than sign-off, and the
+# extraction by corner reads it at most 0.001 ns better (run record r11), so each chain
+# input that an APB register drives gets a delay cell where its hold slack is under the
+# ECO's margin.
 set hold_cell sg13g2_dlygate4sd3_1
-set hold_limit 0.3
+set hold_limit $::env(ECO_HOLD_SLACK_MARGIN)
 
 set chain_inputs {}
 foreach register [all_registers -clock apb_clk -edge_triggered] {
@@ -29,12 +30,12 @@ foreach pin $chain_inputs {
 puts "eco: $index chain inputs from APB registers given a delay cell"
 
 # Macro inputs
-# Hold into the SRAM pins is mostly the macros' own hold time at the fast corner, and
-# sign-off's extraction read the worst data pin 0.011 ns short of 2% of the period
-# (run record r05). Each macro input under 0.25 ns of hold slack here gets a delay cell
-# beside its pin.
+# Hold into the SRAM pins is mostly the macros' own hold time at the fast corner. Each
+# macro input under the ECO's hold margin gets a delay cell beside its pin. The fixed
+# limit of 0.25 ns that this replaces put 286 cells on release 1.3's layout, where 19
+# pins were short of a 0.12 ns margin.
 set macro_cell sg13g2_dlygate4sd1_1
-set macro_limit 0.25
+set macro_limit $::env(ECO_HOLD_SLACK_MARGIN)
 set macro_inputs {}
 foreach macro [get_cells -filter "ref_name =~ RM_*" *] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
