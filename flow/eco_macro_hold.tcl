@@ -1,14 +1,15 @@
 # Hold at the macro inputs after the ECO's repair
 #
-# Setup repair can take a macro input's delay cell out again where the pin shares its
-# net with the memory bypass, whose test-mode path the flow's constraints time at the
-# core clock, and hold repair then leaves the pin as it is: release 1.3's worst hold by
-# sign-off (+0.045 ns, u_power.profile_din[20] to u_profile3 A_DIN[20]) and that of the
-# first layout with the calibrated extraction (+0.067 ns, u_power.profile_din[30] to
-# u_profile2 A_DIN[30]) were such pins, with over 5 ns of setup to spare. Each macro
-# data, mask or address input still under the ECO's hold margin at the fast corner gets
-# a delay cell at its pin, up to two in series. The bypass keeps reading the net ahead
-# of the cell, so the chain note counts the cell between its tap and the pin.
+# Moving a bypass tap onto a macro pin's net takes its wire off the stem driver, which
+# makes the pin faster than repair timed it. The taps therefore move before repair as
+# well as after it, and the second pass moves few. Release 1.3's worst hold by sign-off
+# (+0.045 ns, u_power.profile_din[20] to u_profile3 A_DIN[20]) and that of the first
+# layout with the calibrated extraction (+0.067 ns, u_power.profile_din[30] to
+# u_profile2 A_DIN[30], with over 5 ns of setup to spare) were such pins (run record
+# r11). Each macro data, mask or address input still under the ECO's hold margin at the
+# fast corner after the second pass gets a delay cell at its pin, up to two in series.
+# The bypass keeps reading the net ahead of the cell, so the chain note counts the cell
+# between its tap and the pin.
 
 set macro_cell sg13g2_dlygate4sd1_1
 set margin $::env(ECO_HOLD_SLACK_MARGIN)
