@@ -19,24 +19,89 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Cells as they stand, to find the nets that the edits touch
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Cells as they stand, to find the nets that the edits of a round touch
+proc eco_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
 }
 
 # Plain fill only: the decap stays where detailed routing has wired around it. The
 # legalizer takes decap for a fixed cell, so new cells go into the gaps that the decap
 # script left open.
-set decap_before 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
-    odb::dbInst_destroy $inst
-  } elseif {[string match decap_* [$inst getName]]} {
-    incr decap_before
+proc eco_open {} {
+  set decap 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match decap_* [$inst getName]]} {
+      incr decap
+    }
   }
+  global_route -start_incremental
+  return $decap
 }
-global_route -start_incremental
+
+# Legalization, routing of every net that the round touched, fill and extraction
+proc eco_close {before rewired stem} {
+  set block [ord::get_db_block]
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net on a new, resized or moved cell loses its wires and is routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] \
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $rewired {
+    dict set touched [$net getName] $net
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # The extraction by corner of the round's result
+  rc_corner_parasitics $::env(OBJECTS_DIR)/$stem
+}
+
+set before [eco_snapshot]
+set decap_before [eco_open]
 
 # The bypass multiplexers were held at the macro outputs through the flow's repairs. The
 # edits may buffer their select, so the hold ends here for every cell but the metal
@@ -63,55 +128,32 @@ source [file join [file dirname [info script]] bypass_taps.tcl]
 repair_timing_helper
 source [file join [file dirname [info script]] bypass_taps.tcl]
 source [file join [file dirname [info script]] eco_macro_hold.tcl]
+eco_close $before $::rewired_nets 6_eco_after
+report_worst_slack -max
+report_worst_slack -min
 
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-    && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] \
-    && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Macro inputs that routing left under the hold margin
+# Repair and the macro-pin step time the nets that the round touched on estimated
+# wires, and a macro data pin has read up to 0.04 ns less hold once routed (u_profile1
+# A_DIN[21] in a trial of release 1.4). A second round gives each such pin its delay
+# cell on the routed extraction, and routes again.
+set before [eco_snapshot]
+set open 0
+set ::rewired_nets {}
+foreach macro [get_cells -filter "ref_name =~ RM_*" *] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[regexp {/A_(DIN|BM|ADDR)\[} [get_full_name $pin]] && [get_property $pin slack_min] < $::env(ECO_HOLD_SLACK_MARGIN)} {
+      set open 1
     }
   }
 }
-foreach net $::rewired_nets {
-  dict set touched [$net getName] $net
+if {$open} {
+  eco_open
+  source [file join [file dirname [info script]] eco_macro_hold.tcl]
+  eco_close $before {} 6_eco_round2
+} else {
+  puts "eco: no macro input under the hold margin after routing"
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 set decap_after 0
 foreach inst [$block getInsts] {
@@ -122,9 +164,9 @@ foreach inst [$block getInsts] {
 puts "eco: $decap_after of $decap_before decap cells kept, [expr {$decap_before - $decap_after}] removed"
 
 # The final extraction by corner stays beside the layout, for the views and own reports.
-rc_corner_parasitics $::env(OBJECTS_DIR)/6_eco_after
+set final [expr {$open ? "6_eco_round2" : "6_eco_after"}]
 foreach {corner c_factor r_factor} $::env(RC_CORNER_FACTORS) {
-  file copy -force $::env(OBJECTS_DIR)/6_eco_after_$corner.spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  file copy -force $::env(OBJECTS_DIR)/${final}_$corner.spef $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
