@@ -62,19 +62,23 @@ clock-report:
 	status=0; for mode in func shift; do \
 	  $(call own_report,clock) CLOCK_MODE=$$mode $(LAYPNR) -exit -no_init scripts/clock_report.tcl \
 	    > $(OWN_REPORTS)/clock_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(ok|MISS|note|clock report)' $(OWN_REPORTS)/clock_$$mode.log; \
+	  grep -E '^(ok|MISS|note|window|clock report)' $(OWN_REPORTS)/clock_$$mode.log; \
 	done; exit $$status
 
 hold-share:
 	$(call own_report,hold) $(LAYPNR) -exit -no_init scripts/hold_share.tcl > $(OWN_REPORTS)/hold.log 2>&1; \
 	  status=$$?; cat $(OWN_REPORTS)/hold/hold_share.txt; exit $$status
 
-ACTIVITY_VCDS = CANCEL_VCD=$(abspath build/reports/cancel/window.vcd) SHIFT_VCD=$(abspath build/reports/shift/window.vcd) \
-  CORRELATION_VCD=$(abspath build/reports/pass/window.vcd)
+# IR_ACTIVITY holds the cancel and pass windows of one core clock, which the constraints
+# must run at too (CORE_PERIOD). Maps and tables go to OWN_REPORTS/IR_NAME.
+IR_ACTIVITY ?= build/reports
+IR_NAME ?= ir
+ACTIVITY_VCDS = CANCEL_VCD=$(abspath $(IR_ACTIVITY)/cancel/window.vcd) SHIFT_VCD=$(abspath build/reports/shift/window.vcd) \
+  CORRELATION_VCD=$(abspath $(IR_ACTIVITY)/pass/window.vcd)
 ir-maps:
-	$(call own_report,ir) $(ACTIVITY_VCDS) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/ir_maps.tcl \
-	  > $(OWN_REPORTS)/ir.log 2>&1; status=$$?; \
-	  grep -E '^(ok|MISS|bound|heavier|ir maps|[a-z_]+: [0-9.]+ mW)' $(OWN_REPORTS)/ir.log; exit $$status
+	$(call own_report,$(IR_NAME)) $(ACTIVITY_VCDS) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/ir_maps.tcl \
+	  > $(OWN_REPORTS)/$(IR_NAME).log 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|bound|heavier|ir maps|clk period|[a-z_]+: [0-9.]+ mW)' $(OWN_REPORTS)/$(IR_NAME).log; exit $$status
 
 # Each own check of the routed layout must fail on a faulty input: the hold, clock, IR,
 # four-state and placement checks on faulty copies of the final DEF (hold buffers
@@ -87,6 +91,8 @@ ir-maps:
 # with no GDS.
 .PHONY: checks-bad
 OWN_BAD = build/reports/bad
+# the IR maps target of the one-tap case, which needs that target's activity
+IR_MAPS_BAD ?= ir-maps
 bad_spef = OWN_SPEF=$(dir $(FINAL_DEF))6_final.spef
 checks-bad:
 	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out $(OWN_BAD)
@@ -94,8 +100,10 @@ checks-bad:
 	  OWN_REPORTS=$(OWN_BAD)/hold_renamed
 	! $(MAKE) --no-print-directory clock-report OWN_DEF=$(OWN_BAD)/clock_unhooked.def $(bad_spef) \
 	  OWN_REPORTS=$(OWN_BAD)/clock_unhooked
-	! $(MAKE) --no-print-directory ir-maps OWN_DEF=$(OWN_BAD)/one_tap.def $(bad_spef) \
+	grep "^MISS .*: no clk arrival at A_CLK" $(OWN_BAD)/clock_unhooked/clock_func.log
+	! $(MAKE) --no-print-directory $(IR_MAPS_BAD) OWN_DEF=$(OWN_BAD)/one_tap.def $(bad_spef) \
 	  OWN_REPORTS=$(OWN_BAD)/one_tap
+	grep "^MISS  VDD: 1 supply taps" $(OWN_BAD)/one_tap/*.log
 	! $(MAKE) --no-print-directory xprop-final FINAL_DEF=$(OWN_BAD)/reset_unhooked.def \
 	  VERIF_WORK=$(OWN_BAD)/reset_unhooked
 	! $(MAKE) --no-print-directory layout-check FINAL_DEF=$(OWN_BAD)/macro_flipped.def

@@ -53,18 +53,27 @@ scan-sim-final:
 # same bench up to the window's end with a VCD, cut to the window. Both runs are cycle for
 # cycle the same. The windows are the first correlation pass (pass) and the cancellation
 # of the power and IR check (cancel). The raw VCD runs to gigabytes and is deleted.
+# The bench runs clk at 7.142 ns unless +period_ns says otherwise, so both runs are given
+# ACTIVITY_PERIOD, by default the core period that the layout is built against.
 .PHONY: pass-activity cancel-activity
 ACTIVITY_WORK ?= build/reports
 ACTIVITY_NETLIST ?= $(dir $(FINAL_DEF))6_final.v
+ACTIVITY_PERIOD ?= $(CORE_PERIOD)
 pass-activity cancel-activity: %-activity:
-	$(MAKE) --no-print-directory sim TEST=workload SIM_WORK=$(ACTIVITY_WORK)/$*
+	test -n "$(ACTIVITY_PERIOD)" || { echo "$* activity: no ACTIVITY_PERIOD"; exit 1; }
+	$(MAKE) --no-print-directory sim TEST=workload SIM_WORK=$(ACTIVITY_WORK)/$* SIM_ARGS=+period_ns=$(ACTIVITY_PERIOD)
+	grep -q "clk period $(ACTIVITY_PERIOD)0* ns" $(ACTIVITY_WORK)/$*/workload.log \
+	  || { echo "$* activity: the RTL run did not apply clk at $(ACTIVITY_PERIOD) ns"; exit 1; }
 	end_ns=$$(sed -n 's/^FIGURE $*_end_ns \([0-9]*\).*/\1/p' $(ACTIVITY_WORK)/$*/workload.log); \
 	  test -n "$$end_ns" || { echo "$* activity: no FIGURE $*_end_ns"; exit 1; }; \
 	  start=$$(date +%s); \
 	  $(NETLIST_SIM:{top}=rbd_tb) $(NETLIST_SIM_GATES) $(SIM_MODELS) $(ACTIVITY_NETLIST) $(BENCH_FILES) \
-	    +test=workload -vcd $(ACTIVITY_WORK)/$*/netlist.vcd -timeout $$(( (end_ns + 1000) * 1000 )) \
-	    > $(ACTIVITY_WORK)/$*/netlist.log 2>&1; \
-	  echo "$* activity: netlist run $$(( $$(date +%s) - start )) s to $$end_ns ns"; \
+	    +test=workload +period_ns=$(ACTIVITY_PERIOD) -vcd $(ACTIVITY_WORK)/$*/netlist.vcd \
+	    -timeout $$(( (end_ns + 1000) * 1000 )) > $(ACTIVITY_WORK)/$*/netlist.log 2>&1; \
+	  echo "$* activity: netlist run $$(( $$(date +%s) - start )) s to $$end_ns ns at clk $(ACTIVITY_PERIOD) ns"; \
+	  grep -q "clk period $(ACTIVITY_PERIOD)0* ns" $(ACTIVITY_WORK)/$*/netlist.log \
+	    || { echo "$* activity: the netlist run did not apply clk at $(ACTIVITY_PERIOD) ns"; \
+	         rm -f $(ACTIVITY_WORK)/$*/netlist.vcd; exit 1; }; \
 	  $(PYTHON) scripts/vcd_window.py --vcd $(ACTIVITY_WORK)/$*/netlist.vcd --figures $(ACTIVITY_WORK)/$*/workload.log \
 	    --start $*_start_ns --end $*_end_ns --out $(ACTIVITY_WORK)/$*/window.vcd; \
 	  status=$$?; rm -f $(ACTIVITY_WORK)/$*/netlist.vcd; exit $$status

@@ -77,9 +77,10 @@ equiv: $(EQUIV_NETLIST)
 	cd "$$(realpath $(EQUIV_WORK))" && nice $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
 
-# RTL bench in the simulator, one run
+# RTL bench in the simulator, one run, with SIM_ARGS as further plusargs (+period_ns=6.666)
 TEST ?= workload
 SIM_WORK ?= build/sim
+SIM_ARGS ?=
 SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -87,7 +88,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcel
 sim:
 	mkdir -p $(SIM_WORK)
 	nice $(POPPY) sim --top rbd_tb --timescale 1ns/1ps --threads $(TOOL_THREADS) $(SIM_MODELS) \
-	  $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) > $(SIM_WORK)/$(TEST).log 2>&1; \
+	  $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) $(SIM_ARGS) > $(SIM_WORK)/$(TEST).log 2>&1; \
 	  status=$$?; tail -5 $(SIM_WORK)/$(TEST).log; exit $$status
 
 # Equivalence of a mutant with the RTL: the patch tests/mutants/NUMBER.patch applied to a
