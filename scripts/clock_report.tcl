@@ -117,7 +117,7 @@ proc register_arrivals {mode} {
       lappend unclocked [get_full_name $pin]
     }
     dict for {clock time} $arrivals {
-      dict lappend found $clock $time
+      dict lappend found $clock [list $time [get_full_name $pin]]
       puts $::table [format "%s\t%s\t%s\t%.4f" $mode $clock [get_full_name $pin] $time]
     }
   }
@@ -132,21 +132,29 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc judge_domain {mode clock arrivals} {
+proc times_of {sinks} {
+  return [lmap sink $sinks {lindex $sink 0}]
+}
+
+# Insertion is judged at the registers. Skew is judged over the registers and the
+# domain's other clock sinks, which for clk are the SRAM clock pins.
+proc judge_domain {mode clock arrivals {other_sinks {}}} {
   if {![dict exists $arrivals $clock]} {
     judge 0 "$mode $clock: no register measured"
     return
   }
-  set times [dict get $arrivals $clock]
+  set times [times_of [dict get $arrivals $clock]]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  set skew [expr {$high - $low}]
   say [format "      %-6s %-10s %5d registers, arrival %.3f to %.3f ns, mean %.3f ns" \
     $mode $clock [llength $times] $low $high [mean $times]]
   judge [expr {$high <= $::insertion_limit}] \
     [format "%s %s: insertion %.3f ns (limit %.3f)" $mode $clock $high $::insertion_limit]
+  set sinks [concat $times [times_of $other_sinks]]
+  set skew [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]
+  set counted [expr {[llength $other_sinks] ? " over [llength $times] registers and [llength $other_sinks] macro clock pins" : ""}]
   judge [expr {$skew <= $::skew_limit}] \
-    [format "%s %s: skew %.3f ns (limit %.3f)" $mode $clock $skew $::skew_limit]
+    [format "%s %s: skew %.3f ns%s (limit %.3f)" $mode $clock $skew $counted $::skew_limit]
 }
 
 load_mode $mode
@@ -154,15 +162,13 @@ if {$mode eq "func"} {
 
 # Function
 set arrivals [register_arrivals func]
-foreach clock {clk apb_clk} {
-  judge_domain func $clock $arrivals
-}
 
 # Macros early
 # The SRAM clock pins belong about 0.3 ns ahead of the registers' mean and inside the
 # skew window, so a lead outside 0.15 to 0.45 ns is a miss.
+set macro_sinks {}
 if {[dict exists $arrivals clk]} {
-  set register_mean [mean [dict get $arrivals clk]]
+  set register_mean [mean [times_of [dict get $arrivals clk]]]
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isBlock]} {
@@ -182,10 +188,22 @@ if {[dict exists $arrivals clk]} {
     }
     set arrival [dict get $macro_arrival clk]
     set offset [expr {$arrival - $register_mean}]
+    lappend macro_sinks [list $arrival [get_full_name $pin]]
     puts $table [format "func\tclk\t%s\t%.4f" [get_full_name $pin] $arrival]
     judge [expr {$offset <= -$::lead_low && $offset >= -$::lead_high}] [format "func %s: A_CLK at %.3f ns, %+.3f ns from the register mean" \
       $name $arrival $offset]
   }
+}
+
+judge_domain func clk $arrivals $macro_sinks
+judge_domain func apb_clk $arrivals
+
+# Window of clk from the earliest macro clock pin to the latest register
+if {[llength $macro_sinks] && [dict exists $arrivals clk]} {
+  lassign [lindex [lsort -real -index 0 $macro_sinks] 0] first first_pin
+  lassign [lindex [lsort -real -index 0 [dict get $arrivals clk]] end] last last_pin
+  say [format "window func clk: %.3f ns at %s to %.3f ns at %s, %.3f ns (skew limit %.3f)" \
+    $first $first_pin $last $last_pin [expr {$last - $first}] $skew_limit]
 }
 
 }
