@@ -63,14 +63,15 @@ def recompute(run, mode, corner, layout):
 
 def session_inputs(run, mode, corner, layout):
     """Libraries, SPEF and SDC that the slack check used for one mode and corner, read from
-    its session script and moved to where the run folder now lies."""
+    its session script and moved to where the run folder now lies, and the variables that
+    its configuration gave the SDC (the core period of its grade)."""
     script = os.path.join(run, "timing", mode, corner, "sta.tcl")
     if not os.path.exists(script):
         raise Missing(f"no session script {script}")
     settings = {}
     with open(script) as text:
         for line in text:
-            for key in ("here", "libs", "spef", "sdc", "root"):
+            for key in ("here", "libs", "spef", "sdc", "root", "vars"):
                 prefix = f"set ::so::{key} "
                 if line.startswith(prefix):
                     settings[key] = line[len(prefix):].strip()
@@ -99,7 +100,12 @@ def session_inputs(run, mode, corner, layout):
     sdc = [moved(path) for path in words(settings["sdc"])]
     if len(sdc) != 1:
         raise Missing(f"{script}: expected one SDC, found {sdc}")
-    return {
+
+    # The SDC reads these from the environment, where make has put the build's own grade.
+    variables = words(settings.get("vars", "[list]"))
+    if len(variables) % 2:
+        raise Missing(f"{script}: unreadable ::so::vars setting")
+    return dict(zip(variables[0::2], variables[1::2])) | {
         "PATHS_MODE": mode,
         "PATHS_LIBERTY": " ".join(moved(path) for path in words(settings["libs"])),
         "PATHS_SPEF": moved(words(settings["spef"])[0]),
