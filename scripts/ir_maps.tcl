@@ -109,8 +109,8 @@ proc simulated_activity {workload variable scope} {
     "$workload: $annotated pins annotated from [file tail [file dirname $file]]/[file tail $file], $missing without"
 }
 
-# Cancellation with every lane busy at 140 MHz, the window of the power and IR check
-# (FIGURE cancel_start_ns to cancel_end_ns of the workload bench)
+# Cancellation with every lane busy, the window of the power and IR check (FIGURE
+# cancel_start_ns to cancel_end_ns of the workload bench), at the core clock of its run
 proc cancel_activity {} {
   simulated_activity cancel CANCEL_VCD rbd_tb/dut
 }
@@ -121,7 +121,7 @@ proc shift_activity {} {
   simulated_activity shift SHIFT_VCD rbd_scan_tb/dut
 }
 
-# First correlation pass at 140 MHz (FIGURE pass_start_ns to pass_end_ns)
+# First correlation pass (FIGURE pass_start_ns to pass_end_ns)
 proc correlation_activity {} {
   simulated_activity correlation CORRELATION_VCD rbd_tb/dut
 }
@@ -231,6 +231,9 @@ proc save_map {net png} {
 set results {}
 proc run_workload {workload mode judged} {
   load_mode $mode
+  if {$mode eq "func"} {
+    say [format "clk period %.3f ns in %s" [get_property [get_clocks clk] period] $workload]
+  }
   ${workload}_activity
 
   with_output_to_variable text {report_power -format json}
