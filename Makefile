@@ -12,6 +12,18 @@ CONFIG = signoff/rbd_top.toml
 export CORE_PERIOD ?= 6.666
 export CORE_SETUP_UNCERTAINTY ?= 0.2
 
+# Speed grades that sign off the one layout, each with its configuration and with the
+# core period and setup uncertainty that the configuration passes to the constraints
+GRADES = 140 150
+GRADE_CONFIG_140 = signoff/rbd_top.toml
+GRADE_PERIOD_140 = 7.142
+GRADE_UNCERTAINTY_140 = 0.215
+GRADE_CONFIG_150 = signoff/rbd_top_150.toml
+GRADE_PERIOD_150 = 6.666
+GRADE_UNCERTAINTY_150 = 0.2
+grade_of = $(lastword $(subst -, ,$(1)))
+grade_clock = CORE_PERIOD=$(GRADE_PERIOD_$(1)) CORE_SETUP_UNCERTAINTY=$(GRADE_UNCERTAINTY_$(1))
+
 # The layout that sign-off reads is the timing ECO's variant of the routed design.
 FINAL_VARIANT = eco
 FINAL_DEF = $(PNR_WORK)/results/ihp-sg13g2/rbd_top/$(FINAL_VARIANT)/6_final.def
@@ -34,7 +46,7 @@ help:
 	@echo "make handoff      GDS, LEF, Liberty and chip SDCs per corner, netlist, SPEF, database,"
 	@echo "                  chain note, timing table and IR maps into build/views"
 	@echo "make views-check  the committed LEF, Liberty and chip SDC read as a chip flow would"
-	@echo "make signoff      the whole sign-off run on the routed design"
+	@echo "make signoff      the whole build and both grades' sign-off runs with every own check"
 
 # Reference model and generated files
 model-test:
@@ -70,19 +82,21 @@ views-commit:
 	cp $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.sdc views/
 	cp $(HANDOFF_DIR)/scan_chains.txt doc/scan_chains.txt
 
-# The whole hand-off, after a sign-off run: the views above, the layout, the timing
-# table of that run and the IR maps. It stops where one of them is missing.
-IR_MAPS_DIR ?= build/reports/ir
+# The whole hand-off, after the sign-off runs: the views above, the layout, the timing
+# table of each grade's run (timing.rst at 140 MHz, timing_150.rst at 150 MHz) and each
+# grade's IR maps (ir_140, ir_150). It stops where one of them is missing.
 handoff: handoff-views
 	cp -L $(FINAL_RESULTS)6_final.gds $(HANDOFF_DIR)/rbd_top.gds
 	cp -L $(FINAL_RESULTS)6_final.spef $(HANDOFF_DIR)/rbd_top.spef
 	cp -L $(FINAL_RESULTS)6_final.odb $(HANDOFF_DIR)/rbd_top.odb
 	cp -L $(FINAL_RESULTS)6_final.def $(HANDOFF_DIR)/rbd_top.def
-	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_RUN) --run $(RUN_NAME) --out $(HANDOFF_DIR)/timing.rst
-	ls $(IR_MAPS_DIR)/*.png > /dev/null
-	mkdir -p $(HANDOFF_DIR)/ir
-	cp -L $(IR_MAPS_DIR)/*.png $(IR_MAPS_DIR)/ir_report.txt $(HANDOFF_DIR)/ir/
-	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/ir
+	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_OUT_140) --run "$(RUN_NAME) at 140 MHz" \
+	  --out $(HANDOFF_DIR)/timing.rst
+	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_OUT_150) --run "$(RUN_NAME) at 150 MHz" \
+	  --out $(HANDOFF_DIR)/timing_150.rst
+	$(foreach grade,$(GRADES),ls $(IR_MAPS_DIR_$(grade))/*.png > /dev/null && mkdir -p $(HANDOFF_DIR)/ir_$(grade) \
+	  && cp -L $(IR_MAPS_DIR_$(grade))/*.png $(IR_MAPS_DIR_$(grade))/ir_report.txt $(HANDOFF_DIR)/ir_$(grade)/ || exit 1;)
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/ir_*
 
 # The committed views read into a fresh session at each corner as a chip flow would.
 # Besides the script's own checks, any error and any warning of an object not found or
@@ -133,6 +147,16 @@ spares-picture:
 	  $(OPENROAD) -exit -no_init scripts/spares_picture.tcl > $(SPARES_PICTURE:.png=.log) 2>&1
 	grep "^spares picture" $(SPARES_PICTURE:.png=.log)
 	convert $(SPARES_PICTURE:.png=_full.png) -resize 700x -colors 256 PNG8:$(SPARES_PICTURE)
+
+# Workload activity at each grade's clock, in build/reports/GRADEmhz. The shift workload
+# runs at the tester's clock in both grades and has one run (shift-activity).
+ACTIVITY_GRADED = $(foreach grade,$(GRADES),cancel-activity-$(grade) pass-activity-$(grade))
+.PHONY: activity $(ACTIVITY_GRADED)
+$(ACTIVITY_GRADED):
+	$(MAKE) --no-print-directory $(subst -$(call grade_of,$@),,$@) ACTIVITY_WORK=build/reports/$(call grade_of,$@)mhz \
+	  ACTIVITY_PERIOD=$(GRADE_PERIOD_$(call grade_of,$@))
+
+activity: $(ACTIVITY_GRADED) shift-activity
 
 # Sign-off command, in parts
 lock:
@@ -198,17 +222,25 @@ floorplan-check-bad:
 	grep -q "farther than 150 um" $(BAD_PLACED)/cluster_removed.txt
 	@echo "floorplan-check-bad: the spare distance check failed with one cluster removed"
 
+# Timing of the layout at both grades
 signoff-timing:
-	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
+	status=0; $(foreach grade,$(GRADES),$(SIGNOFF) run $(GRADE_CONFIG_$(grade)) $(SIGNOFF_ARGS) --only slack,electrical \
+	  --out build/signoff/timing_$(grade) || status=1;) exit $$status
 
 # The whole run from a checkout: synthesis to GDS with the timing ECO and views, then
-# sign-off and every own check of the layout. Every check runs, and the run fails if any
-# did. Wall times by step go to build/signoff_steps.txt.
-SIGNOFF_OUT = build/signoff/full
+# sign-off of both grades and every own check of the layout. Every check runs, and the
+# run fails if any did. Wall times by step go to build/signoff_steps.txt.
+# The two sign-off runs go one after the other. In run r10 the DRC took 24 of the 29
+# minutes on about eight cores and peaked at 5.2 GB by its own logs, but no log gives the
+# peak of the other tools, and sign-off of larger IHP blocks has taken 31 GB, so two runs
+# side by side could pass the build machine's 15 cores and 47 GB.
+SIGNOFF_OUT_140 = build/signoff/rbd_top
+SIGNOFF_OUT_150 = build/signoff/rbd_top_150
 SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
+SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
-  cancel-activity shift-activity pass-activity ir-maps current-density decap-report base-check checks-bad \
-  scan-chains-bad handoff read-paths wire-compare-bad mask-changes-bad
+  $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) current-density decap-report base-check checks-bad \
+  scan-chains-bad handoff $(READ_PATHS_GRADED) wire-compare-bad mask-changes-bad
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
@@ -221,29 +253,43 @@ signoff:
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; cat $(STEP_TIMES); exit 1; fi; \
 	done; \
-	echo "== sign-off"; $(call timed_step,signoff-run); [ $$status -eq 0 ] || failed=1; \
-	for step in $(OWN_CHECKS); do \
+	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
 	done; \
 	cat $(STEP_TIMES); \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log || true; \
+	grep -h "^SIGNOFF" $(foreach grade,$(GRADES),$(SIGNOFF_OUT_$(grade)).log) || true; \
 	test $$failed -eq 0
 
-signoff-run:
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
-	  tail -3 $(SIGNOFF_OUT).log; exit $$status
+# One grade's whole sign-off run, or both one after the other. SIGNOFF_ARGS adds options to
+# each run here and in signoff-timing, such as -j 4, or --record, which writes the run's
+# figures to runs/signoff.csv under the configuration's name (rbd_top or rbd_top_150) and
+# keeps the other configuration's rows.
+SIGNOFF_ARGS ?=
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS):
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(GRADE_CONFIG_$(call grade_of,$@)) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_$(call grade_of,$@)) \
+	  > $(SIGNOFF_OUT_$(call grade_of,$@)).log 2>&1; status=$$?; \
+	  tail -3 $(SIGNOFF_OUT_$(call grade_of,$@)).log; exit $$status
 
-# Timing tables, worst paths and chain order of a whole sign-off run and the layout it judged
+signoff-run:
+	status=0; for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; exit $$status
+
+# Timing tables, worst paths and chain order of a whole sign-off run and the layout it
+# judged. The timing table covers both grades, runs/RUN_timing.rst at 140 MHz and
+# runs/RUN_timing_150.rst at 150 MHz; the worst paths are the 150 MHz run's by default.
 .PHONY: timing-table worst-paths scan-chains scan-chains-bad
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)
-RUN_NAME ?= r07
+SIGNOFF_RUN ?= $(SIGNOFF_OUT_150)
+RUN_NAME ?= r11
 STITCH_REPORT ?= $(PNR_REPORTS)/scan_chains.txt
 SHIFT_GROUPS = build/reports/shift_groups.tsv
+TIMING_TABLE_140 = runs/$(RUN_NAME)_timing.rst
+TIMING_TABLE_150 = runs/$(RUN_NAME)_timing_150.rst
 
 timing-table:
-	$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_RUN) --run $(RUN_NAME) --out runs/$(RUN_NAME)_timing.rst
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/timing_table.py --signoff $(SIGNOFF_OUT_$(grade)) \
+	  --run "$(RUN_NAME) at $(grade) MHz" --out $(TIMING_TABLE_$(grade)) || exit 1;)
 
 worst-paths:
 	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/worst_paths.py --signoff $(SIGNOFF_RUN) \
@@ -285,20 +331,32 @@ scan-sim-bad:
 	grep -E "^  macro pin check: 10 macros, [0-9]+ clock edges, [1-9][0-9]* violations" $(SCAN_BAD)/gating_removed.txt
 	@echo "scan-sim-bad: unknown captures with the bypass held, pin check violations with the gating removed"
 
+# IR maps of the cancellation and correlation windows at each grade's clock, with the
+# shift workload at the tester's clock in both, in build/reports/ir_GRADE
+IR_MAPS_GRADED = $(foreach grade,$(GRADES),ir-maps-$(grade))
+IR_MAPS_DIR_140 = build/reports/ir_140
+IR_MAPS_DIR_150 = build/reports/ir_150
+IR_MAPS_BAD = ir-maps-150
+.PHONY: $(IR_MAPS_GRADED)
+$(IR_MAPS_GRADED):
+	$(MAKE) --no-print-directory ir-maps IR_NAME=ir_$(call grade_of,$@) IR_ACTIVITY=build/reports/$(call grade_of,$@)mhz \
+	  $(call grade_clock,$(call grade_of,$@))
+
 # Supply grid current density of the sign-off's IR run against the technology LEF's DC
-# limits, at 1.25 times the heavier workload that ir-maps names
+# limits, at 1.25 times the heavier workload that ir-maps names. It runs at 150 MHz, the
+# heavier grade, since both grades switch the same cycles and shift is the same in both.
 .PHONY: current-density current-density-bad
-CURRENT_DENSITY_IR ?= $(SIGNOFF_OUT)/ir
+CURRENT_DENSITY_IR ?= $(SIGNOFF_OUT_150)/ir
 CURRENT_DENSITY_DEF ?= $(FINAL_DEF)
 CURRENT_DENSITY_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_DENSITY_MACRO_LEFS ?= $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-CURRENT_DENSITY_IR_REPORT ?= $(IR_MAPS_DIR)/ir_report.txt
+CURRENT_DENSITY_IR_REPORT ?= $(IR_MAPS_DIR_150)/ir_report.txt
 CURRENT_DENSITY_OUT ?= build/reports/current_density.txt
 current-density:
 	$(PYTHON) scripts/current_density.py --tech-lef $(CURRENT_DENSITY_TECH_LEF) --macro-lef $(CURRENT_DENSITY_MACRO_LEFS) \
 	  --def $(CURRENT_DENSITY_DEF) --currents $(CURRENT_DENSITY_IR) --ir-report $(CURRENT_DENSITY_IR_REPORT) \
-	  --limits signoff/rbd_top.limits.toml --out $(CURRENT_DENSITY_OUT)
+	  --limits signoff/rbd_top_150.limits.toml --out $(CURRENT_DENSITY_OUT)
 
 # The check must fail on the sign-off's currents with the first TopMetal2 segment of VDD
 # raised to 1 A, and on a folder without the VSS currents, each for that reason.
@@ -331,15 +389,18 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_WORK=build/verif/placed/equiv \
 	  EQUIV_GROUP_GATES=and
 
-# Read path of each macro at the slow corner from the whole sign-off run, beside the
-# committed table of release 1.2 (run r08)
-READ_PATHS_BEFORE = runs/r08_read_paths.rst
-READ_PATHS = build/reports/read_paths.rst
-.PHONY: read-paths
-read-paths:
-	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/read_paths.py --signoff $(SIGNOFF_RUN) \
-	  --layout $(FINAL_DEF) --run $(RUN_NAME) --before $(READ_PATHS_BEFORE) --out $(READ_PATHS) \
-	  --keep build/reports/read_paths
+# Read path of each macro at the slow corner from each grade's whole sign-off run, beside
+# the committed tables of release 1.2 (run r08) and release 1.3 (run r10), both at 140 MHz
+READ_PATHS_BEFORE = r08=runs/r08_read_paths.rst r10=runs/r10_read_paths.rst
+READ_PATHS_GRADED = $(foreach grade,$(GRADES),read-paths-$(grade))
+.PHONY: read-paths $(READ_PATHS_GRADED)
+$(READ_PATHS_GRADED):
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(PYTHON) scripts/read_paths.py \
+	  --signoff $(SIGNOFF_OUT_$(call grade_of,$@)) --layout $(FINAL_DEF) --run "$(RUN_NAME) at $(call grade_of,$@) MHz" \
+	  $(foreach before,$(READ_PATHS_BEFORE),--before $(before)) --out build/reports/read_paths_$(call grade_of,$@).rst \
+	  --keep build/reports/read_paths_$(call grade_of,$@)
+
+read-paths: $(READ_PATHS_GRADED)
 
 # Checks of every landing
 CI_STEPS = lock model-test cases-check bench bench-pins-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \

@@ -5,7 +5,9 @@ One row per run that decided something. Timing is setup at slow_1p08V_125C in fu
 with 5% derates and the specification's uncertainty, hold at fast_1p32V_m40C. Area
 is standard-cell area without fill and decap. Each run has a record beside this
 table. From r03 on the figures are sign-off's, and ``signoff.csv`` holds the main
-figures of the last whole run, written by ``signoff run --record``.
+figures of the last whole run of each configuration, in rows named by it
+(``rbd_top`` at 140 MHz and ``rbd_top_150`` at 150 MHz), written by ``make
+signoff-run SIGNOFF_ARGS=--record``.
 
 .. list-table::
    :header-rows: 1

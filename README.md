@@ -247,13 +247,28 @@ a sign-off run.
 
 Other targets: `make synth`, `make place`, `make place-report`, `make gds`,
 `make layout` (the routed design and its timing ECO), `make signoff` (the whole
-run from synthesis, with the views, the sign-off command and every own check),
-`make signoff-timing`, `make layout-check`, the netlist checks `make
-xprop-final bist-sim-final scan-sim-final`, the layout reports `make
-clock-report hold-share cancel-activity shift-activity pass-activity ir-maps`
-(maps and tables in `build/reports/ir`), `make current-density decap-report
-base-check spares-picture`, `make checks-bad`, and after a sign-off
-run `make timing-table worst-paths read-paths RUN_NAME=rNN` (`SIGNOFF_RUN=` names another run folder). `build/` is a scratch folder.
+run from synthesis, with the views, the sign-off command at both grades and every
+own check), `make signoff-run` (both grades' sign-off runs on the current layout,
+one after the other, or `make signoff-run-140` or `signoff-run-150` for one),
+`make signoff-timing` (setup, hold and electrical checks of both grades), `make
+layout-check`, the netlist checks `make xprop-final bist-sim-final
+scan-sim-final`, the layout reports `make clock-report hold-share activity
+ir-maps-140 ir-maps-150` (the workload activity at each grade's clock in
+`build/reports/140mhz` and `150mhz`, maps and tables in `build/reports/ir_140`
+and `ir_150`), `make current-density decap-report base-check spares-picture`,
+`make checks-bad`, and after the sign-off runs `make timing-table worst-paths
+read-paths RUN_NAME=rNN` (`SIGNOFF_RUN=` names another run folder for the worst
+paths). `build/` is a scratch folder.
+
+The two grades' sign-off runs go to `build/signoff/rbd_top` (140 MHz) and
+`build/signoff/rbd_top_150` (150 MHz), each with its log beside it. The sign-off
+record `runs/signoff.csv` is one file with the figures of both configurations,
+in rows named `rbd_top` and `rbd_top_150`. After a change that moves the figures,
+`make signoff-run SIGNOFF_ARGS=--record` renews both configurations' rows, and
+`make signoff-run-150 SIGNOFF_ARGS=--record` only those of `rbd_top_150`, since a
+run with `--record` replaces the rows of its own configuration and keeps the
+others. The file is then committed. A configuration with no rows in the file fails
+its record check, so `rbd_top_150` needs one such run on its first layout.
 
 ## Rebuilding the views
 
@@ -265,9 +280,9 @@ its own from the routed layout (`make layout`):
 | GDS, routed netlist, SPEF, database | `make layout` | `build/pnr/results/ihp-sg13g2/rbd_top/eco/` |
 | LEF, Liberty at slow, typical and fast, chip-flow SDCs per mode and corner | `make handoff-views` | `build/views/`, committed in `views/` |
 | Chain order note | `make scan-chains` | `build/views/scan_chains.txt`, committed as `doc/scan_chains.txt` |
-| Timing table | `make timing-table` after a sign-off run | `runs/rNN_timing.rst` |
-| IR maps | `make cancel-activity shift-activity pass-activity ir-maps` | `build/reports/ir/` |
-| All of them in one folder | `make handoff` after a sign-off run | `build/views/` |
+| Timing tables | `make timing-table` after the sign-off runs | `runs/rNN_timing.rst` (140 MHz), `runs/rNN_timing_150.rst` (150 MHz) |
+| IR maps | `make activity ir-maps-140 ir-maps-150` | `build/reports/ir_140/`, `build/reports/ir_150/` |
+| All of them in one folder | `make handoff` after the sign-off runs | `build/views/` |
 
 `make views-commit` copies the small views into `views/` and `doc/` after a
 layout change, and `make views-check` reads the committed LEF and Liberty into a
