@@ -244,17 +244,20 @@ signoff-timing:
 # The whole run from a checkout: synthesis to GDS with the timing ECO and views, then
 # sign-off of both grades and every own check of the layout. Every check runs, and the
 # run fails if any did. Wall times by step go to build/signoff_steps.txt.
-# The two sign-off runs go one after the other. In run r10 the DRC took 24 of the 29
-# minutes on about eight cores and peaked at 5.2 GB by its own logs, but no log gives the
-# peak of the other tools, and sign-off of larger IHP blocks has taken 31 GB, so two runs
-# side by side could pass the build machine's 15 cores and 47 GB.
+# The two sign-off runs go side by side, in the background, while the own checks that
+# read only the layout run; the checks that read a sign-off run's results (its IR
+# currents, timing and paths) follow once both have ended. A whole sign-off run of the
+# 150 MHz grade on this layout took 31 minutes with its largest process at 5.8 GB, of a
+# build machine of 15 cores and 47 GB.
 SIGNOFF_OUT_140 = build/signoff/rbd_top
 SIGNOFF_OUT_150 = build/signoff/rbd_top_150
 SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
-OWN_CHECKS = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
-  $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) current-density decap-report base-check checks-bad \
-  scan-chains-bad handoff $(READ_PATHS_GRADED) wire-compare-bad mask-changes-bad
+OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
+  $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
+  wire-compare-bad mask-changes-bad
+OWN_CHECKS_SIGNOFF = current-density checks-bad handoff $(READ_PATHS_GRADED)
+OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
@@ -267,7 +270,16 @@ signoff:
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; cat $(STEP_TIMES); exit 1; fi; \
 	done; \
-	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
+	echo "== signoff-run, both grades in the background"; \
+	( $(call timed_step,signoff-run) > build/signoff_run.out 2>&1; exit $$status ) & runs=$$!; \
+	for step in $(OWN_CHECKS_LAYOUT); do \
+	  echo "== $$step"; $(call timed_step,$$step); \
+	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
+	done; \
+	echo "== waiting for the sign-off runs"; \
+	wait $$runs || { echo "FAILED: signoff-run"; failed=1; }; \
+	cat build/signoff_run.out; \
+	for step in $(OWN_CHECKS_SIGNOFF); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
 	done; \
@@ -275,10 +287,11 @@ signoff:
 	grep -h "^SIGNOFF" $(foreach grade,$(GRADES),$(SIGNOFF_OUT_$(grade)).log) || true; \
 	test $$failed -eq 0
 
-# One grade's whole sign-off run, or both one after the other. SIGNOFF_ARGS adds options to
+# One grade's whole sign-off run, or both side by side. SIGNOFF_ARGS adds options to
 # each run here and in signoff-timing, such as -j 4, or --record, which writes the run's
 # figures to runs/signoff.csv under the configuration's name (rbd_top or rbd_top_150) and
-# keeps the other configuration's rows.
+# keeps the other configuration's rows. Both runs rewrite that file when they end, so a
+# recording is made one grade at a time (make signoff-run-140 SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS ?=
 .PHONY: $(SIGNOFF_RUNS)
 $(SIGNOFF_RUNS):
@@ -288,7 +301,7 @@ $(SIGNOFF_RUNS):
 	  tail -3 $(SIGNOFF_OUT_$(call grade_of,$@)).log; exit $$status
 
 signoff-run:
-	status=0; for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; exit $$status
+	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_RUNS)
 
 # Timing tables, worst paths and chain order of a whole sign-off run and the layout it
 # judged. The timing table covers both grades, runs/RUN_timing.rst at 140 MHz and

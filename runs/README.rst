@@ -7,7 +7,8 @@ is standard-cell area without fill and decap. Each run has a record beside this
 table. From r03 on the figures are sign-off's, and ``signoff.csv`` holds the main
 figures of the last whole run of each configuration, in rows named by it
 (``rbd_top`` at 140 MHz and ``rbd_top_150`` at 150 MHz), written by ``make
-signoff-run SIGNOFF_ARGS=--record``.
+signoff-run-140 SIGNOFF_ARGS=--record`` and then ``make signoff-run-150
+SIGNOFF_ARGS=--record``.
 
 .. list-table::
    :header-rows: 1

@@ -264,10 +264,11 @@ The two grades' sign-off runs go to `build/signoff/rbd_top` (140 MHz) and
 `build/signoff/rbd_top_150` (150 MHz), each with its log beside it. The sign-off
 record `runs/signoff.csv` is one file with the figures of both configurations,
 in rows named `rbd_top` and `rbd_top_150`. After a change that moves the figures,
-`make signoff-run SIGNOFF_ARGS=--record` renews both configurations' rows, and
-`make signoff-run-150 SIGNOFF_ARGS=--record` only those of `rbd_top_150`, since a
+`make signoff-run-140 SIGNOFF_ARGS=--record` renews the rows of `rbd_top` and
+`make signoff-run-150 SIGNOFF_ARGS=--record` those of `rbd_top_150`, since a
 run with `--record` replaces the rows of its own configuration and keeps the
-others. The file is then committed. A configuration with no rows in the file fails
+others. Each run rewrites the file when it ends, so the two are recorded one
+after the other, not side by side as `make signoff-run` runs them. The file is then committed. A configuration with no rows in the file fails
 its record check, so `rbd_top_150` needs one such run on its first layout.
 
 ## Rebuilding the views
