@@ -294,6 +294,9 @@ foreach {pair junction} $arms {
     set gate [dict get $gates $group]
     [$gate findITerm CLK] connect $tap_net
     put_cell $gate $tap
+    # The tree builder may otherwise move a gate: in the first layout of the 150 MHz
+    # outline it took group 3's gate 310 um from its tap and its tree 0.3 ns late.
+    $gate setPlacementStatus FIRM
   }
 }
 puts "clock tree: taps paired as [dict keys $arms], arms of $arm_stages stages, legs of $leg_stages"
