@@ -732,3 +732,24 @@ record is r11.
        missing.
      - The sdc group of the sign-off of both configurations,
        ``signoff/rbd_top.toml`` and ``signoff/rbd_top_150.toml``.
+
+What run r11 found against E1 to E4:
+
+* E1: the interface and the integration notes withdraw release 1.3's base;
+  ``make base-check`` passed on release 1.4's layout (10 base layers, 182,883
+  instances) against its committed base record.
+* E2: the clock report counts the ten macro clock pins; ``clk``'s window runs
+  from 2.067 ns (``u_profile0``) to 2.617 ns, 0.549 ns. No later capture,
+  earlier launch or smaller macro lead was needed: with synthesis at 6.666 ns the
+  multiply and the clock gate enable left the ten worst paths, and setup at
+  150 MHz is +0.366 ns on a lane. The first layout of the new outline had a
+  window of 0.705 ns, because the tree builder had moved group 3's gate 310 um
+  from its tap; the gates now stay at their taps.
+* E3: on release 1.3's layout the calibrated extraction read the worst setup
+  within 0.000 ns and the worst hold within 0.002 ns of sign-off's parasitics,
+  where the nominal one read setup 0.259 ns better. Release 1.3's +0.045 ns of
+  hold came from the ECO's order of steps, not from the extraction: the bypass
+  taps moved after repair (``runs/r11_hold_buffers.rst``). Hold by sign-off is
+  +0.139 ns at fast in every mode.
+* E4: the sdc group passed in both configurations (``runs/r11_release_1_4.rst``).
+

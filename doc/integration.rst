@@ -121,10 +121,13 @@ It does so for the functional and the BIST SDC of each grade at each corner,
 and fails where a file's ``clk`` period is not its grade's. The shift SDCs are
 not read there, because their group clocks are generated on pins inside the
 block, which the models lack. The check reads the views without an error or an
-unresolved reference. On release 1.3's views at 140 MHz (run r10, functional
-SDC, the flow's nominal extraction) it gave worst slacks of 1.181 ns (setup)
-and 0.440 ns (hold) at the slow corner, 1.867 and 0.256 ns at the typical one
-and 2.277 and 0.152 ns at the fast one.
+unresolved reference. On release 1.4's views (run r11) the functional SDCs gave
+worst slacks at 140 MHz of 1.002 ns (setup) and 0.403 ns (hold) at the slow
+corner, 1.778 and 0.236 ns at the typical one and 2.227 and 0.143 ns at the fast
+one; at 150 MHz setup is 0.461 ns less at each corner (0.541, 1.317 and
+1.766 ns) and hold the same. These are the block's port paths, the only ones a
+timing model holds. Release 1.3's views gave 1.181 and 0.440 ns at the slow
+corner (run r10, with the flow's nominal extraction).
 
 Port delays for a chip flow
 ---------------------------
@@ -139,10 +142,10 @@ timed with. The minimum delays, which are 0 in the block's constraints, become
 the mean arrival itself on inputs and its negative on outputs.
 
 The arrival moves with the corner, so each mode has one file per corner. For
-``clk`` in the functional mode of release 1.3 (run r10), for example, the tone
-inputs get 2.9 + 2.301 = 5.201 ns of input delay at the slow corner and
-2.9 + 0.983 = 3.883 ns at the fast one, and ``tone_ready`` gets
-2.9 - 2.301 = 0.599 ns of output delay at the slow corner. A chip flow that
+``clk`` in the functional mode of release 1.4 (run r11), for example, the tone
+inputs get 2.9 + 2.387 = 5.287 ns of input delay at the slow corner and
+2.9 + 0.968 = 3.868 ns at the fast one, and ``tone_ready`` gets
+2.9 - 2.387 = 0.513 ns of output delay at the slow corner. A chip flow that
 keeps one SDC per mode takes the file of the corner that it times, and must not
 mix the slow file with the fast Liberty. The budgets are in ns and the clock
 tree is the same in both grades, so the 150 MHz files carry the same port
@@ -150,7 +153,7 @@ delays as the 140 MHz ones. They differ in the ``clk`` period, its setup
 uncertainty and the bounds of one core period (the register crossing, the
 ``rst_n`` assertion, ``scan_in`` and the test outputs in function).
 
-.. list-table:: Mean arrivals in the chip-flow SDCs of release 1.3 (run r10)
+.. list-table:: Mean arrivals in the chip-flow SDCs of release 1.4 (run r11)
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -160,20 +163,20 @@ uncertainty and the bounds of one core period (the register crossing, the
      - fast_1p32V_m40C (ns)
    * - ``clk``
      - func, mbist
-     - 2.301
-     - 0.983
+     - 2.387
+     - 0.968
    * - ``apb_clk``
      - func, mbist
-     - 1.293
-     - 0.545
+     - 1.387
+     - 0.555
    * - ``clk`` (the phase counter only)
      - shift
-     - 2.251
-     - 0.950
+     - 2.226
+     - 0.920
    * - ``shift_clk0`` to ``shift_clk3``
      - shift
-     - 2.387, 2.303, 2.223, 2.292
-     - 1.023, 0.984, 0.943, 0.982
+     - 2.430, 2.421, 2.324, 2.372
+     - 0.978, 0.976, 0.933, 0.983
 
 These arrivals are the mean, over every rising-edge register of the clock
 (macros and clock gates left out), of the point midway between the early and
@@ -185,9 +188,10 @@ against 0.983 ns at the fast one. Its delays therefore gave the chip up to
 0.110 ns more on an input's setup side, and asked up to 0.110 ns less of an
 output's, than sign-off checked, which the block's worst port setup slack at
 the slow corner, +1.021 ns (``res_ready``, run r10), covered. Release 1.4's
-views take each corner's own parasitics, as sign-off does. At 150 MHz a core
-port has 0.461 ns less slack than at 140 MHz on the same layout, so the same
-``res_ready`` path would keep about +0.56 ns.
+views take each corner's own parasitics, calibrated against sign-off's, so that
+this gap is closed. At 150 MHz a core port has 0.461 ns less slack than at
+140 MHz on the same layout; the views check reads the worst port path at the
+slow corner as +1.002 ns at 140 MHz and +0.541 ns at 150 MHz (run r11).
 
 
 Clocks
@@ -222,7 +226,7 @@ block's own crossing takes care of it.
 
 The mean arrival at the registers, from the clock port, is what a chip tree
 balances against. It does not depend on the grade. Sign-off measured these on
-the registers that the ports reach, on release 1.3's layout (run r10):
+the registers that the ports reach, on release 1.4's layout (run r11):
 
 .. list-table::
    :header-rows: 1
@@ -233,17 +237,17 @@ the registers that the ports reach, on release 1.3's layout (run r10):
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``, func and mbist
-     - 2.411 ns
-     - 1.511 ns
-     - 1.003 ns
+     - 2.366 ns
+     - 1.484 ns
+     - 0.984 ns
    * - ``apb_clk``, func and mbist
-     - 1.369 ns
-     - 0.846 ns
-     - 0.559 ns
-   * - ``shift_clk0`` to ``shift_clk3``, shift
-     - 2.326 to 2.495 ns
-     - 1.452 to 1.570 ns
-     - 0.955 to 1.049 ns
+     - 1.382 ns
+     - 0.862 ns
+     - 0.573 ns
+   * - ``shift_clk0`` to ``shift_clk3``, shift (mean of each group)
+     - 2.311 to 2.403 ns
+     - 1.449 to 1.504 ns
+     - 0.953 to 0.999 ns
 
 
 Ports
@@ -348,24 +352,26 @@ and must connect all ten taps. The block's static IR limit of 2% per rail at
 1.25 times the heavier workload is measured from its taps, so the drop in the
 chip's trunk down to the taps comes on top of it and is the chip's share.
 
-On release 1.3's layout (run r10) at 140 MHz and slow_1p08V_125C the block
-drew 40.4 mW over the cancellation window, 23.7 mW in shift with random chain
-data and 56.4 mW over a correlation pass, each with every pin's activity from a
-simulation of the routed netlist (``make ir-maps``). The cancellation is the heavier of the two workloads,
-with a worst drop from the taps of 6.5 mV (0.60%), 8.1 mV at 1.25 times. The
-correlation pass reaches 8.6 mV (0.79%) on VDD. Base revision 4 no longer
-accesses the macros in shift, which makes the shift workload lighter: 23.7 mW
-against release 1.2's 26.0 mW, with a worst drop of 4.9 mV (0.45%) at 1.25
-times against 0.48%. The functional workloads draw more at 150 MHz, so the
-150 MHz grade's sign-off takes power and drop with the bench at 150 MHz, against
-the same limit. Shift runs at the tester's clock in both grades.
+On release 1.4's layout (run r11) at slow_1p08V_125C the block draws 40.2 mW
+over the cancellation window at 140 MHz and 43.1 mW at 150 MHz, 23.4 mW in shift
+with random chain data (the tester's clock in both grades), and 56.4 and
+60.5 mW over a correlation pass, each with every pin's activity from a
+simulation of the routed netlist at that grade's clock (``make ir-maps-140
+ir-maps-150``). The cancellation is the heavier of the two workloads in both
+grades, with a worst drop from the taps at 1.25 times of 8.1 mV (0.75%) at
+140 MHz and 8.7 mV (0.81%) at 150 MHz. The correlation pass reaches 1.00% and
+1.07% at 1.25 times, and shift 0.44%. Sign-off's own power and drop follow the
+bench at each grade's clock: 40.19 mW and 0.60% at 140 MHz, 43.04 mW and 0.64% at
+150 MHz. On release 1.3's layout (run r10) the figures at 140 MHz were 40.4,
+23.7 and 56.4 mW, with 0.75% at 1.25 times.
 
 The grid's segments and vias carry at most 0.56 of the technology LEF's DC
 current-density limit at 1.25 times the cancellation window (run r10), on Metal1
 at the cells' supply pins taken at minimum width, and 0.07 on the TopMetal2
 straps next to the taps, with up to 5.6 mA in each (``make current-density``). The decap adds 4.2
-uW of leakage at the slow corner and 16.8 uW at the typical one, which the
-block's Liberty views do not include.
+uW of leakage at the slow corner and 16.8 uW at the typical one in run r10, and
+its 30,596 cells of release 1.4 (300,027 um2) add 4.4 and 17.8 uW (run r11),
+which the block's Liberty views do not include.
 
 
 Resets and test mode
@@ -438,7 +444,7 @@ boxes and still predict every captured bit, and no captured bit needs masking
 for the macros. Section Unknown captures of ``doc/scan_chains.txt`` lists no flop.
 ``make scan-sim-final`` shifts random data through the routed netlist with every
 array word and macro output unknown and fails on any unknown capture
-(none in run r10).
+(none in run r11).
 
 
 Memory BIST
@@ -484,7 +490,7 @@ Metal-only fixes
 The base is made for fixes that change only Metal1 to TopMetal2 and their vias.
 It holds clusters of spare cells, placed so that every row site lies within
 150 um of a spare cell
-(114 clusters of 15 cells in run r10, the farthest row site 137.1 um from one). Each
+(114 clusters of 15 cells in run r11, the farthest row site 140.9 um from one). Each
 cluster has two inverters, two NAND2, two NOR2, an AND-OR-invert, an XOR2, a
 MUX2, a buffer, a scan flop (``sg13g2_sdfrbpq_1``), a tie-high and three
 tie-low cells. Every spare input is tied low and every output is open. The
@@ -562,15 +568,17 @@ What a chip team should know:
 * The request decoder's serial BR threshold is proved as arithmetic, but not
   that it is complete before the first comparison that reads it. The bench
   covers that order.
-* In run r10 the APB inputs held by +0.575 ns and ``scan_en`` by +1.097 ns at
-  the fast corner, past 2% of their periods since release 1.2's two and three
-  delay cells. A minimum input delay from the chip adds to both. Hold does not
+* In run r11 the APB inputs hold by +0.585 ns and ``scan_en`` by +1.129 ns at
+  the fast corner (+0.575 and +1.097 ns in run r10), past 2% of their periods
+  since release 1.2's two and three delay cells, and the SRAM data pins by
+  +0.146 ns, past 2% of the core period again (run r10: +0.143 ns). A minimum input delay from the chip adds to both. Hold does not
   depend on the grade.
 * In run r10, release 1.3 at 140 MHz, the block's setup slack was +0.205 ns at
   the slow corner, on the peak search's window-maximum clock gate enable, with
   the product unit's multiply next at +0.218 ns. At 6.666 ns every such path
   loses 0.461 ns, and release 1.3's layout fails 23 endpoints, which is why the
-  150 MHz grade is a new layout.
+  150 MHz grade is a new layout. Release 1.4's layout keeps +0.366 ns at 150 MHz
+  and +0.827 ns at 140 MHz (run r11), on a lane's phase ramp to its rounding.
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
   so the models can be tighter than the block's own timing.
 * The IR figures come from zero-delay simulations, so glitch power is not

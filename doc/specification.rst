@@ -978,12 +978,14 @@ Synthesis and repair at 150 MHz add cells, so the floorplan script computes the
 outline again at 54% from the new cell area. The lock holds the die at most
 2,900,000 um2, which allows 365 rows (2,084.67 by 1,389.78 um) and about 5% more
 cell area than release 1.3's. With 883,600 um2 of cells the script gives 361
-rows, a die of 2,061.99 by 1,374.66 um.
+rows, a die of 2,061.99 by 1,374.66 um (2,834,540 um2), which release 1.4's
+layout fills to 53.62% by sign-off (run r11).
 
 The window maximum stays a one-cycle compare and update, because the
 requirements fix it so. Its clock gate's enable path, the worst of run r10, is
 shortened in the layout, by placing the gate beside the registers that it clocks
-or by taking the gate's clock later in the tree.
+or by taking the gate's clock later in the tree. In run r11 neither was needed:
+the path is not among the ten worst at 150 MHz.
 
 SRAM read path
 --------------
@@ -1034,7 +1036,10 @@ and a macro clock lead
 of 0.181 to 0.374 ns. Only the period and the uncertainty differ between the
 grades, so the same read path timed at 6.666 ns keeps 0.849 - 0.461 =
 +0.388 ns. Release 1.4 keeps the macro clock lead and the placement of the
-bypass multiplexers at the macro outputs as release 1.3 has them.
+bypass multiplexers at the macro outputs as release 1.3 has them. Run r11
+measured the read paths of release 1.4's layout at +0.888 to +1.196 ns at
+140 MHz and +0.427 to +0.735 ns at 150 MHz, the worst on ``u_rng_buf_b23``, with
+a macro clock lead of 0.171 to 0.368 ns.
 
 The macro clock pins are sinks of ``clk`` at the early end of its 0.6 ns skew
 window, and the clock report counts them in ``clk``'s skew. In run r10 the
@@ -1045,7 +1050,9 @@ lead, and every 0.1 ns taken from the lead comes off the read path's +0.388 ns
 and off the hold at the macro inputs (section Hold at the SRAM inputs). An
 earlier launch is taken only from the ``sample`` registers, since the path
 ``phase1`` to ``code_cos`` (+0.441 ns in run r10, -0.020 ns at 6.666 ns) loses
-whatever the ``code_*`` registers are made early.
+whatever the ``code_*`` registers are made early. In run r11 none of these
+was needed: synthesis at 6.666 ns took the multiply out of the ten worst paths,
+and ``clk``'s window with the macro pins is 0.549 ns (2.067 to 2.617 ns).
 
 Ports
 -----
