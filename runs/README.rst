@@ -62,7 +62,7 @@ SIGNOFF_ARGS=--record``.
      - none (199 tracks over the adjusted capacity on 150 gcell edges, none short of tracks)
      - 0
      - 918,812
-     - 53.72%
+     - 53.74%
    * - r05 sign-off from a clean checkout, release 1.0
      - e82247c (RTL), ac25651 (flow and checks)
      - ``make signoff`` on a fresh clone, GDS and timing ECO, SIGNOFF PASS, then the release run
@@ -72,7 +72,7 @@ SIGNOFF_ARGS=--record``.
      - none (the same layout as r04, byte for byte)
      - 0
      - 918,812
-     - 53.72%
+     - 53.74%
    * - r06 area recovery, measured step by step
      - 99500ff to 8c846c2
      - unit and block synthesis, placements of each margin step, trial layouts
@@ -83,7 +83,7 @@ SIGNOFF_ARGS=--record``.
      - not judged
      - 0 (router)
      - 831,659 (t5)
-     - 53.72% (t5)
+     - 53.74% (t5)
    * - r07 sign-off from a clean checkout, release 1.1
      - 0c60ee2
      - ``make signoff`` on a fresh clone, GDS and timing ECO, SIGNOFF PASS, then the release run
@@ -124,3 +124,63 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 872,737
      - 54.16%
+   * - r11 trial a: first layout at 150 MHz
+     - d4dc256
+     - routed with the timing ECO in release 1.3's outline; sign-off's slack and electrical groups at 150 MHz
+     - +0.265
+     - 0.0
+     - +0.091
+     - not judged
+     - not run
+     - 883,567
+     - 54.40% (layout check)
+   * - r11 trial b: outline at 54%, ECO on calibrated extraction
+     - a525d90
+     - routed with the ECO; slack and electrical at 150 MHz
+     - +0.306
+     - 0.0
+     - +0.067
+     - not judged
+     - not run
+     - 882,453
+     - not measured
+   * - r11 trial c: macro-pin hold cells after repair
+     - 8c3ca5d
+     - ECO only, on trial b's route; slack and electrical at 150 MHz
+     - +0.311
+     - 0.0
+     - +0.122
+     - not judged
+     - not run
+     - 882,453
+     - not measured
+   * - r11 trial d: bypass taps moved before repair
+     - b7d474d
+     - ECO only; slack and electrical at 150 MHz
+     - +0.314
+     - 0.0
+     - +0.084
+     - not judged
+     - not run
+     - not measured
+     - not measured
+   * - r11 trial e: second ECO round on the routed extraction
+     - c63fbfe
+     - ECO only; whole sign-off of both grades (SIGNOFF PASS); clock report failed (clk window 0.705 ns)
+     - +0.314
+     - 0.0
+     - +0.127
+     - not judged (0 router violations)
+     - 0
+     - 877,600
+     - 53.74%
+   * - r11 base revision 4, release 1.4
+     - 2ce4b56
+     - ``make signoff`` on a fresh clone (both grades side by side, every own check), then both release runs; WNS at 150 MHz (+0.827 at 140 MHz)
+     - +0.366
+     - 0.0
+     - +0.139
+     - not judged (0 router violations)
+     - 0
+     - 874,290
+     - 53.62%
