@@ -17,7 +17,8 @@ MHz and 150 MHz, and is signed off at both (`signoff/rbd_top.toml` and
 Release 1.4 is base revision 4's RTL, unchanged, in a new layout built against
 150 MHz (the architecture's plan for a 150 MHz speed grade, after review findings
 E1 to E4). A part of either grade is the same silicon: one GDS, one LEF and one set
-of Liberty models serve both, and only the chip SDCs differ. It is tagged `v1.4`.
+of Liberty models serve both, and only the chip SDCs differ. It is tagged `v1.4`,
+at commit 2a9e727, and later commits change only this README.
 Its figures come from run r11 (`runs/r11_release_1_4.rst`): `make signoff` on a
 fresh clone of commit 2ce4b56 with an empty build folder ran both grades'
 sign-off on the one layout and every own check once, ending in SIGNOFF PASS for
@@ -186,7 +187,8 @@ On release 1.4 the sign-off of both grades ended in **SIGNOFF PASS** in a clean
 checkout's `make signoff` (30 checks each, on a clone whose folder has no locked
 limits beside it; frozen, levels and faults have nothing to judge), every own check
 passed, and both release runs passed with nothing pending. The lock copy passed
-in the `--record` runs (31 checks each) and in CI. `runs/signoff.csv` holds both
+in the `--record` runs (30 checks passed in each, the record check itself not
+applicable while it writes) and in CI. `runs/signoff.csv` holds both
 configurations' figures.
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
