@@ -188,7 +188,9 @@ checkout's `make signoff` (30 checks each, on a clone whose folder has no locked
 limits beside it; frozen, levels and faults have nothing to judge), every own check
 passed, and both release runs passed with nothing pending. The lock copy passed
 in the `--record` runs (30 checks passed in each, the record check itself not
-applicable while it writes) and in CI. `runs/signoff.csv` holds both
+applicable while it writes), in CI, and in `signoff run signoff/rbd_top_150.toml
+--release` in the working checkout beside the locked limits, which passed with
+nothing pending (31 checks). `runs/signoff.csv` holds both
 configurations' figures.
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
