@@ -753,3 +753,90 @@ What run r11 found against E1 to E4:
   +0.139 ns at fast in every mode.
 * E4: the sdc group passed in both configurations (``runs/r11_release_1_4.rst``).
 
+
+Release 1.5 test program of base revision 4
+===========================================
+
+The plan of release 1.5 closes the test program of base revision 4 on release
+1.4's layout, without changing the silicon: the functional patterns that the
+tester runs after BIST are fault-graded on the cells between a bypass tap and a
+macro pin and on the tied bit-mask pins, the netlist capture check compares the
+captured bypass words, the netlist scan bench checks each flop's shift group
+against the chain note, and mutants 12 and 15 and the request decoder's threshold
+proof get one further attempt. Its review gave F1 to F5. The review also found
+these sound: set B can be reached (set A is held until its processing ends, and
+the ``workload`` case already sends its second ranging opportunity into set B);
+the plan's cell counts agree with the chain note (237 class entries for 232
+cells, five profile cells serving both ``A_WEN`` and ``A_REN``, 26 delay cells);
+set B's 24 cells share none with set A; profile bits can reach records both
+ways; the wrapper inputs read just before each group's capture pulse give what
+its data-out register captures; and ``ID`` 0x5242_4006 holds with the RTL
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A group check from the chain note in the sign-off bench fails on the
+       RTL. That bench runs on the RTL, the synthesized netlist and the final
+       netlist, and every mutant on the RTL. The RTL clocks ``u_tone_input``
+       from group 0 and ``u_result`` from group 3, while the layout assigns
+       flops to groups by place and the chain note puts ``tone_ready`` and
+       ``res_valid`` in chain 4, group 1.
+     - high
+     - The note-based group check goes into the netlist scan bench, which runs
+       on the final layout that the note describes. The sign-off bench keeps
+       its rule that each output bit changes on one group's edges.
+     - ``make scan-sim-final`` with the group check, and its bad case: a copy
+       of the note with one chain's group changed.
+   * - F2
+     - Graded runs from X credit faults that the tester cannot see. With
+       ``A_WEN`` of ``u_profile3`` held at 0, ``u_profile3`` is never written;
+       on silicon BIST leaves its array at 0 and the records are the same,
+       while in simulation it reads X and the X reaches ``res_data``.
+     - medium
+     - Every graded run starts from the state that the tester leaves, and a
+       difference against an X counts apart as possibly detected, never as
+       detected.
+     - The grade's table with its possibly-detected column, and the
+       ``u_profile3`` ``A_WEN`` fault in the grade.
+   * - F3
+     - The fault list leaves out the 224 constant ``A_BM`` pins of the BR
+       buffers and the profile memories, which have no tap. A tie-high on
+       ``u_profile2`` ``A_BM[31]`` stuck at 0 keeps bit 31 at 0 on every
+       functional write, and neither scan, BIST nor the planned grade would
+       see it.
+     - medium
+     - Those tie cells join the fault list, each stuck at the value opposite
+       its tie.
+     - The grade's fault count by pin class.
+   * - F4
+     - A fault-by-fault netlist grade takes a day: r11's netlist runs took 81 s
+       for 13,799 cycles and 373 s for 59,290, and no profile record comes
+       before about 54,000 cycles.
+     - medium
+     - The fault-free run records each macro's pin values; a fault never
+       activated on a sampling edge needs no simulation; an activated fault
+       runs only on its macro's patterns and stops at its first differing
+       transaction; faults run in parallel at a pinned job count; faults equal
+       to held macro pins may run on the RTL with the pins forced, with a
+       sample of at least twenty rerun on the final netlist and agreeing.
+     - The grade's record with its wall time and the sample's agreement.
+   * - F5
+     - A cycle-exact comparison rejects good parts. The APB clock is
+       asynchronous to ``clk``, so a good part can take ``CTRL.ENABLE`` one
+       ``clk`` cycle later than a zero-delay simulation, and every later
+       ``tone_ready``, ``res_valid`` and read-data cycle moves by one.
+     - low
+     - The tester compares transactions: records in order on the result
+       handshake and read data on completed APB reads. The patterns wait on
+       ``tone_ready`` and ``apb_pready``, and detection is a differing,
+       missing or added record or read value.
+     - The specification's description of the functional patterns after BIST
+       and the grade's detection rule.
