@@ -262,6 +262,8 @@ STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
 
+# The background step's output is redirected around a brace group. A redirect written
+# straight after the step would also take its time line away from STEP_TIMES.
 signoff:
 	mkdir -p build
 	: > $(STEP_TIMES)
@@ -271,7 +273,7 @@ signoff:
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; cat $(STEP_TIMES); exit 1; fi; \
 	done; \
 	echo "== signoff-run, both grades in the background"; \
-	( $(call timed_step,signoff-run) > build/signoff_run.out 2>&1; exit $$status ) & runs=$$!; \
+	( { $(call timed_step,signoff-run); } > build/signoff_run.out 2>&1; exit $$status ) & runs=$$!; \
 	for step in $(OWN_CHECKS_LAYOUT); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
