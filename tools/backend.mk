@@ -40,15 +40,26 @@ views:
 
 # Timing ECO on the routed block, as the variant eco: the edits of PNR_ECO_EDITS (by
 # default the delay cells on chain inputs from the APB registers), then timing repair.
+# Like the stages before it, it is redone when its inputs' content changes, and its
+# stamp follows the one of the variant's last stage.
 PNR_ECO_EDITS ?= flow/eco_scan_hold.tcl
 PNR_ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/rbd_top/eco
-eco:
+$(PNR_STAMPS)/eco.inputs: $(PNR_STAMPS)/finish.done FORCE
+	$(PYTHON) scripts/stage_inputs.py $@ --name eco --hooks-from $(PNR_SETTINGS) tools/backend.mk \
+	  --after $(PNR_STAMPS)/finish.done --file flow/eco.tcl $(PNR_ECO_EDITS) \
+	  --value "PNR_ECO_EDITS=$(PNR_ECO_EDITS)" --output $(PNR_ECO_RESULTS)/6_final.gds
+
+$(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.inputs
+	rm -rf $(foreach kind,results logs reports,$(PNR_WORK)/$(kind)/ihp-sg13g2/rbd_top/eco)
 	mkdir -p $(PNR_ECO_RESULTS)
 	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_RESULTS)/6_final.odb \
 	  $(PNR_RESULTS)/6_final.sdc $(PNR_ECO_RESULTS)/
 	$(call pnr_run,flow/eco.tcl,6_eco) FLOW_VARIANT=eco \
 	  ECO_EDITS_TCL=$(if $(PNR_ECO_EDITS),$(abspath $(PNR_ECO_EDITS)))
 	$(PNR_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $< $@
+
+eco: $(PNR_STAMPS)/eco.done
 
 # Layout and clock-net pictures of the variant, by OpenROAD from the final DEF
 layout-pictures:

@@ -22,26 +22,22 @@ design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 RTL_FILES := $(call design_list,["files"])
 BENCH_FILES := $(call design_list,["bench"]["files"])
 
-.PHONY: synth equiv sim mutant-equiv
+.PHONY: synth equiv sim mutant-equiv FORCE
+FORCE:
 
 # Synthesis
 SYNTH_WORK ?= build/synth
 SYNTH_NETLIST = $(SYNTH_WORK)/rbd_top.v
 
-# a change of the lane count alone also rebuilds the netlist
-$(SYNTH_WORK)/lanes.$(LANES):
-	mkdir -p $(SYNTH_WORK)
-	rm -f $(SYNTH_WORK)/lanes.*
-	touch $@
+# The netlist is rebuilt when the content of its inputs changes, the lane count and the
+# core clock grade included, and not for a newer date (scripts/stage_inputs.py).
+$(SYNTH_WORK)/synth.inputs: FORCE
+	$(PYTHON) scripts/stage_inputs.py $@ --name synthesis \
+	  --file tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(shell command -v $(GATESYN)) \
+	  --value LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) CORE_SETUP_UNCERTAINTY=$(CORE_SETUP_UNCERTAINTY) \
+	  TOOL_THREADS=$(TOOL_THREADS) --output $(SYNTH_NETLIST)
 
-# and so does a change of the core clock grade
-SYNTH_GRADE = $(SYNTH_WORK)/grade.$(CORE_PERIOD)_$(CORE_SETUP_UNCERTAINTY)
-$(SYNTH_GRADE):
-	mkdir -p $(SYNTH_WORK)
-	rm -f $(SYNTH_WORK)/grade.*
-	touch $@
-
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(SYNTH_WORK)/lanes.$(LANES) $(SYNTH_GRADE)
+$(SYNTH_NETLIST): $(SYNTH_WORK)/synth.inputs
 	nice $(GATESYN) tools/synth.tcl $(SYNTH_WORK) $(LANES) $(TOOL_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_WORK)/synth.log 2>&1 || { tail -20 $(SYNTH_WORK)/synth.log; exit 1; }
 	cat $(SYNTH_WORK)/counts.txt
