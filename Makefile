@@ -68,8 +68,7 @@ unit-cells-check: synth
 
 # Layout and hand-off
 .PHONY: layout handoff
-layout: gds
-	$(MAKE) --no-print-directory eco
+layout: eco
 
 # Views that sign-off holds equal to the committed ones (views/ and the chain order
 # note in doc/), built ahead of the sign-off run
