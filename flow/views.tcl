@@ -28,21 +28,30 @@ proc restamp {path opening closing} {
 
 # Liberty view
 # It is timed in the functional mode from the corner's chip-flow SDC, written before
-# this session, but without the driving cells, which would count the clock port's
-# driver into every arc of the model. One Liberty set serves both grades. It is timed
-# with the 140 MHz grade's SDC because the minimum period that the model gives clk
-# includes the setup uncertainty, and that grade's 0.215 ns makes it the more cautious
-# figure. The two grades' SDCs give models that differ in that figure alone.
+# this session, less two kinds of line. The driving cells would count the clock port's
+# driver into every arc. The clock uncertainties, setup and hold, are the chip's to
+# apply at the block's pins, and a model that held the block's own would count them
+# twice there. The 5% derates stay, because the cells and wires inside the block are
+# the block's to derate and the chip sees only the model's arcs. Without the uncertainty the two grades' SDCs differ only in clk's period and
+# the bounds that follow it, so one Liberty set, timed from the 140 MHz file, serves
+# both grades.
 set sdc_text [read [set channel [open $views/$::env(DESIGN_NAME)_func_$corner.sdc]]]
 close $channel
 set views_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
 set channel [open $views_sdc w]
+set uncertainties 0
 foreach line [split $sdc_text \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
+  set command [lindex [split [string trim $line]] 0]
+  if {$command eq "set_clock_uncertainty"} {
+    incr uncertainties
+  } elseif {$command ne "set_driving_cell"} {
     puts $channel $line
   }
 }
 close $channel
+if {!$uncertainties} {
+  error "views: the functional SDC at $corner sets no clock uncertainty to take out"
+}
 read_corner_parasitics $corner
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
