@@ -96,12 +96,43 @@ serves and the period of ``clk``. The 140 MHz files keep the names of release
 per corner and no grade in its name.
 
 One set of Liberty models and one LEF serve both grades. The models are timed in
-the functional mode from the 140 MHz chip-flow SDC of their corner, without its
-driving cells, which would otherwise count the clock port's driver into every
-arc. The minimum period that a model gives ``clk`` includes that SDC's setup
-uncertainty, and 0.215 ns makes it the more cautious of the two grades' figures.
-Shift and BIST timing at the chip level therefore needs the netlist, the SPEF
-and the mode's SDC.
+the functional mode from the chip-flow SDC of their corner, less two kinds of
+line. The driving cells would count the clock port's driver into every arc, and
+the clock uncertainty is the chip's to apply, so neither is read. The derates
+stay, because the cells and wires inside the block are the block's to derate and
+a chip flow sees only the model's arcs.
+
+.. list-table:: Derates and uncertainty in the Liberty models
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - In the models
+     - In the chip flow
+   * - Cell and net delays inside the block
+     - 5% late and 5% early derates, as sign-off times the block
+     - the block's arcs must not be derated again (a chip flow that derates
+       every cell sets 1.0 on the block's instance)
+   * - Setup and hold uncertainty of ``clk`` and ``apb_clk``
+     - none
+     - the chip's own uncertainty applies to the checks at the block's pins
+   * - Parasitics
+     - the corner's extraction, calibrated against sign-off's
+     - none to add
+
+Taking the uncertainty out moves only the minimum period of each clock, by
+exactly the uncertainty that had been read (0.215 ns for ``clk`` and 0.6 ns for
+``apb_clk``). At the slow corner ``clk`` needs at least 6.151 ns and ``apb_clk``
+3.202 ns, at the typical corner 3.786 and 1.987 ns, and at the fast corner 2.423
+and 1.258 ns (run r12). A chip sets its period less its own uncertainty against
+these figures. The setup and hold arcs at the ports are the same as before,
+because the model's writer keeps the uncertainty out of them. With the
+uncertainty gone, the two grades' SDCs give the same models byte for byte. In a
+trial without the derates, ``clk``'s minimum period at the slow corner fell to
+5.856 ns, so the derates are worth about 0.3 ns there.
+
+Shift and BIST timing at the chip level needs the netlist, the SPEF and the
+mode's SDC.
 
 Each corner's views are written in a session of their own, from the parasitics
 of that corner: the timing ECO's extraction, calibrated against sign-off's
@@ -127,7 +158,9 @@ corner, 1.778 and 0.236 ns at the typical one and 2.227 and 0.143 ns at the fast
 one; at 150 MHz setup is 0.461 ns less at each corner (0.541, 1.317 and
 1.766 ns) and hold the same. These are the block's port paths, the only ones a
 timing model holds. Release 1.3's views gave 1.181 and 0.440 ns at the slow
-corner (run r10, with the flow's nominal extraction).
+corner (run r10, with the flow's nominal extraction). The views of run r12,
+without the clock uncertainty, give the same figures in every session, since
+the port arcs did not move.
 
 Port delays for a chip flow
 ---------------------------

@@ -184,3 +184,13 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 874,290
      - 53.62%
+   * - r12 hand-off models without clock uncertainty, layout stages by content
+     - af3451e
+     - rebuilt from synthesis to the timing ECO; base check, hand-off views and views check; no sign-off run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not measured
+     - not measured

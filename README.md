@@ -284,18 +284,13 @@ Open, and listed with their figures:
   at 2.50%.
 - Synthesis keeps the best of eight builds, and every RTL change redraws the
   whole netlist.
-- `make signoff` writes the wall time of its sign-off step (both runs side by
-  side) to `build/signoff_run.out` instead of `build/signoff_steps.txt`, because
-  the recipe redirects that line with the runs' output (run record r11).
-- The layout flow's stages are redone by file dates, not by content: after an
-  edit of a hook script or of the outline, the stages from the one it feeds must
-  be deleted by hand (a fresh build folder, as CI and the release run use, is not
-  affected).
 - The current-density limits of the cut layers are read as mA per cut, since the
   LEF gives no unit, and they hold for 105 C with no derating to 125 C.
-- The block's Liberty models are timed from the 140 MHz functional SDC; their
-  minimum period for clk includes that grade's 0.215 ns of setup uncertainty.
-  Spare cells are fixed but not dont_touch.
+- Spare cells are fixed but not dont_touch.
+- A layout stage's stamp covers the project's files and settings, the router's
+  binary and the flow's command line, but not the installed flow scripts or the
+  PDK's files, so an update of either needs an empty build folder. A change of any
+  settings file, even of a comment, redoes the layout from the floorplan.
 
 `signoff/pending` is empty, and there is no `tb/pending`.
 
@@ -335,6 +330,11 @@ and `ir_150`), `make current-density decap-report base-check spares-picture`,
 `make checks-bad`, and after the sign-off runs `make timing-table worst-paths
 read-paths RUN_NAME=rNN` (`SIGNOFF_RUN=` names another run folder for the worst
 paths). `build/` is a scratch folder.
+
+Synthesis and each layout stage are redone only when the content of their
+inputs changes, never for a newer file alone, so a kept build folder serves a
+fresh checkout, and an edited hook script redoes its own stage and the later
+ones. `tools/README.rst` (section Layout) lists what each stage's stamp covers.
 
 The two grades' sign-off runs go to `build/signoff/rbd_top` (140 MHz) and
 `build/signoff/rbd_top_150` (150 MHz), each with its log beside it. The sign-off
