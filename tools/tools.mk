@@ -30,12 +30,13 @@ SYNTH_WORK ?= build/synth
 SYNTH_NETLIST = $(SYNTH_WORK)/rbd_top.v
 
 # The netlist is rebuilt when the content of its inputs changes, the lane count and the
-# core clock grade included, and not for a newer date (scripts/stage_inputs.py).
+# core clock grade included, and not for a newer date (scripts/stage_inputs.py). The
+# thread count is left out, since 4 and 8 threads gave the same netlist.
 $(SYNTH_WORK)/synth.inputs: FORCE
 	$(PYTHON) scripts/stage_inputs.py $@ --name synthesis \
 	  --file tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(shell command -v $(GATESYN)) \
 	  --value LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) CORE_SETUP_UNCERTAINTY=$(CORE_SETUP_UNCERTAINTY) \
-	  TOOL_THREADS=$(TOOL_THREADS) --output $(SYNTH_NETLIST)
+	  --output $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_WORK)/synth.inputs
 	nice $(GATESYN) tools/synth.tcl $(SYNTH_WORK) $(LANES) $(TOOL_THREADS) $(RTL_FILES) \
