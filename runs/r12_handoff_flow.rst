@@ -87,6 +87,9 @@ ran. The trials, in order:
    * - the ECO's GDS deleted
      - the ECO alone
      - 40 s
+   * - the thread count taken out of the synthesis stamp
+     - synthesis, whose netlist came out the same, so no layout stage
+     - 74 s
 
 The hook trial printed::
 
@@ -94,6 +97,9 @@ The hook trial printed::
     stage route: inputs changed: file flow/global_route.tcl
     stage finish: inputs changed: after build/pnr/stamps/base/route.done
     stage eco: inputs changed: after build/pnr/stamps/base/finish.done
+
+Synthesis on 8 threads, into a folder of its own, wrote the same netlist as on 4,
+so the synthesis stamp leaves the thread count out.
 
 ``make base-check`` passed after the first build, after the hook trial, and on
 the final build: the rebuilt base equals the record of release 1.4.

@@ -173,7 +173,7 @@ def main():
         gone = len(before - set(text.splitlines())) - len(changed)
         summary = "; ".join(changed[:6]) + (f" and {len(changed) - 6} more" if len(changed) > 6 else "")
         if gone > 0:
-            summary += f"{'; ' if changed else ''}{gone} inputs dropped"
+            summary += f"{'; ' if changed else ''}{gone} input{'' if gone == 1 else 's'} dropped"
         print(f"stage {args.name}: inputs changed: {summary}")
     os.makedirs(os.path.dirname(args.stamp) or ".", exist_ok=True)
     with open(args.stamp + ".new", "w") as handle:
