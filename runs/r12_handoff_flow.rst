@@ -89,7 +89,7 @@ ran. The trials, in order:
      - 40 s
    * - the thread count taken out of the synthesis stamp
      - synthesis, whose netlist came out the same, so no layout stage
-     - 74 s
+     - about 70 s, then 3 s
 
 The hook trial printed::
 
