@@ -10,8 +10,8 @@ the whole layout, and an edited hook script redid nothing until the later
 stages were deleted by hand. The sign-off step's time line of ``make signoff``
 went to ``build/signoff_run.out``.
 
-We rebuilt base revision 4 in one build folder, from synthesis to the timing
-ECO, at 8 threads for the layout, and tried each change on it. No sign-off run
+Base revision 4 was rebuilt in one build folder, from synthesis to the timing
+ECO, at 8 threads for the layout, and each change was tried on it. No sign-off run
 was made, so no timing figure below is sign-off's.
 
 Liberty models
@@ -128,6 +128,6 @@ Not checked
   the new models is not seen here.
 - The stamps do not cover the installed flow scripts and the PDK's files, and
   hook scripts that read a file other than by ``source`` would not have it
-  stamped. We found no such read in the hooks.
+  stamped. No such read was found in the hooks.
 - A change of any settings file, a comment included, redoes the layout from the
   floorplan, since the settings are not split by stage.
