@@ -86,7 +86,11 @@
       "tests/cases/br_single.records.hex",
       "tests/cases/framing.beats.hex",
       "tests/cases/framing.regs.hex",
-      "tests/cases/framing.records.hex"
+      "tests/cases/framing.records.hex",
+      "tests/cases/r2_set_b.beats.hex",
+      "tests/cases/r2_set_b.regs.hex",
+      "tests/cases/r2_set_b_2.regs.hex",
+      "tests/cases/r2_set_b.records.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -160,6 +160,25 @@ def case_br_single():
     return case
 
 
+# Sets A and B back to back, one code on every root. At SCALE 2 the peaks saturate at
+# 0xFFFFFFFF, and FACTOR 16 lets the other roots' cross-correlation maxima (near 2^27)
+# through as detections, so each stored profile bit reaches a record at 1 and at 0. SCALE 3
+# puts set B's peaks near 2^31.
+def case_r2_set_b():
+    rng = np.random.default_rng(1008)
+    first = Config(ncs=35, roots=[25, 61, 90, 117], scale=2, factor=16)
+    second = Config(ncs=35, roots=[25, 61, 90, 117], scale=3, factor=16)
+    case = Case("r2_set_b", first, second_config=second)
+    codes = [Code(root, window * 35 + offset, gains(500, rng))
+             for root, window, offset in ((25, 0, 7), (61, 1, 20), (90, 2, 3), (117, 0, 30))]
+    case.items += ranging(case, rng, 0x71, first, codes, 0)
+    case.items.append(second)
+    codes = [Code(root, window * 35 + offset, gains(500, rng))
+             for root, window, offset in ((25, 2, 11), (61, 0, 2), (90, 1, 27), (117, 2, 16))]
+    case.items += ranging(case, rng, 0x72, second, codes, 0)
+    return case
+
+
 def hex_text(words, digits):
     lines = [f"// {HEADER}", f"{len(words):0{digits}x}"] + [f"{w:0{digits}x}" for w in words]
     return "\n".join(lines) + "\n"
@@ -305,7 +324,7 @@ def main():
     options = parser.parse_args()
     expected = {}
     for make in (case_workload, case_r3_ten, case_r1_single, case_br_pair, case_br_threshold,
-                 case_framing, case_br_single):
+                 case_framing, case_br_single, case_r2_set_b):
         case = make()
         files, report = case_files(case)
         expected.update({name: (case.name, text) for name, text in files.items()})

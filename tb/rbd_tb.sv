@@ -952,6 +952,7 @@ module rbd_tb;
   localparam string CASE_TEN = "r3_ten";
   localparam string CASE_ONE_CODE = "r1_single";
   localparam string CASE_FRAMING = "framing";
+  localparam string CASE_SET_B = "r2_set_b";
 
   // Sends the loaded case with its configuration; a second configuration is
   // written once the first opportunity is in.
@@ -1743,7 +1744,8 @@ module rbd_tb;
     real start_ns;
     int polls;
     int latency;
-    watchdog_cycles = 250000;
+    longint pattern_start;
+    watchdog_cycles = 450000;
     tag_mask = 8'h96;
     load_case(CASE_BR_SINGLE, 1'b0);
     configure_case();
@@ -1847,6 +1849,18 @@ module rbd_tb;
     end
     expect_records(1, record_count);
     wait_records();
+
+    // Functional patterns after the March: two ranging opportunities back to back, so
+    // that the second fills set B while set A is processed, with a code on every root
+    load_case(CASE_SET_B);
+    pattern_start = cycle;
+    play_case();
+
+    // ranging busy with sets A and B full
+    apb_expect(ADDR_STATUS, 32'h0000_000D, 32'h0000_000D);
+    wait_records();
+    note($sformatf("case %s: %0d clk cycles from its first register write to its last record",
+                   case_name, cycle - pattern_start));
     check_flags(1'b1);
 
     run_test_mode();
