@@ -58,6 +58,35 @@ cases-check:
 	$(PYTHON) -m model.make_cases --check
 	$(PYTHON) -m model.make_twiddle_pkg --check
 
+# Functional patterns after BIST. Every stored bit of the profile memories, the ranging
+# sets and the BR buffers, held at 0 and at 1 in the model, and every profile address bit
+# held, must change a record of the listed cases. The bad case leaves out the set B case.
+AFTER_BIST = tests/cases/after_bist.txt
+STUCK_BITS_JOBS ?= 3
+.PHONY: stuck-bits stuck-bits-bad bench-set-b-bad
+stuck-bits:
+	$(PYTHON) -m model.stuck_bits --jobs $(STUCK_BITS_JOBS) $$(grep -v '^#' $(AFTER_BIST))
+
+stuck-bits-bad:
+	mkdir -p build/reports
+	! $(PYTHON) -m model.stuck_bits --jobs $(STUCK_BITS_JOBS) $$(grep -v '^#' $(AFTER_BIST) | grep -vx r2_set_b) \
+	  > build/reports/stuck_bits_bad.txt
+	grep -c "^MISS  u_rng_buf_b" build/reports/stuck_bits_bad.txt
+	grep "^STUCK BITS FAIL" build/reports/stuck_bits_bad.txt
+
+# The set B case must find ranging busy with both sets full after its last beat. With the
+# tone input patched to fill set A alone, the second opportunity waits for set A, and the
+# bench must fail at that read.
+SET_B_BAD_WORK = build/bench_set_b_bad
+bench-set-b-bad:
+	rm -rf $(SET_B_BAD_WORK)
+	mkdir -p $(SET_B_BAD_WORK)/copy
+	git ls-files | tar cf - -T - | tar xf - -C $(SET_B_BAD_WORK)/copy
+	patch -d $(SET_B_BAD_WORK)/copy -p1 -s < tests/cases/set_b_unused.patch
+	(cd $(SET_B_BAD_WORK)/copy && $(SIGNOFF) run $(CONFIG) --only bench --out $(abspath $(SET_B_BAD_WORK))/run) \
+	  > $(SET_B_BAD_WORK)/run.log 2>&1 && { echo "bench-set-b-bad: the bench passed"; exit 1; }; \
+	  grep "register 0x008 reads 0x[0-9a-f]*, expected 0x0000000d" $(SET_B_BAD_WORK)/run/bench/run.test=bist.log
+
 # Synthesized cells by unit, in the specification's size section
 .PHONY: unit-cells unit-cells-check
 unit-cells: synth
