@@ -128,3 +128,20 @@ bench-probe-bad:
 	    || { echo "$$name: the probe bench failed, but not at the expected check"; exit 1; }; \
 	  echo "$$name: $$(grep -o "$$expected" $(PROBE_BAD_WORK)/$$name.log | head -1)"; \
 	done
+
+# One run of the sign-off bench on the routed netlist, from X with the kit's cell and
+# memory models as the activity runs have them, at the bench's own clk of 140 MHz. Run
+# bist holds the functional patterns that the tester plays after the March.
+.PHONY: bench-final
+FINAL_BENCH_RUN ?= bist
+FINAL_BENCH_WORK ?= build/verif/bench_final
+bench-final:
+	test -f $(ACTIVITY_NETLIST) || { echo "bench-final: no netlist $(ACTIVITY_NETLIST)"; exit 1; }
+	mkdir -p $(FINAL_BENCH_WORK)
+	start=$$(date +%s); \
+	  $(NETLIST_SIM:{top}=rbd_tb) $(NETLIST_SIM_GATES) $(SIM_MODELS) $(ACTIVITY_NETLIST) $(BENCH_FILES) \
+	    +test=$(FINAL_BENCH_RUN) > $(FINAL_BENCH_WORK)/$(FINAL_BENCH_RUN).log 2>&1; \
+	  status=$$?; \
+	  echo "bench-final: run $(FINAL_BENCH_RUN) on $(ACTIVITY_NETLIST), exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^[0-9.]* ns: case|ERROR|BENCH' $(FINAL_BENCH_WORK)/$(FINAL_BENCH_RUN).log; \
+	  test $$status -eq 0 && tail -1 $(FINAL_BENCH_WORK)/$(FINAL_BENCH_RUN).log | grep -q '^BENCH PASS'
