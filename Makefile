@@ -74,6 +74,18 @@ stuck-bits-bad:
 	grep -c "^MISS  u_rng_buf_b" build/reports/stuck_bits_bad.txt
 	grep "^STUCK BITS FAIL" build/reports/stuck_bits_bad.txt
 
+# Run bist on the routed netlist (make bench-final) must fail with the tie of u_profile2's
+# bit-mask pin 31 turned low, which keeps stored bit 31 at the March's 0 (finding F3's case).
+FINAL_BENCH_BAD = build/bench_final_bad
+.PHONY: bench-final-bad
+bench-final-bad:
+	mkdir -p $(FINAL_BENCH_BAD)
+	$(PYTHON) scripts/netlist_edit.py $(dir $(FINAL_DEF))6_final.v $(FINAL_BENCH_BAD)/6_final.v \
+	  --flip-tie "u_profile2.u_macro/A_BM[31]"
+	! $(MAKE) --no-print-directory bench-final ACTIVITY_NETLIST=$(FINAL_BENCH_BAD)/6_final.v \
+	  FINAL_BENCH_WORK=$(FINAL_BENCH_BAD) FINAL_BENCH_RUN=bist
+	grep -m 3 "ranging record [0-9]*: got detection tag=0x[0-9a-f]* pass=0 slot=2" $(FINAL_BENCH_BAD)/bist.log
+
 # The set B case must find ranging busy with both sets full after its last beat. With the
 # tone input patched to fill set A alone, the second opportunity waits for set A, and the
 # bench must fail at that read.

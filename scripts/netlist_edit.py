@@ -60,6 +60,22 @@ def swap_module(text, name, module):
         f"{name} is now {module} (was {match.group(2)})"
 
 
+def flip_tie(text, name, pin, bit):
+    """Turns the tie cell that drives one bit of a bus pin into the opposite tie."""
+    nets = [net.strip() for net in pin_net(text, name, pin).strip("{}").split(",")]
+    net = nets[len(nets) - 1 - bit]
+    drivers = list(re.finditer(r"^[ \t]*(sg13g2_tie(hi|lo))(\s+\S+\s*)\(\s*\.L_(HI|LO)\s*\(\s*"
+                               + re.escape(net) + r"\s*\)\s*\)\s*;", text, re.M))
+    if len(drivers) != 1:
+        sys.exit(f"netlist_edit: {name}.{pin}[{bit}] on {net} has {len(drivers)} tie drivers")
+    driver = drivers[0]
+    level = "lo" if driver.group(2) == "hi" else "hi"
+    line = f"{driver.group(0)[:driver.start(1) - driver.start(0)]}sg13g2_tie{level}{driver.group(3)}" \
+        f"(.L_{level.upper()}({net}));"
+    return text[:driver.start(0)] + line + text[driver.end(0):], \
+        f"{name}.{pin}[{bit}] on {net} now tied {level} (was {driver.group(1)})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -72,6 +88,8 @@ def main():
                         help="move a pin to the net of another pin")
     parser.add_argument("--module", action="append", default=[], metavar="INSTANCE=MODULE",
                         help="instantiate another module, parameters included, under the same name")
+    parser.add_argument("--flip-tie", action="append", default=[], metavar="INSTANCE/PIN[BIT]",
+                        help="turn the tie cell of one bus bit into the opposite tie")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -95,6 +113,11 @@ def main():
     for item in args.module:
         name, module = item.split("=", 1)
         text, change = swap_module(text, name, module)
+        changes.append(change)
+    for item in args.flip_tie:
+        target, bit = item.rstrip("]").split("[")
+        name, pin = target.rsplit("/", 1)
+        text, change = flip_tie(text, name, pin, int(bit))
         changes.append(change)
     if not changes:
         sys.exit("netlist_edit: no change asked for")
