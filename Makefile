@@ -59,8 +59,9 @@ cases-check:
 	$(PYTHON) -m model.make_twiddle_pkg --check
 
 # Functional patterns after BIST. Every stored bit of the profile memories, the ranging
-# sets and the BR buffers, held at 0 and at 1 in the model, and every profile address bit
-# held, must change a record of the listed cases. The bad case leaves out the set B case.
+# sets and the BR buffers, held at 0 and at 1 in the model, every profile address bit held
+# and every ranging bit-mask pin stuck at 1 must change a record of the listed cases. The
+# bad case leaves out the set B case.
 AFTER_BIST = tests/cases/after_bist.txt
 STUCK_BITS_JOBS ?= 3
 .PHONY: stuck-bits stuck-bits-bad bench-set-b-bad

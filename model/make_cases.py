@@ -160,21 +160,21 @@ def case_br_single():
     return case
 
 
-# Sets A and B back to back, one code on every root. At SCALE 2 the peaks saturate at
-# 0xFFFFFFFF, and FACTOR 16 lets the other roots' cross-correlation maxima (near 2^27)
-# through as detections, so each stored profile bit reaches a record at 1 and at 0. SCALE 3
-# puts set B's peaks near 2^31.
+# Sets A and B back to back, one code on every root at a delay of its own. At SCALE 2 the
+# first pass's peaks saturate at 0xFFFFFFFF, and the second pass, on what the cancellation
+# wrote back, reports small window maxima, so each stored profile bit reaches a record at 1
+# and at 0 and a wrong write-back changes a record. SCALE 3 puts set B's peaks near 2^31.
 def case_r2_set_b():
     rng = np.random.default_rng(1008)
-    first = Config(ncs=35, roots=[25, 61, 90, 117], scale=2, factor=16)
-    second = Config(ncs=35, roots=[25, 61, 90, 117], scale=3, factor=16)
+    first = Config(ncs=7, roots=[25, 61, 90, 117], scale=2, factor=24)
+    second = Config(ncs=7, roots=[25, 61, 90, 117], scale=3, factor=32)
     case = Case("r2_set_b", first, second_config=second)
-    codes = [Code(root, window * 35 + offset, gains(500, rng))
-             for root, window, offset in ((25, 0, 7), (61, 1, 20), (90, 2, 3), (117, 0, 30))]
+    codes = [Code(root, delay, gains(500, rng))
+             for root, delay in zip(first.roots, (12, 40, 75, 101))]
     case.items += ranging(case, rng, 0x71, first, codes, 0)
     case.items.append(second)
-    codes = [Code(root, window * 35 + offset, gains(500, rng))
-             for root, window, offset in ((25, 2, 11), (61, 0, 2), (90, 1, 27), (117, 2, 16))]
+    codes = [Code(root, delay, gains(500, rng))
+             for root, delay in zip(second.roots, (30, 55, 88, 120))]
     case.items += ranging(case, rng, 0x72, second, codes, 0)
     return case
 

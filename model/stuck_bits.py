@@ -92,6 +92,30 @@ def faulty_code_tones(buffer_i, buffer_q, antenna):
     return original_code_tones(buffer_i, buffer_q, antenna)
 
 
+original_cancel_group = ranging.cancel_group
+
+
+# A bit-mask pin of a ranging buffer stuck at 1 lets the write-back of one antenna also
+# write that bit of the other antenna in the word, since the sequencer drives the same
+# tone on both halves. Stuck at 0 the bit is never written, which is the data bit held at
+# the March's 0.
+def faulty_cancel_group(buffer_i, buffer_q, root, entries, antenna, *args, **kwargs):
+    amplitudes = original_cancel_group(buffer_i, buffer_q, root, entries, antenna, *args, **kwargs)
+    kind, target, bit, value = fault
+    other = antenna ^ 1
+    if (kind == "ranging_mask" and ranging_count % 2 == target[0] and antenna // 2 == target[1]
+            and 2 * target[1] + bit // 24 == other):
+        rows = slice(ranging.ZC_OFFSET, ranging.ZC_OFFSET + ranging.LENGTH)
+        within = bit % 24
+        column = buffer_i if within >= 12 else buffer_q
+        written = column[rows, antenna] & 0xFFF
+        kept = column[rows, other] & 0xFFF
+        mask = 1 << (within % 12)
+        raw = (kept & ~mask) | (written & mask)
+        column[rows, other] = np.where(raw & 0x800, raw - 4096, raw)
+    return amplitudes
+
+
 def counted_run_ranging(*args, **kwargs):
     global ranging_count
     output = original_run_ranging(*args, **kwargs)
@@ -136,6 +160,7 @@ def run_case(name, with_fault):
 def install():
     ranging.slot_profiles = faulty_slot_profiles
     ranging.code_tones = faulty_code_tones
+    ranging.cancel_group = faulty_cancel_group
     ranging.run_ranging = counted_run_ranging
     request.decode = faulty_decode
     from . import rbd_model
@@ -156,6 +181,8 @@ def fault_list():
             for bit in range(BUFFER_BITS):
                 for value in (0, 1):
                     faults.append(("ranging", (set_index, macro), bit, value))
+            for bit in range(BUFFER_BITS):
+                faults.append(("ranging_mask", (set_index, macro), bit, 1))
     for macro in range(2):
         for bit in range(BUFFER_BITS):
             for value in (0, 1):
@@ -169,6 +196,9 @@ def fault_name(item):
         set_index, macro = target
         macro_name = f"u_rng_buf_{'ab'[set_index]}{('01', '23')[macro]}"
         return f"{macro_name} stored bit {bit} held at {value}"
+    if kind == "ranging_mask":
+        set_index, macro = target
+        return f"u_rng_buf_{'ab'[set_index]}{('01', '23')[macro]} A_BM[{bit}] stuck at 1"
     if kind == "request":
         return f"{('u_br_buf01', 'u_br_buf23')[target]} stored bit {bit} held at {value}"
     if kind == "profile":
@@ -199,7 +229,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--kinds", default="profile,profile_address,ranging,request")
+    parser.add_argument("--kinds", default="profile,profile_address,ranging,ranging_mask,request")
     options = parser.parse_args()
     for name in options.cases:
         if not (TARGET / f"{name}.beats.hex").exists():

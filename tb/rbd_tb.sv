@@ -1863,6 +1863,12 @@ module rbd_tb;
                    case_name, cycle - pattern_start));
     check_flags(1'b1);
 
+    // The first opportunity's second pass sets the limit flag. It is cleared here, so
+    // that the flags after test mode are judged as before.
+    apb_write(ADDR_FLAGS, 32'h08);
+    expect_limit_flag = 1'b0;
+    check_flags(1'b1);
+
     run_test_mode();
     run_reset_in_march();
     check_flags(1'b0);
