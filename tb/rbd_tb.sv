@@ -1856,7 +1856,9 @@ module rbd_tb;
     pattern_start = cycle;
     play_case();
 
-    // ranging busy with sets A and B full
+    // Ranging busy with sets A and B full. The read waits 20 cycles past the last beat,
+    // so that no phase of the APB clock can take STATUS before set B shows full.
+    wait_clk(20);
     apb_expect(ADDR_STATUS, 32'h0000_000D, 32'h0000_000D);
     wait_records();
     note($sformatf("case %s: %0d clk cycles from its first register write to its last record",
