@@ -297,7 +297,7 @@ SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
-  wire-compare-bad mask-changes-bad
+  wire-compare-bad mask-changes-bad bench-final bench-final-bad
 OWN_CHECKS_SIGNOFF = current-density checks-bad handoff $(READ_PATHS_GRADED)
 OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 STEP_TIMES = build/signoff_steps.txt
@@ -484,7 +484,7 @@ rc-gap:
 	  --out $(RC_GAP_OUT)
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench bench-pins-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+CI_STEPS = lock model-test cases-check stuck-bits stuck-bits-bad bench bench-pins-bad bench-set-b-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
 
 ci:
