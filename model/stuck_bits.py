@@ -247,6 +247,10 @@ def main():
             print(f"FAIL  {name}: the fault-free model does not give {path.name}")
             return 1
     kinds = options.kinds.split(",")
+    unknown = set(kinds) - {item[0] for item in fault_list()}
+    if unknown:
+        print(f"FAIL  no fault kind {', '.join(sorted(unknown))}")
+        return 1
     faults = [item for item in fault_list() if item[0] in kinds]
     with ProcessPoolExecutor(options.jobs) as pool:
         results = list(pool.map(grade, [(item, options.cases, good) for item in faults],
