@@ -58,6 +58,48 @@ cases-check:
 	$(PYTHON) -m model.make_cases --check
 	$(PYTHON) -m model.make_twiddle_pkg --check
 
+# Functional patterns after BIST. Every stored bit of the profile memories, the ranging
+# sets and the BR buffers, held at 0 and at 1 in the model, every profile address bit held
+# and every ranging bit-mask pin stuck at 1 must change a record of the listed cases. The
+# bad case leaves out the set B case.
+AFTER_BIST = tests/cases/after_bist.txt
+STUCK_BITS_JOBS ?= 3
+.PHONY: stuck-bits stuck-bits-bad bench-set-b-bad
+stuck-bits:
+	$(PYTHON) -m model.stuck_bits --jobs $(STUCK_BITS_JOBS) $$(grep -v '^#' $(AFTER_BIST))
+
+stuck-bits-bad:
+	mkdir -p build/reports
+	! $(PYTHON) -m model.stuck_bits --jobs $(STUCK_BITS_JOBS) $$(grep -v '^#' $(AFTER_BIST) | grep -vx r2_set_b) \
+	  > build/reports/stuck_bits_bad.txt
+	grep -c "^MISS  u_rng_buf_b" build/reports/stuck_bits_bad.txt
+	grep "^STUCK BITS FAIL" build/reports/stuck_bits_bad.txt
+
+# Run bist on the routed netlist (make bench-final) must fail with the tie of u_profile2's
+# bit-mask pin 31 turned low, which keeps stored bit 31 at the March's 0 (finding F3's case).
+FINAL_BENCH_BAD = build/bench_final_bad
+.PHONY: bench-final-bad
+bench-final-bad:
+	mkdir -p $(FINAL_BENCH_BAD)
+	$(PYTHON) scripts/netlist_edit.py $(dir $(FINAL_DEF))6_final.v $(FINAL_BENCH_BAD)/6_final.v \
+	  --flip-tie "u_profile2.u_macro/A_BM[31]"
+	! $(MAKE) --no-print-directory bench-final ACTIVITY_NETLIST=$(FINAL_BENCH_BAD)/6_final.v \
+	  FINAL_BENCH_WORK=$(FINAL_BENCH_BAD) FINAL_BENCH_RUN=bist
+	grep -m 3 "ranging record [0-9]*: got detection tag=0x[0-9a-f]* pass=0 slot=2" $(FINAL_BENCH_BAD)/bist.log
+
+# The set B case must find ranging busy with both sets full after its last beat. With the
+# tone input patched to fill set A alone, the second opportunity waits for set A, and the
+# bench must fail at that read.
+SET_B_BAD_WORK = build/bench_set_b_bad
+bench-set-b-bad:
+	rm -rf $(SET_B_BAD_WORK)
+	mkdir -p $(SET_B_BAD_WORK)/copy
+	git ls-files | tar cf - -T - | tar xf - -C $(SET_B_BAD_WORK)/copy
+	patch -d $(SET_B_BAD_WORK)/copy -p1 -s < tests/cases/set_b_unused.patch
+	(cd $(SET_B_BAD_WORK)/copy && $(SIGNOFF) run $(CONFIG) --only bench --out $(abspath $(SET_B_BAD_WORK))/run) \
+	  > $(SET_B_BAD_WORK)/run.log 2>&1 && { echo "bench-set-b-bad: the bench passed"; exit 1; }; \
+	  grep "register 0x008 reads 0x[0-9a-f]*, expected 0x0000000d" $(SET_B_BAD_WORK)/run/bench/run.test=bist.log
+
 # Synthesized cells by unit, in the specification's size section
 .PHONY: unit-cells unit-cells-check
 unit-cells: synth
@@ -254,7 +296,7 @@ SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
-  wire-compare-bad mask-changes-bad
+  wire-compare-bad mask-changes-bad bench-final bench-final-bad
 OWN_CHECKS_SIGNOFF = current-density checks-bad handoff $(READ_PATHS_GRADED)
 OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 STEP_TIMES = build/signoff_steps.txt
@@ -443,7 +485,7 @@ rc-gap:
 	  --out $(RC_GAP_OUT)
 
 # Checks of every landing
-CI_STEPS = lock model-test cases-check bench bench-pins-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
+CI_STEPS = lock model-test cases-check stuck-bits stuck-bits-bad bench bench-pins-bad bench-set-b-bad bench-probe bench-probe-bad mutants coverage synth unit-cells-check place equiv equiv-placed early floorplan-check \
   floorplan-check-bad
 
 ci:
