@@ -7,7 +7,9 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+import bypass_words
 import macro_logic
+import netlist_sim
 import scan_chains
 
 
@@ -202,6 +204,54 @@ def untap_pin(text, logic):
     return move_pins(text, logic.layout, [(macro, "A_WEN", (macro, "A_BIST_WEN"))], "bad_untap")
 
 
+def remove_fold_term(text, logic, samples, spec, expect):
+    # One fold term of one bypass bit removed: the input through which the term enters that
+    # bit's logic is tied to the value it has when the term is 0. The term is one that the
+    # fault-free run sampled at 1 before the bit's capture pulse, so that the run's pattern
+    # changes the captured bit.
+    try:
+        wrappers = bypass_words.Wrappers(logic, bypass_words.read_table(spec))
+    except netlist_sim.CheckError as error:
+        raise SystemExit(f"bad layouts: {error}")
+    sampled = {}
+    for line in pathlib.Path(samples).read_text().splitlines():
+        words = line.split()
+        sampled[(words[0], int(words[1]))] = dict(zip(words[11].split("^"), words[12]))
+    for word in wrappers.words:
+        for bit, flop in enumerate(word["flops"]):
+            values = sampled.get((word["wrapper"], bit), {})
+            terms = word["bits"][bit]
+            roots = [word["nets"][term][0 if term in bypass_words.SINGLE_TERMS else bit][0] for term in terms]
+            cone = logic.backward_cone([logic.layout.pin_net[(flop, "D")]])
+            for term, root in zip(terms[1:], roots[1:]):
+                if values.get(term) != "1" or roots.count(root) > 1:
+                    continue
+                net, inverted = word["nets"][term][0 if term in bypass_words.SINGLE_TERMS else bit]
+                polarity = {net: 0}
+                pending = [net]
+                while pending:
+                    current = pending.pop()
+                    for instance, pin in logic.loads[current]:
+                        stage = logic.single_input(instance)
+                        output = logic.outputs[instance][stage[1]] if stage else None
+                        if stage and output not in polarity:
+                            polarity[output] = polarity[current] ^ stage[2]
+                            pending.append(output)
+                entries = [(instance, pin, inverted ^ polarity[current]) for current in polarity
+                           for instance, pin in logic.loads[current]
+                           if current in cone and logic.combinational(instance)
+                           and logic.single_input(instance) is None
+                           and set(logic.outputs[instance].values()) & cone]
+                if len(entries) != 1:
+                    continue
+                instance, pin, value = entries[0]
+                print(f"bad layouts: {word['wrapper']} bit {bit} without its {term} term, {instance} "
+                      f"({logic.layout.masters[instance]}) {pin} tied to {value}")
+                pathlib.Path(expect).write_text(f"{word['wrapper']}: captured bits {bit} differ\n")
+                return move_pins(text, logic.layout, [(instance, pin, value)], "bad_fold")
+    raise SystemExit("bad layouts: no fold term sampled at 1 enters its bit's logic at one pin")
+
+
 CASES = {
     "hold_renamed": rename_hold_buffers,
     "clock_unhooked": unhook_macro_clock,
@@ -215,15 +265,20 @@ CASES = {
     "gating_removed": remove_gating,
     "pin_untapped": untap_pin,
 }
-STRUCTURAL = {"bypass_held", "gating_removed", "pin_untapped"}
+STRUCTURAL = {"bypass_held", "gating_removed", "pin_untapped", "fold_removed"}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--only", nargs="+", choices=sorted(CASES), help="cases to write, all by default")
+    parser.add_argument("--only", nargs="+", choices=sorted(CASES) + ["fold_removed"],
+                        help="cases to write, all by default")
+    parser.add_argument("--bypass-samples", help="the listing of a fault-free capture run, for fold_removed")
+    parser.add_argument("--spec", help="specification with the table of the bypass words, for fold_removed")
     args = parser.parse_args()
+    if "fold_removed" in (args.only or []) and not (args.bypass_samples and args.spec):
+        parser.error("fold_removed needs --bypass-samples and --spec")
     text = pathlib.Path(args.def_file).read_text()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -237,7 +292,11 @@ def main():
                 except (scan_chains.Broken, macro_logic.Broken) as error:
                     sys.exit(f"bad layouts: {error}")
             try:
-                changed = CASES[name](text, logic)
+                if name == "fold_removed":
+                    changed = remove_fold_term(text, logic, args.bypass_samples, args.spec,
+                                               out / "fold_removed.expect")
+                else:
+                    changed = CASES[name](text, logic)
             except (scan_chains.Broken, macro_logic.Broken) as error:
                 sys.exit(f"bad layouts: {name}: {error}")
         else:

@@ -7,7 +7,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+import bypass_words
+import macro_logic
 import netlist_sim
+import scan_chains
 
 CHAINS = 16
 MACROS = 10
@@ -43,12 +46,108 @@ def read_chains(report):
     return lengths, members, synchronizers
 
 
+def check_groups(text, chains, members):
+    """Each flop's group in the run, from the edges that its clock saw, against the note."""
+    problems = []
+    seen = {}
+    for match in re.finditer(r"^SCAN GROUP rbd_scan_tb\.dut\.(\S+)\.u_group_check (\d+) (\d+) (\d+) (\d+)$", text, re.M):
+        edges = [int(count) for count in match.group(2, 3, 4, 5)]
+        seen[match.group(1)] = [group for group, count in enumerate(edges) if count > 0]
+    noted = {flop: (index, chain["group"]) for index, chain in chains.items() for flop in chain["flops"]}
+    for index in range(CHAINS):
+        if chains.get(index, {}).get("flops") != members.get(index):
+            problems.append(f"chain {index}: the note and the chain report list different flops")
+    disagree = []
+    for flop, (index, group) in sorted(noted.items(), key=lambda item: item[1]):
+        groups = seen.get(flop)
+        if groups is None:
+            problems.append(f"{flop}: no clock edge count in the log")
+        elif groups != [group]:
+            disagree.append((flop, index, group, groups))
+    unlisted = sorted(set(seen) - set(noted))
+    if unlisted:
+        problems.append(f"{len(unlisted)} scan flops in the run are on no chain of the note, such as {unlisted[0]}")
+    by_chain = {}
+    for flop, index, group, groups in disagree:
+        by_chain.setdefault((index, group, tuple(groups)), []).append(flop)
+    for (index, group, groups), flops in sorted(by_chain.items()):
+        clocked = ", ".join(str(value) for value in groups) or "none"
+        problems.append(f"chain {index}: {len(flops)} flops clocked in group {clocked}, the note says group {group} "
+                        f"(such as {flops[0]})")
+    print(f"SCAN GROUPS {len(seen)} flops clocked, {len(noted)} in the note, {len(disagree)} in another group")
+    return problems
+
+
+def compare_bypass(text, wrappers, chains, pulses, listing):
+    """Each data-out flop's capture against the table's word, from the kept nets sampled
+    just before its group's capture pulse."""
+    problems = []
+    samples = {}
+    pulse_group = {}
+    for match in re.finditer(r"^SCAN BYPASS pulse (\d+) group (\d+) (\S+) (\w+) ([01xz]+)$", text, re.M):
+        pulse = int(match.group(1))
+        pulse_group[pulse] = int(match.group(2))
+        samples[(pulse, match.group(3), match.group(4))] = match.group(5)[::-1]
+    captured = {int(match.group(1)): match.group(2)
+                for match in re.finditer(r"^SCAN CAPTURED (\d+) ([01xz]+)$", text, re.M)}
+    for group, pulse in sorted(pulses.items()):
+        if pulse_group.get(pulse) != group:
+            problems.append(f"capture pulse {pulse} clocked group {pulse_group.get(pulse)}, the note says group {group}")
+    place = {flop: (index, position, chain["group"])
+             for index, chain in chains.items() for position, flop in enumerate(chain["flops"], 1)}
+
+    rows = []
+    for word in wrappers.words:
+        compared = 0
+        differ = []
+        for bit, flop in enumerate(word["flops"]):
+            if flop not in place:
+                problems.append(f"{word['wrapper']} bit {bit}: {flop} is on no chain of the note")
+                continue
+            index, position, group = place[flop]
+            pulse = pulses[group]
+            values = []
+            for term in word["bits"][bit]:
+                single = term in bypass_words.SINGLE_TERMS
+                sample = samples.get((pulse, word["wrapper"], term))
+                if sample is None or len(sample) != (1 if single else len(word["nets"][term])):
+                    values = None
+                    break
+                values.append(sample[0 if single else bit])
+            got = captured.get(index, "")[position - 1:position]
+            if values is None or not got:
+                problems.append(f"{word['wrapper']} bit {bit}: no sample or no capture in the log")
+                continue
+            if any(value not in "01" for value in values + [got]):
+                problems.append(f"{word['wrapper']} bit {bit}: unknown term or capture ({' '.join(values)}, {got})")
+                continue
+            expected = 0
+            for value in values:
+                expected ^= int(value)
+            compared += 1
+            if int(got) != expected:
+                differ.append(bit)
+            rows.append(f"{word['wrapper']} {bit} {flop} chain {index} position {position} group {group} "
+                        f"pulse {pulse} {'^'.join(word['bits'][bit])} {''.join(values)} expected {expected} "
+                        f"captured {got}")
+        print(f"SCAN BYPASS {word['wrapper']}: {compared} bits compared, {len(differ)} differ")
+        if differ:
+            problems.append(f"{word['wrapper']}: captured bits {', '.join(str(bit) for bit in differ)} differ from "
+                            "the bypass word of the kept nets")
+    width = sum(len(word["flops"]) for word in wrappers.words)
+    print(f"SCAN BYPASS {len(rows)} of {width} data-out bits compared")
+    listing.write_text("\n".join(rows) + "\n")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", help="stitched Verilog netlist")
     source.add_argument("--def", dest="def_file", help="stitched DEF, written out as Verilog first")
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
+    parser.add_argument("--note", help="chain note of the layout, for each flop's group and the capture pulses")
+    parser.add_argument("--spec", help="specification with the table of the bypass words")
     parser.add_argument("--work", default="build/verif/scan")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
     parser.add_argument("--shift-cycles", type=int, default=0,
@@ -57,6 +156,8 @@ def main():
     args = parser.parse_args()
     if args.vcd and args.shift_cycles < 1:
         parser.error("--vcd needs --shift-cycles")
+    if not args.shift_cycles and not (args.note and args.spec and args.def_file):
+        parser.error("a capture run needs --def, --note and --spec")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -67,6 +168,20 @@ def main():
         netlist = netlist_sim.require_file(args.netlist, "netlist")
     else:
         netlist = netlist_sim.netlist_from_def(args.def_file, work)
+
+    # The kept wrapper nets that the table folds, found by structure in the layout
+    probe = work / "rbd_scan_bypass_probe.sv"
+    if args.shift_cycles:
+        bypass_words.empty_probe(probe)
+    else:
+        chains_noted, pulses = bypass_words.read_note(args.note)
+        kinds = bypass_words.read_table(args.spec)
+        try:
+            layout = scan_chains.Layout(args.def_file, *macro_logic.read_views())
+            wrappers = bypass_words.Wrappers(macro_logic.Logic(layout), kinds)
+        except (scan_chains.Broken, macro_logic.Broken) as error:
+            raise netlist_sim.CheckError(str(error))
+        wrappers.probe(probe, args.def_file)
 
     # a second stage names the entry of its first stage, whose value it captures
     plusargs = [f"+max_length={max(lengths.values()) + 16}"]
@@ -90,8 +205,8 @@ def main():
     if args.vcd:
         plusargs += ["-vcd", str(raw)]
 
-    sources = netlist_sim.kit_models() + [str(netlist)] + netlist_sim.bench("rbd_scan_enable_check", "rbd_macro_pin_check",
-                                                                                  "rbd_scan_tb")
+    sources = netlist_sim.kit_models() + [str(netlist), str(probe)] + netlist_sim.bench(
+        "rbd_scan_enable_check", "rbd_macro_pin_check", "rbd_scan_group_check", "rbd_scan_tb")
     code, text, seconds = netlist_sim.simulate("rbd_scan_tb", sources, plusargs, work / "scan.log", gates=True,
                                                timeout_s=3600 if args.vcd else 600)
     problems = netlist_sim.verdict("SCAN", code, text)
@@ -131,7 +246,7 @@ def main():
         if measured.get(chain) != lengths[chain]:
             problems.append(f"chain {chain}: {measured.get(chain)} flops shifted, {lengths[chain]} in the report")
     for line in text.splitlines():
-        if line.startswith(("SCAN CHAINS", "SCAN CAPTURE", "SCAN PROTOCOL", "SCAN MACROS")):
+        if line.startswith(("SCAN CHAINS", "SCAN CAPTURE group", "SCAN PROTOCOL", "SCAN MACROS")):
             print(line)
 
     # unknown captures by register, the full list in the work folder
@@ -164,6 +279,9 @@ def main():
         by_group = ", ".join(f"group {group} {groups.count(group)}" for group in sorted(set(groups)))
         print(f"SCAN UNKNOWN {register}: {len(groups)} bits ({by_group})")
     print(f"SCAN UNKNOWN {len(unknown)} captured bits in all")
+
+    problems += check_groups(text, chains_noted, members)
+    problems += compare_bypass(text, wrappers, chains_noted, pulses, work / "bypass.txt")
     print(f"netlist {netlist}, {seconds:.0f} s, log {work / 'scan.log'}")
     netlist_sim.finish("scan-sim", problems)
 

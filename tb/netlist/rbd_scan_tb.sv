@@ -90,6 +90,20 @@ module rbd_scan_tb;
     .dout      (A_DOUT)
   );
 
+  // Shift group of every scan flop, from the clock edges that it sees
+  int pulse_group = 0;
+  event report_groups;
+
+  bind sg13g2_sdfrbpq_1 rbd_scan_group_check u_group_check (.clk (CLK));
+  bind sg13g2_sdfrbpq_2 rbd_scan_group_check u_group_check (.clk (CLK));
+  bind sg13g2_sdfrbp_1 rbd_scan_group_check u_group_check (.clk (CLK));
+  bind sg13g2_sdfrbp_2 rbd_scan_group_check u_group_check (.clk (CLK));
+  bind sg13g2_sdfbbp_1 rbd_scan_group_check u_group_check (.clk (CLK));
+
+  // Kept input nets of the memory wrappers, sampled before each capture pulse
+  rbd_scan_bypass_probe u_bypass_probe ();
+  int capture_pulses = 0;
+
   // Run settings
   int max_length = 0;
   int fill_edges;
@@ -172,6 +186,11 @@ module rbd_scan_tb;
     end
     group = phase;
     capture_tick[group] = ticks;
+    pulse_group = group;
+    if (!shifting) begin
+      capture_pulses++;
+      u_bypass_probe.sample(capture_pulses, group);
+    end
     clk = 1'b1;
     #(HALF_NS);
     clk = 1'b0;
@@ -388,15 +407,18 @@ module rbd_scan_tb;
     for (int c = 0; c < CHAINS; c++) begin
       int g;
       int wrong;
+      string captured_bits;
       g = c / PER_GROUP;
       if (length[c] == 0) begin
         continue;
       end
+      captured_bits = "";
       for (int i = 1; i <= length[c]; i++) begin
         logic captured;
         bit loaded;
         captured = captured_bit(c, i);
         loaded = loaded_bit(c, i);
+        captured_bits = {captured_bits, $sformatf("%b", captured)};
         if (captured !== 1'b0 && captured !== 1'b1) begin
           unknown[g]++;
           $display("SCAN UNKNOWN chain %0d position %0d", c, i);
@@ -404,6 +426,7 @@ module rbd_scan_tb;
           changed[g]++;
         end
       end
+      $display("SCAN CAPTURED %0d %s", c, captured_bits);
       wrong = 0;
       for (int u = length[c] - 1; u < unload_edges; u++) begin
         if (unload_response[c][u] !== unload_stimulus[c][u - length[c] + 1]) begin
@@ -530,6 +553,8 @@ module rbd_scan_tb;
     check_unload();
     check_synchronizer_capture();
     check_macro_pins();
+    -> report_groups;
+    #(HALF_NS);
     if (u_enable_check.changes < 3) begin
       fail($sformatf("scan_en changed only %0d times", u_enable_check.changes));
     end
