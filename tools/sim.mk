@@ -19,6 +19,11 @@ STITCHED_DEF ?= $(PNR_RESULTS)/3_place.def
 SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
 FINAL_DEF ?= $(PNR_RESULTS)/6_final.def
 
+# The capture runs take each flop's group and the capture pulses from the chain note, and
+# each data-out bit's bypass word from the specification's table.
+CHAIN_NOTE ?= doc/scan_chains.txt
+BYPASS_SPEC ?= doc/specification.rst
+
 XPROP_ARGS ?=
 BIST_ARGS ?=
 SCAN_ARGS ?=
@@ -40,13 +45,14 @@ bist-sim-final:
 
 scan-sim:
 	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(STITCHED_DEF) --chains $(SCAN_CHAINS) \
-	  --work $(VERIF_WORK)/scan $(SCAN_ARGS)
+	  --note $(CHAIN_NOTE) --spec $(BYPASS_SPEC) --work $(VERIF_WORK)/scan $(SCAN_ARGS)
 
 # The final netlist, with every array word and macro output unknown, must capture no
-# unknown bit, and the macro pin check must pass on all ten macros.
+# unknown bit, every data-out bit must capture its bypass word, every flop must be clocked
+# in its group of the chain note, and the macro pin check must pass on all ten macros.
 scan-sim-final:
 	$(verif_env) $(PYTHON) scripts/scan_sim.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
-	  --work $(VERIF_WORK)/scan_final $(SCAN_ARGS)
+	  --note $(CHAIN_NOTE) --spec $(BYPASS_SPEC) --work $(VERIF_WORK)/scan_final $(SCAN_ARGS)
 
 # Activity of a workload window for the IR maps: the RTL workload in Poppy for the
 # window's figures (FIGURE NAME_start_ns and NAME_end_ns), then the routed netlist in the
