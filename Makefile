@@ -342,8 +342,12 @@ scan-chains-bad:
 	@echo "scan-chains-bad: the chain note failed on the cut chain, the held bypass and the untapped pin"
 
 # The scan run must fail on a copy of the final layout with the bypass select held on
-# A_DOUT, for its unknown captures with the pin check clean, and on a copy with the test-mode
-# gating of the macro enables removed, for the pin check with no unknown capture.
+# A_DOUT, for its unknown captures with the pin check clean, on a copy with the test-mode
+# gating of the macro enables removed, for the pin check with no unknown capture, on a copy
+# with one fold term of one bypass bit removed, for that bit alone, and with a chain note
+# whose chain 5 is moved from group 1 to group 2, for that chain's flops alone. The fold term
+# removed is one that a fault-free run first saw at 1 before the bit's capture pulse, so
+# that the run's pattern changes the captured bit.
 SCAN_BAD ?= build/reports/bad/scan_wrappers
 .PHONY: scan-sim-bad
 scan-sim-bad:
@@ -356,7 +360,24 @@ scan-sim-bad:
 	  VERIF_WORK=$(SCAN_BAD)/gating_removed > $(SCAN_BAD)/gating_removed.txt
 	grep -E "^SCAN UNKNOWN 0 captured" $(SCAN_BAD)/gating_removed.txt
 	grep -E "^  macro pin check: 10 macros, [0-9]+ clock edges, [1-9][0-9]* violations" $(SCAN_BAD)/gating_removed.txt
-	@echo "scan-sim-bad: unknown captures with the bypass held, pin check violations with the gating removed"
+
+	$(MAKE) --no-print-directory scan-sim-final VERIF_WORK=$(SCAN_BAD)/good > $(SCAN_BAD)/good.txt
+	$(PYTHON) scripts/bad_layouts.py --def $(FINAL_DEF) --out $(SCAN_BAD) --only fold_removed \
+	  --bypass-samples $(SCAN_BAD)/good/scan_final/bypass.txt --spec $(BYPASS_SPEC)
+	! $(MAKE) --no-print-directory scan-sim-final FINAL_DEF=$(SCAN_BAD)/fold_removed.def \
+	  VERIF_WORK=$(SCAN_BAD)/fold_removed > $(SCAN_BAD)/fold_removed.txt
+	grep -E "^SCAN GROUPS .*, 0 in another group" $(SCAN_BAD)/fold_removed.txt
+	grep -F -f $(SCAN_BAD)/fold_removed.expect $(SCAN_BAD)/fold_removed.txt
+
+	sed -e 's/^\(5 \+\)1\( \+scan_in\[5\]\)/\12\2/' -e 's/^Chain 5, group 1,/Chain 5, group 2,/' \
+	  $(CHAIN_NOTE) > $(SCAN_BAD)/group_changed.txt
+	test $$(diff $(CHAIN_NOTE) $(SCAN_BAD)/group_changed.txt | grep -c '^>') -eq 2
+	! $(MAKE) --no-print-directory scan-sim-final CHAIN_NOTE=$(SCAN_BAD)/group_changed.txt \
+	  VERIF_WORK=$(SCAN_BAD)/group_changed > $(SCAN_BAD)/group_changed.log
+	grep -E "^SCAN BYPASS 416 of 416 " $(SCAN_BAD)/group_changed.log
+	grep -E "^  chain 5: [0-9]+ flops clocked in group 1, the note says group 2" $(SCAN_BAD)/group_changed.log
+	@echo "scan-sim-bad: unknown captures with the bypass held, pin check violations with the gating removed,"
+	@echo "  a differing bypass bit with a fold term removed, and chain 5's flops against a note that moves them"
 
 # IR maps of the cancellation and correlation windows at each grade's clock, with the
 # shift workload at the tester's clock in both, in build/reports/ir_GRADE

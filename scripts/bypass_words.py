@@ -101,7 +101,7 @@ def stem(logic, net):
 
 def enable_stem(logic, net, held):
     """The wrapper's enable before the test_mode gating of A_MEN: past the gating cell, whose
-    other input test_mode high holds, to the tree of the enable itself."""
+    other inputs test_mode high or a tie cell holds, to the tree of the enable itself."""
     gated, inverted = stem(logic, net)
     driver = logic.layout.drivers[gated]
     cell, output = driver
@@ -143,9 +143,8 @@ class Wrappers:
     def __init__(self, logic, kinds):
         self.logic = logic
         self.words = []
+        self.problems = []
         held = logic.constants({"test_mode": 1})
-        ties = logic.constants({})
-        held = {net: value for net, value in held.items() if net not in ties}
         if len(logic.macros) != macro_logic.MACRO_COUNT:
             raise netlist_sim.CheckError(f"{len(logic.macros)} macros in the layout, not {macro_logic.MACRO_COUNT}")
         for macro in logic.macros:
@@ -169,10 +168,16 @@ class Wrappers:
                     expected = 8 if term == "addr" else kind["width"]
                     if len(pins) != expected:
                         raise netlist_sim.CheckError(f"{macro}: {len(pins)} {TERM_PINS[term]} pins, not {expected}")
-                if term == "men":
-                    nets[term] = [enable_stem(logic, pins[0][1], held)]
-                else:
-                    nets[term] = [stem(logic, net) for _, net in pins]
+                # A term whose net is not found leaves its bits uncompared, and the run goes on
+                # for the other checks.
+                try:
+                    if term == "men":
+                        nets[term] = [enable_stem(logic, pins[0][1], held)]
+                    else:
+                        nets[term] = [stem(logic, net) for _, net in pins]
+                except netlist_sim.CheckError as error:
+                    self.problems.append(f"{wrapper}: no kept net for {term}, {error}")
+                    nets[term] = None
             self.words.append({"macro": macro, "wrapper": wrapper, "kind": kind_name, "flops": flops,
                                "bits": kind["bits"], "nets": nets})
 
@@ -183,6 +188,8 @@ class Wrappers:
                  "  task automatic sample(input int pulse, input int group);"]
         for word in self.words:
             for term, nets in sorted(word["nets"].items()):
+                if nets is None:
+                    continue
                 bits = [("~" if inverted else "") + verilog_name(self.logic, net) for net, inverted in reversed(nets)]
                 lines.append(f'    $display("SCAN BYPASS pulse %0d group %0d {word["wrapper"]} {term} %b", pulse, group,')
                 lines.append("      {" + ", ".join(bits) + "});")

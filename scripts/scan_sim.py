@@ -81,7 +81,7 @@ def check_groups(text, chains, members):
 def compare_bypass(text, wrappers, chains, pulses, listing):
     """Each data-out flop's capture against the table's word, from the kept nets sampled
     just before its group's capture pulse."""
-    problems = []
+    problems = list(wrappers.problems)
     samples = {}
     pulse_group = {}
     for match in re.finditer(r"^SCAN BYPASS pulse (\d+) group (\d+) (\S+) (\w+) ([01xz]+)$", text, re.M):
@@ -100,6 +100,8 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
     for word in wrappers.words:
         compared = 0
         differ = []
+        unknown = []
+        missing = []
         for bit, flop in enumerate(word["flops"]):
             if flop not in place:
                 problems.append(f"{word['wrapper']} bit {bit}: {flop} is on no chain of the note")
@@ -110,16 +112,16 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
             for term in word["bits"][bit]:
                 single = term in bypass_words.SINGLE_TERMS
                 sample = samples.get((pulse, word["wrapper"], term))
-                if sample is None or len(sample) != (1 if single else len(word["nets"][term])):
+                if sample is None or len(sample) != (1 if single else len(word["nets"][term] or [])):
                     values = None
                     break
                 values.append(sample[0 if single else bit])
             got = captured.get(index, "")[position - 1:position]
             if values is None or not got:
-                problems.append(f"{word['wrapper']} bit {bit}: no sample or no capture in the log")
+                missing.append(bit)
                 continue
             if any(value not in "01" for value in values + [got]):
-                problems.append(f"{word['wrapper']} bit {bit}: unknown term or capture ({' '.join(values)}, {got})")
+                unknown.append(bit)
                 continue
             expected = 0
             for value in values:
@@ -131,6 +133,12 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
                         f"pulse {pulse} {'^'.join(word['bits'][bit])} {''.join(values)} expected {expected} "
                         f"captured {got}")
         print(f"SCAN BYPASS {word['wrapper']}: {compared} bits compared, {len(differ)} differ")
+        if missing:
+            problems.append(f"{word['wrapper']}: {len(missing)} bits not compared, with no sample of a term or no "
+                            f"capture in the log (bits {missing[0]} to {missing[-1]})")
+        if unknown:
+            problems.append(f"{word['wrapper']}: {len(unknown)} bits not compared, with an unknown term or capture "
+                            f"(bits {unknown[0]} to {unknown[-1]})")
         if differ:
             problems.append(f"{word['wrapper']}: captured bits {', '.join(str(bit) for bit in differ)} differ from "
                             "the bypass word of the kept nets")
