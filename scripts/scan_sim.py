@@ -178,7 +178,7 @@ def main():
         netlist = netlist_sim.netlist_from_def(args.def_file, work)
 
     # The kept wrapper nets that the table folds, found by structure in the layout
-    probe = work / "rbd_scan_bypass_probe.sv"
+    probe = work / "rbd_scan_probe.sv"
     if args.shift_cycles:
         bypass_words.empty_probe(probe)
     else:

@@ -90,19 +90,15 @@ module rbd_scan_tb;
     .dout      (A_DOUT)
   );
 
-  // Shift group of every scan flop, from the clock edges that it sees
+  // Probe of the layout, written by the run's script for a capture run: it binds a count of
+  // clock edges by group to every scan flop, and samples the memory wrappers' kept input nets
+  // before each capture pulse. A shift-only run gets an empty one, which keeps its activity
+  // dump free of the counters.
   int pulse_group = 0;
   event report_groups;
-
-  bind sg13g2_sdfrbpq_1 rbd_scan_group_check u_group_check (.clk (CLK));
-  bind sg13g2_sdfrbpq_2 rbd_scan_group_check u_group_check (.clk (CLK));
-  bind sg13g2_sdfrbp_1 rbd_scan_group_check u_group_check (.clk (CLK));
-  bind sg13g2_sdfrbp_2 rbd_scan_group_check u_group_check (.clk (CLK));
-  bind sg13g2_sdfbbp_1 rbd_scan_group_check u_group_check (.clk (CLK));
-
-  // Kept input nets of the memory wrappers, sampled before each capture pulse
-  rbd_scan_bypass_probe u_bypass_probe ();
   int capture_pulses = 0;
+
+  rbd_scan_probe u_probe ();
 
   // Run settings
   int max_length = 0;
@@ -189,7 +185,7 @@ module rbd_scan_tb;
     pulse_group = group;
     if (!shifting) begin
       capture_pulses++;
-      u_bypass_probe.sample(capture_pulses, group);
+      u_probe.sample(capture_pulses, group);
     end
     clk = 1'b1;
     #(HALF_NS);
