@@ -431,7 +431,9 @@ because they make the group clocks. The chains also hold the spare flops, one
 in every spare cluster and each on its own region's group, so that a flop
 taken by a metal fix is already on scan (section Metal-only fixes). ``make
 scan-sim-final`` shifts random data through every chain of the routed netlist
-and checks the capture order.
+and checks the capture order. It also counts the clock edges that each flop
+sees on each group's pulses, and fails where a flop is clocked in more than one
+group or in another group than the chain note gives for its chain.
 
 The macros are not accessed in shift or capture. With ``test_mode`` high every
 wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low and ``A_BIST_EN`` at 0, whatever
@@ -445,6 +447,18 @@ for the macros. Section Unknown captures of ``doc/scan_chains.txt`` lists no flo
 ``make scan-sim-final`` shifts random data through the routed netlist with every
 array word and macro output unknown and fails on any unknown capture
 (none in run r11).
+
+The same run checks the words themselves. Just before each capture pulse it
+samples every wrapper's kept input nets (data-in, bit mask, address and the
+three enables), works out from the specification's table the bit that each
+data-out flop must capture on its group's pulse, and fails on any bit that
+differs or cannot be compared. The nets are found in the layout by structure:
+from each macro input pin back through buffers, delay cells and inverters, and
+for ``A_MEN`` through its ``test_mode`` gate, so that no net name has to survive
+synthesis. The run reports the bits compared for each macro, 48 for a ranging
+or BR buffer and 32 for a profile memory. ``make scan-sim-bad`` shows the check
+failing on a layout with one fold term of one bypass bit removed, and on a copy
+of the chain note with one chain moved to another group.
 
 
 Memory BIST

@@ -1303,7 +1303,8 @@ BIST port needs no bypass, because the BIST run tests it.
 Each term is taken at the bit's own index, so bit 3 of a ranging buffer is
 ``din[3] ^ bm[3] ^ addr[3]`` and bit 8 is ``din[8] ^ bm[8] ^ wen``. In
 ``rbd_top`` every ``ren`` is the inverse of its ``wen``, so bit 9 carries
-``din[9] ^ ~wen``. In shift the bypass adds capture paths from the data-in,
+``din[9] ^ ~wen``. The netlist scan check takes every data-out bit's expected
+capture from this table, so the table keeps its title and the form of its cells. In shift the bypass adds capture paths from the data-in,
 address and enable flops to the data-out registers, many of them between
 groups, and they are timed like every other shift path, hold between groups
 included. In func and mbist ``test_mode = 0`` is case analysis, so there the

@@ -1,5 +1,6 @@
 """Memory bypass words of the final netlist against the specification's table, and the chain note's groups."""
 
+import itertools
 import re
 from pathlib import Path
 
@@ -113,19 +114,14 @@ def enable_stem(logic, net, held):
         raise netlist_sim.CheckError(f"{net}: {cell} ({logic.layout.masters.get(cell)}) is no test_mode gating "
                                      "with one enable input")
     source = inputs[free[0]]
-    for values in _open_values(len(gating)):
+    for values in itertools.product((0, 1), repeat=len(gating)):
         fixed = {inputs[pin]: value for pin, value in zip(gating, values)}
-        low = logic.possible(cell, output, dict(fixed, **{source: 0}))
-        high = logic.possible(cell, output, dict(fixed, **{source: 1}))
+        low = logic.possible(cell, output, {**fixed, source: 0})
+        high = logic.possible(cell, output, {**fixed, source: 1})
         if len(low) == 1 and len(high) == 1 and low != high:
             root, more = stem(logic, source)
             return root, inverted ^ more ^ low.pop()
     raise netlist_sim.CheckError(f"{cell}: its gating inputs never pass the enable")
-
-
-def _open_values(count):
-    for number in range(2 ** count):
-        yield [(number >> index) & 1 for index in range(count)]
 
 
 def verilog_name(logic, net):

@@ -97,6 +97,7 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
              for index, chain in chains.items() for position, flop in enumerate(chain["flops"], 1)}
 
     rows = []
+    seen = {}
     for word in wrappers.words:
         compared = 0
         differ = []
@@ -124,8 +125,9 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
                 unknown.append(bit)
                 continue
             expected = 0
-            for value in values:
+            for term, value in zip(word["bits"][bit], values):
                 expected ^= int(value)
+                seen.setdefault(term, [0, 0])[int(value)] += 1
             compared += 1
             if int(got) != expected:
                 differ.append(bit)
@@ -144,6 +146,10 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
                             "the bypass word of the kept nets")
     width = sum(len(word["flops"]) for word in wrappers.words)
     print(f"SCAN BYPASS {len(rows)} of {width} data-out bits compared")
+    # A term is checked only at the values that the pattern gives it, so a fold of a term
+    # that never took 1 can be lost without a differing bit.
+    print("SCAN BYPASS terms at 0 and at 1: " + ", ".join(f"{term} {low} and {high}"
+                                                          for term, (low, high) in sorted(seen.items())))
     listing.write_text("\n".join(rows) + "\n")
     return problems
 
