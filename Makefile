@@ -374,7 +374,7 @@ scan-sim-bad:
 	test $$(diff $(CHAIN_NOTE) $(SCAN_BAD)/group_changed.txt | grep -c '^>') -eq 2
 	! $(MAKE) --no-print-directory scan-sim-final CHAIN_NOTE=$(SCAN_BAD)/group_changed.txt \
 	  VERIF_WORK=$(SCAN_BAD)/group_changed > $(SCAN_BAD)/group_changed.log
-	grep -E "^SCAN BYPASS 416 of 416 " $(SCAN_BAD)/group_changed.log
+	grep -E "^SCAN BYPASS ([0-9]+) of \1 captured" $(SCAN_BAD)/group_changed.log
 	grep -E "^  chain 5: [0-9]+ flops clocked in group 1, the note says group 2" $(SCAN_BAD)/group_changed.log
 	@echo "scan-sim-bad: unknown captures with the bypass held, pin check violations with the gating removed,"
 	@echo "  a differing bypass bit with a fold term removed, and chain 5's flops against a note that moves them"

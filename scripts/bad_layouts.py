@@ -207,24 +207,24 @@ def untap_pin(text, logic):
 def remove_fold_term(text, logic, samples, spec, expect):
     # One fold term of one bypass bit removed: the input through which the term enters that
     # bit's logic is tied to the value it has when the term is 0. The term is one that the
-    # fault-free run sampled at 1 before the bit's capture pulse, so that the run's pattern
-    # changes the captured bit.
+    # fault-free run sampled at 1 before one of the bit's capture pulses, so that the run's
+    # patterns change a captured bit.
     try:
         wrappers = bypass_words.Wrappers(logic, bypass_words.read_table(spec))
     except netlist_sim.CheckError as error:
         raise SystemExit(f"bad layouts: {error}")
-    sampled = {}
+    sampled = defaultdict(set)
     for line in pathlib.Path(samples).read_text().splitlines():
         words = line.split()
-        sampled[(words[0], int(words[1]))] = dict(zip(words[11].split("^"), words[12]))
+        for term, value in zip(words[12].split("^"), words[13]):
+            sampled[(words[1], int(words[2]), term)].add(value)
     for word in wrappers.words:
         for bit, flop in enumerate(word["flops"]):
-            values = sampled.get((word["wrapper"], bit), {})
             terms = word["bits"][bit]
             roots = [word["nets"][term][0 if term in bypass_words.SINGLE_TERMS else bit][0] for term in terms]
             cone = logic.backward_cone([logic.layout.pin_net[(flop, "D")]])
             for term, root in zip(terms[1:], roots[1:]):
-                if values.get(term) != "1" or roots.count(root) > 1:
+                if "1" not in sampled[(word["wrapper"], bit, term)] or roots.count(root) > 1:
                     continue
                 net, inverted = word["nets"][term][0 if term in bypass_words.SINGLE_TERMS else bit]
                 polarity = {net: 0}

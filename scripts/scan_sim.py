@@ -13,6 +13,8 @@ import netlist_sim
 import scan_chains
 
 CHAINS = 16
+GROUPS = 4
+CAPTURES = 4
 MACROS = 10
 MAX_SYNCHRONIZERS = 16
 SYNCHRONIZER = re.compile(r"reset[^./]*[./](stage|synced)(\$|$)")
@@ -78,9 +80,10 @@ def check_groups(text, chains, members):
     return problems
 
 
-def compare_bypass(text, wrappers, chains, pulses, listing):
+def compare_bypass(text, wrappers, chains, pulses, captures, listing):
     """Each data-out flop's capture against the table's word, from the kept nets sampled
-    just before its group's capture pulse."""
+    just before its group's capture pulse. The first capture is read from the unloaded
+    chains, and every capture from the flops' outputs as well."""
     problems = list(wrappers.problems)
     samples = {}
     pulse_group = {}
@@ -88,19 +91,25 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
         pulse = int(match.group(1))
         pulse_group[pulse] = int(match.group(2))
         samples[(pulse, match.group(3), match.group(4))] = match.group(5)[::-1]
-    captured = {int(match.group(1)): match.group(2)
+    outputs = {(int(match.group(1)), match.group(2)): match.group(3)[::-1]
+               for match in re.finditer(r"^SCAN BYPASS round (\d+) (\S+) dout ([01xz]+)$", text, re.M)}
+    unloaded = {int(match.group(1)): match.group(2)
                 for match in re.finditer(r"^SCAN CAPTURED (\d+) ([01xz]+)$", text, re.M)}
-    for group, pulse in sorted(pulses.items()):
-        if pulse_group.get(pulse) != group:
-            problems.append(f"capture pulse {pulse} clocked group {pulse_group.get(pulse)}, the note says group {group}")
+    for round_index in range(captures):
+        for group, pulse in sorted(pulses.items()):
+            if pulse_group.get(GROUPS * round_index + pulse) != group:
+                problems.append(f"capture {round_index + 1}: pulse {pulse} clocked group "
+                                f"{pulse_group.get(GROUPS * round_index + pulse)}, the note says group {group}")
     place = {flop: (index, position, chain["group"])
              for index, chain in chains.items() for position, flop in enumerate(chain["flops"], 1)}
 
     rows = []
     seen = {}
+    enables = {}
+    apart = 0
     for word in wrappers.words:
         compared = 0
-        differ = []
+        differ = {}
         unknown = []
         missing = []
         for bit, flop in enumerate(word["flops"]):
@@ -108,33 +117,40 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
                 problems.append(f"{word['wrapper']} bit {bit}: {flop} is on no chain of the note")
                 continue
             index, position, group = place[flop]
-            pulse = pulses[group]
-            values = []
-            for term in word["bits"][bit]:
-                single = term in bypass_words.SINGLE_TERMS
-                sample = samples.get((pulse, word["wrapper"], term))
-                if sample is None or len(sample) != (1 if single else len(word["nets"][term] or [])):
-                    values = None
-                    break
-                values.append(sample[0 if single else bit])
-            got = captured.get(index, "")[position - 1:position]
-            if values is None or not got:
-                missing.append(bit)
-                continue
-            if any(value not in "01" for value in values + [got]):
-                unknown.append(bit)
-                continue
-            expected = 0
-            for term, value in zip(word["bits"][bit], values):
-                expected ^= int(value)
-                seen.setdefault(term, [0, 0])[int(value)] += 1
-            compared += 1
-            if int(got) != expected:
-                differ.append(bit)
-            rows.append(f"{word['wrapper']} {bit} {flop} chain {index} position {position} group {group} "
-                        f"pulse {pulse} {'^'.join(word['bits'][bit])} {''.join(values)} expected {expected} "
-                        f"captured {got}")
-        print(f"SCAN BYPASS {word['wrapper']}: {compared} bits compared, {len(differ)} differ")
+            for capture in range(1, captures + 1):
+                pulse = GROUPS * (capture - 1) + pulses[group]
+                values = []
+                for term in word["bits"][bit]:
+                    single = term in bypass_words.SINGLE_TERMS
+                    sample = samples.get((pulse, word["wrapper"], term))
+                    if sample is None or len(sample) != (1 if single else len(word["nets"][term] or [])):
+                        values = None
+                        break
+                    values.append(sample[0 if single else bit])
+                output = outputs.get((capture, word["wrapper"]), "")[bit:bit + 1]
+                got = unloaded.get(index, "")[position - 1:position] if capture == 1 else output
+                if values is None or not got or not output:
+                    missing.append(bit)
+                    continue
+                if any(value not in "01" for value in values + [got, output]):
+                    unknown.append(bit)
+                    continue
+                if output != got:
+                    apart += 1
+                expected = 0
+                for term, value in zip(word["bits"][bit], values):
+                    expected ^= int(value)
+                    seen.setdefault(term, [0, 0])[int(value)] += 1
+                    if term in bypass_words.SINGLE_TERMS:
+                        enables.setdefault((word["wrapper"], term), set()).add(value)
+                compared += 1
+                if int(got) != expected:
+                    differ.setdefault(bit, []).append(capture)
+                rows.append(f"{capture} {word['wrapper']} {bit} {flop} chain {index} position {position} group {group} "
+                            f"pulse {pulse} {'^'.join(word['bits'][bit])} {''.join(values)} expected {expected} "
+                            f"captured {got}")
+        print(f"SCAN BYPASS {word['wrapper']}: {len(word['flops'])} bits in {captures} captures, {compared} compared, "
+              f"{sum(len(rounds) for rounds in differ.values())} differ")
         if missing:
             problems.append(f"{word['wrapper']}: {len(missing)} bits not compared, with no sample of a term or no "
                             f"capture in the log (bits {missing[0]} to {missing[-1]})")
@@ -142,14 +158,22 @@ def compare_bypass(text, wrappers, chains, pulses, listing):
             problems.append(f"{word['wrapper']}: {len(unknown)} bits not compared, with an unknown term or capture "
                             f"(bits {unknown[0]} to {unknown[-1]})")
         if differ:
-            problems.append(f"{word['wrapper']}: captured bits {', '.join(str(bit) for bit in differ)} differ from "
-                            "the bypass word of the kept nets")
+            rounds = sorted({capture for found in differ.values() for capture in found})
+            problems.append(f"{word['wrapper']}: captured bits {', '.join(str(bit) for bit in sorted(differ))} differ "
+                            f"from the bypass word of the kept nets (captures {', '.join(map(str, rounds))})")
+    if apart:
+        problems.append(f"{apart} data-out bits of the first capture read differently from the flops' outputs "
+                        "and from the unloaded chains")
     width = sum(len(word["flops"]) for word in wrappers.words)
-    print(f"SCAN BYPASS {len(rows)} of {width} data-out bits compared")
-    # A term is checked only at the values that the pattern gives it, so a fold of a term
+    print(f"SCAN BYPASS {len(rows)} of {width * captures} captured data-out bits compared ({width} bits in "
+          f"{captures} captures)")
+    # A term is checked only at the values that the patterns give it, so a fold of a term
     # that never took 1 can be lost without a differing bit.
     print("SCAN BYPASS terms at 0 and at 1: " + ", ".join(f"{term} {low} and {high}"
                                                           for term, (low, high) in sorted(seen.items())))
+    held = [f"{term} of {wrapper} at {values.pop()}" for (wrapper, term), values in sorted(enables.items())
+            if len(values) == 1]
+    print(f"SCAN BYPASS enables at one value in every capture: {', '.join(held) if held else 'none'}")
     listing.write_text("\n".join(rows) + "\n")
     return problems
 
@@ -162,6 +186,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--note", help="chain note of the layout, for each flop's group and the capture pulses")
     parser.add_argument("--spec", help="specification with the table of the bypass words")
+    parser.add_argument("--captures", type=int, default=CAPTURES,
+                        help="captures whose bypass words are compared, each after a load of random data")
     parser.add_argument("--work", default="build/verif/scan")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
     parser.add_argument("--shift-cycles", type=int, default=0,
@@ -212,6 +238,8 @@ def main():
         print(f"synchronizer {index}: {name}, chain {chain} position {position}")
     if args.bad_protocol:
         plusargs.append("+bad_protocol")
+    if not args.shift_cycles:
+        plusargs.append(f"+captures={args.captures}")
     if args.shift_cycles:
         plusargs.append(f"+shift_cycles={args.shift_cycles}")
         plusargs += [f"+chain_length{chain}={lengths[chain]}" for chain in range(CHAINS)]
@@ -295,7 +323,7 @@ def main():
     print(f"SCAN UNKNOWN {len(unknown)} captured bits in all")
 
     problems += check_groups(text, chains_noted, members)
-    problems += compare_bypass(text, wrappers, chains_noted, pulses, work / "bypass.txt")
+    problems += compare_bypass(text, wrappers, chains_noted, pulses, args.captures, work / "bypass.txt")
     print(f"netlist {netlist}, {seconds:.0f} s, log {work / 'scan.log'}")
     netlist_sim.finish("scan-sim", problems)
 

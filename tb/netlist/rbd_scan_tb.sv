@@ -112,6 +112,7 @@ module rbd_scan_tb;
   int sync_source [MAX_SYNC];
   int shift_cycles = 0;
   int chain_length [CHAINS];
+  int captures = 1;
 
   // Stimulus and response per chain, one entry per shift edge of the chain's group.
   // A fill of zeros and a marker give each chain's length, and the random bits behind
@@ -130,6 +131,8 @@ module rbd_scan_tb;
   bit unloading = 1'b0;
   int capture_tick [GROUPS];
   int capture_order [GROUPS];
+  bit recording = 1'b1;
+  int unsigned fill_state = 32'h2545F491;
 
   task automatic fail(input string text);
     failures++;
@@ -192,7 +195,14 @@ module rbd_scan_tb;
     clk = 1'b0;
     phase = (phase + 1) % GROUPS;
     ticks++;
-    if (shifting) begin
+    if (shifting && !recording) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        fill_state ^= fill_state << 13;
+        fill_state ^= fill_state >> 17;
+        fill_state ^= fill_state << 5;
+        scan_in[c] = fill_state[16];
+      end
+    end else if (shifting) begin
       for (int k = 0; k < PER_GROUP; k++) begin
         int chain;
         chain = group * PER_GROUP + k;
@@ -464,6 +474,7 @@ module rbd_scan_tb;
     end
 
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    void'($value$plusargs("captures=%d", captures));
     for (int c = 0; c < CHAINS; c++) begin
       chain_length[c] = 0;
       void'($value$plusargs($sformatf("chain_length%0d=%%d", c), chain_length[c]));
@@ -534,6 +545,7 @@ module rbd_scan_tb;
     set_scan_enable(1'b0);
     repeat (GROUPS) tick(1'b0);
     capture_order = capture_tick;
+    u_probe.captured(1);
     set_scan_enable(1'b1);
 
     // Unload
@@ -543,6 +555,17 @@ module rbd_scan_tb;
     end
     shift(unload_edges);
     $display("SCAN unloaded after %0d clk cycles", ticks);
+
+    // Further captures for the bypass words, each after a load of random data. They are
+    // read from the data-out flops' outputs, not unloaded.
+    recording = 1'b0;
+    for (int r = 2; r <= captures; r++) begin
+      repeat (max_length * GROUPS) tick(1'b1);
+      set_scan_enable(1'b0);
+      repeat (GROUPS) tick(1'b0);
+      u_probe.captured(r);
+      set_scan_enable(1'b1);
+    end
 
     check_load();
     check_synchronizers();
