@@ -452,20 +452,27 @@ The same run checks the words themselves. Just before each capture pulse it
 samples every wrapper's kept input nets (data-in, bit mask, address and the
 three enables), works out from the specification's table the bit that each
 data-out flop must capture on its group's pulse, and fails on any bit that
-differs or cannot be compared. It does so for four captures, each after a load
-of random data. The first is read from the unloaded chains and from the flops'
-outputs, which must agree, and the other three from the outputs alone. The nets
-are found in the layout by structure: from each macro input pin back through
-buffers, delay cells and inverters, and for ``A_MEN`` through its ``test_mode``
-gate, so that no net name has to survive synthesis. The run reports the bits
-compared for each macro, 48 or 32 in each capture. ``make scan-sim-bad`` shows
-the check failing on a layout with one fold term of one bypass bit removed, and
-on a copy of the chain note with one chain moved to another group.
+differs or cannot be compared. The nets are found in the layout by structure:
+from each macro input pin back through buffers, delay cells and inverters, and
+for ``A_MEN`` through its ``test_mode`` gate, so that no net name has to survive
+synthesis.
 
-Note that a fold term is checked only at the values that the random loads give
-it. An enable that is decoded from several flops can keep one value in all four
-captures, and a lost fold of that enable would then go unseen. The run lists
-every enable that kept one value.
+A lost fold term shows only in a capture where the term is 1, and random data
+often leaves an enable at one value. The profile memories' write enable, for
+example, needs two flops at chosen values, and the BR buffers' enables come from
+flops of earlier groups, whose captured values count. So the first capture,
+with random data, is followed by a few more whose loads are chosen. Before the run, the script works out from the layout the value of each
+fold term (address, bit mask and the three enables) just before its bit's
+capture pulse, with each flop holding its loaded value until its group's pulse
+and then its D where its clock gates are open. It chooses the loaded values of
+the flops that set every term of every bit both ways, and fills the rest of each
+load with random data. The first capture is read from the unloaded chains and
+from the data-out flops' outputs, which must agree, and the others from the
+outputs alone. The check fails if any fold term of any bit was compared at one
+value only. The run reports the bits compared for each macro and the number of
+captures. ``make scan-sim-bad`` shows the check failing on a layout with one
+fold term of one bypass bit removed, and on a copy of the chain note with one
+chain moved to another group.
 
 
 Memory BIST

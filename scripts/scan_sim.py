@@ -14,7 +14,6 @@ import scan_chains
 
 CHAINS = 16
 GROUPS = 4
-CAPTURES = 4
 MACROS = 10
 MAX_SYNCHRONIZERS = 16
 SYNCHRONIZER = re.compile(r"reset[^./]*[./](stage|synced)(\$|$)")
@@ -106,6 +105,7 @@ def compare_bypass(text, wrappers, chains, pulses, captures, listing):
     rows = []
     seen = {}
     enables = {}
+    folds = {}
     apart = 0
     for word in wrappers.words:
         compared = 0
@@ -143,6 +143,8 @@ def compare_bypass(text, wrappers, chains, pulses, captures, listing):
                     seen.setdefault(term, [0, 0])[int(value)] += 1
                     if term in bypass_words.SINGLE_TERMS:
                         enables.setdefault((word["wrapper"], term), set()).add(value)
+                    if term != "din":
+                        folds.setdefault((word["wrapper"], bit, term), set()).add(value)
                 compared += 1
                 if int(got) != expected:
                     differ.setdefault(bit, []).append(capture)
@@ -167,13 +169,18 @@ def compare_bypass(text, wrappers, chains, pulses, captures, listing):
     width = sum(len(word["flops"]) for word in wrappers.words)
     print(f"SCAN BYPASS {len(rows)} of {width * captures} captured data-out bits compared ({width} bits in "
           f"{captures} captures)")
-    # A term is checked only at the values that the patterns give it, so a fold of a term
-    # that never took 1 can be lost without a differing bit.
     print("SCAN BYPASS terms at 0 and at 1: " + ", ".join(f"{term} {low} and {high}"
                                                           for term, (low, high) in sorted(seen.items())))
     held = [f"{term} of {wrapper} at {values.pop()}" for (wrapper, term), values in sorted(enables.items())
             if len(values) == 1]
     print(f"SCAN BYPASS enables at one value in every capture: {', '.join(held) if held else 'none'}")
+    # A fold term that never took 1 would not be missed if it were lost, so every fold term
+    # of every bit must take both values.
+    single = [f"{term} of {wrapper} bit {bit}" for (wrapper, bit, term), values in sorted(folds.items())
+              if len(values) < 2]
+    print(f"SCAN BYPASS {len(folds) - len(single)} of {len(folds)} fold terms compared at 0 and at 1")
+    if single:
+        problems.append(f"{len(single)} fold terms compared at one value only, such as {single[0]}")
     listing.write_text("\n".join(rows) + "\n")
     return problems
 
@@ -186,8 +193,6 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--note", help="chain note of the layout, for each flop's group and the capture pulses")
     parser.add_argument("--spec", help="specification with the table of the bypass words")
-    parser.add_argument("--captures", type=int, default=CAPTURES,
-                        help="captures whose bypass words are compared, each after a load of random data")
     parser.add_argument("--work", default="build/verif/scan")
     parser.add_argument("--bad-protocol", action="store_true", help="break the scan_en protocol on purpose")
     parser.add_argument("--shift-cycles", type=int, default=0,
@@ -218,10 +223,19 @@ def main():
         kinds = bypass_words.read_table(args.spec)
         try:
             layout = scan_chains.Layout(args.def_file, *macro_logic.read_views())
-            wrappers = bypass_words.Wrappers(macro_logic.Logic(layout), kinds)
+            logic = macro_logic.Logic(layout)
+            wrappers = bypass_words.Wrappers(logic, kinds)
+            capture = bypass_words.Capture(logic, chains_noted, pulses)
         except (scan_chains.Broken, macro_logic.Broken) as error:
             raise netlist_sim.CheckError(str(error))
-        wrappers.probe(probe, args.def_file)
+
+        # Loads after the first capture, chosen so that every fold term of every bit takes
+        # 0 and 1 before its capture pulse
+        loads, unreached = capture.plan(wrappers)
+        capture_count = 1 + len(loads)
+        print(f"SCAN LOADS {len(loads)} further captures, with {', '.join(str(len(load)) for load in loads)} "
+              f"flops chosen; {len(unreached)} term values reached by none")
+        wrappers.probe(probe, args.def_file, loads, capture.place)
 
     # a second stage names the entry of its first stage, whose value it captures
     plusargs = [f"+max_length={max(lengths.values()) + 16}"]
@@ -239,7 +253,7 @@ def main():
     if args.bad_protocol:
         plusargs.append("+bad_protocol")
     if not args.shift_cycles:
-        plusargs.append(f"+captures={args.captures}")
+        plusargs.append(f"+captures={capture_count}")
     if args.shift_cycles:
         plusargs.append(f"+shift_cycles={args.shift_cycles}")
         plusargs += [f"+chain_length{chain}={lengths[chain]}" for chain in range(CHAINS)]
@@ -323,7 +337,9 @@ def main():
     print(f"SCAN UNKNOWN {len(unknown)} captured bits in all")
 
     problems += check_groups(text, chains_noted, members)
-    problems += compare_bypass(text, wrappers, chains_noted, pulses, args.captures, work / "bypass.txt")
+    problems += [f"no load sets net {net} to {want ^ inverted} before pulse {pulse}"
+                 for net, inverted, pulse, want in unreached[:10]]
+    problems += compare_bypass(text, wrappers, chains_noted, pulses, capture_count, work / "bypass.txt")
     print(f"netlist {netlist}, {seconds:.0f} s, log {work / 'scan.log'}")
     netlist_sim.finish("scan-sim", problems)
 

@@ -132,6 +132,7 @@ module rbd_scan_tb;
   int capture_tick [GROUPS];
   int capture_order [GROUPS];
   bit recording = 1'b1;
+  int capture_round = 1;
   int unsigned fill_state = 32'h2545F491;
 
   task automatic fail(input string text);
@@ -162,6 +163,16 @@ module rbd_scan_tb;
       return (edge_index < unload_edges) ? unload_stimulus[chain][edge_index] : 1'b0;
     end
     return (edge_index < fill_edges + pattern_edges) ? load_stimulus[chain][edge_index] : 1'b0;
+  endfunction
+
+  // Load of a further capture: the bit applied on a chain's edge e of max_length ends at
+  // position max_length - e. The probe sets the bits that the script chose, the rest is
+  // xorshift data.
+  function automatic bit fill_bit(input int chain, input int edge_index);
+    fill_state ^= fill_state << 13;
+    fill_state ^= fill_state >> 17;
+    fill_state ^= fill_state << 5;
+    return u_probe.load_bit(capture_round, chain, max_length - edge_index, fill_state[16]);
   endfunction
 
   // Pattern: a marker, then xorshift bits with a seed per chain
@@ -196,12 +207,10 @@ module rbd_scan_tb;
     phase = (phase + 1) % GROUPS;
     ticks++;
     if (shifting && !recording) begin
-      for (int c = 0; c < CHAINS; c++) begin
-        fill_state ^= fill_state << 13;
-        fill_state ^= fill_state >> 17;
-        fill_state ^= fill_state << 5;
-        scan_in[c] = fill_state[16];
+      for (int k = 0; k < PER_GROUP; k++) begin
+        scan_in[group * PER_GROUP + k] = fill_bit(group * PER_GROUP + k, edges[group] + 1);
       end
+      edges[group]++;
     end else if (shifting) begin
       for (int k = 0; k < PER_GROUP; k++) begin
         int chain;
@@ -556,10 +565,18 @@ module rbd_scan_tb;
     shift(unload_edges);
     $display("SCAN unloaded after %0d clk cycles", ticks);
 
-    // Further captures for the bypass words, each after a load of random data. They are
-    // read from the data-out flops' outputs, not unloaded.
+    // Further captures for the bypass words, each after a load that gives every fold term
+    // the value that the others missed. They are read from the data-out flops' outputs,
+    // not unloaded.
     recording = 1'b0;
     for (int r = 2; r <= captures; r++) begin
+      capture_round = r;
+      for (int g = 0; g < GROUPS; g++) begin
+        edges[g] = 0;
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        scan_in[c] = fill_bit(c, 0);
+      end
       repeat (max_length * GROUPS) tick(1'b1);
       set_scan_enable(1'b0);
       repeat (GROUPS) tick(1'b0);
