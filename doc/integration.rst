@@ -464,7 +464,9 @@ because they make the group clocks. The chains also hold the spare flops, one
 in every spare cluster and each on its own region's group, so that a flop
 taken by a metal fix is already on scan (section Metal-only fixes). ``make
 scan-sim-final`` shifts random data through every chain of the routed netlist
-and checks the capture order.
+and checks the capture order. It also counts the clock edges that each flop
+sees on each group's pulses, and fails where a flop is clocked in more than one
+group or in another group than the chain note gives for its chain.
 
 The macros are not accessed in shift or capture. With ``test_mode`` high every
 wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low and ``A_BIST_EN`` at 0, whatever
@@ -478,6 +480,32 @@ for the macros. Section Unknown captures of ``doc/scan_chains.txt`` lists no flo
 ``make scan-sim-final`` shifts random data through the routed netlist with every
 array word and macro output unknown and fails on any unknown capture
 (none in run r11).
+
+The same run checks the words themselves. Just before each capture pulse it
+samples every wrapper's kept input nets (data-in, bit mask, address and the
+three enables), works out from the specification's table the bit that each
+data-out flop must capture on its group's pulse, and fails on any bit that
+differs or cannot be compared. The nets are found in the layout by structure:
+from each macro input pin back through buffers, delay cells and inverters, and
+for ``A_MEN`` through its ``test_mode`` gate, so that no net name has to survive
+synthesis.
+
+A lost fold term shows only in a capture where the term is 1, and random data
+often leaves an enable at one value. The profile memories' write enable, for
+example, needs two flops at chosen values, and the BR buffers' enables come from
+flops of earlier groups, whose captured values count. So the first capture,
+with random data, is followed by a few more whose loads are chosen. Before the run, the script works out from the layout the value of each
+fold term (address, bit mask and the three enables) just before its bit's
+capture pulse, with each flop holding its loaded value until its group's pulse
+and then its D where its clock gates are open. It chooses the loaded values of
+the flops that set every term of every bit both ways, and fills the rest of each
+load with random data. The first capture is read from the unloaded chains and
+from the data-out flops' outputs, which must agree, and the others from the
+outputs alone. The check fails if any fold term of any bit was compared at one
+value only. The run reports the bits compared for each macro and the number of
+captures. ``make scan-sim-bad`` shows the check failing on a layout with one
+fold term of one bypass bit removed, and on a copy of the chain note with one
+chain moved to another group.
 
 
 Memory BIST

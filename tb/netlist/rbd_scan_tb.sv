@@ -90,6 +90,16 @@ module rbd_scan_tb;
     .dout      (A_DOUT)
   );
 
+  // Probe of the layout, written by the run's script for a capture run: it binds a count of
+  // clock edges by group to every scan flop, and samples the memory wrappers' kept input nets
+  // before each capture pulse. A shift-only run gets an empty one, which keeps its activity
+  // dump free of the counters.
+  int pulse_group = 0;
+  event report_groups;
+  int capture_pulses = 0;
+
+  rbd_scan_probe u_probe ();
+
   // Run settings
   int max_length = 0;
   int fill_edges;
@@ -102,6 +112,7 @@ module rbd_scan_tb;
   int sync_source [MAX_SYNC];
   int shift_cycles = 0;
   int chain_length [CHAINS];
+  int captures = 1;
 
   // Stimulus and response per chain, one entry per shift edge of the chain's group.
   // A fill of zeros and a marker give each chain's length, and the random bits behind
@@ -120,6 +131,9 @@ module rbd_scan_tb;
   bit unloading = 1'b0;
   int capture_tick [GROUPS];
   int capture_order [GROUPS];
+  bit recording = 1'b1;
+  int capture_round = 1;
+  int unsigned fill_state = 32'h2545F491;
 
   task automatic fail(input string text);
     failures++;
@@ -151,6 +165,16 @@ module rbd_scan_tb;
     return (edge_index < fill_edges + pattern_edges) ? load_stimulus[chain][edge_index] : 1'b0;
   endfunction
 
+  // Load of a further capture: the bit applied on a chain's edge e of max_length ends at
+  // position max_length - e. The probe sets the bits that the script chose, the rest is
+  // xorshift data.
+  function automatic bit fill_bit(input int chain, input int edge_index);
+    fill_state ^= fill_state << 13;
+    fill_state ^= fill_state >> 17;
+    fill_state ^= fill_state << 5;
+    return u_probe.load_bit(capture_round, chain, max_length - edge_index, fill_state[16]);
+  endfunction
+
   // Pattern: a marker, then xorshift bits with a seed per chain
   task automatic make_pattern(input int seed, ref bit pattern []);
     int unsigned state;
@@ -172,12 +196,22 @@ module rbd_scan_tb;
     end
     group = phase;
     capture_tick[group] = ticks;
+    pulse_group = group;
+    if (!shifting) begin
+      capture_pulses++;
+      u_probe.sample(capture_pulses, group);
+    end
     clk = 1'b1;
     #(HALF_NS);
     clk = 1'b0;
     phase = (phase + 1) % GROUPS;
     ticks++;
-    if (shifting) begin
+    if (shifting && !recording) begin
+      for (int k = 0; k < PER_GROUP; k++) begin
+        scan_in[group * PER_GROUP + k] = fill_bit(group * PER_GROUP + k, edges[group] + 1);
+      end
+      edges[group]++;
+    end else if (shifting) begin
       for (int k = 0; k < PER_GROUP; k++) begin
         int chain;
         chain = group * PER_GROUP + k;
@@ -388,15 +422,18 @@ module rbd_scan_tb;
     for (int c = 0; c < CHAINS; c++) begin
       int g;
       int wrong;
+      string captured_bits;
       g = c / PER_GROUP;
       if (length[c] == 0) begin
         continue;
       end
+      captured_bits = "";
       for (int i = 1; i <= length[c]; i++) begin
         logic captured;
         bit loaded;
         captured = captured_bit(c, i);
         loaded = loaded_bit(c, i);
+        captured_bits = {captured_bits, $sformatf("%b", captured)};
         if (captured !== 1'b0 && captured !== 1'b1) begin
           unknown[g]++;
           $display("SCAN UNKNOWN chain %0d position %0d", c, i);
@@ -404,6 +441,7 @@ module rbd_scan_tb;
           changed[g]++;
         end
       end
+      $display("SCAN CAPTURED %0d %s", c, captured_bits);
       wrong = 0;
       for (int u = length[c] - 1; u < unload_edges; u++) begin
         if (unload_response[c][u] !== unload_stimulus[c][u - length[c] + 1]) begin
@@ -445,6 +483,7 @@ module rbd_scan_tb;
     end
 
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    void'($value$plusargs("captures=%d", captures));
     for (int c = 0; c < CHAINS; c++) begin
       chain_length[c] = 0;
       void'($value$plusargs($sformatf("chain_length%0d=%%d", c), chain_length[c]));
@@ -515,6 +554,7 @@ module rbd_scan_tb;
     set_scan_enable(1'b0);
     repeat (GROUPS) tick(1'b0);
     capture_order = capture_tick;
+    u_probe.captured(1);
     set_scan_enable(1'b1);
 
     // Unload
@@ -525,11 +565,32 @@ module rbd_scan_tb;
     shift(unload_edges);
     $display("SCAN unloaded after %0d clk cycles", ticks);
 
+    // Further captures for the bypass words, each after a load that gives every fold term
+    // the value that the others missed. They are read from the data-out flops' outputs,
+    // not unloaded.
+    recording = 1'b0;
+    for (int r = 2; r <= captures; r++) begin
+      capture_round = r;
+      for (int g = 0; g < GROUPS; g++) begin
+        edges[g] = 0;
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        scan_in[c] = fill_bit(c, 0);
+      end
+      repeat (max_length * GROUPS) tick(1'b1);
+      set_scan_enable(1'b0);
+      repeat (GROUPS) tick(1'b0);
+      u_probe.captured(r);
+      set_scan_enable(1'b1);
+    end
+
     check_load();
     check_synchronizers();
     check_unload();
     check_synchronizer_capture();
     check_macro_pins();
+    -> report_groups;
+    #(HALF_NS);
     if (u_enable_check.changes < 3) begin
       fail($sformatf("scan_en changed only %0d times", u_enable_check.changes));
     end
