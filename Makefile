@@ -32,6 +32,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/backend.mk
 -include tools/sim.mk
+include tools/grade.mk
 include tools/metal_fix.mk
 include formal/formal.mk
 
