@@ -262,8 +262,8 @@ def main():
     parser.add_argument("--sample", type=int, default=0, help="faults rerun on the netlist")
     parser.add_argument("--rtl-from", help="RTL verdicts of an earlier run on the same list, in place of the RTL runs")
     parser.add_argument("--baseline", help="graded faults of a run on the whole list, compared with this one")
-    parser.add_argument("--netlist-outside", action="store_true",
-                        help="also run on the netlist every fault that reaches logic besides macro pins")
+    parser.add_argument("--netlist-all", action="store_true",
+                        help="run every collapsed fault on the netlist, on every case that it is not shown inactive on")
     args = parser.parse_args()
 
     start = time.time()
@@ -425,6 +425,10 @@ def main():
                 fault["netlist_verdict"], fault["netlist_detail"], fault["netlist_seconds"] = verdict, detail, seconds
                 if kind == "outside":
                     fault["verdict"], fault["detail"] = verdict, detail
+                elif kind == "sample" and args.netlist_all:
+                    # the final netlist's verdict counts; the RTL's is kept for the agreement
+                    fault["rtl_verdict"], fault["rtl_detail"] = fault["verdict"], fault["detail"]
+                    fault["verdict"], fault["detail"] = verdict, detail
 
     # Classification
     for fault in faults:
@@ -507,7 +511,7 @@ def main():
                      + ("" if args.netlist_all else ", and every sampled fault"))
         for kind, fault in netlist_runs:
             if kind == "sample":
-                rtl_verdict = fault.get("verdict")
+                rtl_verdict = fault.get("rtl_verdict", fault.get("verdict"))
                 same = fault["netlist_verdict"] == rtl_verdict
                 agree += same
             elif kind == "inactive":
@@ -547,7 +551,8 @@ def main():
     lines += [f"sample: {problem}" for problem in sample_problems]
     if args.baseline:
         before = {fault["name"]: fault["status"] for fault in json.loads(Path(args.baseline).read_text())}
-        worse = [fault["name"] for fault in failing if before.get(fault["name"]) == "detected"]
+        worse = [fault["name"] for fault in failing if before.get(fault["name"]) == "detected"
+                 and fault["status"] in ("not activated", "undetected", "possible")]
         lines.append(f"detected with the whole list and failing here: {len(worse)}")
         lines += [f"  {name}" for name in worse[:20]]
         lines.append("")
