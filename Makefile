@@ -256,8 +256,8 @@ SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
-  wire-compare-bad mask-changes-bad
-OWN_CHECKS_SIGNOFF = current-density checks-bad handoff $(READ_PATHS_GRADED)
+  wire-compare-bad mask-changes-bad fault-grade
+OWN_CHECKS_SIGNOFF = current-density checks-bad fault-grade-bad handoff $(READ_PATHS_GRADED)
 OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
