@@ -483,6 +483,8 @@ def main():
     table("By cell class", lambda fault: [fault["cell_class"]])
     lines.append("'with reason' counts faults that are not detected and have a written reason; "
                  "'undetected' and the columns after it include them.")
+    lines.append("A fault that holds pins of several macros or pin classes counts in each of their rows, "
+                 "so those totals exceed the collapsed count; the cell class table counts each fault once.")
     lines.append("")
 
     total_cycles = 0
