@@ -30,8 +30,8 @@ fault-grade: fault-list
 	  --netlist $(GRADE_NETLIST) $(GRADE_NETLIST_ARGS) $(GRADE_ARGS)
 
 # The grade without one case of the list must fail, and on faults that the whole list
-# detects. GRADE_BAD_DROP names the case; it is the set B case once the list has one.
-GRADE_BAD_DROP ?= br_single
+# detects. GRADE_BAD_DROP names the case: the set B case, r2_set_b.
+GRADE_BAD_DROP ?= r2_set_b
 GRADE_BAD_WORK = $(GRADE_WORK)/bad
 fault-grade-bad: fault-list
 	test -s $(GRADE_WORK)/run/faults_graded.json || { echo "fault-grade-bad: no fault-grade run to compare with"; exit 1; }
