@@ -1313,28 +1313,47 @@ bypass is no path.
 Neither scan nor BIST observes what lies between the bypass tap and a macro
 pin:
 
-* The ``test_mode`` gating of ``A_MEN``. Stuck at 0, it gives the right value
-  in test mode, and BIST writes and reads through ``A_BIST_MEN``.
+* The ``test_mode`` gating of ``A_MEN``, ten AND gates. Stuck at 0, it gives
+  the right value in test mode, and BIST writes and reads through
+  ``A_BIST_MEN``.
 * Any cell left on a pin's branch after the tap, such as a hold delay cell.
   The tap is taken on the macro-pin side of the hold delay where the flow can
   put that delay on the net's stem. The chain note lists the cells that stay
-  between tap and pin, 155 in all in run r10, 43 of them delay cells and 18
-  on the ten ``A_MEN`` pins (the ``test_mode`` gating among them).
+  between tap and pin, 232 in all on release 1.4's layout, 26 of them delay
+  cells, every one a buffer, inverter, delay cell or one of the ten AND gates.
+* The tie cells of the 224 constant ``A_BM`` pins of ``u_br_buf01``,
+  ``u_br_buf23`` and ``u_profile0`` to ``u_profile3``, whose wrappers fold no
+  bit mask into the bypass word. BIST writes through ``A_BIST_BM``. A tie-high
+  stuck at 0 keeps that data bit at 0 on every functional write.
 
-The tester therefore runs two short functional patterns after BIST, with
-``test_mode`` low, which exercise the macros' functional ports. They are the
-bench's cases ``r1_single`` and ``br_single`` (``tests/cases``). Each begins
-with the case's register writes, which end with ``CTRL.ENABLE`` = 1, and each
-record is compared with the expected one.
+Functional patterns after BIST
+------------------------------
 
-.. list-table:: Functional patterns after BIST
+The tester covers these with four functional patterns, run with
+``test_mode`` low, which exercise every macro's functional port. Each is
+preceded by a core reset and a BIST run, so that each starts from the state
+that the March leaves: every array word and every data-out register at 0.
+Each pattern writes its configuration over APB, ending with ``CTRL.ENABLE`` =
+1, and offers its tone beats only while ``tone_ready`` is high; every APB
+transfer waits on ``apb_pready``.
+
+The APB clock is asynchronous to ``clk``, so a good part can take
+``CTRL.ENABLE`` one ``clk`` cycle later than a zero-delay simulation, and every
+later ``tone_ready``, ``res_valid`` and read-data cycle moves with it. The
+tester therefore compares transactions, not cycles: the records in order on
+the ``res_valid`` and ``res_ready`` handshake, each record kind as its own
+sequence, and the data of each completed APB read. A part fails when a record
+or a read value differs, or when a record is missing or added by the pattern's
+end.
+
+.. list-table:: Functional patterns after BIST, in the tester's order
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 14 30 36 20
 
    * - Case
      - Tones
      - Macro accesses
-     - Expected records
+     - Records, ``clk`` cycles
    * - ``r1_single``
      - one ranging opportunity, 144 beats with tag 0x20, one code of
        amplitude 900 at an integer delay on root slot 0 (root 25,
@@ -1345,19 +1364,48 @@ record is compared with the expected one.
        The power unit writes and reads ``u_profile0`` to ``u_profile3`` at 0
        to 138, and the peak search reads them.
      - 0x12003050000E8C28 (first pass, slot 0, code 3, offset 5, value
-       953,384), then 0x2200100000000000 (done, one detection)
+       953,384), then 0x2200100000000000 (done, one detection); 113,491
    * - ``br_single``
      - one BR opportunity, 108 beats with tag 0x61
      - The tone input writes ``u_br_buf01`` and ``u_br_buf23`` at 0 to 107
        (half 0), and the request decoder reads them.
      - 0x36176C010026A2F7 (preamble 14, message 0b110110, one preamble, no
-       collision, energy 2,532,087)
+       collision, energy 2,532,087); 4,077
+   * - ``r2_set_b``
+     - two ranging opportunities back to back, each with a code on all four
+       root slots, so that the second arrives while the first is processed
+       and the tone input puts it into set B. The first (``SCALE`` 2,
+       ``FACTOR`` 24, ``N_CS`` 7) saturates its four first-pass peaks at
+       0xFFFFFFFF; the second runs at ``SCALE`` 3 and ``FACTOR`` 32, with peaks
+       near 2^31. Twenty cycles after the last beat the tester reads
+       ``STATUS`` and expects bits 0, 2 and 3 (ranging busy, both sets full).
+     - Both ranging sets, ``u_rng_buf_b01`` and ``u_rng_buf_b23`` through
+       their functional port, and all four profile memories. The second pass
+       reports the small window maxima left after the cancellation, so that
+       each stored profile bit reaches a record at 0 and at 1, and a
+       write-back that disturbs the other antenna's half of a ranging word
+       changes a record.
+     - 58 records; 238,902
+   * - ``br_pair``
+     - two BR opportunities back to back, the second into half 1 of the BR
+       buffers
+     - ``u_br_buf01`` and ``u_br_buf23`` at both halves (address bit 7 at 0
+       and at 1)
+     - 2 records; 7,951
 
-With both sets free the tone input takes set A, so ``r1_single`` never
-reaches ``u_rng_buf_b01`` and ``u_rng_buf_b23``, and set B's functional port is
-left without a test. The patterns are functional, not fault-graded, so a fault
-on a single data or address pin is found only where the case's data makes a
-record differ.
+The cycles run from a pattern's first register write to its last record at
+7.142 ns. The four take 364,421 ``clk`` cycles, 2.60 ms at 140 MHz; each core
+reset and BIST run before a pattern adds about 2,700 cycles.
+
+The patterns are fault-graded (``make fault-grade``) on the final netlist.
+The fault list is every cell that the chain note lists between a tap and a
+pin, with each pin stuck at 0 and at 1, collapsed through buffers, inverters
+and delay cells, and the 224 tie cells, each stuck at the value opposite its
+tie. A fault is detected when a record or read value differs with both
+values known, or when a record is missing or added; a difference against an
+unknown value is counted apart as possibly detected. A fault that no
+functional operation can detect carries its reason in the grade's list of
+reasons. The integration notes give the grade's figures.
 
 
 Floorplan
