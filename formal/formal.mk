@@ -1,6 +1,8 @@
-# Property checks of the peak search and request decoder thresholds (SymbiYosys)
+# Property checks of the peak search and request decoder thresholds, and of mutants 12 and 15
+# of release 1.0's draw (SymbiYosys)
 #
 # make formal-thresholds [FORMAL_RTL=folder] [FORMAL_UNITS="peak_search request_decoder"]
+# make formal-mutants formal-mutants-bad
 
 SBY ?= sby
 FORMAL_RTL ?= rtl
@@ -9,11 +11,42 @@ FORMAL_THREADS ?= 4
 FORMAL_UNITS ?= peak_search request_decoder
 FORMAL_TIMEOUT_S ?= 1800
 
-.PHONY: formal-thresholds
+.PHONY: formal-thresholds formal-mutants formal-mutants-work formal-mutants-bad
 formal-thresholds:
 	failed=0; for unit in $(FORMAL_UNITS); do \
 	  rm -rf $(FORMAL_WORK)/$$unit; mkdir -p $(FORMAL_WORK)/$$unit; \
-	  cp formal/*.sv formal/$$unit.sby $(FORMAL_RTL)/rbd_clock_gate.sv $(FORMAL_RTL)/rbd_$$unit.sv $(FORMAL_WORK)/$$unit/ || exit 1; \
+	  cp formal/*.sv formal/*.v formal/$$unit.sby $(FORMAL_RTL)/rbd_clock_gate.sv $(FORMAL_RTL)/rbd_$$unit.sv $(FORMAL_WORK)/$$unit/ || exit 1; \
 	  ( cd $(FORMAL_WORK)/$$unit && timeout $(FORMAL_TIMEOUT_S) $(SBY) -j $(FORMAL_THREADS) -f $$unit.sby > run.log 2>&1 ) || failed=1; \
 	  grep -h "DONE" $(FORMAL_WORK)/$$unit/run.log || echo "$$unit: no result (time-out or error)"; \
+	done; exit $$failed
+
+# Mutants 12 and 15: each wrapper beside its mutated copy (tests/mutants/N.patch) under the
+# start interlock, and the interlock itself from reset. Every task must pass.
+FORMAL_MUTANT_TASKS ?= wrapper15 interlock15 unit12 interlock12
+FORMAL_MUTANT_WORK = $(FORMAL_WORK)/mutants
+
+formal-mutants-work:
+	rm -rf $(FORMAL_MUTANT_WORK)
+	mkdir -p $(FORMAL_MUTANT_WORK)/patched
+	cp -r rtl $(FORMAL_MUTANT_WORK)/patched/
+	patch -d $(FORMAL_MUTANT_WORK)/patched -p1 -s < tests/mutants/12.patch
+	patch -d $(FORMAL_MUTANT_WORK)/patched -p1 -s < tests/mutants/15.patch
+	cp rtl/*.sv formal/*.sv formal/*.v formal/mutants.sby $(FORMAL_MUTANT_WORK)/
+	cp $(FORMAL_MUTANT_WORK)/patched/rtl/rbd_sram_256x48.sv $(FORMAL_MUTANT_WORK)/patched/rtl/rbd_sram_256x32.sv \
+	  $(FORMAL_MUTANT_WORK)/
+
+formal-mutants: formal-mutants-work
+	failed=0; for task in $(FORMAL_MUTANT_TASKS); do \
+	  ( cd $(FORMAL_MUTANT_WORK) && timeout $(FORMAL_TIMEOUT_S) nice $(SBY) -j 1 -f mutants.sby $$task > $$task.log 2>&1 ); \
+	  grep -h "DONE" $(FORMAL_MUTANT_WORK)/$$task.log || echo "$$task: no result (time-out or error)"; \
+	  grep -q "DONE (PASS" $(FORMAL_MUTANT_WORK)/$$task.log || failed=1; \
+	done; exit $$failed
+
+# Bad cases: the profile wrapper without the interlock, and the BR wrapper reloaded after tone
+# writes too, must each end in a counterexample.
+formal-mutants-bad: formal-mutants-work
+	failed=0; for task in wrapper15_open unit12_open; do \
+	  ( cd $(FORMAL_MUTANT_WORK) && timeout $(FORMAL_TIMEOUT_S) nice $(SBY) -j 1 -f mutants.sby $$task > $$task.log 2>&1 ); \
+	  grep -h "DONE" $(FORMAL_MUTANT_WORK)/$$task.log || echo "$$task: no result (time-out or error)"; \
+	  grep -q "DONE (FAIL" $(FORMAL_MUTANT_WORK)/$$task.log || { echo "$$task: expected a counterexample"; failed=1; }; \
 	done; exit $$failed
