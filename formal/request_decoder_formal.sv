@@ -15,19 +15,17 @@ module request_decoder_formal (
   input  logic        bist_hold
 );
 
-  // One clock edge every two solver steps
-  (* gclk *) logic step;
-  logic clk = 1'b0;
+  logic clk;
 
-  always_ff @(posedge step) begin
-    clk <= !clk;
-  end
+  formal_step_clock u_clock (
+    .clk (clk)
+  );
 
 `ifdef FROM_RESET
   // The unit powers up in reset, and rst_n is free from then on
   logic first = 1'b1;
 
-  always_ff @(posedge step) begin
+  always_ff @(posedge clk) begin
     first <= 1'b0;
   end
 

@@ -92,81 +92,90 @@ module request_decoder_order (
                      + 7'(operand_item_end) + 7'(part_item_end) + 7'(product_item_end)
                      + 7'(item_done);
 
+  // Where another check has proved these, it may take them as assumptions
+`ifdef ORDER_ASSUMED
+  `define ORDER_CHECK assume
+`else
+  `define ORDER_CHECK assert
+`endif
+
   always_comb begin
     if (rst_n) begin
       // counters in range
-      assert (phase != 2'd3);
-      assert ((phase == PHASE_MESSAGE) ? (item <= 5'd11) : (item <= 5'd23));
-      assert (tile <= 2'd2);
-      assert (tile_base == 7'd36 * 7'(tile));
-      assert ((phase == PHASE_MESSAGE) ? (position <= 5'd3) : (position <= 5'd23));
-      assert ((post_phase == 2'd3) ? (post_item == 5'd0)
+      `ORDER_CHECK (phase != 2'd3);
+      `ORDER_CHECK ((phase == PHASE_MESSAGE) ? (item <= 5'd11) : (item <= 5'd23));
+      `ORDER_CHECK (tile <= 2'd2);
+      `ORDER_CHECK (tile_base == 7'd36 * 7'(tile));
+      `ORDER_CHECK ((phase == PHASE_MESSAGE) ? (position <= 5'd3) : (position <= 5'd23));
+      `ORDER_CHECK ((post_phase == 2'd3) ? (post_item == 5'd0)
               : (post_phase == PHASE_MESSAGE) ? (post_item <= 5'd11) : (post_item <= 5'd23));
 
       // the pause after a tile end of the message sweep
-      assert (pause <= 3'd4);
+      `ORDER_CHECK (pause <= 3'd4);
       if (pause == 3'd4) begin
-        assert (dec_men && issue_last);
+        `ORDER_CHECK (dec_men && issue_last);
       end
       if (pause != 3'd0 && pause != 3'd4) begin
-        assert (!dec_men);
+        `ORDER_CHECK (!dec_men);
       end
       if (pause != 3'd0 && issue_active) begin
-        assert (phase == PHASE_MESSAGE && position == 5'd0);
+        `ORDER_CHECK (phase == PHASE_MESSAGE && position == 5'd0);
       end
       if (dec_men && issue_last && issue_active) begin
-        assert (position == 5'd0 && ((phase == PHASE_MESSAGE) == (pause == 3'd4)));
+        `ORDER_CHECK (position == 5'd0 && ((phase == PHASE_MESSAGE) == (pause == 3'd4)));
       end
       if (dec_men && issue_item_end && issue_active) begin
-        assert (tile == 2'd0);
+        `ORDER_CHECK (tile == 2'd0);
       end
 
       // tile ends spaced for the squarer
-      assert (32'(data_valid && data_tags[1]) + 32'(read_valid && read_tags[1])
+      `ORDER_CHECK (32'(data_valid && data_tags[1]) + 32'(read_valid && read_tags[1])
               + 32'(dec_men && issue_last) <= 1);
       if (first_hold != 3'd0) begin
-        assert (next_hold >= 8'(first_hold) + 8'd8);
+        `ORDER_CHECK (next_hold >= 8'(first_hold) + 8'd8);
       end
       if (square_run) begin
-        assert (((first_hold != 3'd0) ? 8'(first_hold) : next_hold) >= 8'd8 - 8'(square_step));
+        `ORDER_CHECK (((first_hold != 3'd0) ? 8'(first_hold) : next_hold) >= 8'd8 - 8'(square_step));
       end
 
       // tags travel together
-      assert (!issue_item_end || issue_last);
-      assert (!read_item_end || read_tags[1]);
-      assert (!data_item_end || data_tags[1]);
-      assert (!operand_item_end || operand_valid);
-      assert (!part_item_end || part_valid);
-      assert (!product_item_end || product_valid);
+      `ORDER_CHECK (!issue_item_end || issue_last);
+      `ORDER_CHECK (!read_item_end || read_tags[1]);
+      `ORDER_CHECK (!data_item_end || data_tags[1]);
+      `ORDER_CHECK (!operand_item_end || operand_valid);
+      `ORDER_CHECK (!part_item_end || part_valid);
+      `ORDER_CHECK (!product_item_end || product_valid);
 
       // an idle decoder has nothing in flight
       if (!busy) begin
-        assert (!issue_active && !dec_men && !read_valid && !data_valid && !square_run);
-        assert (!operand_valid && !part_valid && !product_valid && !item_done);
+        `ORDER_CHECK (!issue_active && !dec_men && !read_valid && !data_valid && !square_run);
+        `ORDER_CHECK (!operand_valid && !part_valid && !product_valid && !item_done);
       end
 
       // a record waits only after every item is done
       if (brec_valid) begin
-        assert (busy && !issue_active && done_items == 7'd60);
-        assert (!dec_men && !read_valid && !data_valid && !square_run);
-        assert (!operand_valid && !part_valid && !product_valid && !item_done);
+        `ORDER_CHECK (busy && !issue_active && done_items == 7'd60);
+        `ORDER_CHECK (!dec_men && !read_valid && !data_valid && !square_run);
+        `ORDER_CHECK (!operand_valid && !part_valid && !product_valid && !item_done);
       end
 
       // the counters rest on the last item once its reads are registered, and at most one
       // item end is on its way
       if (busy && !issue_active) begin
-        assert (phase == PHASE_MESSAGE && item == 5'd11 && tile == 2'd0 && position == 5'd0);
+        `ORDER_CHECK (phase == PHASE_MESSAGE && item == 5'd11 && tile == 2'd0 && position == 5'd0);
       end
-      assert (in_flight <= 7'd1);
+      `ORDER_CHECK (in_flight <= 7'd1);
 
       // every item end registered is in flight or done
       if (busy) begin
-        assert (done_items + in_flight == registered);
-        assert (issue_active || !dec_men || issue_item_end);
+        `ORDER_CHECK (done_items + in_flight == registered);
+        `ORDER_CHECK (issue_active || !dec_men || issue_item_end);
       end
     end
   end
 
 endmodule
+
+`undef ORDER_CHECK
 
 bind rbd_request_decoder request_decoder_order u_order (.*);
