@@ -2,7 +2,7 @@
 # of release 1.0's draw (SymbiYosys)
 #
 # make formal-thresholds [FORMAL_RTL=folder] [FORMAL_UNITS="peak_search request_decoder"]
-# make formal-mutants formal-mutants-bad
+# make formal-thresholds-bad formal-mutants formal-mutants-bad
 
 SBY ?= sby
 FORMAL_RTL ?= rtl
@@ -11,7 +11,7 @@ FORMAL_THREADS ?= 4
 FORMAL_UNITS ?= peak_search request_decoder
 FORMAL_TIMEOUT_S ?= 1800
 
-.PHONY: formal-thresholds formal-mutants formal-mutants-work formal-mutants-bad
+.PHONY: formal-thresholds formal-thresholds-bad formal-mutants formal-mutants-work formal-mutants-bad
 formal-thresholds:
 	failed=0; for unit in $(FORMAL_UNITS); do \
 	  rm -rf $(FORMAL_WORK)/$$unit; mkdir -p $(FORMAL_WORK)/$$unit; \
@@ -20,9 +20,19 @@ formal-thresholds:
 	  grep -h "DONE" $(FORMAL_WORK)/$$unit/run.log || echo "$$unit: no result (time-out or error)"; \
 	done; exit $$failed
 
+# Bad case: the request decoder's schedule asked for one edge more than it has must not pass
+formal-thresholds-bad:
+	rm -rf $(FORMAL_WORK)/request_decoder_bad; mkdir -p $(FORMAL_WORK)/request_decoder_bad
+	cp formal/*.sv formal/*.v formal/request_decoder.sby $(FORMAL_RTL)/rbd_clock_gate.sv \
+	  $(FORMAL_RTL)/rbd_request_decoder.sv $(FORMAL_WORK)/request_decoder_bad/
+	( cd $(FORMAL_WORK)/request_decoder_bad && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f request_decoder.sby \
+	  schedule_far > run.log 2>&1 ); grep -h "DONE" $(FORMAL_WORK)/request_decoder_bad/run.log \
+	  || { echo "schedule_far: no result (time-out or error)"; exit 1; }
+	! grep -q "DONE (PASS" $(FORMAL_WORK)/request_decoder_bad/run.log
+
 # Mutants 12 and 15: each wrapper beside its mutated copy (tests/mutants/N.patch) under the
 # start interlock, and the interlock itself from reset. Every task must pass.
-FORMAL_MUTANT_TASKS ?= wrapper15 interlock15 unit12 interlock12
+FORMAL_MUTANT_TASKS ?= wrapper15 interlock15 unit12 unit12_cover interlock12
 FORMAL_MUTANT_WORK = $(FORMAL_WORK)/mutants
 
 formal-mutants-work:

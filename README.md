@@ -267,12 +267,16 @@ Open, and listed with their figures:
   longer checks which group that is.
 - The path report through a patch has no bad case that runs on a base alone; it
   waits for the next metal revision's list of touched nets.
-- Mutants 12 and 15 of earlier draws survive the testbench (a data-out register
-  reloaded with the word it holds, and a functional profile access during BIST),
-  argued from the RTL; the earlier proofs ended undecided.
-- The request decoder's serial threshold has its arithmetic proved, but the
-  proof that it is complete before its first use ended undecided, so that
-  change rests on the bench (`make formal-thresholds` fails for it).
+- Mutants 12 and 15 of release 1.0's draw survive the testbench (a data-out
+  register reloaded after BIST writes, and a functional profile access during
+  BIST). `make formal-mutants` proves each out of reach of the ports under one
+  condition: mutant 12 with `scan_en` low, mutant 15 with `test_mode` low from
+  reset. Sequences outside these conditions are not proved (`formal/README.rst`,
+  section Mutants 12 and 15).
+- The request decoder's threshold schedule is proved by induction with helper
+  assertions of the decoder's pipeline (`make formal-thresholds`). Those helpers
+  follow the decoder as it is and must be rewritten with any change to its
+  pipeline.
 - The fast corner's calibration factor is the median per-net capacitance ratio,
   chosen because it read release 1.3's worst hold within 2 ps of sign-off where
   the ratio of the sums read 8 ps better; the flow's extraction reads short nets a
