@@ -271,7 +271,7 @@ Open, and listed with their figures:
   register reloaded after BIST writes, and a functional profile access during
   BIST). `make formal-mutants` proves each out of reach of the ports under one
   condition: mutant 12 with `scan_en` low, mutant 15 with `test_mode` low from
-  reset. Sequences outside these conditions are not proved (`formal/README.rst`,
+  reset. Sequences outside these conditions are not proved (Property checks,
   section Mutants 12 and 15).
 - The request decoder's threshold schedule is proved by induction with helper
   assertions of the decoder's pipeline (`make formal-thresholds`). Those helpers
