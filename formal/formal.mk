@@ -32,7 +32,7 @@ formal-thresholds-bad:
 
 # Mutants 12 and 15: each wrapper beside its mutated copy (tests/mutants/N.patch) under the
 # start interlock, and the interlock itself from reset. Every task must pass.
-FORMAL_MUTANT_TASKS ?= wrapper15 interlock15 unit12 unit12_cover interlock12
+FORMAL_MUTANT_TASKS ?= wrapper15 interlock15 unit12 unit12_cover unit12_scan interlock12
 FORMAL_MUTANT_WORK = $(FORMAL_WORK)/mutants
 
 formal-mutants-work:

@@ -269,10 +269,10 @@ Open, and listed with their figures:
   waits for the next metal revision's list of touched nets.
 - Mutants 12 and 15 of release 1.0's draw survive the testbench (a data-out
   register reloaded after BIST writes, and a functional profile access during
-  BIST). `make formal-mutants` proves each out of reach of the ports under one
-  condition: mutant 12 with `scan_en` low, mutant 15 with `test_mode` low from
-  reset. Sequences outside these conditions are not proved (Property checks,
-  section Mutants 12 and 15).
+  BIST). `make formal-mutants` proves mutant 12 equal at the ports under any
+  inputs from a start of zeros, and mutant 15 only while `test_mode` stays low
+  from reset. A sequence that raises `test_mode` while the core runs is not
+  proved for mutant 15 (Property checks, section Mutants 12 and 15).
 - The request decoder's threshold schedule is proved by induction with helper
   assertions of the decoder's pipeline (`make formal-thresholds`). Those helpers
   follow the decoder as it is and must be rewritten with any change to its
