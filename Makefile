@@ -290,14 +290,17 @@ signoff-timing:
 # read only the layout run; the checks that read a sign-off run's results (its IR
 # currents, timing and paths) follow once both have ended. A whole sign-off run of the
 # 150 MHz grade on this layout took 31 minutes with its largest process at 5.8 GB, of a
-# build machine of 15 cores and 47 GB.
+# build machine of 15 cores and 47 GB. The formal proofs of the threshold schedules and of
+# mutants 12 and 15, with their bad cases, run among the layout's own checks since they
+# need no layout.
 SIGNOFF_OUT_140 = build/signoff/rbd_top
 SIGNOFF_OUT_150 = build/signoff/rbd_top_150
 SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
-  wire-compare-bad mask-changes-bad bench-final bench-final-bad fault-grade
+  wire-compare-bad mask-changes-bad bench-final bench-final-bad fault-grade \
+  formal-thresholds formal-thresholds-bad formal-mutants formal-mutants-bad
 OWN_CHECKS_SIGNOFF = current-density checks-bad fault-grade-bad handoff $(READ_PATHS_GRADED)
 OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 STEP_TIMES = build/signoff_steps.txt
