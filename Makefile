@@ -299,14 +299,16 @@ SIGNOFF_STEPS = synth floorplan place cts route gds eco handoff-views
 SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
-  wire-compare-bad mask-changes-bad bench-final bench-final-bad fault-grade \
-  formal-thresholds formal-thresholds-bad formal-mutants formal-mutants-bad
+  wire-compare-bad mask-changes-bad bench-final bench-final-bad
+OWN_CHECKS_BESIDE = fault-grade formal-thresholds formal-thresholds-bad formal-mutants formal-mutants-bad
 OWN_CHECKS_SIGNOFF = current-density checks-bad fault-grade-bad handoff $(READ_PATHS_GRADED)
-OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
+OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_SIGNOFF)
 STEP_TIMES = build/signoff_steps.txt
 timed_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
   printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(STEP_TIMES)
 
+# The fault grade and the formal proofs, which need many cores but no sign-off result,
+# run in a second background group beside the sign-off runs (build/own_checks_beside.out).
 # The background step's output is redirected around a brace group. A redirect written
 # straight after the step would also take its time line away from STEP_TIMES.
 signoff:
@@ -319,6 +321,12 @@ signoff:
 	done; \
 	echo "== signoff-run, both grades in the background"; \
 	( { $(call timed_step,signoff-run); } > build/signoff_run.out 2>&1; exit $$status ) & runs=$$!; \
+	echo "== $(OWN_CHECKS_BESIDE) in the background"; \
+	( beside=0; for step in $(OWN_CHECKS_BESIDE); do \
+	    echo "== $$step"; { $(call timed_step,$$step); } > build/own_checks_beside.$$step.out 2>&1; \
+	    cat build/own_checks_beside.$$step.out; \
+	    if [ $$status -ne 0 ]; then echo "FAILED: $$step"; beside=1; fi; \
+	  done > build/own_checks_beside.out 2>&1; exit $$beside ) & beside_checks=$$!; \
 	for step in $(OWN_CHECKS_LAYOUT); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
@@ -326,6 +334,9 @@ signoff:
 	echo "== waiting for the sign-off runs"; \
 	wait $$runs || { echo "FAILED: signoff-run"; failed=1; }; \
 	cat build/signoff_run.out; \
+	echo "== waiting for $(OWN_CHECKS_BESIDE)"; \
+	wait $$beside_checks || failed=1; \
+	cat build/own_checks_beside.out; \
 	for step in $(OWN_CHECKS_SIGNOFF); do \
 	  echo "== $$step"; $(call timed_step,$$step); \
 	  if [ $$status -ne 0 ]; then echo "FAILED: $$step"; failed=1; fi; \
