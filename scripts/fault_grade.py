@@ -131,6 +131,23 @@ def write_hooks(path, faults, netlist):
             "  end",
             "",
         ]
+    if not netlist:
+        # The RTL takes one branch on an unknown condition, so a record computed from an
+        # unknown word can come out known. The runs note the first unknown word that each
+        # data-out register loads, and the grade counts a later difference as possible.
+        for macro in MACRO_WIDTH:
+            wrapper = f"rbd_grade_tb.dut.{macro}"
+            lines += [
+                f"  bit {macro}_unknown = 1'b0;",
+                f"  always @(posedge {wrapper}.clk) begin",
+                f"    if (rbd_grade_tb.functional && !{macro}_unknown && {wrapper}.read_valid === 1'b1",
+                f"        && $isunknown({wrapper}.u_macro.A_DOUT)) begin",
+                f"      {macro}_unknown = 1'b1;",
+                f'      $display("GRADE UNKNOWN_LOAD {macro} %0d", rbd_grade_tb.cycle);',
+                "    end",
+                "  end",
+                "",
+            ]
     lines.append("  final begin")
     for macro in MACRO_WIDTH:
         for part in ("men", "addr", "din", "bm"):
@@ -181,7 +198,7 @@ def simulator(netlist):
 def parse(text):
     """Verdict and transactions of one harness run."""
     result = {"end": None, "detected": None, "possible": None, "records": [], "reads": [], "pins": {},
-              "bist": None, "beats": None, "limit": False, "errors": []}
+              "bist": None, "beats": None, "limit": False, "errors": [], "unknown_loads": []}
     for line in text.splitlines():
         fields = line.split()
         if not fields or fields[0] != "GRADE":
@@ -206,6 +223,8 @@ def parse(text):
             result["bist"] = int(fields[2])
         elif tag == "BEATS":
             result["beats"] = int(fields[2])
+        elif tag == "UNKNOWN_LOAD":
+            result["unknown_loads"].append(fields[2])
         elif tag == "LIMIT":
             result["limit"] = True
         elif tag == "ERROR":
@@ -233,7 +252,10 @@ def activated(fault, pins):
 
 def compare(good, faulty):
     """Transaction verdict of a faulty run against the fault-free run of the same case."""
+    unknown = [macro for macro in faulty["unknown_loads"] if macro not in good["unknown_loads"]]
     if faulty["detected"]:
+        if unknown:
+            return "possible", f"{faulty['detected']}, after an unknown word loaded from {unknown[0]}"
         return "detected", faulty["detected"]
     if faulty["end"] is None:
         return "error", "; ".join(faulty["errors"][:3]) or "the run ended without a verdict"
@@ -241,10 +263,12 @@ def compare(good, faulty):
         return "possible", faulty["possible"]
     for (name, value), (good_name, good_value) in zip(faulty["reads"], good["reads"]):
         if value != good_value:
-            if "x" in value.lower() or "z" in value.lower():
+            if "x" in value.lower() or "z" in value.lower() or unknown:
                 return "possible", f"read {name} {value} against {good_value}"
             return "detected", f"read {name} {value} against {good_value}"
     if len(faulty["reads"]) != len(good["reads"]):
+        if unknown:
+            return "possible", f"{len(faulty['reads'])} reads against {len(good['reads'])}, after an unknown load"
         return "detected", f"{len(faulty['reads'])} reads against {len(good['reads'])}"
     return "undetected", ""
 
