@@ -22,6 +22,13 @@ BIST. A part of either grade is the same silicon, so a chip takes one GDS, one
 LEF and one set of Liberty models for both, and only the constraints differ
 (section Views).
 
+Release 1.5 keeps release 1.4's layout: the same GDS, LEF, chip SDCs and base
+record, rebuilt from the same files, and ``ID`` reads 0x5242_4006. It adds the
+tester's functional patterns after BIST with their fault grade (section Memory
+BIST), and the Liberty models are timed without the block's clock uncertainty,
+which moves only their minimum periods (section Views). A chip that holds release
+1.4's views replaces only the Liberty models.
+
 Release 1.3 was base revision 4 as well, in a smaller outline of 2,050.65 by
 1,367.10 um, and every layer below Metal1 of its layout differs from release
 1.4's. The RTL is the same, so both read ``ID`` 0x5242_4006, and two layouts
@@ -535,14 +542,35 @@ functional. BIST at speed rests on the mbist mode's timing, at 6.666 ns in
 the 150 MHz grade's sign-off.
 
 Neither scan nor BIST sees the ``test_mode`` gating of each functional
-``A_MEN``, nor a cell left between a bypass tap and a macro pin (listed in the
-chain note). After BIST the tester therefore runs two short functional
-patterns, a single ranging opportunity and a single BR opportunity, whose
-register writes, tones and expected records are the bench's cases
-``r1_single`` and ``br_single`` (``tests/cases``). The specification, section
-Memories in test mode, gives the macros that each one writes and reads. The
-ranging pattern reaches set A alone, so set B's functional port is not
-exercised (section Open items).
+``A_MEN``, a cell left between a bypass tap and a macro pin (232 on release
+1.4's layout, listed in the chain note), nor the 224 tied ``A_BM`` pins of the
+BR buffers and the profile memories. The tester's program therefore runs, four
+times, a core reset, BIST as above and one functional pattern with
+``test_mode`` low: ``r1_single``, ``br_single``, ``r2_set_b`` and ``br_pair``
+(``tests/cases``, listed in order in ``tests/cases/after_bist.txt``). Each
+pattern is its register writes, ending with ``CTRL.ENABLE`` = 1, its tone beats
+offered while ``tone_ready`` is high, and its expected records; ``r2_set_b``
+also reads ``STATUS`` for both ranging sets full. The specification's section
+Functional patterns after BIST says what each one sends and reaches.
+
+The tester compares transactions, not cycles, since the APB clock is
+asynchronous: the records in order on the result handshake, each record kind as
+its own sequence, and the read data of each completed APB transfer. A missing
+or added record fails the part as a differing one does. The four patterns take
+364,421 ``clk`` cycles from their first register write to their last record,
+2.60 ms at 140 MHz, and each reset and BIST before them about 2,700 more.
+
+``make fault-grade`` grades the four on the final netlist: every cell between a
+tap and a pin with each pin stuck at 0 and at 1, and each of the 224 tie cells
+stuck opposite its tie, 1,172 faults, 524 after collapsing through buffers,
+inverters and delay cells. Each graded run starts from a core reset and a BIST
+run, as on the tester. In run r12, 500 collapsed faults are detected, one is
+possibly detected (a difference against an unknown value only), and 23 are not
+detected; each of the 24 has a written reason why no functional operation gives
+a known difference (``tests/cases/fault_reasons.txt``). Every collapsed fault
+ran on the final netlist with the fault forced at its cell pin, and the RTL's
+verdicts with the macro pins forced agreed on all 476 faults run on both. The
+run record r12 gives the tables by macro and pin class.
 
 
 Metal-only fixes
@@ -614,21 +642,23 @@ What a chip team should know:
   1,374.66 um, so the north edge with its ten supply taps and the east edge move
   out, and the pins of each edge move with them. The committed LEF gives every
   place.
-* The functional patterns after BIST reach ranging set A alone. Set B's
-  functional port (``u_rng_buf_b01`` and ``u_rng_buf_b23``), with the
-  ``test_mode`` gating of its ``A_MEN`` and any cell between its bypass taps
-  and its pins, is exercised by no test. The patterns are not fault-graded
-  either, so a fault on a single data or address pin is found only where the
-  case's data makes a record differ.
-* Mutants 12 and 15 of the sign-off draw survive the testbench. Each changes a
-  wrapper only where no port can see it. Mutant 12 reloads a data-out register
-  with the word it already holds, and every reader of it waits for a read that
-  reloads it first. Mutant 15 needs a functional profile access during BIST,
-  which the start interlock and the sequencer's order rule out. The memory model
-  checks both macro pins in every run, and the proofs ended undecided.
-* The request decoder's serial BR threshold is proved as arithmetic, but not
-  that it is complete before the first comparison that reads it. The bench
-  covers that order.
+* The fault grade of the patterns after BIST leaves 24 collapsed faults with a
+  written reason instead of a detection. Ten are the ``test_mode`` gates' gating
+  input stuck at 1, which is 1 in function. Thirteen hold an ``A_REN`` or an
+  ``A_MEN`` at 1: extra reads and write-throughs that the data-out registers
+  never load where a reader takes them. The wrapper part of that is proved
+  (``make formal-sram-faults``), but the sequencer's slot order and the
+  readers' timing are argued from the RTL. The enable gates' output faults
+  also hold ``A_MEN`` high while ``A_BIST_EN`` changes, which BIST may see on
+  silicon; nothing grades that. ``u_rng_buf_a01``'s ``A_WEN`` held at 1 is
+  only possibly detected, because the word it writes through comes from a
+  register with no reset, and no pattern from reset can make it known.
+* Mutant 15 of release 1.0's draw survives the testbench. Its functional
+  profile access during BIST is proved out of reach of the ports only while
+  ``test_mode`` stays low from reset (``make formal-mutants``); a core that
+  runs through a ``test_mode`` change is not covered. Mutant 12 is proved
+  equal at the ports under any inputs from a start of zeros, and the request
+  decoder's threshold schedule is proved (``make formal-thresholds``).
 * In run r11 the APB inputs hold by +0.585 ns and ``scan_en`` by +1.129 ns at
   the fast corner (+0.575 and +1.097 ns in run r10), past 2% of their periods
   since release 1.2's two and three delay cells, and the SRAM data pins by
