@@ -75,8 +75,13 @@ def netlist_from_def(def_path, work):
     return output
 
 
-def simulate(top, sources, plusargs, log, gates, timeout_s=600):
-    """One run of the simulator named by NETLIST_SIM (a command with {top} in it)."""
+def simulate(top, sources, plusargs, log, gates, timeout_s=3600):
+    """One run of the simulator named by NETLIST_SIM (a command with {top} in it).
+
+    The time limit only stops a run that hangs. make signoff runs these niced beside
+    the two sign-off runs and the fault grade, where the scan bench's five captures
+    took over 600 s against about 93 s alone, so the limit is an hour; a run that
+    reaches it fails."""
     template = os.environ.get("NETLIST_SIM", "")
     if "{top}" not in template:
         raise CheckError("NETLIST_SIM must hold the simulator command with {top}")

@@ -264,7 +264,7 @@ def main():
     sources = netlist_sim.kit_models() + [str(netlist), str(probe)] + netlist_sim.bench(
         "rbd_scan_enable_check", "rbd_macro_pin_check", "rbd_scan_group_check", "rbd_scan_tb")
     code, text, seconds = netlist_sim.simulate("rbd_scan_tb", sources, plusargs, work / "scan.log", gates=True,
-                                               timeout_s=3600 if args.vcd else 600)
+                                               timeout_s=3600)
     problems = netlist_sim.verdict("SCAN", code, text)
 
     # the bench's macro pin check, which must have seen all ten macros
