@@ -194,3 +194,23 @@ SIGNOFF_ARGS=--record``.
      - not run
      - not measured
      - not measured
+   * - r12 the fault grade's last fourteen faults
+     - 3c10ecb
+     - ``make fault-grade`` at 8 jobs on release 1.4's final netlist: 500 detected, 1 possibly detected, 23 undetected with reasons, PASS; no sign-off run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not measured
+     - not measured
+   * - r12 release 1.5, the test program of base revision 4
+     - 39ad097
+     - ``make signoff`` on a fresh clone (both grades side by side, the fault grade and the property checks beside them, every own check), then both release runs; release 1.4's layout, WNS at 150 MHz (+0.827 at 140 MHz)
+     - +0.366
+     - 0.0
+     - +0.139
+     - not judged (0 router violations)
+     - 0
+     - 874,294
+     - 53.62%
