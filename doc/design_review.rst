@@ -840,3 +840,33 @@ unchanged.
        missing or added record or read value.
      - The specification's description of the functional patterns after BIST
        and the grade's detection rule.
+
+What run r12 found against F1 to F5:
+
+* F1: the netlist scan bench on release 1.5's final netlist (release 1.4's layout)
+  clocked 5,213 flops, each in the shift group that the chain note gives it,
+  and its bad case, a copy of the note with chain 5 in group 2, fails (``make
+  scan-sim-bad``). The sign-off bench's rule that each output bit changes on one
+  group's edges passed in sign-off's bench group in both configurations.
+* F2: every graded run starts with a core reset and a BIST run, and BIST passes
+  before each case. One fault is possibly detected and counted apart:
+  ``u_rng_buf_a01`` ``A_WEN`` at 1, whose written-through word comes from a
+  register without reset. The failing case of F2, ``u_profile3``
+  ``A_WEN`` held at 0 (``rebuffer8191/Y`` at 0), is detected with both values known:
+  from BIST's zeros, ``r2_set_b`` gives detection record 0x171800100353331b
+  against 0x1716e030ffffffff.
+* F3: the 224 tie cells of the constant ``A_BM`` pins are in the fault list, each
+  stuck opposite its tie, and all 224 are detected; every one of the 254 collapsed
+  faults on ``A_BM`` pins is detected.
+* F4: the grade of 1,172 faults, 524 collapsed, ran in ``make signoff``
+  at six jobs beside both sign-off runs in 2,175 s of wall time (942 s alone at
+  eight jobs, run record ``r12_fault_grade.rst``). The 10 faults never activated on
+  a sampling edge needed no simulation for their verdict, each activated fault ran
+  only on its macro's cases and stopped at its first differing transaction, and
+  every collapsed fault also ran on the final netlist with its cell pin forced: the
+  RTL's verdicts agree with the netlist's on 476 of 476 faults, the ``test_mode``
+  gates among them. 500 are detected, 1 possibly detected, and 23 undetected, each
+  of the 24 with a written reason.
+* F5: the patterns wait on ``tone_ready`` and ``apb_pready`` and are compared by
+  transactions in the grade, the RTL bench and the final netlist's run ``bist``
+  (``make bench-final``, with its bad case of a flipped bit-mask tie).
