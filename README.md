@@ -10,7 +10,59 @@ staggered shift groups. One layout serves two speed grades, the requirements' 14
 MHz and 150 MHz, and is signed off at both (`signoff/rbd_top.toml` and
 `signoff/rbd_top_150.toml`) in the modes func, shift and mbist.
 
-<img src="runs/r11_layout.png" width="420" alt="Routed layout of rbd_top (run r11)">
+<img src="runs/r12_layout.png" width="420" alt="Routed layout of rbd_top (run r12, the layout of release 1.4 and 1.5)">
+
+## Release 1.5
+
+Release 1.5 is release 1.4's layout, unchanged, with the block's test program
+closed (the architecture's plan for the test program of base revision 4, after
+review findings F1 to F5). The RTL is release 1.4's, the layout rebuilt from the
+checkout equals release 1.4's base record (`make base-check`), and `ID` stays
+0x5242_4006, so release 1.4's GDS remains base revision 4. It is tagged `v1.5`.
+Its figures come from run r12 (`runs/r12_release_1_5.rst`): `make signoff` on a
+fresh clone of commit 39ad097 with an empty build folder and an empty `HOME` ran
+both grades' sign-off on the one layout, the fault grade and the property checks
+beside them, and every other own check once, in 95 minutes, ending in SIGNOFF PASS
+for both with every own check passing; `signoff run signoff/rbd_top.toml
+--release` and `signoff run signoff/rbd_top_150.toml --release` then passed on that
+build with nothing pending. Sign-off's figures, timing tables and read paths equal
+release 1.4's. Commits after 39ad097 change only documents and run records.
+Release 1.4 stays buildable from tag `v1.4`: `make layout base-check` in a
+checkout of that tag, with an empty build folder, rebuilt a layout equal to its
+base record.
+
+- The tester's program after BIST is four functional patterns, each after a core
+  reset and a BIST run: `r1_single`, `br_single`, and the new `r2_set_b` and
+  `br_pair` in the list (`tests/cases/after_bist.txt`). `r2_set_b` sends a second
+  ranging opportunity while the first is processed, so that set B's buffers are
+  written and read through their functional port, and its codes carry every
+  stored profile bit to a record at 0 and at 1. The patterns take 364,421 `clk`
+  cycles, 2.60 ms at 140 MHz, and are compared by transactions (findings F2, F5).
+  The sign-off bench plays `r2_set_b` in its run `bist`, after the March.
+- `make fault-grade` grades them on the final netlist: the 232 cells between a
+  bypass tap and a macro pin, each pin stuck at 0 and at 1, and the 224 tied
+  bit-mask pins stuck opposite their ties (finding F3), 1,172 faults and 524
+  collapsed. In run r12, 500 are detected, 1 is possibly detected and 23 are not
+  detected, and the RTL's verdicts agree with the final netlist's on 476 of 476
+  faults (2,175 s at six jobs beside both sign-off runs). Faults with no detection
+  carry a written reason (`tests/cases/fault_reasons.txt`), and the grade fails on
+  any without one. Its bad case, the list without `r2_set_b`, fails on 282 faults,
+  244 of them detected by the whole list (finding F4).
+- The netlist capture check compares every captured data-out bit with the
+  specification's bypass word, computed from the wrapper's kept nets just before
+  its group's capture pulse, over five captures whose loads set every fold term
+  both ways (2,080 of 2,080 bits, 302 of 302 fold terms), and checks each of the
+  5,213 flops' shift group against the chain note (finding F1). Their bad cases
+  are a layout with one fold term of one bit removed and a note with chain 5 in
+  group 2 (`make scan-sim-bad`).
+- Mutant 12 of release 1.0's draw and the request decoder's threshold schedule
+  are decided by induction with helper assertions (`make formal-mutants`, `make
+  formal-thresholds`); mutant 15 is proved only while `test_mode` stays low.
+- The Liberty models are timed without the block's clock uncertainty, which the
+  chip applies itself; only their minimum periods move (integration notes,
+  section Views). The 5% derates stay.
+- The layout stages are redone when their inputs' content changes, not their
+  dates, and `make signoff` records the sign-off step's time with the others.
 
 ## Release 1.4
 
@@ -153,9 +205,11 @@ one frozen at commit e82247c.
 
 Measured on release 1.4's layout by the whole sign-off runs of both grades and the
 own checks (record `runs/r11_release_1_4.rst`), unless another source is named.
-Release 1.3's figures (run r10, 140 MHz only) are given for comparison.
+Release 1.5 is the same layout: its run r12 (`runs/r12_release_1_5.rst`) gave the
+same sign-off figures, timing tables and read paths, and the last four rows are
+its own. Release 1.3's figures (run r10, 140 MHz only) are given for comparison.
 
-| Target | Specification | Release 1.4 (r11), 140 MHz | Release 1.4 (r11), 150 MHz | Release 1.3 (r10), 140 MHz |
+| Target | Specification | Release 1.4 (r11) and 1.5 (r12), 140 MHz | Release 1.4 and 1.5, 150 MHz | Release 1.3 (r10), 140 MHz |
 |---|---|---|---|---|
 | Clock, func and mbist | 7.142 ns (140 MHz) or 6.666 ns (150 MHz) at slow_1p08V_125C | setup slack +0.827 ns | setup slack +0.366 ns | +0.205 ns; fails 23 endpoints at 6.666 ns |
 | Hold, every mode | no negative slack at any corner; at least +0.10 ns at fast (release 1.4's plan) | +0.139 ns in func, shift and mbist (fast_1p32V_m40C) | same | +0.045 ns (func), +0.141 ns (shift, mbist) |
@@ -182,6 +236,10 @@ Release 1.3's figures (run r10, 140 MHz only) are given for comparison.
 | Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 | same | same |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 100% (20 of 20) | same draw | same |
 | Coverage | 90% of lines and branches | 98.93% and 97.91% | same | same |
+| Patterns after BIST | through set B's functional port, every stored profile bit both ways, compared by transactions (release 1.5's plan) | 4 cases after a reset and BIST each, 364,421 `clk` cycles, 2.60 ms at 140 MHz; set B in `r2_set_b` (`make stuck-bits`, r12) | same patterns | 2 cases, set A only |
+| Fault grade of the patterns | every collapsed fault detected or with a written reason | 1,172 faults, 524 collapsed: 500 detected, 1 possibly, 23 undetected, all 24 with reasons; RTL and netlist agree on 476 of 476; fails without `r2_set_b` (`make fault-grade`, r12) | same netlist | not graded |
+| Netlist capture check | each captured data-out bit equals the specification's bypass word | 2,080 of 2,080 bits in 5 captures, 302 of 302 fold terms at both values (`make scan-sim-final`, r12) | same layout | unknowns only |
+| Shift groups | each flop in the group that the chain note gives | 5,213 of 5,213 flops (`make scan-sim-final`, r12) | same layout | learned by the bench |
 
 On release 1.4 the sign-off of both grades ended in **SIGNOFF PASS** in a clean
 checkout's `make signoff` (30 checks each, on a clone whose folder has no locked
@@ -192,6 +250,14 @@ applicable while it writes), in CI, and in `signoff run signoff/rbd_top_150.toml
 --release` in the working checkout beside the locked limits, which passed with
 nothing pending (31 checks). `runs/signoff.csv` holds both
 configurations' figures.
+
+On release 1.5 (run r12) the same held: both grades' sign-off ended in **SIGNOFF
+PASS** (30 checks each) in a clean checkout's `make signoff` with every own check
+passing, the fault grade and the property checks included, and both release runs
+passed with nothing pending. The lock check, not applicable in the clone, passed in
+the working checkout (`signoff run ... --only lock` for both configurations).
+`runs/signoff.csv` was written again by `--record` runs of both configurations on
+the same layout and came out unchanged.
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -240,6 +306,15 @@ release 1.3's hold shortfall found, the macro clock pins counted in clk's skew,
 the views by corner with that corner's parasitics, the chip SDCs of both grades,
 and the review findings E1 to E4.
 
+Closed in release 1.5: the functional patterns after BIST through set B and every
+stored profile bit, compared by transactions, with their fault grade on the final
+netlist and its bad case; the netlist capture check of every bypass bit against
+the specification's table and the group check against the chain note, each with
+its bad case; mutant 12 and the request decoder's threshold schedule proved; the
+Liberty models without the block's clock uncertainty; the layout stages redone by
+content; the sign-off step's time among the others; and the review findings F1 to
+F5.
+
 Open, and listed with their figures:
 
 - Size: 48,824 synthesized cells against 150 MHz, over release 1.1's target of at
@@ -250,21 +325,43 @@ Open, and listed with their figures:
 - Release 1.3's layout stays buildable from tag `v1.3` but is withdrawn: its base
   and release 1.4's would read the same ID, 0x5242_4006, since the RTL and the
   bench are frozen for this release. Only release 1.4's GDS is to be taped out.
-- 232 cells lie between a bypass tap and a macro pin (26 delay cells, 18 on the
-  `A_MEN` pins with the `test_mode` gating) and are seen by neither scan nor BIST;
-  release 1.3 had 155. The ECO's second round adds a macro-pin delay cell after
-  the taps have moved, which the chain note then counts. Taps stay behind where
-  moving them would break the fanout limit of 8 or put a wire of over 60 um on a
-  hold delay cell.
-- The functional patterns after BIST (cases `r1_single` and `br_single`) reach
-  ranging set A only, so set B's functional port has no test.
+- 232 cells lie between a bypass tap and a macro pin (26 delay cells, 17 on the
+  `A_MEN` pins with the `test_mode` gating) and are seen by neither scan nor BIST,
+  only by the functional patterns after BIST and their grade. Taps stay behind
+  where moving them would break the fanout limit of 8 or put a wire of over 60 um
+  on a hold delay cell.
+- The fault grade leaves 24 of 524 collapsed faults with a written reason instead
+  of a detection. The ten gating inputs of the `test_mode` gates stuck at 1 rest
+  on the BIST start rule (no functional access while BIST owns a macro), which
+  mutant 15's proof covers only with `test_mode` low. Thirteen `A_REN` and `A_MEN`
+  faults at 1 rest on the wrappers' property check (`make formal-sram-faults`,
+  four words of memory, functional mode) and on the sequencer's slot order and the
+  readers' timing, which are argued from the RTL and not proved. `u_rng_buf_a01`'s
+  `A_WEN` at 1 is only possibly detected: the word it writes through comes from
+  the cancellation's write register, which has no reset.
+- The grade does not count assertion failures in a run that reaches its end, and
+  the enable gates' output faults break the wrappers' rule on `A_BIST_EN` changes
+  there; BIST may see those faults on silicon, which nothing grades. The
+  fault-free runs show unknown values on the profiles' `A_DIN` at some write
+  edges, not traced. Each pattern is graded from its own reset and BIST, as the
+  program runs them.
 - Sign-off's bench cannot see the bypass words, since it may not reach inside the
-  design, and one mutant in them survived its draw (run r10, mutant 13). The RTL
-  probe bench covers every bypass word and catches that mutant (`make
-  bench-probe-bad`), but runs outside sign-off.
-- The bench's test-mode protocol check learns each output bit's shift group from
-  its first change, because stitching assigns flops to groups by place; it no
-  longer checks which group that is.
+  design, and one mutant in them survives its draw (mutant 13). The RTL probe bench
+  covers every bypass word and catches that mutant (`make bench-probe-bad`), and
+  the netlist capture check compares every bypass bit on the final netlist, but
+  both run outside sign-off.
+- The sign-off bench's test-mode protocol check still learns each output bit's
+  shift group from its first change, since it runs on the RTL, whose group clocks
+  are not the layout's (finding F1); the netlist scan bench checks every flop's
+  group against the chain note.
+- The sign-off bench's twelve runs, with `r2_set_b` in run `bist`, gave sign-off's
+  `rtl_simulation_s` of 16.1 to 22.1 s in run r12's four sign-off runs, against
+  the 40 s that sign-off allows them together; the room is small.
+- `make signoff` runs the netlist simulations of the layout checks niced beside
+  both sign-off runs and the fault grade, where the scan bench took 860 s in run
+  r12 against about 93 s alone. Its first run of release 1.5 stopped when that
+  bench reached the simulations' time limit of 600 s, which is now an hour. The
+  limit only stops a hang; a run that reaches it fails.
 - The path report through a patch has no bad case that runs on a base alone; it
   waits for the next metal revision's list of touched nets.
 - Mutants 12 and 15 of release 1.0's draw survive the testbench (a data-out
@@ -311,14 +408,23 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It checks the lock copy, the model and cases, the testbench and its pin checks on
-their bad cases, the RTL probe bench of the bypass words and its bad cases,
+It checks the lock copy, the model and cases, the model's check that the patterns
+after BIST carry every stored bit to a record (and its bad case without
+`r2_set_b`), the testbench and its pin and set B checks on their bad cases, the
+RTL probe bench of the bypass words and its bad cases,
 mutants and coverage by sign-off, then synthesizes, places, proves the
 synthesized and the placed netlists equal to the RTL, runs the early sign-off on
 the placed DEF and holds the placement to the floorplan, spare-cell and scan
 targets, with the spare distance check seen to fail on a placement with one
-cluster removed. It took about 16.5 minutes on the build machine at 321af46, beside
-two sign-off runs.
+cluster removed. It took 866 s on a clean clone of 39ad097 with an empty `HOME` on
+the build machine, alone ("ci: 20 passed, 0 failed").
+
+The test program's checks: `make fault-grade` (the grade of the patterns after BIST
+on the final netlist, report in `build/reports/fault_grade.txt`) and `make
+fault-grade-bad`, `make bench-final` (run `bist` of the sign-off bench on the
+routed netlist) and `make bench-final-bad`, `make scan-sim-bad`, and the proofs
+`make formal-thresholds formal-mutants formal-sram-faults` with their `-bad`
+targets where they have one. `make signoff` runs all of them.
 
 Other targets: `make synth`, `make place`, `make place-report`, `make gds`,
 `make layout` (the routed design and its timing ECO), `make signoff` (the whole
