@@ -18,7 +18,8 @@ Release 1.5 is release 1.4's layout, unchanged, with the block's test program
 closed (the architecture's plan for the test program of base revision 4, after
 review findings F1 to F5). The RTL is release 1.4's, the layout rebuilt from the
 checkout equals release 1.4's base record (`make base-check`), and `ID` stays
-0x5242_4006, so release 1.4's GDS remains base revision 4. It is tagged `v1.5`.
+0x5242_4006, so release 1.4's GDS remains base revision 4. It is tagged `v1.5`,
+at commit ccc3eda, and later commits change only this README.
 Its figures come from run r12 (`runs/r12_release_1_5.rst`): `make signoff` on a
 fresh clone of commit 39ad097 with an empty build folder and an empty `HOME` ran
 both grades' sign-off on the one layout, the fault grade and the property checks
