@@ -102,7 +102,7 @@ def force_lines(fault, netlist):
             for macro, pin, value in fault["held"]]
 
 
-def write_hooks(path, faults, netlist):
+def write_hooks(path, faults, netlist, unknown_rule=True, inject=None):
     lines = ["`timescale 1ns/1ps", "", "// Written by scripts/fault_grade.py for one grade run; not kept.",
              "module rbd_grade_hooks;", ""]
     for macro, width in MACRO_WIDTH.items():
@@ -131,7 +131,32 @@ def write_hooks(path, faults, netlist):
             "  end",
             "",
         ]
-    if not netlist:
+    # An access with an unknown enable, address, written word or bit mask, in
+    # functional operation outside BIST: the fault-free runs must show none, so that
+    # a stored bit that the grade counts on is known.
+    for macro in MACRO_WIDTH:
+        base = macro_path(macro, netlist)
+        lines += [
+            f"  int {macro}_unknown_access = 0;",
+            f"  always @(posedge {base}.A_CLK) begin",
+            f"    if (rbd_grade_tb.functional && {base}.A_BIST_EN !== 1'b1 && {base}.A_MEN !== 1'b0",
+            f"        && ($isunknown({{{base}.A_MEN, {base}.A_WEN, {base}.A_REN, {base}.A_ADDR}})",
+            f"            || ({base}.A_WEN !== 1'b0 && $isunknown({{{base}.A_DIN, {base}.A_BM}})))) begin",
+            f"      if ({macro}_unknown_access < 3)",
+            f'        $display("GRADE UNKNOWN_ACCESS {macro} %0d addr %h din %h bm %h", rbd_grade_tb.cycle,',
+            f"                 {base}.A_ADDR, {base}.A_DIN, {base}.A_BM);",
+            f"      {macro}_unknown_access++;",
+            "    end",
+            "  end",
+            "",
+        ]
+    if inject:
+        # Bad case of the fault-free runs' check: one written data bit made unknown
+        # once functional operation starts.
+        base = macro_path(inject, netlist)
+        lines += ["  initial begin", "    wait (rbd_grade_tb.functional === 1'b1);",
+                  f"    force {base}.A_DIN[3] = 1'bx;", "  end", ""]
+    if not netlist and unknown_rule:
         # The RTL takes one branch on an unknown condition, so a record computed from an
         # unknown word can come out known. The runs note the first unknown word that each
         # data-out register loads, and the grade counts a later difference as possible.
@@ -198,12 +223,15 @@ def simulator(netlist):
 def parse(text):
     """Verdict and transactions of one harness run."""
     result = {"end": None, "detected": None, "possible": None, "records": [], "reads": [], "pins": {},
-              "bist": None, "beats": None, "limit": False, "errors": [], "unknown_loads": []}
+              "bist": None, "beats": None, "limit": False, "errors": [], "unknown_loads": [],
+              "unknown_access": [], "assertions": []}
     for line in text.splitlines():
         fields = line.split()
         if not fields or fields[0] != "GRADE":
             if "Assertion failed" in line or line.startswith("ERROR") or "fatal" in line.lower():
                 result["errors"].append(line.strip())
+            if "assertion failed" in line.lower() or "AssertFail" in line:
+                result["assertions"].append(line.strip())
             continue
         tag = fields[1]
         if tag == "END":
@@ -225,6 +253,8 @@ def parse(text):
             result["beats"] = int(fields[2])
         elif tag == "UNKNOWN_LOAD":
             result["unknown_loads"].append(fields[2])
+        elif tag == "UNKNOWN_ACCESS":
+            result["unknown_access"].append(" ".join(fields[2:4]))
         elif tag == "LIMIT":
             result["limit"] = True
         elif tag == "ERROR":
@@ -288,7 +318,20 @@ def main():
     parser.add_argument("--baseline", help="graded faults of a run on the whole list, compared with this one")
     parser.add_argument("--netlist-all", action="store_true",
                         help="run every collapsed fault on the netlist, on every case that it is not shown inactive on")
+    parser.add_argument("--only", default="", help="comma-separated collapsed faults to grade, for a bad case")
+    parser.add_argument("--rule-faults-of", help="graded faults of a whole run: grade only those whose RTL "
+                        "verdict the unknown-load rule turned to possible, for the rule's bad case")
+    parser.add_argument("--no-unknown-rule", action="store_true",
+                        help="bad case: the RTL runs do not count a difference after an unknown load as possible")
+    parser.add_argument("--good-only", action="store_true",
+                        help="run only the fault-free runs and their checks")
+    parser.add_argument("--inject-unknown", default="",
+                        help="bad case: macro whose written data bit 3 is made unknown in every run")
+    parser.add_argument("--inject-in", choices=["rtl", "netlist", "both"], default="both",
+                        help="the runs that --inject-unknown acts on")
     args = parser.parse_args()
+    if args.inject_unknown and args.inject_unknown not in MACRO_WIDTH:
+        raise GradeError(f"no macro {args.inject_unknown} to make unknown")
 
     start = time.time()
     work = Path(args.work)
@@ -321,9 +364,26 @@ def main():
                 fault["rtl_value"] = fault["held"][0][2]
         fault["rtl"] = not fault["outside"] or fault["rtl_net"] is not None
 
+    names = [name.strip() for name in args.only.split(",") if name.strip()]
+    if args.rule_faults_of:
+        earlier = json.loads(Path(args.rule_faults_of).read_text())
+        names += [fault["name"] for fault in earlier
+                  if "after an unknown word loaded" in fault.get("rtl_detail", fault.get("detail", ""))]
+        if not names:
+            raise GradeError(f"the unknown-load rule acted on no fault of {args.rule_faults_of}: nothing to test")
+        print(f"faults whose RTL verdict the unknown-load rule made possible: {', '.join(names)}")
+    if names:
+        missing = [name for name in names if name not in {fault["name"] for fault in faults}]
+        if missing:
+            raise GradeError(f"no collapsed fault {', '.join(missing)}")
+        faults = [fault for fault in faults if fault["name"] in names]
+
     # Fault-free run of each case on the RTL
     rtl_hooks = work / "rtl_hooks.sv"
-    write_hooks(rtl_hooks, faults, netlist=False)
+    inject_rtl = args.inject_unknown if args.inject_in in ("rtl", "both") else None
+    inject_netlist = args.inject_unknown if args.inject_in in ("netlist", "both") else None
+    write_hooks(rtl_hooks, faults, netlist=False, unknown_rule=not args.no_unknown_rule,
+                inject=inject_rtl or None)
     rtl_command = simulator(False) + sources(rtl_hooks, False)
     good = {}
 
@@ -345,11 +405,45 @@ def main():
                 problems.append("BIST did not pass before the case")
             if len(result["pins"]) != 4 * len(MACRO_WIDTH):
                 problems.append("the pin record is incomplete")
+            if result["unknown_access"]:
+                problems.append("an access with an unknown enable, address or written bit at "
+                                + ", ".join(result["unknown_access"][:3]))
             problems += result["errors"][:5]
             if problems:
-                raise GradeError(f"fault-free run of {case}: {'; '.join(problems)} (see {work}/good/{case}.log)")
+                raise GradeError(f"fault-free RTL run of {case}: {'; '.join(problems)} (see {work}/good/{case}.log)")
             result["seconds"] = seconds
             good[case] = result
+
+    def netlist_command():
+        hooks = work / "netlist_hooks.sv"
+        write_hooks(hooks, faults, netlist=True, inject=inject_netlist or None)
+        return simulator(True) + sources(hooks, Path(args.netlist))
+
+    def netlist_good(case, command):
+        limit = int(good[case]["end"] * 1.3) + 5000
+        code, text, seconds = run(command + [f"+case={case}", f"+records={records_file(case, lanes)}",
+                                             f"+limit_cycles={limit}"],
+                                  work / "netlist" / f"good_{case}.log", 7200)
+        result = parse(text)
+        if result["unknown_access"]:
+            return ("unknown access", "an access with an unknown enable, address or written bit at "
+                    + ", ".join(result["unknown_access"][:3]), seconds)
+        verdict, detail = compare(good[case], result)
+        return verdict, detail, seconds
+
+    if args.good_only:
+        # The fault-free runs alone, for the bad case of their checks
+        print(f"fault-free RTL runs of {', '.join(cases)}: BIST passed, no unknown access, expected records")
+        if args.netlist:
+            command = netlist_command()
+            with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                results = list(pool.map(lambda case: (case, netlist_good(case, command)), cases))
+            bad = [f"{case}: {verdict} {detail}" for case, (verdict, detail, _) in results if verdict != "undetected"]
+            if bad:
+                raise GradeError("fault-free netlist run of " + "; ".join(bad))
+            print(f"fault-free netlist runs of {', '.join(cases)}: no unknown access, the RTL's transactions")
+        print("fault-free runs: PASS")
+        return
 
     # Activation by case; a fault runs only on the cases that sample a differing pin
     for fault in faults:
@@ -365,7 +459,10 @@ def main():
                                                  f"+limit_cycles={limit}"],
                                       work / tag / f"{fault['id']}_{case}.log", 7200 if netlist else 1800)
             spent += seconds
-            case_verdict, case_detail = compare(good[case], parse(text))
+            parsed = parse(text)
+            if parsed["assertions"] and tag == "rtl" and "assertion" not in fault:
+                fault["assertion"] = f"{case}: {parsed['assertions'][0]}"
+            case_verdict, case_detail = compare(good[case], parsed)
             if case_verdict == "error":
                 return "error", f"{case}: {case_detail} (exit {code})", spent
             if case_verdict == "detected":
@@ -423,17 +520,7 @@ def main():
                 elif not fault["cases"]:
                     fault["filter_cases"] = list(cases)
                     netlist_runs.append(("inactive", fault))
-        net_hooks = work / "netlist_hooks.sv"
-        write_hooks(net_hooks, faults, netlist=True)
-        net_command = simulator(True) + sources(net_hooks, Path(args.netlist))
-
-        def netlist_good(case):
-            limit = int(good[case]["end"] * 1.3) + 5000
-            code, text, seconds = run(net_command + [f"+case={case}", f"+records={records_file(case, lanes)}",
-                                                     f"+limit_cycles={limit}"],
-                                      work / "netlist" / f"good_{case}.log", 7200)
-            verdict, detail = compare(good[case], parse(text))
-            return verdict, detail, seconds
+        net_command = netlist_command()
 
         def netlist_fault(kind, fault):
             if kind == "inactive":
@@ -441,7 +528,7 @@ def main():
             return fault_run(fault, True, net_command, "netlist")
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            net_good = {case: pool.submit(netlist_good, case) for case in cases}
+            net_good = {case: pool.submit(netlist_good, case, net_command) for case in cases}
             futures = {pool.submit(netlist_fault, kind, fault): (kind, fault) for kind, fault in netlist_runs}
             for future in concurrent.futures.as_completed(futures):
                 kind, fault = futures[future]
@@ -573,6 +660,12 @@ def main():
         held = " ".join(f"{m.split('.')[0]}.{p}={v}" for m, p, v in fault["held"][:4])
         more = " ..." if len(fault["held"]) > 4 else ""
         lines.append(f"  {fault['name']:<36} {fault['status']:<14} {held}{more} {fault.get('detail', '')[:80]}")
+    lines.append("")
+    asserted = [fault for fault in faults if fault.get("assertion") and fault["status"] != "detected"]
+    lines.append(f"Faults not detected whose RTL runs fail a design assertion ({len(asserted)}): "
+                 "the tester's transactions do not show them, and no grade covers what BIST would see")
+    for fault in asserted:
+        lines.append(f"  {fault['name']:<36} {fault['status']:<14} {fault['assertion'][:100]}")
     lines.append("")
     lines += [f"sample: {problem}" for problem in sample_problems]
     if args.baseline:
