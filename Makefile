@@ -300,7 +300,8 @@ SIGNOFF_RUNS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 OWN_CHECKS_LAYOUT = layout-check views-check scan-sim-final xprop-final bist-sim-final clock-report hold-share \
   $(ACTIVITY_GRADED) shift-activity $(IR_MAPS_GRADED) decap-report base-check scan-chains-bad \
   wire-compare-bad mask-changes-bad bench-final bench-final-bad
-OWN_CHECKS_BESIDE = fault-grade formal-thresholds formal-thresholds-bad formal-mutants formal-mutants-bad \
+OWN_CHECKS_BESIDE = fault-grade fault-grade-unknown-bad fault-grade-rule-bad formal-thresholds formal-thresholds-bad \
+  formal-mutants formal-mutants-bad \
   formal-sram-faults
 OWN_CHECKS_SIGNOFF = current-density checks-bad fault-grade-bad handoff $(READ_PATHS_GRADED)
 OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_SIGNOFF)
