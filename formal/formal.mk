@@ -2,7 +2,7 @@
 # of release 1.0's draw (SymbiYosys)
 #
 # make formal-thresholds [FORMAL_RTL=folder] [FORMAL_UNITS="peak_search request_decoder"]
-# make formal-thresholds-bad formal-mutants formal-mutants-bad
+# make formal-thresholds-bad formal-mutants formal-mutants-bad formal-mutant15-trace formal-mutant15-trace-bad
 
 SBY ?= sby
 FORMAL_RTL ?= rtl
@@ -80,3 +80,37 @@ formal-sram-faults:
 	  echo "$$task: $${result:-no result (time-out or error)}, wanted $$wanted"; \
 	  [ "$$result" = "$$wanted" ] || failed=1; \
 	done; exit $$failed
+
+# Mutant 15 with test_mode free: a bounded search from reset, on the model of task
+# interlock15, for a state with test_mode low, the BIST run register set and a functional
+# request to profile 0 (task trace15). It passes only when the search ends without a trace
+# at MUTANT15_TRACE_DEPTH solver steps (two a clk edge). Its bad case (task trace15_reach)
+# searches the same model for any functional request to profile 0, which the first pass makes
+# at solver step 315, and must end in that trace.
+MUTANT15_TRACE_DEPTH ?= 360
+MUTANT15_TRACE_TIMEOUT_S ?= 570
+MUTANT15_TRACE_WORK = $(FORMAL_WORK)/mutant15_trace
+
+define mutant15_trace_run
+	rm -rf $(MUTANT15_TRACE_WORK)/$(1)
+	mkdir -p $(MUTANT15_TRACE_WORK)/$(1)
+	cp rtl/*.sv formal/*.sv formal/*.v $(MUTANT15_TRACE_WORK)/$(1)/
+	sed 's/^top15_trace: depth .*/top15_trace: depth $(MUTANT15_TRACE_DEPTH)/' formal/mutants.sby \
+	  > $(MUTANT15_TRACE_WORK)/$(1)/mutants.sby
+	( cd $(MUTANT15_TRACE_WORK)/$(1) && timeout $(MUTANT15_TRACE_TIMEOUT_S) nice $(SBY) -f mutants.sby $(1) \
+	  > $(1).log 2>&1 ); \
+	grep -h "DONE\|Elapsed clock\|failed assertion" $(MUTANT15_TRACE_WORK)/$(1)/$(1).log \
+	  || echo "$(1): no result (time-out or error)"
+endef
+
+.PHONY: formal-mutant15-trace formal-mutant15-trace-bad
+formal-mutant15-trace:
+	$(call mutant15_trace_run,trace15)
+	if grep -q "DONE (FAIL" $(MUTANT15_TRACE_WORK)/trace15/trace15.log; then \
+	  echo "trace15: a trace was found, to be replayed on the whole RTL"; exit 1; fi
+	grep -q "DONE (PASS" $(MUTANT15_TRACE_WORK)/trace15/trace15.log
+
+formal-mutant15-trace-bad:
+	$(call mutant15_trace_run,trace15_reach)
+	grep -q "DONE (FAIL" $(MUTANT15_TRACE_WORK)/trace15_reach/trace15_reach.log \
+	  || { echo "trace15_reach: expected a trace"; exit 1; }

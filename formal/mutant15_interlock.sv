@@ -66,9 +66,20 @@ module mutant15_interlock (
     .apb_pslverr ()
   );
 
+`ifdef TRACE_REACH
+  // Bad case of the trace search. Every pass of slot 0 requests profile 0, so the search
+  // must end in a trace.
+  always_comb begin
+    assert (!(u_top.profile_men[0] && !test_mode));
+  end
+`else
   always_comb begin
     assert (!(u_top.bist_run && u_top.profile_men[0] && !test_mode));
   end
+`endif
+
+  // The trace search looks at the block alone, without the helpers
+`ifndef TRACE_SEARCH
 
   // Helper invariants for the induction. BIST states: 0 idle, 2 run in, 3 march, 4 drain.
   // Sequencer states: 0 idle, 1 to 3 the pass, 15 the done record.
@@ -141,5 +152,7 @@ module mutant15_interlock (
       end
     end
   end
+
+`endif
 
 endmodule
