@@ -870,3 +870,10 @@ What run r12 found against F1 to F5:
 * F5: the patterns wait on ``tone_ready`` and ``apb_pready`` and are compared by
   transactions in the grade, the RTL bench and the final netlist's run ``bist``
   (``make bench-final``, with its bad case of a flipped bit-mask tie).
+
+Run r13 added to F5: a difference counts as detected only between known values,
+so the fault-free runs must also write and address the macros with known values.
+They showed no functional access with an unknown enable, address, written word or
+bit mask on the RTL or on the final netlist, and they fail on one (``make
+fault-grade-unknown-bad``). The RTL's rule that counts a difference after an
+unknown load as possible has its own bad case (``make fault-grade-rule-bad``).

@@ -570,7 +570,9 @@ detected; each of the 24 has a written reason why no functional operation gives
 a known difference (``tests/cases/fault_reasons.txt``). Every collapsed fault
 ran on the final netlist with the fault forced at its cell pin, and the RTL's
 verdicts with the macro pins forced agreed on all 476 faults run on both. The
-run record r12 gives the tables by macro and pin class.
+run record r12 gives the tables by macro and pin class. The fault-free runs
+show no functional access with an unknown enable, address, written word or bit
+mask, on the RTL or on the final netlist, and the grade fails on one (run r13).
 
 
 Metal-only fixes
@@ -656,7 +658,10 @@ What a chip team should know:
 * Mutant 15 of release 1.0's draw survives the testbench. Its functional
   profile access during BIST is proved out of reach of the ports only while
   ``test_mode`` stays low from reset (``make formal-mutants``); a core that
-  runs through a ``test_mode`` change is not covered. Mutant 12 is proved
+  runs through a ``test_mode`` change is not covered. A bounded search from
+  reset with every input free found no such access within 368 ``clk`` edges,
+  which is short of the first read of profile 0 (``make
+  formal-mutant15-trace``). Mutant 12 is proved
   equal at the ports under any inputs from a start of zeros, and the request
   decoder's threshold schedule is proved (``make formal-thresholds``).
 * In run r11 the APB inputs hold by +0.585 ns and ``scan_en`` by +1.129 ns at

@@ -1405,7 +1405,10 @@ tie. A fault is detected when a record or read value differs with both
 values known, or when a record is missing or added; a difference against an
 unknown value is counted apart as possibly detected. A fault that no
 functional operation can detect carries its reason in the grade's list of
-reasons. The integration notes give the grade's figures.
+reasons. The fault-free runs, on the RTL and on the final netlist, must show
+no functional access with an unknown enable, address, written word or bit
+mask, so that every stored bit that a detection counts on is known. The
+integration notes give the grade's figures.
 
 
 Floorplan
