@@ -214,3 +214,13 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 874,294
      - 53.62%
+   * - r13 the fault grade's checks of unknown values
+     - 8d10c55
+     - ``make signoff`` on a fresh clone with the grade's unknown-access check and its two new bad cases, then both release runs; release 1.4's layout, figures equal to r12's, WNS at 150 MHz (+0.827 at 140 MHz)
+     - +0.366
+     - 0.0
+     - +0.139
+     - not judged (0 router violations)
+     - 0
+     - 874,294
+     - 53.62%
