@@ -10,7 +10,34 @@ staggered shift groups. One layout serves two speed grades, the requirements' 14
 MHz and 150 MHz, and is signed off at both (`signoff/rbd_top.toml` and
 `signoff/rbd_top_150.toml`) in the modes func, shift and mbist.
 
-<img src="runs/r12_layout.png" width="420" alt="Routed layout of rbd_top (run r12, the layout of release 1.4 and 1.5)">
+<img src="runs/r13_layout.png" width="420" alt="Routed layout of rbd_top (run r13, the layout of release 1.4 and 1.5)">
+
+## Since release 1.5
+
+main after tag `v1.5` keeps release 1.5's RTL, layout, patterns and reasons, and
+adds checks to the fault grade (run r13, `runs/r13_grade_checks.rst`):
+
+- The fault-free runs, on the RTL and on the final netlist, fail on any functional
+  access with an unknown enable, address, written word or bit mask. Run r13 found
+  none, and `make fault-grade-unknown-bad` forces one data bit unknown on each.
+- `make fault-grade-rule-bad` grades the faults that the RTL's unknown-load rule
+  acted on again without the rule, and must fail on their disagreement with the
+  final netlist.
+- The grade's report lists the undetected faults whose RTL runs fail a design
+  assertion (six in run r13).
+- `make formal-mutant15-trace` searches from reset, with every input free, for a
+  functional request to profile 0 during BIST, which mutant 15 needs to show. It
+  finds none within 180 `clk` edges in about six minutes, and a longer run of the
+  same search found none within 368 (Property checks, section Mutants 12 and 15).
+  It is run only when asked, not by `make signoff`.
+
+`make signoff` on a fresh clone of commit 8d10c55, with an empty build folder and
+an empty `HOME`, took 97 minutes and ended in SIGNOFF PASS for both grades with
+every own check passing, the new bad cases included. `signoff run
+signoff/rbd_top.toml --release` and `signoff run signoff/rbd_top_150.toml
+--release` then passed on that build with nothing pending, and the lock check
+passed for both in the working checkout. Every sign-off figure equals run r12's
+but the bench's time.
 
 ## Release 1.5
 
@@ -27,7 +54,8 @@ beside them, and every other own check once, in 95 minutes, ending in SIGNOFF PA
 for both with every own check passing; `signoff run signoff/rbd_top.toml
 --release` and `signoff run signoff/rbd_top_150.toml --release` then passed on that
 build with nothing pending. Sign-off's figures, timing tables and read paths equal
-release 1.4's. Commits after 39ad097 change only documents and run records.
+release 1.4's. Commits from 39ad097 to the tag change only documents and run
+records.
 Release 1.4 stays buildable from tag `v1.4`: `make layout base-check` in a
 checkout of that tag, with an empty build folder, rebuilt a layout equal to its
 base record.
@@ -258,7 +286,8 @@ passing, the fault grade and the property checks included, and both release runs
 passed with nothing pending. The lock check, not applicable in the clone, passed in
 the working checkout (`signoff run ... --only lock` for both configurations).
 `runs/signoff.csv` was written again by `--record` runs of both configurations on
-the same layout and came out unchanged.
+the same layout and came out unchanged. Run r13, the same `make signoff` on main
+after the grade's new checks, repeated every figure but the bench's time.
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -316,6 +345,10 @@ Liberty models without the block's clock uncertainty; the layout stages redone b
 content; the sign-off step's time among the others; and the review findings F1 to
 F5.
 
+Closed since release 1.5: the grade's check that the fault-free runs make no
+functional access with an unknown value, the bad cases of that check and of the
+unknown-load rule, and the list of undetected faults that fail a design assertion.
+
 Open, and listed with their figures:
 
 - Size: 48,824 synthesized cells against 150 MHz, over release 1.1's target of at
@@ -340,12 +373,18 @@ Open, and listed with their figures:
   readers' timing, which are argued from the RTL and not proved. `u_rng_buf_a01`'s
   `A_WEN` at 1 is only possibly detected: the word it writes through comes from
   the cancellation's write register, which has no reset.
-- The grade does not count assertion failures in a run that reaches its end, and
-  the enable gates' output faults break the wrappers' rule on `A_BIST_EN` changes
-  there; BIST may see those faults on silicon, which nothing grades. The
-  fault-free runs show unknown values on the profiles' `A_DIN` at some write
-  edges, not traced. Each pattern is graded from its own reset and BIST, as the
-  program runs them.
+- The grade does not count assertion failures as detections, since the tester
+  sees only transactions. It lists them: in run r13 six undetected faults, the
+  outputs and inputs at 1 of the `A_MEN` gates of `u_br_buf01`, `u_br_buf23` and
+  `u_profile3` (`_044359_`, `_044361_`, `_061760_`), fail the wrappers' rule on `A_BIST_EN`
+  changes. BIST may see those faults on silicon, which nothing grades. Each
+  pattern is graded from its own reset and BIST, as the program runs them.
+- Release 1.5's records noted unknown values on the profiles' `A_DIN` at some
+  write edges of the fault-free runs. No such access was found again: the
+  fault-free runs now fail on any functional access with an unknown enable,
+  address, written word or bit mask, on the RTL and on the final netlist, and
+  showed none in run r13 (`make fault-grade-unknown-bad` is the bad case). Where
+  the earlier note came from was not found.
 - Sign-off's bench cannot see the bypass words, since it may not reach inside the
   design, and one mutant in them survives its draw (mutant 13). The RTL probe bench
   covers every bypass word and catches that mutant (`make bench-probe-bad`), and
@@ -370,7 +409,12 @@ Open, and listed with their figures:
   BIST). `make formal-mutants` proves mutant 12 equal at the ports under any
   inputs from a start of zeros, and mutant 15 only while `test_mode` stays low
   from reset. A sequence that raises `test_mode` while the core runs is not
-  proved for mutant 15 (Property checks, section Mutants 12 and 15).
+  proved for mutant 15. A bounded search from reset with every input free found
+  no such sequence up to 368 `clk` edges, which covers the first writes of pass 1
+  to profile 0 but none of its reads, so beyond that depth mutant 15 stays
+  undecided. `make formal-mutant15-trace` repeats the search to 180 edges in
+  about six minutes and is run by neither `make signoff` nor CI (Property checks,
+  section Mutants 12 and 15).
 - The request decoder's threshold schedule is proved by induction with helper
   assertions of the decoder's pipeline (`make formal-thresholds`). Those helpers
   follow the decoder as it is and must be rewritten with any change to its
@@ -417,15 +461,19 @@ mutants and coverage by sign-off, then synthesizes, places, proves the
 synthesized and the placed netlists equal to the RTL, runs the early sign-off on
 the placed DEF and holds the placement to the floorplan, spare-cell and scan
 targets, with the spare distance check seen to fail on a placement with one
-cluster removed. It took 866 s on a clean clone of 39ad097 with an empty `HOME` on
-the build machine, alone ("ci: 20 passed, 0 failed").
+cluster removed. It took 786 s on a clean clone of ae86f45 with an empty `HOME` on
+the build machine, its first eight minutes beside the end of both release runs of
+run r13 ("ci: 20 passed, 0 failed").
 
 The test program's checks: `make fault-grade` (the grade of the patterns after BIST
 on the final netlist, report in `build/reports/fault_grade.txt`) and `make
 fault-grade-bad`, `make bench-final` (run `bist` of the sign-off bench on the
 routed netlist) and `make bench-final-bad`, `make scan-sim-bad`, and the proofs
 `make formal-thresholds formal-mutants formal-sram-faults` with their `-bad`
-targets where they have one. `make signoff` runs all of them.
+targets where they have one, and `make fault-grade-unknown-bad
+fault-grade-rule-bad`. `make signoff` runs all of them. `make
+formal-mutant15-trace formal-mutant15-trace-bad` (about 6 minutes each on one
+thread) run only when asked.
 
 Other targets: `make synth`, `make place`, `make place-report`, `make gds`,
 `make layout` (the routed design and its timing ECO), `make signoff` (the whole
