@@ -230,7 +230,7 @@ def parse(text):
         if not fields or fields[0] != "GRADE":
             if "Assertion failed" in line or line.startswith("ERROR") or "fatal" in line.lower():
                 result["errors"].append(line.strip())
-            if "assertion failed" in line.lower() or "AssertFail" in line:
+            if "assertion failed" in line.lower():
                 result["assertions"].append(line.strip())
             continue
         tag = fields[1]
