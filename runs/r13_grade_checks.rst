@@ -49,7 +49,8 @@ Fault grade
 of it for the RTL part. Its tables, pattern lengths and verdicts equal run r12's
 (``runs/r12_release_1_5.rst``): 1,172 faults, 524 collapsed, 10 not activated, 500
 detected, 1 possibly detected, 13 undetected, 24 with a written reason, and the RTL
-and netlist verdicts agree on 476 of 476. From ``build/reports/fault_grade.txt``:
+and netlist verdicts agree on 476 of 476. From ``build/reports/fault_grade.txt``,
+with the simulator's assertion message cut to its file and line:
 
 .. code-block:: text
 
@@ -58,12 +59,12 @@ and netlist verdicts agree on 476 of 476. From ``build/reports/fault_grade.txt``
      agreement of the RTL and netlist verdicts: 476 of 476
    Faults that fail the grade (0): not detected without a written reason, not graded or ended in error
    Faults not detected whose RTL runs fail a design assertion (6): the tester's transactions do not show them, and no grade covers what BIST would see
-     _044359_/A/sa1                       undetected     r1_single: ERROR: .../rtl/rbd_sram_256x48.sv:139: [ProcAssertFail] immediate assertion failed
-     _044359_/X/sa1                       undetected     r1_single: ERROR: .../rtl/rbd_sram_256x48.sv:139: [ProcAssertFail] immediate assertion failed
-     _044361_/A/sa1                       undetected     r1_single: ERROR: .../rtl/rbd_sram_256x48.sv:139: [ProcAssertFail] immediate assertion failed
-     _044361_/X/sa1                       undetected     r1_single: ERROR: .../rtl/rbd_sram_256x48.sv:139: [ProcAssertFail] immediate assertion failed
-     _061760_/A/sa1                       undetected     r1_single: ERROR: .../rtl/rbd_sram_256x32.sv:139: [ProcAssertFail] immediate assertion failed
-     _061760_/X/sa1                       undetected     r1_single: ERROR: .../rtl/rbd_sram_256x32.sv:139: [ProcAssertFail] immediate assertion failed
+     _044359_/A/sa1                       undetected     r1_single: assertion at rbd_sram_256x48.sv:139
+     _044359_/X/sa1                       undetected     r1_single: assertion at rbd_sram_256x48.sv:139
+     _044361_/A/sa1                       undetected     r1_single: assertion at rbd_sram_256x48.sv:139
+     _044361_/X/sa1                       undetected     r1_single: assertion at rbd_sram_256x48.sv:139
+     _061760_/A/sa1                       undetected     r1_single: assertion at rbd_sram_256x32.sv:139
+     _061760_/X/sa1                       undetected     r1_single: assertion at rbd_sram_256x32.sv:139
    wall time 2621 s (RTL part 1563 s) at 6 jobs
    fault grade: PASS
 
