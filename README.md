@@ -37,7 +37,9 @@ every own check passing, the new bad cases included. `signoff run
 signoff/rbd_top.toml --release` and `signoff run signoff/rbd_top_150.toml
 --release` then passed on that build with nothing pending, and the lock check
 passed for both in the working checkout. Every sign-off figure equals run r12's
-but the bench's time.
+but the bench's time. After commit 8d10c55, main changes documents, run records,
+the bounded search for mutant 15 (run on its own) and the grade's test for an
+assertion failure, which reads the same 62 of run r13's RTL runs as failing one.
 
 ## Release 1.5
 
@@ -46,7 +48,7 @@ closed (the architecture's plan for the test program of base revision 4, after
 review findings F1 to F5). The RTL is release 1.4's, the layout rebuilt from the
 checkout equals release 1.4's base record (`make base-check`), and `ID` stays
 0x5242_4006, so release 1.4's GDS remains base revision 4. It is tagged `v1.5`,
-at commit ccc3eda, and later commits change only this README.
+at commit ccc3eda; what main adds after it is in section Since release 1.5.
 Its figures come from run r12 (`runs/r12_release_1_5.rst`): `make signoff` on a
 fresh clone of commit 39ad097 with an empty build folder and an empty `HOME` ran
 both grades' sign-off on the one layout, the fault grade and the property checks
@@ -99,7 +101,7 @@ Release 1.4 is base revision 4's RTL, unchanged, in a new layout built against
 150 MHz (the architecture's plan for a 150 MHz speed grade, after review findings
 E1 to E4). A part of either grade is the same silicon: one GDS, one LEF and one set
 of Liberty models serve both, and only the chip SDCs differ. It is tagged `v1.4`,
-at commit 2a9e727, and later commits change only this README.
+at commit 2a9e727.
 Its figures come from run r11 (`runs/r11_release_1_4.rst`): `make signoff` on a
 fresh clone of commit 2ce4b56 with an empty build folder ran both grades'
 sign-off on the one layout and every own check once, ending in SIGNOFF PASS for
