@@ -427,6 +427,10 @@ the core has been out of reset for 16 ``clk`` cycles. Software then writes the
 configuration and sets ``CTRL.ENABLE``, and only then does ``tone_ready``
 rise.
 
+The APB master must be reset with ``apb_rst_n`` and hold no access over it,
+because a write that the core carried out before the reset would be carried out
+again after the release.
+
 ``test_mode`` may change only while both resets are asserted and the clocks
 are stopped. The APB test clock mux is a plain multiplexer and may glitch, and
 the group clock gates change from all open to one at a time. With
@@ -522,7 +526,9 @@ BIST runs March C- on all ten SRAMs in parallel on ``clk``, at 140 or
 150 MHz by grade, in the mbist mode. It is started and read over APB:
 
 1. Write ``CTRL`` = 0 and wait until ``STATUS`` bits 0 to 6 are all 0, so that
-   no opportunity is stored, in flight or waiting in the skid register.
+   no opportunity is stored, in flight or waiting in the skid register. An open
+   ranging opportunity shows in none of these bits, so the source must end it,
+   or a core reset drops it.
 2. Write ``BIST_CTRL`` = 1. If ``FLAGS`` bit 2 is then set, the start was
    refused and nothing ran.
 3. Poll ``BIST_STATUS`` until bit 16 (done) is set. That takes 2,566 ``clk``

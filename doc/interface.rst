@@ -204,7 +204,7 @@ Beats
 the upper 12 bits and Q in the lower 12 bits, both two's complement.
 ``tone_kind`` and ``tone_tag`` are sampled only on a beat with ``tone_first``
 and ignored on the others. The source may leave gaps between beats, and
-``tone_ready`` may fall in any cycle.
+``tone_ready`` may fall only in the cases listed under Opportunities.
 
 Opportunities
 -------------
@@ -234,7 +234,7 @@ the earliest. Both BR halves can wait together, when the decoder still holds the
 record of one half for the result queue while the other half completes and the
 released half refills. The half that completed first then goes first.
 
-``tone_ready`` is low in these cases:
+``tone_ready`` is low only in these cases:
 
 * while the core is in reset,
 * while ``CTRL.ENABLE`` is 0,
@@ -244,7 +244,8 @@ released half refills. The half that completed first then goes first.
   result queue.
 
 An opportunity that is open when ``CTRL.ENABLE`` falls stays open and continues
-when it is set again.
+when it is set again. A beat in the skid register is written once a set or half
+is free, also while ``CTRL.ENABLE`` is 0.
 
 Framing errors
 --------------
@@ -266,7 +267,9 @@ record with the opportunity's tag is sent, and ``FLAGS`` bit 0 is set.
        last expected beat
    * - 3
      - ``tone_first`` while an opportunity is open, which drops the open one
-       and starts the new one normally with this beat
+       and starts the new one normally with this beat. A beat with both
+       ``tone_first`` and ``tone_last`` then gives a record of reason 3 for
+       the open opportunity, followed by one of reason 1 for the new one.
 
 A beat with no open opportunity and no ``tone_first`` is a stray beat. It is
 dropped, sets ``FLAGS`` bit 1 and sends no record. After an error of reason 1
@@ -407,9 +410,10 @@ opportunity that is the first-pass detections of slots 0 to 3, each slot in
 increasing code, then the second-pass detections in the same order, then the
 done record. Ranging, BR and error records meet at a four-deep result queue.
 When more than one producer offers a record in the same cycle, a ranging record
-goes first, then a BR record, then an error record. A producer that finds the
-queue full stalls until there is room, so no record is ever dropped, and
-``FLAGS`` bit 4 is set while it waits.
+goes first, then a BR record, then an error record. The queue and the port
+register hold five records, and a producer with a sixth waits. A producer that
+finds the queue full stalls until there is room, so no record is ever dropped,
+and ``FLAGS`` bit 4 is set while it waits.
 
 
 Registers
@@ -432,7 +436,8 @@ and a read then returns 0:
   outside its range,
 * the core is in reset.
 
-Writes to read-only registers are ignored without an error.
+Writes to read-only registers are ignored without an error, whatever their
+value.
 
 Map
 ---
@@ -610,7 +615,8 @@ net back. The tie cells and the transistor layers stay as they are. Release
    * - 0
      - ranging busy, the sequencer is processing a set
    * - 1
-     - decoder busy, the decoder is processing a half
+     - decoder busy, from the start of a half's processing until its record
+       enters the result queue, which can be after the half is released
    * - 2, 3
      - set A, set B full, from its last beat until its processing ends
    * - 4, 5
@@ -635,6 +641,9 @@ net back. The tie cells and the transistor layers stay as they are. Release
    * - 31:24
      - 0
 
+Bits 23:12 are meaningful only while bit 0 is set. Bits 23:20 count up while a
+group is loaded, and between groups the two fields can show passing values.
+
 .. list-table:: ``FLAGS``
    :header-rows: 1
    :widths: 15 85
@@ -648,7 +657,8 @@ net back. The tie cells and the transistor layers stay as they are. Release
    * - 2
      - a BIST start is refused
    * - 3
-     - a slot has more than 10 passing windows in a pass
+     - a slot has more than 10 passing windows in a pass, set by the searches
+       of pass 1 and pass 2, not by the repeated search before the cancellation
    * - 4
      - the result queue is full while a ranging, BR or error record is offered
        to it
@@ -747,7 +757,8 @@ Where requests meet
      - The access ends with ``apb_pslverr`` and has no effect, and a read
        returns 0.
    * - An APB reset during an access
-     - The access is carried out completely or not at all.
+     - The access is carried out completely or not at all, provided the APB
+       master is reset with it (section Resets).
    * - Result back-pressure
      - Producers stall and nothing is dropped. Long back-pressure stops the
        ranging and BR processing, then the input once no set or half is free.
@@ -800,15 +811,22 @@ No port accepts a transfer while the logic behind it is in reset.
      - The APB slave and its half of the crossing are reset. The core, the
        register file and both streams keep running. ``apb_pslverr`` is low as
        well, so no access completes. An access that the
-       reset interrupts is carried out completely or not at all.
+       reset interrupts is carried out completely or not at all. The APB
+       master is reset with ``apb_rst_n`` and holds no access over it, because
+       a write that the core carried out before the reset would be carried out
+       again after the release.
      - The slave leaves reset on the second ``apb_clk`` edge after
        ``apb_rst_n`` rises. Its view of the core restarts at "acknowledge
        high" and takes two more edges to follow the core, so the slave acts
-       on an access first on the fifth edge. With the core in reset, it raises
-       ``apb_pready`` and ``apb_pslverr`` on that edge for an access held over
-       the release, which therefore ends on the sixth edge. With the core
-       running, the access goes to the core on the fifth edge and completes
-       normally after the usual wait states.
+       first on the fifth edge for an access begun after the release. With the
+       core in reset, it raises ``apb_pready`` and ``apb_pslverr`` on that
+       edge, and the access ends on the sixth edge. With the core running, the
+       access goes to the core on the fifth edge and completes normally after
+       the usual wait states.
+
+When the two resets overlap, an access that begins within five ``apb_clk``
+cycles of the later release ends normally or with ``apb_pslverr`` and no
+effect.
 
 Edges are counted from the first rising edge after the reset port rises, which
 is edge 1. A release within a synchronizer's resolution time of an edge may be

@@ -421,8 +421,8 @@ a one-cycle 32-bit compare and update, and ties keep the lowest ``h``. If ``v``
 passes, the window holds a detection ``(s, c, h, offset = h - cN, v)``, which
 is reported at once as a record. A slot yields at most 10 detections per pass,
 the first 10 passing windows in increasing ``c``. If an eleventh window passes,
-the slot's limit flag is set. Pass 2 skips every window that had a detection in
-pass 1 of the same slot.
+the slot's limit flag is set. Pass 2 skips every window reported in pass 1 of
+the same slot.
 
 With the reset values, ``N_CS = 13`` gives 10 windows of 13 hypotheses
 (hypotheses 130 to 138 lie in none), and a factor of ``0x40`` asks for a peak
@@ -520,7 +520,10 @@ words each, and the third 12 Walsh codes by 3 tiles by 4 tones, 144 words.
 A message correlation of 4 reads needs 8 squarer cycles, so 4 idle cycles
 follow each one. A half therefore takes 3,758 cycles from its start to its
 last message energy, and the record follows on the next edge. Every tone write
-to the other half stalls the reads for one cycle and adds one.
+to the other half stalls the reads for one cycle and adds one. Seen at the
+ports, with the decoder idle and ``res_ready`` high, the record is taken 3,765
+``clk`` cycles after the half's last beat, one more for each tone write to the
+other half.
 
 
 Word widths
