@@ -1,8 +1,9 @@
 // APB slave, register file and the crossing between them.
 // The slave runs on apb_clk and hands each access to the register file on clk by a
 // four-phase request and acknowledge, adding wait states until the acknowledge
-// returns. Address, direction and write data are held in the APB half and change
-// only while both the request and the synchronized acknowledge are low.
+// returns. Address, direction and write data are held in the APB half and load
+// only on a registered enable that stays low from the request until the core has
+// dropped its acknowledge.
 
 module rbd_apb_regs (
   input  logic        apb_clk,
@@ -56,7 +57,7 @@ module rbd_apb_regs (
   localparam logic [9:0] INDEX_BIST_STATUS = 10'h011;
 
   localparam logic [15:0] ID_CODE       = 16'h5242;
-  localparam logic [3:0]  BASE_REVISION = 4'h4;
+  localparam logic [3:0]  BASE_REVISION = 4'h5;
 
   // APB half
 
@@ -65,6 +66,10 @@ module rbd_apb_regs (
   logic        request;
   logic        acknowledge;
   logic        acknowledge_synced;
+  logic        acknowledge_seen;
+  logic        held_open;
+  logic        raise;
+  logic        request_next;
   logic        complete;
   logic [11:0] held_address;
   logic        held_write;
@@ -95,8 +100,8 @@ module rbd_apb_regs (
 
   // Acknowledge into the APB domain
   // It restarts at "high", so after an APB reset the held registers stay frozen
-  // until the core has been seen to drop its acknowledge. That look comes at least
-  // two apb_clk periods after the reset began, later than the three clk periods in
+  // until the core has been seen to drop its acknowledge. They reopen at least three
+  // apb_clk periods after the reset began, later than the three clk periods in
   // which the core can still act on a request it caught before the reset. An
   // interrupted write is thus carried out whole or not at all, and an APB reset,
   // which only lowers the request, never starts one.
@@ -110,7 +115,27 @@ module rbd_apb_regs (
     .q     (acknowledge_synced)
   );
 
+  // Response qualifier, one stage behind the synchronizer
+  // A core reset raises the acknowledge and lowers core_alive at the same moment,
+  // and either synchronizer may resolve an edge later than the other. The slave
+  // takes the response one edge after the synchronized acknowledge, by when a core
+  // reset behind it shows as core_alive low, so a response the core never gave is
+  // not used.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      acknowledge_seen <= 1'b1;
+    end else begin
+      acknowledge_seen <= acknowledge_synced;
+    end
+  end
+
   // Slave state
+  // A request pending when the core reset is seen ends with PSLVERR and 0, because
+  // the core may have acknowledged it by its reset alone.
+  assign raise = !request && !complete && apb_psel && apb_penable && core_alive
+               && held_open && !acknowledge_synced;
+  assign request_next = request ? (core_alive && !acknowledge_seen) : raise;
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
@@ -124,7 +149,13 @@ module rbd_apb_regs (
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else if (request) begin
-      if (acknowledge_synced) begin
+      if (!core_alive) begin
+        request <= 1'b0;
+        complete <= 1'b1;
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= 32'd0;
+      end else if (acknowledge_seen) begin
         request <= 1'b0;
         complete <= 1'b1;
         apb_pready <= 1'b1;
@@ -136,15 +167,28 @@ module rbd_apb_regs (
         complete <= 1'b1;
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
-      end else if (!acknowledge_synced) begin
+      end else if (raise) begin
         request <= 1'b1;
       end
     end
   end
 
+  // Load enable of the held access
+  // It is a register, cleared by the APB reset, and is high only before an edge at
+  // which no request is out and the acknowledge was seen low. A gate of request and
+  // acknowledge_synced could pulse while the APB reset clears the one and sets the
+  // other, and reload the access under a core that is still executing it.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      held_open <= 1'b0;
+    end else begin
+      held_open <= !acknowledge_synced && !request_next;
+    end
+  end
+
   // Held access, not reset and frozen during a handshake
   always_ff @(posedge apb_clk) begin
-    if (!request && !acknowledge_synced) begin
+    if (held_open) begin
       held_address <= apb_paddr;
       held_write <= apb_pwrite;
       held_data <= apb_pwdata[7:0];
@@ -198,8 +242,8 @@ module rbd_apb_regs (
   assign holdoff_done = &holdoff_count;
 
   // Handshake
-  // A core reset raises the acknowledge with an error response, which answers a
-  // pending request with PSLVERR. The core drops it, and so arms, only once the
+  // A core reset raises the acknowledge, and the APB half answers a request that is
+  // pending then with PSLVERR. The core drops it, and so arms, only once the
   // hold-off has passed and the request has been seen low. A request that straddles
   // the reset is therefore never executed, and a core reset never starts a write.
   // The 16-cycle hold-off (114 ns) outlasts the APB side's view of the old
@@ -281,18 +325,13 @@ module rbd_apb_regs (
 
   assign write_strobe = execute & held_write & mapped & ~value_error;
 
-  // Response, stable while the acknowledge is high
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_error <= 1'b1;
-    end else if (execute) begin
-      response_error <= ~mapped | value_error;
-    end
-  end
-
-  // Read data is not reset, so a core reset can't change it while the APB side samples it
+  // Response
+  // Not reset, so a core reset can't change it while the APB half samples it. An
+  // access that the core did not execute before its reset is answered by the APB
+  // half with PSLVERR, which never reads these registers.
   always_ff @(posedge clk) begin
     if (execute) begin
+      response_error <= ~mapped | value_error;
       response_data <= read_value;
     end
   end

@@ -217,8 +217,117 @@ module rbd_probe_tb;
              captures, WRAPPERS, pin_checks, enables_driven);
   end
 
+  // ---------------------------------------------------------------------------
+  // Register crossing under either reset
+  // ---------------------------------------------------------------------------
+
+  // While the request is out and the synchronized acknowledge is high, the APB half
+  // may load its outputs from the response at any apb_clk edge, so the response must
+  // hold still there, through a core reset too.
+  int resets_in_response = 0;
+
+  always @(u_bench.dut.u_regs.response_error or u_bench.dut.u_regs.response_data) begin
+    if (u_bench.dut.u_regs.request === 1'b1 && u_bench.dut.u_regs.acknowledge_synced === 1'b1) begin
+      fail("the response changed while the APB half could sample it");
+    end
+  end
+
+  always @(negedge u_bench.rst_n) begin
+    if (u_bench.dut.u_regs.request === 1'b1 && u_bench.dut.u_regs.acknowledge_synced === 1'b1) begin
+      resets_in_response++;
+    end
+  end
+
+  // A core reset raises the acknowledge and lowers the core's view in the APB half at
+  // the same moment, and either synchronizer may resolve an edge later. The probe
+  // makes the view late by one edge at every core reset. An access that the core did
+  // not execute must still end with PSLVERR and 0.
+  bit executed = 1'b0;
+  int unexecuted_requests = 0;
+
+  always @(posedge u_bench.clk) begin
+    if (u_bench.dut.u_regs.execute === 1'b1) begin
+      executed <= 1'b1;
+    end
+  end
+
+  always @(posedge u_bench.dut.u_regs.request) begin
+    executed <= 1'b0;
+  end
+
+  always @(negedge u_bench.rst_n) begin
+    if (u_bench.test_mode !== 1'b1) begin
+      force u_bench.dut.u_regs.u_core_alive_sync.stage = 1'b1;
+      @(posedge u_bench.apb_clk);
+      #0.1;
+      release u_bench.dut.u_regs.u_core_alive_sync.stage;
+    end
+  end
+
+  always @(posedge u_bench.apb_clk) begin
+    if (u_bench.apb_pready === 1'b1 && u_bench.apb_pslverr === 1'b0
+        && u_bench.dut.u_regs.request === 1'b0 && executed !== 1'b1) begin
+      fail("an access that the core did not execute ended without PSLVERR");
+    end
+  end
+
+  always @(negedge u_bench.rst_n) begin
+    if (u_bench.dut.u_regs.request === 1'b1 && executed !== 1'b1) begin
+      unexecuted_requests++;
+    end
+  end
+
+  // An APB reset clears the request and sets the synchronized acknowledge at once, but
+  // the two flops may see it at different times. The probe holds the synchronized
+  // acknowledge low past the next apb_clk edge at every APB reset, and drives another
+  // address and data on the idle bus meanwhile. The held access must not load while the
+  // slave is in reset.
+  int apb_resets = 0;
+
+  always @(negedge u_bench.apb_rst_n) begin
+    bit idle;
+    idle = u_bench.apb_psel !== 1'b1;
+    apb_resets++;
+    force u_bench.dut.u_regs.u_acknowledge_sync.q = 1'b0;
+    if (idle) begin
+      force u_bench.dut.u_regs.apb_paddr = ~u_bench.apb_paddr;
+      force u_bench.dut.u_regs.apb_pwdata = ~u_bench.apb_pwdata;
+      force u_bench.dut.u_regs.apb_pwrite = ~u_bench.apb_pwrite;
+    end
+    @(posedge u_bench.apb_clk);
+    #0.1;
+    release u_bench.dut.u_regs.u_acknowledge_sync.q;
+    if (idle) begin
+      release u_bench.dut.u_regs.apb_paddr;
+      release u_bench.dut.u_regs.apb_pwdata;
+      release u_bench.dut.u_regs.apb_pwrite;
+    end
+  end
+
+  logic [11:0] held_address_before;
+  logic [7:0]  held_data_before;
+  logic        held_write_before;
+
+  always @(posedge u_bench.apb_clk) begin
+    held_address_before = u_bench.dut.u_regs.held_address;
+    held_data_before = u_bench.dut.u_regs.held_data;
+    held_write_before = u_bench.dut.u_regs.held_write;
+    if (u_bench.dut.apb_core_rst_n === 1'b0) begin
+      #0.05;
+      if (u_bench.dut.u_regs.held_address !== held_address_before || u_bench.dut.u_regs.held_data !== held_data_before
+          || u_bench.dut.u_regs.held_write !== held_write_before) begin
+        fail("the held access loaded while the APB half was in reset");
+      end
+    end
+  end
+
   // Each case must have happened in the run that is meant to make it.
   final begin
+    $display("probe: %0d core resets met a response the APB half could sample, %0d met an unexecuted request, %0d APB resets",
+             resets_in_response, unexecuted_requests, apb_resets);
+    if (u_bench.test_name == "apb" && (resets_in_response == 0 || unexecuted_requests == 0 || apb_resets == 0)) begin
+      fail("run apb made no core reset in a response, no core reset of an unexecuted request or no APB reset");
+    end
     $display("probe: %0d FLAGS clears met a queue-stalled event, %0d met none", meetings, clears);
     if (u_bench.test_name == "queue_full" && meetings == 0) begin
       fail("no FLAGS clear met a queue-stalled event in run queue_full");

@@ -29,8 +29,8 @@ module rbd_tb;
   localparam logic [11:0] ADDR_BIST_CTRL = 12'h040;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h044;
 
-  // ID above the lane count: code, base revision 4, metal revision 0
-  localparam logic [23:0] ID_UPPER = 24'h5242_40;
+  // ID above the lane count: code, base revision 5, metal revision 0
+  localparam logic [23:0] ID_UPPER = 24'h5242_50;
 
   // sequencer phases in STATUS
   localparam int PHASE_IDLE = 0;
@@ -1438,7 +1438,9 @@ module rbd_tb;
     bit completed;
     real length_ns;
     real step_ns;
+    real read_step_ns;
     int steps;
+    int read_steps;
     int kept_old;
     int took_new;
     watchdog_cycles = 200000;
@@ -1610,6 +1612,43 @@ module rbd_tb;
         fail($sformatf("ROOT0 reads 0x%08h after a core reset %0.1f ns into a write, expected the reset value 1",
                        value, step_ns * k));
       end
+    end
+
+    // core reset at every phase of a read: the whole word with OKAY, or PSLVERR and 0
+    apb_read(ADDR_ID, old_value);
+    read_step_ns = 1.1;
+    read_steps = int'((length_ns + APB_PERIOD_NS) / read_step_ns);
+    kept_old = 0;
+    took_new = 0;
+    for (int k = 0; k < read_steps; k++) begin
+      fork
+        begin
+          apb_transfer(1'b0, ADDR_ID, '0, value, slverr, completed);
+        end
+        begin
+          @(posedge apb_clk);
+          #(read_step_ns * k);
+          rst_n = 1'b0;
+          wait_clk(10);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("APB read of ID across a core reset %0.1f ns in did not complete", read_step_ns * k));
+      end else if (slverr ? (value !== 32'd0) : (value !== old_value)) begin
+        fail($sformatf("APB read of ID across a core reset %0.1f ns in: PSLVERR %0d with 0x%08h, expected 0x%08h or PSLVERR with 0",
+                       read_step_ns * k, slverr, value, old_value));
+      end else if (slverr) begin
+        took_new++;
+      end else begin
+        kept_old++;
+      end
+      wait_apb(5);
+    end
+    note($sformatf("core reset sweep of a read: %0d steps, whole word %0d, PSLVERR %0d", read_steps, kept_old, took_new));
+    if (kept_old == 0 || took_new == 0) begin
+      fail("the core reset sweep of a read did not span a whole handshake");
     end
 
     // the write in the first cycle after a core reset
