@@ -95,9 +95,9 @@ shift-activity:
 
 # RTL probe bench: the top-level bench with probes inside the design, which the sign-off
 # bench may not have (a FLAGS clear in the cycle of a queue-stalled event, the memory
-# bypass words and macro pins in test mode), on the bench's own memory model. Each run
-# must exit cleanly and end in BENCH PASS.
-PROBE_RUNS ?= queue_full bist
+# bypass words and macro pins in test mode, the register crossing under either reset),
+# on the bench's own memory model. Each run must exit cleanly and end in BENCH PASS.
+PROBE_RUNS ?= queue_full bist apb
 PROBE_WORK ?= build/probe
 PROBE_FILES = tb/rbd_probe_tb.sv
 PROBE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
