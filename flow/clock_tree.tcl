@@ -106,9 +106,45 @@ proc put_cell {inst point} {
   set x [expr {$::row_x0 + $::site_width * round(double($x - $::row_x0) / $::site_width)}]
   set row [expr {round(double($y - $::row_y0 - $::row_height / 2) / $::row_height)}]
   set y [expr {$::row_y0 + $::row_height * $row}]
-  $inst setOrient [lindex $::row_orients [expr {$row % 2}]]
+  set orient [lindex $::row_orients [expr {$row % 2}]]
+  if {![in_row $x $y $width]} {
+    lassign [nearest_row_spot $x $y $width] x y orient
+  }
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Rows stop short of the macro halos, which reach beyond the 4 um that clear_point keeps
+# off. A cell that the tree holds FIRM must still sit on a row, so a spot off every row
+# moves to the nearest site of one.
+proc in_row {x y width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_row_spot {x y width} {
+  set best {}
+  set best_distance -1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set spot_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set spot_x [expr {[$box xMin] + $::site_width * int(double($spot_x - [$box xMin]) / $::site_width)}]
+    set distance [expr {abs($spot_x - $x) + abs([$box yMin] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $spot_x [$box yMin] [$row getOrient]]
+    }
+  }
+  return $best
 }
 
 # Points along a polyline, at equal shares of its length
