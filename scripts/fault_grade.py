@@ -89,12 +89,15 @@ def macro_path(macro, netlist):
 
 def force_lines(fault, netlist):
     if netlist:
-        # A force on an input pin takes the whole net, so an AND input stuck at 1 is
-        # forced at the output as the other input's value.
+        # A force on an input pin takes the whole net, so an AND or NAND input stuck at 1
+        # is forced at the output as the other input's value or its inverse.
         cell, pin, value = fault["site"]
         if fault["cell_class"] == "and2" and pin in ("A", "B"):
             other = "B" if pin == "A" else "A"
             return [f"force rbd_grade_tb.dut.\\{cell} .X = rbd_grade_tb.dut.\\{cell} .{other};"]
+        if fault["cell_class"] == "nand2" and pin in ("A", "B"):
+            other = "B" if pin == "A" else "A"
+            return [f"force rbd_grade_tb.dut.\\{cell} .Y = ~rbd_grade_tb.dut.\\{cell} .{other};"]
         return [f"force rbd_grade_tb.dut.\\{cell} .{pin} = 1'b{value};"]
     if fault["rtl_net"]:
         return [f"force rbd_grade_tb.dut.{fault['rtl_net']} = 1'b{fault['rtl_value']};"]
@@ -349,8 +352,8 @@ def main():
     faults = listing["collapsed"]
 
     # RTL stand-in of each fault: the held macro pins, or the wrapper's enable for the
-    # AND gates, whose output also feeds the read-valid flop; other faults that reach
-    # logic besides macro pins have none and run on the netlist.
+    # AND or NAND gates, whose output also feeds the read-valid flop; other faults that
+    # reach logic besides macro pins have none and run on the netlist.
     for number, fault in enumerate(faults):
         fault["id"] = number + 1
         fault["rtl_net"] = None
@@ -359,7 +362,7 @@ def main():
         macros = {macro for macro, _, _ in fault["held"]}
         if fault["outside"]:
             classes = {re.sub(r"\[\d+\]", "", pin) for _, pin, _ in fault["held"]}
-            if fault["cell_class"] == "and2" and classes == {"A_MEN"} and len(macros) == 1:
+            if fault["cell_class"] in ("and2", "nand2") and classes == {"A_MEN"} and len(macros) == 1:
                 fault["rtl_net"] = f"{next(iter(macros)).split('.')[0]}.macro_men"
                 fault["rtl_value"] = fault["held"][0][2]
         fault["rtl"] = not fault["outside"] or fault["rtl_net"] is not None
@@ -491,17 +494,17 @@ def main():
     # faults that reach logic besides macro pins
     netlist_runs = []
     if args.netlist and (args.sample or args.netlist_all):
-        # one output fault of each AND gate, then the other classes in turn
+        # one output fault of each AND or NAND gate, then the other classes in turn
         sample = []
         gates = defaultdict(list)
         for fault in to_run:
-            if fault["cell_class"] == "and2" and fault["site"][1] == "X":
+            if fault["cell_class"] in ("and2", "nand2") and fault["site"][1] in ("X", "Y"):
                 gates[fault["site"][0]].append(fault)
         for number, gate in enumerate(sorted(gates)):
             sample.append(gates[gate][number % len(gates[gate])])
         by_class = defaultdict(list)
         for fault in to_run:
-            if fault["cell_class"] != "and2":
+            if fault["cell_class"] not in ("and2", "nand2"):
                 by_class[(fault["cell_class"], tuple(fault["pin_classes"]))].append(fault)
         while len(sample) < args.sample and any(by_class.values()):
             for key in sorted(by_class, key=lambda key: (-len(by_class[key]), key)):

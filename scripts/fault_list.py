@@ -25,6 +25,8 @@ def kind_of(cell_type):
         return "inverter"
     if cell_type.startswith("sg13g2_and2_"):
         return "and2"
+    if cell_type.startswith("sg13g2_nand2_"):
+        return "nand2"
     return "other"
 
 
@@ -121,14 +123,16 @@ def trace(net, value, instances, loads, listed, functional_value, seen=None):
             out_value = value
         elif kind == "inverter":
             out_value = 1 - value
-        elif kind == "and2":
+        elif kind in ("and2", "nand2"):
             other = "B" if pin == "A" else "A"
             out_value = 0 if value == 0 else functional_value(pins[other][0])
             if out_value is None:
                 # the other input is the functional enable, so the output follows the good value
                 continue
+            if kind == "nand2":
+                out_value = 1 - out_value
         else:
-            raise ListError(f"cell {name} ({cell_type}) between a tap and a pin is not a buffer, inverter or AND")
+            raise ListError(f"cell {name} ({cell_type}) between a tap and a pin is not a buffer, inverter, AND or NAND")
         more, further = trace(output_net, out_value, instances, loads, listed, functional_value, seen)
         held.update(more)
         outside += further
@@ -191,7 +195,8 @@ def main():
                 faults.append({"cell": driver, "type": instances[driver][0], "pin": driver_pin, "value": 1 - tie})
 
     # Equivalence collapsing: buffer and inverter inputs with their outputs, AND inputs
-    # stuck at 0 with the output stuck at 0, and the two ends of a fanout-free net
+    # stuck at 0 with the output stuck at 0, NAND inputs stuck at 0 with the output
+    # stuck at 1, and the two ends of a fanout-free net
     parent = {}
 
     def key(fault):
@@ -221,6 +226,9 @@ def main():
             elif kind == "and2" and value == 0:
                 union((cell, "A", 0), (cell, output, 0))
                 union((cell, "B", 0), (cell, output, 0))
+            elif kind == "nand2" and value == 0:
+                union((cell, "A", 0), (cell, output, 1))
+                union((cell, "B", 0), (cell, output, 1))
         out_net = pins[output][0]
         if len(loads.get(out_net, [])) == 1:
             load, load_pin = loads[out_net][0]
@@ -245,6 +253,8 @@ def main():
             out_value = 0 if value == 0 else functional_value(pins[other][0])
             if out_value is None:
                 return {}, []
+            if kind == "nand2":
+                out_value = 1 - out_value
         return trace(pins[output][0], out_value, instances, loads, listed, functional_value)
 
     groups = defaultdict(list)
