@@ -116,6 +116,8 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
 }
+source [file join [file dirname [info script]] eco_macro_clock.tcl]
+
 # The ECO repairs with margins of its own, which cover what sign-off's extraction
 # reads worse than the flow's.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
