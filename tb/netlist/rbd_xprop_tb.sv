@@ -173,7 +173,7 @@ module rbd_xprop_tb;
       fail($sformatf("tone_ready is %b after CTRL.ENABLE = 1", tone_ready));
     end
     access(1'b0, ADDR_ID, 32'd0, value);
-    if (value[31:8] !== 24'h5242_40) begin
+    if (value[31:8] !== 24'h5242_50) begin
       fail($sformatf("ID reads 0x%08h", value));
     end
     repeat (40) @(posedge clk);
