@@ -157,21 +157,39 @@ def main():
             raise ListError(f"cell {cell} is {instances[cell][0]} in the netlist and {cell_type} in the note")
     macros = {name: cell_type for name, (cell_type, _) in instances.items() if cell_type in MACRO_TYPES}
 
-    # The AND gates make the macro enable from the wrapper's kept port_men net and the
+    # The AND and NAND gates make the macro enable from the wrapper's port_men and the
     # gating term (no BIST run, no test mode), which is 1 in every functional operation.
-    # The input traced back to port_men gives None, since the output then follows the
-    # good value; the gating input gives 1.
-    def functional_value(net):
+    # The gating input is the one whose fan-in reaches the test_mode port within three
+    # gates, buffers and inverters not counted; the other gives None, since the output
+    # then follows the good value. The layout's repair can take port_men's kept net
+    # away, so its name does not tell.
+    def reaches_test_mode(net, levels=3, seen=None):
+        seen = seen if seen is not None else set()
         for _ in range(64):
-            if net.endswith(".port_men"):
-                return None
-            if net not in drivers:
-                break
-            name, pin = drivers[net]
-            if kind_of(instances[name][0]) not in ("buffer", "inverter"):
-                break
-            net = instances[name][1]["A"][0]
-        return 1
+            if net == "test_mode":
+                return True
+            if net in seen or net not in drivers:
+                return False
+            seen.add(net)
+            name, _ = drivers[net]
+            cell_type, pins = instances[name]
+            if kind_of(cell_type) in ("buffer", "inverter"):
+                net = pins["A"][0]
+                continue
+            if levels == 0:
+                return False
+            return any(reaches_test_mode(nets[0], levels - 1, seen)
+                       for pin, nets in pins.items() if pin not in OUTPUT_PINS and nets)
+        return False
+
+    def functional_value(net):
+        return 1 if reaches_test_mode(net) else None
+
+    for cell in cells:
+        if kind_of(instances[cell][0]) in ("and2", "nand2"):
+            gating = [pin for pin in ("A", "B") if functional_value(instances[cell][1][pin][0]) == 1]
+            if len(gating) != 1:
+                raise ListError(f"gate {cell} has {len(gating)} inputs from test_mode, not one")
 
     # Pin faults of the listed cells
     faults = []
