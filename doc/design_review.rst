@@ -877,3 +877,61 @@ They showed no functional access with an unknown enable, address, written word o
 bit mask on the RTL or on the final netlist, and they fail on one (``make
 fault-grade-unknown-bad``). The RTL's rule that counts a difference after an
 unknown load as possible has its own bad case (``make fault-grade-rule-bad``).
+
+
+Release 1.6 register crossing under resets
+==========================================
+
+Release 1.6 changes the register crossing of base revision 4 so that no flop
+loads, on an edge where it uses the value, a value that an asynchronous reset
+which does not reset that flop can change at that moment. The change makes base
+revision 5. Its review gave G1 to G3, which the plan answers as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A read of ``STATUS`` is acknowledged, and ``rst_n`` falls within the
+       setup and hold window of the ``apb_clk`` edge at which the slave loads
+       ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``. The core reset sets
+       the response error bit at once, so each of the 33 flops decides on its
+       own: OKAY with bits of the word cleared, PSLVERR with data, or a
+       metastable ``apb_pslverr``.
+     - high
+     - The response error bit is not reset, like the read word, and the APB
+       half answers a request that is still out when it sees the core reset
+       with PSLVERR and 0.
+     - The sign-off bench's sweep of a core reset over a read in run ``apb``,
+       and the probe bench's check that the response holds still while the
+       APB half can sample it, with its bad case.
+   * - G2
+     - An APB reset clears the request and sets the synchronized acknowledge
+       at once. If the clear arrives first, the held registers' load enable,
+       a gate of the two, pulses, and an ``apb_clk`` edge inside the pulse
+       reloads the held address and data while the core may still execute the
+       request.
+     - medium
+     - The load enable is one register, cleared by the APB reset and high only
+       before an edge at which no request is out and the acknowledge was seen
+       low.
+     - The probe bench's check that the held access does not load while the
+       APB half is in reset, with the skew forced at every APB reset, and its
+       bad case.
+   * - G3
+     - With G1's fix alone, a core reset raises the acknowledge of a request
+       that the core has not executed. The acknowledge's synchronizer can
+       resolve one edge before the one that carries the core's reset, so the
+       slave takes the stale response of the previous access and ends with
+       OKAY.
+     - high
+     - The slave takes the response one edge after the synchronized
+       acknowledge, when a core reset behind it shows.
+     - The probe bench's check that an access the core did not execute ends
+       with PSLVERR, with the core's view made late by one edge at every core
+       reset, and its bad case.

@@ -15,28 +15,30 @@ connect, time and test it.
 Release and speed grades
 ========================
 
-Release 1.4 is base revision 4 in a new layout, built against 150 MHz, and a
-chip takes its GDS. It serves two speed grades: ``clk`` runs at 7.142 ns
-(140 MHz) in the one and at 6.666 ns (150 MHz) in the other, in function and
-BIST. A part of either grade is the same silicon, so a chip takes one GDS, one
-LEF and one set of Liberty models for both, and only the constraints differ
-(section Views).
+Release 1.6 is base revision 5, and a chip takes its GDS. It serves two speed
+grades: ``clk`` runs at 7.142 ns (140 MHz) in the one and at 6.666 ns
+(150 MHz) in the other, in function and BIST. A part of either grade is the
+same silicon, so a chip takes one GDS, one LEF and one set of Liberty models for
+both, and only the constraints differ (section Views).
 
-Release 1.5 keeps release 1.4's layout: the same GDS, LEF, chip SDCs and base
-record, rebuilt from the same files, and ``ID`` reads 0x5242_4006. It adds the
-tester's functional patterns after BIST with their fault grade (section Memory
-BIST), and the Liberty models are timed without the block's clock uncertainty,
-which moves only their minimum periods (section Views). A chip that holds release
-1.4's views replaces only the Liberty models.
+Release 1.6 changes the RTL of the register crossing alone, so that every APB
+access that meets a core or APB reset gets a clean answer (the specification,
+section Register crossing), and ``ID`` reads 0x5242_5006. Its layout is new in
+release 1.4's outline, and every layer below Metal1 differs from base revision
+4's, so a chip replaces every view of release 1.4 or 1.5 and its base record.
+
+Release 1.4 was base revision 4 in a new layout, built against 150 MHz, and
+release 1.5 kept that layout, with the tester's functional patterns after BIST
+and their fault grade (section Memory BIST) and Liberty models timed without the
+block's clock uncertainty (section Views). Both read ``ID`` 0x5242_4006.
 
 Release 1.3 was base revision 4 as well, in a smaller outline of 2,050.65 by
 1,367.10 um, and every layer below Metal1 of its layout differs from release
 1.4's. The RTL is the same, so both read ``ID`` 0x5242_4006, and two layouts
 must not share a base revision. Release 1.3's base is therefore withdrawn and
-must not be taped out. Release 1.4's base record replaces release 1.3's, and a
-chip that holds release 1.3's views replaces them all, because the outline, the
-pins of the north and east edges and the supply taps move. A later change of
-the RTL makes base revision 5.
+must not be taped out. Release 1.4's base record replaced release 1.3's, and a
+chip that held release 1.3's views replaced them all, because the outline, the
+pins of the north and east edges and the supply taps moved.
 
 
 Views
@@ -548,8 +550,8 @@ functional. BIST at speed rests on the mbist mode's timing, at 6.666 ns in
 the 150 MHz grade's sign-off.
 
 Neither scan nor BIST sees the ``test_mode`` gating of each functional
-``A_MEN``, a cell left between a bypass tap and a macro pin (232 on release
-1.4's layout, listed in the chain note), nor the 224 tied ``A_BM`` pins of the
+``A_MEN``, a cell left between a bypass tap and a macro pin (129 on release
+1.6's layout, listed in the chain note), nor the 224 tied ``A_BM`` pins of the
 BR buffers and the profile memories. The tester's program therefore runs, four
 times, a core reset, BIST as above and one functional pattern with
 ``test_mode`` low: ``r1_single``, ``br_single``, ``r2_set_b`` and ``br_pair``
@@ -600,8 +602,8 @@ specification, section ECO-ready base, lists the clusters by area, and
   hold loop (Q to A0, the new data to A1, the enable to S, X to D).
 * A constant high comes from the cluster's tie-high cell.
 
-ID[15:12] reads the base revision, 4 in release 1.4, and ID[11:8] the metal
-revision, 0 on this base (ID = 0x5242_4006 at six lanes). Each metal revision bit
+ID[15:12] reads the base revision, 5 in release 1.6, and ID[11:8] the metal
+revision, 0 on this base (ID = 0x5242_5006 at six lanes). Each metal revision bit
 N is the net of its own tie-low cell ``u_regs.g_metal_rev[N].u_bit.u_cell``,
 fixed in the spare cluster next to the register file in the south band. The
 floorplan places that cluster from where ``rbd_apb_regs`` lies, found by query.
@@ -615,9 +617,8 @@ master, place and orientation, fill and decap included. A metal-only fix is made
 on the layout rebuilt from the release tag, and ``make base-check`` is then run
 on its GDS and DEF against the committed record. It must pass unchanged, since a
 changed digest or a moved, added or removed instance means that the fix is not
-metal-only. The record is never rewritten by a fix. Release 1.4's record
-replaces release 1.3's, whose base is withdrawn (section Release and speed
-grades).
+metal-only. The record is never rewritten by a fix. Release 1.6's record of
+base revision 5 replaces release 1.4's.
 
 The rows also carry decap (``sg13g2_decap_8`` and ``_4``) in the lanes, the
 product, cancel and power units and beside the clock tree, with a fifth of the

@@ -434,7 +434,11 @@ and a read then returns 0:
 * the address is not in the table below, or its bits 1:0 are not 0,
 * a write sets a bit outside the register's fields or gives a field a value
   outside its range,
-* the core is in reset.
+* the core is in reset, or a core reset comes before the core has executed the
+  access.
+
+An access that the core executed before a core reset ends either normally or
+with ``apb_pslverr`` and 0, and never with a part of the read word.
 
 Writes to read-only registers are ignored without an error, whatever their
 value.
@@ -442,7 +446,8 @@ value.
 Map
 ---
 
-The map is that of base revision 4 (release 1.4). Against release 1.2 it adds
+The map is that of base revision 4 (release 1.4), which base revision 5
+keeps. Against release 1.2 it adds
 ``FLAGS`` bit 4, which reports a full result queue, and widens the ``FLAGS``
 write range to bits 4:0. Release 1.2.1 first delivered both by metal revision
 1, and base revision 4 holds them in its RTL.
@@ -461,7 +466,7 @@ write range to bits 4:0. Release 1.2.1 first delivered both by metal revision
      - ``ID``
      - RO
      - table below
-     - 0x52424006 with 6 lanes
+     - 0x52425006 with 6 lanes
      -
    * - 0x004
      - ``CTRL``
@@ -550,26 +555,24 @@ with one another.
    * - 31:16
      - 0x5242
    * - 15:12
-     - base revision, 4 in release 1.4
+     - base revision, 5 in release 1.6
    * - 11:8
-     - metal revision, 0 on base revision 4
+     - metal revision, 0 on base revision 5
    * - 7:0
      - ``LANES``, 6 in this build
 
 The base revision counts the layouts of the layers below Metal1 and is fixed in
 the RTL. Releases 1.0 and 1.1 have no such split and read 0x01 in bits 15:8, so
 software should take 0x01 there as release 1.0 or 1.1 and not as base revision 0.
-Release 1.2 was base revision 3, and release 1.4 is base revision 4.
+Release 1.2 was base revision 3, releases 1.4 and 1.5 are base revision 4, and
+release 1.6 is base revision 5.
 
-Release 1.4 keeps the RTL and the testbench of release 1.3 as they are, so
-``ID`` stays 0x52424006 at six lanes in both speed grades. Its layout is new,
-however, built against 150 MHz in a larger outline, so every layer below Metal1
-differs from release 1.3's. Since the base revision counts those layouts, two
-released layouts must not share a value. Release 1.3's base is therefore
-withdrawn and must not be taped out, and release 1.4's layout is base revision
-4. Its base record replaces release 1.3's, and a chip takes release 1.4's GDS.
-Release 1.3 is kept only as history and can still be built from its tag. The
-next change of the RTL makes base revision 5.
+Release 1.4 kept the RTL of release 1.3 in a new layout, so both read
+0x52424006. Since two released layouts must not share a base revision, release
+1.3's base is withdrawn and must not be taped out. Release 1.6 changes the RTL
+of the register crossing, so that every access that meets a reset gets a clean
+answer (section Where requests meet), and its layout is base revision 5. Its
+base record replaces release 1.4's, and a chip takes release 1.6's GDS.
 
 The metal revision starts at 0 on each new base and is raised by fixes that change
 only Metal1 and the layers above it. In the base each of its bits comes from its
@@ -601,10 +604,14 @@ net back. The tie cells and the transistor layers stay as they are. Release
      - 4
      - 0
      - 0x52424006
-   * - 1.4, 140 and 150 MHz
+   * - 1.4 and 1.5, 140 and 150 MHz
      - 4
      - 0
      - 0x52424006
+   * - 1.6, 140 and 150 MHz
+     - 5
+     - 0
+     - 0x52425006
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -756,6 +763,10 @@ Where requests meet
    * - An APB access while the core is in reset
      - The access ends with ``apb_pslverr`` and has no effect, and a read
        returns 0.
+   * - A core reset during an access
+     - An access that the core has not executed ends with ``apb_pslverr`` and
+       no effect, and a read returns 0. One that it has executed ends either
+       so or normally with the whole read word.
    * - An APB reset during an access
      - The access is carried out completely or not at all, provided the APB
        master is reset with it (section Resets).
@@ -821,8 +832,8 @@ No port accepts a transfer while the logic behind it is in reset.
        first on the fifth edge for an access begun after the release. With the
        core in reset, it raises ``apb_pready`` and ``apb_pslverr`` on that
        edge, and the access ends on the sixth edge. With the core running, the
-       access goes to the core on the fifth edge and completes normally after
-       the usual wait states.
+       access goes to the core on the sixth edge, once the held registers have
+       loaded it, and completes normally after the usual wait states.
 
 When the two resets overlap, an access that begins within five ``apb_clk``
 cycles of the later release ends normally or with ``apb_pslverr`` and no

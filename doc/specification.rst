@@ -100,7 +100,10 @@ wrappers hold each macro's registered read data. Release 1.4 synthesizes the
 same RTL against the 150 MHz grade's 6.666 ns with the same build margin, which
 gives 48,824 cells by unit (48,834 with the ties and the macros counted, run
 record r11), against release 1.3's 48,376 at 7.142 ns: the product and power
-units grow most (207 and 105 cells), and the lanes shrink by 166.
+units grow most (207 and 105 cells), and the lanes shrink by 166. Release 1.6
+changes only the register crossing, and its synthesis, which keeps the best of
+eight builds, gives the 48,629 cells of the table below (48,639 with the ties and
+the macros, run record r14).
 
 .. unit-cells-begin
 
@@ -118,19 +121,19 @@ units grow most (207 and 105 cells), and the lanes shrink by 166.
    * - ``rbd_tone_input``
      - 700
      - 1,039
-     - 799
+     - 802
      - 372
      - 
    * - ``rbd_sequencer``
      - 600
      - 1,398
-     - 1,079
+     - 1,068
      - 302
      - 
    * - ``rbd_product``
      - 2,000
      - 3,864
-     - 3,937
+     - 4,072
      - 296
      - 
    * - ``rbd_lane``
@@ -142,43 +145,43 @@ units grow most (207 and 105 cells), and the lanes shrink by 166.
    * - ``rbd_cancel``
      - 1,100
      - 3,324
-     - 2,865
+     - 2,868
      - 341
      - 
    * - ``rbd_power``
      - 1,700
      - 3,428
-     - 3,375
+     - 3,415
      - 216
      - 
    * - ``rbd_peak_search``
      - 1,600
      - 4,138
-     - 2,982
+     - 2,989
      - 344
      - 
    * - ``rbd_request_decoder``
      - 1,600
      - 4,956
-     - 4,467
+     - 4,466
      - 723
      - 
    * - ``rbd_result``
      - 600
      - 823
-     - 748
+     - 746
      - 328
      - 
    * - ``rbd_apb_regs``
      - 1,000
      - 802
-     - 802
-     - 177
+     - 811
+     - 179
      - 
    * - ``rbd_mbist``
      - 1,200
      - 1,025
-     - 1,010
+     - 1,036
      - 256
      - 
    * - ``rbd_test_clock``
@@ -190,13 +193,13 @@ units grow most (207 and 105 cells), and the lanes shrink by 166.
    * - memory wrappers
      - 
      - 522
-     - 2,704
+     - 2,303
      - 426
      - 
    * - reset synchronizers
      - 
      - 5
-     - 8
+     - 5
      - 4
      - 
    * - top level
@@ -208,8 +211,8 @@ units grow most (207 and 105 cells), and the lanes shrink by 166.
    * - Total
      - 26,520
      - 55,933
-     - 48,824
-     - 5,101
+     - 48,629
+     - 5,103
      - 
 
 .. list-table:: Cells of the six lanes by part
@@ -219,17 +222,17 @@ units grow most (207 and 105 cells), and the lanes shrink by 166.
      - Cells, all lanes
      - Per lane
    * - twiddle table and phase
-     - 3,139
-     - 523
+     - 3,134
+     - 522
    * - complex multiplier
-     - 17,555
-     - 2,925
+     - 17,565
+     - 2,927
    * - accumulators
-     - 1,132
-     - 188
+     - 1,123
+     - 187
    * - result and rebuild select
-     - 1,557
-     - 259
+     - 1,561
+     - 260
    * - lane control
      - 635
      - 105
@@ -808,31 +811,47 @@ The register file lives in the ``clk`` domain. The APB slave in the ``apb_clk``
 domain passes each access to it over a four-phase request and acknowledge
 crossing and extends the APB transfer with wait states until the acknowledge
 returns. These rules make an access that an APB reset interrupts happen
-completely or not at all.
+completely or not at all, and give every access that meets a core reset a clean
+answer: the whole read word with OKAY, or PSLVERR with 0.
 
 * The APB half holds address, direction and write data in registers that are
-  not reset. They load only while the request and the synchronized acknowledge
-  are both low, so they stay frozen for the whole handshake.
+  not reset. They load only on a registered enable, which the APB reset clears
+  and which is high only before an edge at which no request is out and the
+  synchronized acknowledge was low on the edge before. They therefore stay frozen
+  for the whole handshake. A gate of the request and the synchronized
+  acknowledge would not do, because the APB reset clears the one and sets the
+  other at once, and the two flops can see it at different times.
 * ``apb_rst_n`` lowers the request and resets the slave. The acknowledge
   synchronizer resets to "acknowledge high", so after an APB reset no request is
   raised, and no held register loads, before the core has been seen to drop its
-  acknowledge. That takes at least two ``apb_clk`` periods (40 ns), longer than
-  the three ``clk`` periods (21.4 ns) in which the core can still act on a
-  request it saw before the reset, so a write the core starts always finds its
-  data unchanged.
+  acknowledge. The held registers reopen at least three ``apb_clk`` periods
+  (60 ns) after the reset began, longer than the three ``clk`` periods (21.4 ns)
+  in which the core can still act on a request it saw before the reset, so a
+  write the core starts always finds its data unchanged.
 * The APB half sees a core reset through a reset synchronizer of the raw
-  ``rst_n`` in its own domain and a second synchronizer behind it, and ends
-  any access that starts during it with PSLVERR.
-* A core reset sets the core's acknowledge high with an error response, so a
-  request that is pending then ends with PSLVERR and does nothing. After the
-  reset the core holds the acknowledge high for 16 ``clk`` cycles (114 ns) and
-  then lowers it only once it sees the request low. The APB half can act on
-  its old view of the acknowledge for up to three ``apb_clk`` periods after
-  the reset starts, and the hold-off outlasts that, so a request launched on
-  the old view is answered with the reset's error and never executed.
-* The core half's read data register is not reset, so a core reset cannot
-  change read data that the APB half is sampling. Its error bit resets to 1,
-  which makes such an access end with PSLVERR and read 0.
+  ``rst_n`` in its own domain and a second synchronizer behind it. It ends any
+  access that starts while it sees the core in reset, and any request still
+  out when it first sees the reset, with PSLVERR and 0.
+* A core reset sets the core's acknowledge high. After the reset the core holds
+  it high for 16 ``clk`` cycles (114 ns) and then lowers it only once it sees the
+  request low. The APB half can act on its old view of the acknowledge for up
+  to three ``apb_clk`` periods after the reset starts, and the hold-off outlasts
+  that, so a request launched on the old view is answered with PSLVERR and never
+  executed.
+* The core half's response, the read word and the error bit, is not reset and
+  loads only when the core executes a request, while its acknowledge is low. A
+  core reset therefore cannot change it while the APB half samples it.
+* The slave takes the response one ``apb_clk`` edge after the synchronized
+  acknowledge rises. A core reset raises the acknowledge and lowers the APB
+  half's view of the core at the same moment, and either synchronizer can
+  resolve one edge later than the other. Both paths from ``rst_n`` pass a reset
+  synchronizer's clear and buffers only, far less than an ``apb_clk`` period
+  (at the slow corner of release 1.6's layout, 4.42 ns to the acknowledge
+  synchronizer and 1.37 ns to the core's view, run r14), so by that edge a core
+  reset behind the acknowledge shows. The request then
+  ends with PSLVERR and 0 without reading the response, which the core may
+  never have written. An access that the core executed before the reset may
+  end either way.
 
 Modes
 -----
@@ -1316,14 +1335,16 @@ bypass is no path.
 Neither scan nor BIST observes what lies between the bypass tap and a macro
 pin:
 
-* The ``test_mode`` gating of ``A_MEN``, ten AND gates. Stuck at 0, it gives
-  the right value in test mode, and BIST writes and reads through
-  ``A_BIST_MEN``.
+* The ``test_mode`` gating of ``A_MEN``, ten AND gates, one of which the
+  timing repair of base revision 5's layout rebuilt as a NAND gate and an
+  inverter. Stuck at 0, it gives the right value in test mode, and BIST writes
+  and reads through ``A_BIST_MEN``.
 * Any cell left on a pin's branch after the tap, such as a hold delay cell.
   The tap is taken on the macro-pin side of the hold delay where the flow can
   put that delay on the net's stem. The chain note lists the cells that stay
-  between tap and pin, 232 in all on release 1.4's layout, 26 of them delay
-  cells, every one a buffer, inverter, delay cell or one of the ten AND gates.
+  between tap and pin, 129 in all on base revision 5's layout (run r14), 12 of
+  them delay cells, every one a buffer, inverter, delay cell or one of the ten
+  gates. Release 1.4's layout had 232, 26 of them delay cells.
 * The tie cells of the 224 constant ``A_BM`` pins of ``u_br_buf01``,
   ``u_br_buf23`` and ``u_profile0`` to ``u_profile3``, whose wrappers fold no
   bit mask into the bypass word. BIST writes through ``A_BIST_BM``. A tie-high

@@ -48,12 +48,12 @@ reason = "four-phase APB request and acknowledge, each through a two-flop synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_data", "u_regs.held_high", "u_regs.held_write"]
-reason = "held from before the request rises until the acknowledge returns; the core loads them only on the synchronized request"
+reason = "loaded only on a registered enable that the APB reset clears and that stays low from the request until the acknowledge is seen low again; the core loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "held from before the acknowledge rises; the APB side loads them only on the synchronized acknowledge"
+reason = "not reset and loaded only while the acknowledge is low, so no reset changes them while it is high; the APB side loads them one edge after the synchronized acknowledge and only while it sees the core out of reset"
 
 [[crossing]]
 scheme = "reset"
