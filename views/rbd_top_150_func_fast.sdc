@@ -41,25 +41,25 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the fast corner:
-# clk 0.968 ns, apb_clk 0.555 ns.
+# clk 0.964 ns, apb_clk 0.543 ns.
 
 # Tone input
-set_input_delay -clock clk -max 3.868 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_input_delay -clock clk -min 0.968 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_output_delay -clock clk -max 1.932 [get_ports tone_ready]
-set_output_delay -clock clk -min -0.968 [get_ports tone_ready]
+set_input_delay -clock clk -max 3.864 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_input_delay -clock clk -min 0.964 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_output_delay -clock clk -max 1.936 [get_ports tone_ready]
+set_output_delay -clock clk -min -0.964 [get_ports tone_ready]
 
 # Results
-set_input_delay -clock clk -max 4.868 [get_ports res_ready]
-set_input_delay -clock clk -min 0.968 [get_ports res_ready]
-set_output_delay -clock clk -max 2.932 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -0.968 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 4.864 [get_ports res_ready]
+set_input_delay -clock clk -min 0.964 [get_ports res_ready]
+set_output_delay -clock clk -max 2.936 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -0.964 [get_ports {res_valid res_data[*]}]
 
 # APB
-set_input_delay -clock apb_clk -max 9.555 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_clk -min 0.555 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_clk -max 8.445 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -0.555 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_clk -max 9.543 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_clk -min 0.543 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_clk -max 8.457 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -0.543 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Test outputs
 # scan_phase rests at 0 while test_mode is low, and nothing outside strobes scan_out

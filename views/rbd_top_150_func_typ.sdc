@@ -41,25 +41,25 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the typ corner:
-# clk 1.491 ns, apb_clk 0.859 ns.
+# clk 1.484 ns, apb_clk 0.850 ns.
 
 # Tone input
-set_input_delay -clock clk -max 4.391 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_input_delay -clock clk -min 1.491 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_output_delay -clock clk -max 1.409 [get_ports tone_ready]
-set_output_delay -clock clk -min -1.491 [get_ports tone_ready]
+set_input_delay -clock clk -max 4.384 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_input_delay -clock clk -min 1.484 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_output_delay -clock clk -max 1.416 [get_ports tone_ready]
+set_output_delay -clock clk -min -1.484 [get_ports tone_ready]
 
 # Results
-set_input_delay -clock clk -max 5.391 [get_ports res_ready]
-set_input_delay -clock clk -min 1.491 [get_ports res_ready]
-set_output_delay -clock clk -max 2.409 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -1.491 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 5.384 [get_ports res_ready]
+set_input_delay -clock clk -min 1.484 [get_ports res_ready]
+set_output_delay -clock clk -max 2.416 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -1.484 [get_ports {res_valid res_data[*]}]
 
 # APB
-set_input_delay -clock apb_clk -max 9.859 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_clk -min 0.859 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_clk -max 8.141 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -0.859 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_clk -max 9.850 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_clk -min 0.850 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_clk -max 8.150 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -0.850 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Test outputs
 # scan_phase rests at 0 while test_mode is low, and nothing outside strobes scan_out

@@ -41,25 +41,25 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the slow corner:
-# clk 2.387 ns, apb_clk 1.387 ns.
+# clk 2.378 ns, apb_clk 1.381 ns.
 
 # Tone input
-set_input_delay -clock clk -max 5.287 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_input_delay -clock clk -min 2.387 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
-set_output_delay -clock clk -max 0.513 [get_ports tone_ready]
-set_output_delay -clock clk -min -2.387 [get_ports tone_ready]
+set_input_delay -clock clk -max 5.278 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_input_delay -clock clk -min 2.378 [get_ports {tone_valid tone_first tone_last tone_kind tone_tag[*] tone_data[*]}]
+set_output_delay -clock clk -max 0.522 [get_ports tone_ready]
+set_output_delay -clock clk -min -2.378 [get_ports tone_ready]
 
 # Results
-set_input_delay -clock clk -max 6.287 [get_ports res_ready]
-set_input_delay -clock clk -min 2.387 [get_ports res_ready]
-set_output_delay -clock clk -max 1.513 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -2.387 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 6.278 [get_ports res_ready]
+set_input_delay -clock clk -min 2.378 [get_ports res_ready]
+set_output_delay -clock clk -max 1.522 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -2.378 [get_ports {res_valid res_data[*]}]
 
 # APB
-set_input_delay -clock apb_clk -max 10.387 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_clk -min 1.387 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_clk -max 7.613 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock apb_clk -min -1.387 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_clk -max 10.381 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_clk -min 1.381 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_clk -max 7.619 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock apb_clk -min -1.381 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Test outputs
 # scan_phase rests at 0 while test_mode is low, and nothing outside strobes scan_out

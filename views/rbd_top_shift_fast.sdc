@@ -39,30 +39,30 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the fast corner:
-# shift_clk0 0.978 ns, shift_clk1 0.976 ns, shift_clk2 0.933 ns, shift_clk3 0.983 ns, clk 0.920 ns.
+# shift_clk0 1.007 ns, shift_clk1 0.965 ns, shift_clk2 0.928 ns, shift_clk3 0.956 ns, clk 0.931 ns.
 
 # Scan chains
 # Chains 4g to 4g+3 belong to group g and are strobed against its clock.
-set_input_delay -clock shift_clk0 -max 20.978 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock shift_clk0 -min 0.978 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock shift_clk0 -max 19.022 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock shift_clk0 -min -0.978 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay -clock shift_clk1 -max 20.976 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock shift_clk1 -min 0.976 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock shift_clk1 -max 19.024 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock shift_clk1 -min -0.976 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock shift_clk2 -max 20.933 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay -clock shift_clk2 -min 0.933 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_output_delay -clock shift_clk2 -max 19.067 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay -clock shift_clk2 -min -0.933 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay -clock shift_clk3 -max 20.983 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay -clock shift_clk3 -min 0.983 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock shift_clk3 -max 19.017 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock shift_clk3 -min -0.983 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay -clock shift_clk0 -max 21.007 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock shift_clk0 -min 1.007 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock shift_clk0 -max 18.993 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock shift_clk0 -min -1.007 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock shift_clk1 -max 20.965 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock shift_clk1 -min 0.965 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock shift_clk1 -max 19.035 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock shift_clk1 -min -0.965 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock shift_clk2 -max 20.928 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay -clock shift_clk2 -min 0.928 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_output_delay -clock shift_clk2 -max 19.072 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay -clock shift_clk2 -min -0.928 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_input_delay -clock shift_clk3 -max 20.956 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay -clock shift_clk3 -min 0.956 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_output_delay -clock shift_clk3 -max 19.044 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay -clock shift_clk3 -min -0.956 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # Scan enable
-set_input_delay -clock clk -max 20.920 [get_ports scan_en]
-set_input_delay -clock clk -min 0.920 [get_ports scan_en]
+set_input_delay -clock clk -max 20.931 [get_ports scan_en]
+set_input_delay -clock clk -min 0.931 [get_ports scan_en]
 
 # scan_en reaches all four groups, whose edges lie 10 ns apart, so no single group
 # clock can carry its 20 ns budget. The test protocol changes scan_en only while clk

@@ -39,30 +39,30 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the slow corner:
-# shift_clk0 2.430 ns, shift_clk1 2.421 ns, shift_clk2 2.324 ns, shift_clk3 2.372 ns, clk 2.226 ns.
+# shift_clk0 2.469 ns, shift_clk1 2.386 ns, shift_clk2 2.311 ns, shift_clk3 2.345 ns, clk 2.244 ns.
 
 # Scan chains
 # Chains 4g to 4g+3 belong to group g and are strobed against its clock.
-set_input_delay -clock shift_clk0 -max 22.430 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock shift_clk0 -min 2.430 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock shift_clk0 -max 17.570 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock shift_clk0 -min -2.430 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay -clock shift_clk1 -max 22.421 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock shift_clk1 -min 2.421 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock shift_clk1 -max 17.579 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock shift_clk1 -min -2.421 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock shift_clk2 -max 22.324 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay -clock shift_clk2 -min 2.324 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_output_delay -clock shift_clk2 -max 17.676 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay -clock shift_clk2 -min -2.324 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay -clock shift_clk3 -max 22.372 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay -clock shift_clk3 -min 2.372 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock shift_clk3 -max 17.628 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock shift_clk3 -min -2.372 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay -clock shift_clk0 -max 22.469 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock shift_clk0 -min 2.469 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock shift_clk0 -max 17.531 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock shift_clk0 -min -2.469 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock shift_clk1 -max 22.386 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock shift_clk1 -min 2.386 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock shift_clk1 -max 17.614 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock shift_clk1 -min -2.386 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock shift_clk2 -max 22.311 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay -clock shift_clk2 -min 2.311 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_output_delay -clock shift_clk2 -max 17.689 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay -clock shift_clk2 -min -2.311 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_input_delay -clock shift_clk3 -max 22.345 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay -clock shift_clk3 -min 2.345 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_output_delay -clock shift_clk3 -max 17.655 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay -clock shift_clk3 -min -2.345 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # Scan enable
-set_input_delay -clock clk -max 22.226 [get_ports scan_en]
-set_input_delay -clock clk -min 2.226 [get_ports scan_en]
+set_input_delay -clock clk -max 22.244 [get_ports scan_en]
+set_input_delay -clock clk -min 2.244 [get_ports scan_en]
 
 # scan_en reaches all four groups, whose edges lie 10 ns apart, so no single group
 # clock can carry its 20 ns budget. The test protocol changes scan_en only while clk

@@ -39,30 +39,30 @@ set_timing_derate -late 1.05 -net_delay
 # Port delays count from the clock ports. Each budget of the block's own constraints
 # has the mean clock arrival at the registers added to an input delay and taken off
 # an output delay, as measured on the routed block at the typ corner:
-# shift_clk0 1.516 ns, shift_clk1 1.505 ns, shift_clk2 1.450 ns, shift_clk3 1.492 ns, clk 1.380 ns.
+# shift_clk0 1.547 ns, shift_clk1 1.484 ns, shift_clk2 1.438 ns, shift_clk3 1.464 ns, clk 1.397 ns.
 
 # Scan chains
 # Chains 4g to 4g+3 belong to group g and are strobed against its clock.
-set_input_delay -clock shift_clk0 -max 21.516 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock shift_clk0 -min 1.516 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock shift_clk0 -max 18.484 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock shift_clk0 -min -1.516 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay -clock shift_clk1 -max 21.505 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock shift_clk1 -min 1.505 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock shift_clk1 -max 18.495 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock shift_clk1 -min -1.505 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock shift_clk2 -max 21.450 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay -clock shift_clk2 -min 1.450 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_output_delay -clock shift_clk2 -max 18.550 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay -clock shift_clk2 -min -1.450 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay -clock shift_clk3 -max 21.492 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay -clock shift_clk3 -min 1.492 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock shift_clk3 -max 18.508 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock shift_clk3 -min -1.492 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay -clock shift_clk0 -max 21.547 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock shift_clk0 -min 1.547 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock shift_clk0 -max 18.453 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock shift_clk0 -min -1.547 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock shift_clk1 -max 21.484 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock shift_clk1 -min 1.484 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock shift_clk1 -max 18.516 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock shift_clk1 -min -1.484 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock shift_clk2 -max 21.438 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay -clock shift_clk2 -min 1.438 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_output_delay -clock shift_clk2 -max 18.562 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay -clock shift_clk2 -min -1.438 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_input_delay -clock shift_clk3 -max 21.464 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay -clock shift_clk3 -min 1.464 [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_output_delay -clock shift_clk3 -max 18.536 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay -clock shift_clk3 -min -1.464 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # Scan enable
-set_input_delay -clock clk -max 21.380 [get_ports scan_en]
-set_input_delay -clock clk -min 1.380 [get_ports scan_en]
+set_input_delay -clock clk -max 21.397 [get_ports scan_en]
+set_input_delay -clock clk -min 1.397 [get_ports scan_en]
 
 # scan_en reaches all four groups, whose edges lie 10 ns apart, so no single group
 # clock can carry its 20 ns budget. The test protocol changes scan_en only while clk
