@@ -646,16 +646,21 @@ Open items
 
 What a chip team should know:
 
+* Base revision 4 (releases 1.4 and 1.5) has the register crossing fault that
+  release 1.6 mends: a core reset at the wrong moment can give an APB read a
+  partly cleared word with OKAY. Release 1.6 keeps release 1.4's outline, but
+  its pins moved along their edges, so a chip takes its LEF with its GDS.
 * Release 1.3's base is withdrawn and must not be taped out. Release 1.4 grows
   the outline from release 1.3's 2,050.65 by 1,367.10 um to 2,061.99 by
   1,374.66 um, so the north edge with its ten supply taps and the east edge move
   out, and the pins of each edge move with them. The committed LEF gives every
   place.
-* The fault grade of the patterns after BIST leaves 24 collapsed faults with a
-  written reason instead of a detection. Ten are the ``test_mode`` gates' gating
-  input stuck at 1, which is 1 in function. Thirteen hold an ``A_REN`` or an
-  ``A_MEN`` at 1: extra reads and write-throughs that the data-out registers
-  never load where a reader takes them. The wrapper part of that is proved
+* The fault grade of the patterns after BIST leaves 21 collapsed faults of
+  release 1.6's netlist with a written reason instead of a detection (run r14).
+  Ten are the ``test_mode`` gates' gating input stuck at 1, which is 1 in
+  function. Ten hold an ``A_REN`` or an ``A_MEN`` at 1: extra reads and
+  write-throughs that the data-out registers never load where a reader takes
+  them. The wrapper part of that is proved
   (``make formal-sram-faults``), but the sequencer's slot order and the
   readers' timing are argued from the RTL. The enable gates' output faults
   also hold ``A_MEN`` high while ``A_BIST_EN`` changes, which BIST may see on
@@ -680,8 +685,10 @@ What a chip team should know:
   the slow corner, on the peak search's window-maximum clock gate enable, with
   the product unit's multiply next at +0.218 ns. At 6.666 ns every such path
   loses 0.461 ns, and release 1.3's layout fails 23 endpoints, which is why the
-  150 MHz grade is a new layout. Release 1.4's layout keeps +0.366 ns at 150 MHz
+  150 MHz grade is a new layout. Release 1.4's layout kept +0.366 ns at 150 MHz
   and +0.827 ns at 140 MHz (run r11), on a lane's phase ramp to its rounding.
+  Release 1.6's layout keeps +0.056 ns at 150 MHz and +0.517 ns at 140 MHz, and
+  hold +0.126 ns at fast (run r14), so its margin at 150 MHz is small.
 * The Liberty writer leaves out timing exceptions with ``-through`` or ``-to``,
   so the models can be tighter than the block's own timing.
 * The IR figures come from zero-delay simulations, so glitch power is not

@@ -224,3 +224,13 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 874,294
      - 53.62%
+   * - r14 release 1.6, base revision 5 with the register crossing mended
+     - 2ffb079
+     - ``make signoff`` on a fresh clone (both grades side by side, the fault grade and the property checks beside them, every own check), then both release runs; a new layout of base revision 5 in release 1.4's outline, WNS at 150 MHz (+0.517 at 140 MHz)
+     - +0.056
+     - 0.0
+     - +0.126
+     - not judged (0 router violations)
+     - 0
+     - 869,265
+     - 53.44%

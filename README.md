@@ -10,36 +10,63 @@ staggered shift groups. One layout serves two speed grades, the requirements' 14
 MHz and 150 MHz, and is signed off at both (`signoff/rbd_top.toml` and
 `signoff/rbd_top_150.toml`) in the modes func, shift and mbist.
 
-<img src="runs/r13_layout.png" width="420" alt="Routed layout of rbd_top (run r13, the layout of release 1.4 and 1.5)">
+<img src="runs/r14_layout.png" width="420" alt="Routed layout of rbd_top (run r14, release 1.6)">
 
-## Since release 1.5
+## Release 1.6
 
-main after tag `v1.5` keeps release 1.5's RTL, layout, patterns and reasons, and
-adds checks to the fault grade (run r13, `runs/r13_grade_checks.rst`):
-
-- The fault-free runs, on the RTL and on the final netlist, fail on any functional
-  access with an unknown enable, address, written word or bit mask. Run r13 found
-  none, and `make fault-grade-unknown-bad` forces one data bit unknown on each.
-- `make fault-grade-rule-bad` grades the faults that the RTL's unknown-load rule
-  acted on again without the rule, and must fail on their disagreement with the
-  final netlist.
-- The grade's report lists the undetected faults whose RTL runs fail a design
-  assertion (six in run r13).
-- `make formal-mutant15-trace` searches from reset, with every input free, for a
-  functional request to profile 0 during BIST, which mutant 15 needs to show. It
-  finds none within 180 `clk` edges in about six minutes, and a longer run of the
-  same search found none within 368 (Property checks, section Mutants 12 and 15).
-  It is run only when asked, not by `make signoff`.
-
-`make signoff` on a fresh clone of commit 8d10c55, with an empty build folder and
-an empty `HOME`, took 97 minutes and ended in SIGNOFF PASS for both grades with
-every own check passing, the new bad cases included. `signoff run
+Release 1.6 is base revision 5: the register crossing changed so that every APB
+access that meets a core or APB reset gets a clean answer, in a new layout of
+release 1.4's outline, signed off at both grades. `ID` reads 0x5242_5006. The
+change follows review findings G1 to G3 (design review, section Release 1.6
+register crossing under resets). Setup slack is +0.517 ns at 140 MHz and +0.056 ns
+at 150 MHz, and hold +0.126 ns at fast. It is tagged `v1.6`.
+Its figures come from run r14 (`runs/r14_release_1_6.rst`): `make signoff` on a fresh clone of commit
+2ffb079 with an empty build folder and an empty `HOME` built base revision 5 from
+synthesis and ran both grades' sign-off on the one layout, the fault grade and the
+property checks beside them, and every other own check once, in 140 minutes,
+ending in SIGNOFF PASS for both with every own check passing; `signoff run
 signoff/rbd_top.toml --release` and `signoff run signoff/rbd_top_150.toml
---release` then passed on that build with nothing pending, and the lock check
-passed for both in the working checkout. Every sign-off figure equals run r12's
-but the bench's time. After commit 8d10c55, main changes documents, run records,
-the bounded search for mutant 15 (run on its own) and the grade's test for an
-assertion failure, which reads the same 62 of run r13's RTL runs as failing one.
+--release` then passed on that build with nothing pending. Commits after 2ffb079
+change only documents, run records and `tools/README.rst`. Release 1.5 stays
+buildable from tag `v1.5`, and no script or patch of base revision 4 went out of
+use: the metal-fix stage and its bad cases serve base revision 5 as they served
+base revision 4.
+
+- A core reset could set the response error bit while the APB half loaded
+  `apb_pslverr` and the 32 bits of `apb_prdata` from it on the same `apb_clk`
+  edge (G1). The error bit is now kept out of reset like the read word, and
+  loads only when the core executes a request. The slave takes the response one
+  `apb_clk` edge after the synchronized acknowledge and ends a request that is
+  still out when it sees the core reset with PSLVERR and 0, so a response that
+  the core never gave is not used (G3). The held address, direction and data load
+  on one registered enable that the APB reset clears, in place of a gate of the
+  request and the synchronized acknowledge (G2). An access goes to the core one
+  `apb_clk` edge later from an idle slave and completes one edge later.
+- Tests: the sign-off bench's run `apb` sweeps a core reset over a read of `ID`
+  and accepts only the whole word with OKAY or PSLVERR with 0. The RTL probe bench
+  runs `apb` too and checks that the response holds still while the APB half can
+  sample it, that an access the core did not execute never ends with OKAY, and
+  that the held access does not load while the slave is in reset, with one
+  synchronizer forced to resolve an edge late at every reset. Release 1.5's crossing fails
+  the first check 25 times and the third 134 times, and three patches in
+  `tests/cases/probe_crossing_*.patch` put each fault back on the new RTL for
+  `make bench-probe-bad`.
+- Layout: the flow is release 1.4's, with two fixes that the new netlist needed.
+  A group gate whose tap falls off every row moves to the nearest row site, and
+  the timing ECO gives a macro clock pin that routing left more than 0.4 ns ahead
+  of the register mean a delay buffer (u_profile3, which made clk's skew 0.660
+  ns over its 0.6 ns limit before). The fault list takes a NAND gate between a
+  tap and a pin and finds each enable gate's gating input from `test_mode`, since
+  the repair rebuilt one `test_mode` gate and one wrapper's `port_men` net.
+- The documents give the master's reset with `apb_rst_n`, and twelve further
+  points of the interface, the specification and the integration notes that were
+  open or wrong, each as the design behaves.
+- The checks added to the fault grade after release 1.5 are part of this release:
+  the fault-free runs fail on any functional access with an unknown value, with
+  their bad case, the bad case of the unknown-load rule, and the list of
+  undetected faults that fail a design assertion. `make formal-mutant15-trace`
+  searches from reset for a functional request to profile 0 during BIST and runs
+  only when asked (Property checks, section Mutants 12 and 15).
 
 ## Release 1.5
 
@@ -48,7 +75,7 @@ closed (the architecture's plan for the test program of base revision 4, after
 review findings F1 to F5). The RTL is release 1.4's, the layout rebuilt from the
 checkout equals release 1.4's base record (`make base-check`), and `ID` stays
 0x5242_4006, so release 1.4's GDS remains base revision 4. It is tagged `v1.5`,
-at commit ccc3eda; what main adds after it is in section Since release 1.5.
+at commit ccc3eda. Release 1.6 replaces its base (section Release 1.6).
 Its figures come from run r12 (`runs/r12_release_1_5.rst`): `make signoff` on a
 fresh clone of commit 39ad097 with an empty build folder and an empty `HOME` ran
 both grades' sign-off on the one layout, the fault grade and the property checks
@@ -234,62 +261,51 @@ one frozen at commit e82247c.
 
 ## Targets and results
 
-Measured on release 1.4's layout by the whole sign-off runs of both grades and the
-own checks (record `runs/r11_release_1_4.rst`), unless another source is named.
-Release 1.5 is the same layout: its run r12 (`runs/r12_release_1_5.rst`) gave the
-same sign-off figures, timing tables and read paths, and the last four rows are
-its own. Release 1.3's figures (run r10, 140 MHz only) are given for comparison.
+Measured on release 1.6's layout by the whole sign-off runs of both grades and the
+own checks of run r14 (`runs/r14_release_1_6.rst`), unless another source is
+named. Release 1.4's figures (run r11, the layout of releases 1.4 and 1.5) are
+given for comparison.
 
-| Target | Specification | Release 1.4 (r11) and 1.5 (r12), 140 MHz | Release 1.4 and 1.5, 150 MHz | Release 1.3 (r10), 140 MHz |
+| Target | Specification | Release 1.6 (r14), 140 MHz | Release 1.6 (r14), 150 MHz | Release 1.4 and 1.5 (r11, r12) |
 |---|---|---|---|---|
-| Clock, func and mbist | 7.142 ns (140 MHz) or 6.666 ns (150 MHz) at slow_1p08V_125C | setup slack +0.827 ns | setup slack +0.366 ns | +0.205 ns; fails 23 endpoints at 6.666 ns |
-| Hold, every mode | no negative slack at any corner; at least +0.10 ns at fast (release 1.4's plan) | +0.139 ns in func, shift and mbist (fast_1p32V_m40C) | same | +0.045 ns (func), +0.141 ns (shift, mbist) |
-| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.809 ns, hold +0.139 ns | same (the tester's clock in both grades) | setup +2.325 ns, hold +0.141 ns |
-| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r11_timing.rst` | `runs/r11_timing_150.rst`; worst paths in `runs/r11_paths.rst` | `runs/r10_timing.rst` |
-| SRAM read path | one cycle from the macro to its data-out register | +0.888 to +1.196 ns (`runs/r11_read_paths.rst`) | +0.427 to +0.735 ns (`runs/r11_read_paths_150.rst`) | +0.849 to +1.206 ns |
-| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 (release 1.1's target) | 48,824 synthesized against 150 MHz, 12.7% fewer than release 1.0's 55,933: **missed** by 1,324 cells; 62,767 placed | same layout | 48,376 synthesized, 62,565 placed |
-| Utilization | 54% within a point | 53.62% by sign-off, 53.47% by `make layout-check`; cells 874,290 um2 | same layout | 54.16%, 54.01%; 872,737 um2 |
-| Outline | 3:2, die area at most 2,900,000 um2 | die 2,061.99 x 1,374.66 um (2,834,540 um2), 361 rows | same layout | 2,050.65 x 1,367.10 um (2,803,444 um2) |
-| Spare cells | every row site within 150 um of a cluster | 114 clusters, farthest site 140.9 um (`make layout-check`) | same layout | 114 clusters, 137.1 um |
-| Clock insertion | at most 3.0 ns | 2.62 ns at the latest register (`make clock-report`) | same tree | 2.67 ns |
-| Clock skew | within 0.6 ns per domain and group | clk 0.549 ns from the earliest macro clock pin to the latest register (finding E2), apb_clk 0.064 ns, shift groups 0.189 to 0.322 ns (`make clock-report`) | same tree | clk 0.387 ns without the macro pins (0.559 ns with them), apb_clk 0.046 ns, groups 0.170 to 0.300 ns |
-| Macro clock lead | about 0.3 ns ahead of the register mean | 0.171 to 0.368 ns, all ten | same tree | 0.181 to 0.374 ns |
-| Hold buffers | under 8% of cell area | 2.50% (`make hold-share`) | same layout | 3.40% |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.75% (8.1 mV) at 1.25 times the cancellation window; 0.44% in shift, 1.00% over a correlation pass (`make ir-maps-140`) | 0.81% (8.7 mV); 0.44% in shift, 1.07% over a correlation pass (`make ir-maps-150`) | 0.75%; 0.45% and 0.99% |
-| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | judged at 150 MHz, the heavier grade | worst ratio 0.49 (Metal1 joins), 0.07 on TopMetal2 (`make current-density`) | 0.56, 0.07 |
-| Power | reported | 40.2 mW over the cancellation window; 23.4 mW in shift, 56.4 mW over a correlation pass | 43.1 mW; 23.4 and 60.5 mW | 40.4, 23.7 and 56.4 mW |
-| Decap | reported | 30,596 cells, 300,027 um2, leakage 4.4 uW slow and 17.8 uW typical (`make decap-report`) | same layout | 29,364 cells, 284,369 um2 |
+| Clock, func and mbist | 7.142 ns (140 MHz) or 6.666 ns (150 MHz) at slow_1p08V_125C | setup slack +0.517 ns | setup slack +0.056 ns | +0.827 ns at 140 MHz, +0.366 ns at 150 MHz |
+| Hold, every mode | no negative slack at any corner; at least +0.10 ns at fast (release 1.4's plan) | +0.126 ns in func, +0.145 ns in shift and mbist (fast_1p32V_m40C) | same | +0.139 ns in every mode |
+| Shift | clk 10 ns, shift_clk0..3 40 ns | setup +2.506 ns, hold +0.145 ns | same (the tester's clock in both grades) | setup +2.809 ns, hold +0.139 ns |
+| Timing by mode and corner | setup and hold in func, shift and mbist at slow, typical and fast | `runs/r14_timing.rst` | `runs/r14_timing_150.rst`; worst paths in `runs/r14_paths.rst` | `runs/r11_timing.rst`, `runs/r11_timing_150.rst` |
+| SRAM read path | one cycle from the macro to its data-out register | +0.884 to +1.235 ns (`runs/r14_read_paths.rst`) | +0.423 to +0.774 ns (`runs/r14_read_paths_150.rst`) | +0.888 to +1.196 ns and +0.427 to +0.735 ns |
+| Size | at least 15% fewer synthesized cells than release 1.0, at most 47,500 (release 1.1's target) | 48,629 synthesized against 150 MHz, 13.1% fewer than release 1.0's 55,933: **missed** by 1,129 cells; 61,758 placed | same layout | 48,824 synthesized, 62,767 placed |
+| Utilization | 54% within a point | 53.44% by sign-off, 53.29% by `make layout-check`; cells 869,265 um2 | same layout | 53.62%, 53.47%; 874,290 um2 |
+| Outline | 3:2, die area at most 2,900,000 um2 | die 2,061.99 x 1,374.66 um (2,834,535 um2), 361 rows, release 1.4's outline | same layout | same outline |
+| Spare cells | every row site within 150 um of a cluster | 114 clusters, farthest site 140.9 um (`make layout-check`) | same layout | 114 clusters, 140.9 um |
+| Clock insertion | at most 3.0 ns | 2.63 ns at the latest register (`make clock-report`) | same tree | 2.62 ns |
+| Clock skew | within 0.6 ns per domain and group | clk 0.577 ns from the earliest macro clock pin to the latest register (finding E2), apb_clk 0.031 ns, shift groups 0.252 to 0.300 ns (`make clock-report`) | same tree | clk 0.549 ns, apb_clk 0.064 ns, groups 0.189 to 0.322 ns |
+| Macro clock lead | about 0.3 ns ahead of the register mean | 0.183 to 0.378 ns, all ten | same tree | 0.171 to 0.368 ns |
+| Hold buffers | under 8% of cell area | 2.64% (`make hold-share`) | same layout | 2.50% |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload | 0.72% (7.8 mV) at 1.25 times the cancellation window; 0.44% in shift, 1.01% over a correlation pass (`make ir-maps-140`) | 0.77% (8.3 mV); 0.44% in shift, 1.08% over a correlation pass (`make ir-maps-150`) | 0.75% (8.1 mV) at 140 MHz, 0.81% (8.7 mV) at 150 MHz |
+| Grid current density | at most the technology LEF's DC limits at 1.25 times the heavier workload | judged at 150 MHz, the heavier grade | worst ratio 0.40 (Metal1 joins), 0.07 on TopMetal2 (`make current-density`) | 0.49, 0.07 on TopMetal2 |
+| Power | reported | 40.5 mW over the cancellation window by sign-off; 23.6 mW in shift, 56.7 mW over a correlation pass (`make ir-maps-140`) | 43.5 mW by sign-off; 23.6 and 60.7 mW | 40.2 and 43.1 mW |
+| Decap | reported | 29,573 cells, 289,990 um2, leakage 4.3 uW slow and 17.2 uW typical (`make decap-report`) | same layout | 30,596 cells, 300,027 um2 |
 | Scan | 16 chains within 5%, every flop on scan | 325 to 326 flops (0.31% apart); no captured bit to mask (`make scan-sim-final`) | same layout | same |
-| Macros in test mode | no access in shift and capture | no access and no `A_BIST_EN` change at any of the ten macros; 232 cells between bypass tap and pin (26 delay cells), listed in the chain note | same layout | 155 cells (43 delay cells) |
-| Base record | a rebuild equals the committed record | `make base-check` passes, 10 base layers and 182,883 instances | same layout | 180,176 instances |
-| Flow against sign-off | the ECO aims at what sign-off measures (finding E3) | same layout | setup gap at slow -0.031 ns, hold gap at fast +0.001 ns with the calibrated extraction; +0.005 and -0.011 ns with the nominal one (`runs/r11_rc_calibration.rst`) | +0.259 and -0.003 ns with the flow's nominal extraction; 0.000 and +0.002 ns calibrated |
+| Macros in test mode | no access in shift and capture | no access and no `A_BIST_EN` change at any of the ten macros; 129 cells between bypass tap and pin (12 delay cells), listed in the chain note | same layout | 232 cells (26 delay cells) |
+| Base record | a rebuild equals the committed record | `make base-check` passes, 10 base layers and 181,257 instances | same layout | 182,883 instances |
 | Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass, no antenna fault | same layout | same |
 | Throughput | pass cycles x lanes at most 22,400 | 3,351 x 6 = 20,106 | same | same |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 100% (20 of 20) | same draw | same |
-| Coverage | 90% of lines and branches | 98.93% and 97.91% | same | same |
-| Patterns after BIST | through set B's functional port, every stored profile bit both ways, compared by transactions (release 1.5's plan) | 4 cases after a reset and BIST each, 364,421 `clk` cycles, 2.60 ms at 140 MHz; set B in `r2_set_b` (`make stuck-bits`, r12) | same patterns | 2 cases, set A only |
-| Fault grade of the patterns | every collapsed fault detected or with a written reason | 1,172 faults, 524 collapsed: 500 detected, 1 possibly, 23 undetected, all 24 with reasons; RTL and netlist agree on 476 of 476; fails without `r2_set_b` (`make fault-grade`, r12) | same netlist | not graded |
-| Netlist capture check | each captured data-out bit equals the specification's bypass word | 2,080 of 2,080 bits in 5 captures, 302 of 302 fold terms at both values (`make scan-sim-final`, r12) | same layout | unknowns only |
-| Shift groups | each flop in the group that the chain note gives | 5,213 of 5,213 flops (`make scan-sim-final`, r12) | same layout | learned by the bench |
+| Coverage | 90% of lines and branches | 99.06% and 98.24% | same | 98.93% and 97.91% |
+| Register crossing under resets | a clean answer to every access that meets a reset (findings G1 to G3) | sweep of a core reset over a read in run `apb`: 173 steps, the whole word 61 times and PSLVERR with 0 112 times (136 steps, 33 and 103, at 150 MHz); probe bench checks with their three bad cases (`make bench-probe bench-probe-bad`) | same RTL | release 1.5's crossing fails the response check 25 times and the held-access check 134 times |
+| Patterns after BIST | through set B's functional port, every stored profile bit both ways, compared by transactions (release 1.5's plan) | 4 cases after a reset and BIST each, 376,903 `clk` cycles, 2.69 ms at 140 MHz | same patterns | 364,421 cycles, 2.60 ms |
+| Fault grade of the patterns | every collapsed fault detected or with a written reason | 760 faults, 408 collapsed: 387 detected, 1 possibly, 10 undetected and 10 not activated, all 21 with reasons; RTL and netlist agree on 376 of 376 (`make fault-grade`) | same netlist | 1,172 faults, 524 collapsed: 500 detected, 1 possibly, 23 undetected, all 24 with reasons; 476 of 476 agree |
+| Netlist capture check | each captured data-out bit equals the specification's bypass word | 2,080 of 2,080 bits in 5 captures, 302 of 302 fold terms at both values (`make scan-sim-final`) | same layout | same |
+| Shift groups | each flop in the group that the chain note gives | 5,215 of 5,215 flops (`make scan-sim-final`) | same layout | 5,213 of 5,213 flops |
 
-On release 1.4 the sign-off of both grades ended in **SIGNOFF PASS** in a clean
-checkout's `make signoff` (30 checks each, on a clone whose folder has no locked
-limits beside it; frozen, levels and faults have nothing to judge), every own check
-passed, and both release runs passed with nothing pending. The lock copy passed
-in the `--record` runs (30 checks passed in each, the record check itself not
-applicable while it writes), in CI, and in `signoff run signoff/rbd_top_150.toml
---release` in the working checkout beside the locked limits, which passed with
-nothing pending (31 checks). `runs/signoff.csv` holds both
-configurations' figures.
-
-On release 1.5 (run r12) the same held: both grades' sign-off ended in **SIGNOFF
-PASS** (30 checks each) in a clean checkout's `make signoff` with every own check
-passing, the fault grade and the property checks included, and both release runs
-passed with nothing pending. The lock check, not applicable in the clone, passed in
-the working checkout (`signoff run ... --only lock` for both configurations).
-`runs/signoff.csv` was written again by `--record` runs of both configurations on
-the same layout and came out unchanged. Run r13, the same `make signoff` on main
-after the grade's new checks, repeated every figure but the bench's time.
+On release 1.6 (run r14) the sign-off of both grades ended in **SIGNOFF PASS**
+(30 checks each) in a clean checkout's `make signoff`, on a clone whose folder has
+no locked limits beside it (frozen, levels and faults have nothing to judge), every
+own check passed, the fault grade and the property checks included, and both
+release runs passed with nothing pending. `runs/signoff.csv` was written by
+`--record` runs of both configurations on the same layout before the clone was
+made, and the clone's record checks passed against it; the lock copy passed in the
+140 MHz `--record` run in the working checkout.
 
 `rbd_top` is one flat level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -347,45 +363,59 @@ Liberty models without the block's clock uncertainty; the layout stages redone b
 content; the sign-off step's time among the others; and the review findings F1 to
 F5.
 
-Closed since release 1.5: the grade's check that the fault-free runs make no
-functional access with an unknown value, the bad cases of that check and of the
-unknown-load rule, and the list of undetected faults that fail a design assertion.
+Closed in release 1.6: a clean answer to every APB access that meets a core or
+APB reset, with the sweep of a core reset over a read, the probe bench's three
+crossing checks and their bad cases, base revision 5's layout signed off at both
+grades, the review findings G1 to G3, the documents' points on the APB master's
+reset and twelve further open or wrong points, the grade's check that the
+fault-free runs make no functional access with an unknown value, the bad cases of
+that check and of the unknown-load rule, and the list of undetected faults that
+fail a design assertion.
 
 Open, and listed with their figures:
 
-- Size: 48,824 synthesized cells against 150 MHz, over release 1.1's target of at
-  most 47,500 (at least 15% fewer than release 1.0's 55,933) by 1,324 cells, 12.7%
-  fewer. Release 1.3 had 48,376 at 140 MHz; synthesis at 6.666 ns with the same
-  build margin adds 448, most of them in the product and power units. A smaller
-  build margin, which the layout's +0.366 ns might allow, was not tried.
+- Size: 48,629 synthesized cells against 150 MHz, over release 1.1's target of at
+  most 47,500 (at least 15% fewer than release 1.0's 55,933) by 1,129 cells, 13.1%
+  fewer (release 1.4: 48,824). Release 1.3 had 48,376 at 140 MHz; synthesis at
+  6.666 ns with the same build margin adds most in the product and power units. A
+  smaller build margin was not tried, and release 1.6's layout has only +0.056 ns
+  of setup slack at 150 MHz to give.
+- Setup at 150 MHz is +0.056 ns on release 1.6's layout (release 1.4's: +0.366
+  ns). It passes, but a change that moves the layout again may not.
 - Release 1.3's layout stays buildable from tag `v1.3` but is withdrawn: its base
-  and release 1.4's would read the same ID, 0x5242_4006, since the RTL and the
-  bench are frozen for this release. Only release 1.4's GDS is to be taped out.
-- 232 cells lie between a bypass tap and a macro pin (26 delay cells, 17 on the
-  `A_MEN` pins with the `test_mode` gating) and are seen by neither scan nor BIST,
+  and release 1.4's read the same ID, 0x5242_4006. Base revision 4 (releases 1.4
+  and 1.5) has the crossing fault of finding G1; only release 1.6's GDS is to be
+  taped out.
+- The layout's repair rebuilt the logic in front of `u_rng_buf_a23`'s enable gate
+  and took that wrapper's kept `port_men` net away, and rebuilt `u_br_buf23`'s
+  `test_mode` gate as a NAND gate and an inverter. The capture check and the
+  fault list follow the structure, not the names, and passed, but the kept nets of
+  finding D2 are not held through the repair.
+- 129 cells lie between a bypass tap and a macro pin (12 delay cells, with the
+  `test_mode` gating of `A_MEN` among them) and are seen by neither scan nor BIST,
   only by the functional patterns after BIST and their grade. Taps stay behind
   where moving them would break the fanout limit of 8 or put a wire of over 60 um
   on a hold delay cell.
-- The fault grade leaves 24 of 524 collapsed faults with a written reason instead
+- The fault grade leaves 21 of 408 collapsed faults with a written reason instead
   of a detection. The ten gating inputs of the `test_mode` gates stuck at 1 rest
   on the BIST start rule (no functional access while BIST owns a macro), which
-  mutant 15's proof covers only with `test_mode` low. Thirteen `A_REN` and `A_MEN`
+  mutant 15's proof covers only with `test_mode` low. Ten `A_REN` and `A_MEN`
   faults at 1 rest on the wrappers' property check (`make formal-sram-faults`,
   four words of memory, functional mode) and on the sequencer's slot order and the
   readers' timing, which are argued from the RTL and not proved. `u_rng_buf_a01`'s
   `A_WEN` at 1 is only possibly detected: the word it writes through comes from
   the cancellation's write register, which has no reset.
 - The grade does not count assertion failures as detections, since the tester
-  sees only transactions. It lists them: in run r13 six undetected faults, the
-  outputs and inputs at 1 of the `A_MEN` gates of `u_br_buf01`, `u_br_buf23` and
-  `u_profile3` (`_044359_`, `_044361_`, `_061760_`), fail the wrappers' rule on `A_BIST_EN`
-  changes. BIST may see those faults on silicon, which nothing grades. Each
+  sees only transactions. It lists them: in run r14 six undetected faults, the
+  outputs and port_men inputs that hold the `A_MEN` gates of `u_br_buf01`,
+  `u_br_buf23` and `u_profile3` at 1 (`_044112_`, `remap17619`, `_044093_`), fail
+  the wrappers' rule on `A_BIST_EN` changes. BIST may see those faults on silicon, which nothing grades. Each
   pattern is graded from its own reset and BIST, as the program runs them.
 - Release 1.5's records noted unknown values on the profiles' `A_DIN` at some
   write edges of the fault-free runs. No such access was found again: the
   fault-free runs now fail on any functional access with an unknown enable,
   address, written word or bit mask, on the RTL and on the final netlist, and
-  showed none in run r13 (`make fault-grade-unknown-bad` is the bad case). Where
+  showed none in runs r13 and r14 (`make fault-grade-unknown-bad` is the bad case). Where
   the earlier note came from was not found.
 - Sign-off's bench cannot see the bypass words, since it may not reach inside the
   design, and one mutant in them survives its draw (mutant 13). The RTL probe bench
@@ -396,9 +426,10 @@ Open, and listed with their figures:
   shift group from its first change, since it runs on the RTL, whose group clocks
   are not the layout's (finding F1); the netlist scan bench checks every flop's
   group against the chain note.
-- The sign-off bench's twelve runs, with `r2_set_b` in run `bist`, gave sign-off's
-  `rtl_simulation_s` of 16.1 to 22.1 s in run r12's four sign-off runs, against
-  the 40 s that sign-off allows them together; the room is small.
+- The sign-off bench's twelve runs, with `r2_set_b` in run `bist` and the core
+  reset sweep of a read in run `apb`, gave sign-off's `rtl_simulation_s` of
+  24.1 and 23.1 s (22.2 and 22.3 s in the `--record` runs) in run r14's sign-off runs, against the 40 s that sign-off allows them
+  together; the room is small.
 - `make signoff` runs the netlist simulations of the layout checks niced beside
   both sign-off runs and the fault grade, where the scan bench took 860 s in run
   r12 against about 93 s alone. Its first run of release 1.5 stopped when that
@@ -429,7 +460,7 @@ Open, and listed with their figures:
 - The ECO's hold repair overshoots its 0.12 ns margin on many pins that already
   held it before the ECO (`runs/r11_hold_buffers.rst`), and group 2's tree arrives
   earlier than the others at slow; neither was changed, since the hold buffers are
-  at 2.50%.
+  at 2.64% on release 1.6's layout.
 - Synthesis keeps the best of eight builds, and every RTL change redraws the
   whole netlist.
 - The current-density limits of the cut layers are read as mA per cut, since the
@@ -445,7 +476,8 @@ Open, and listed with their figures:
 RTL: a change to `rtl/` needs a reason from a report, a review finding or a
 failing test. Base revision 4's changes are the memory bypass and test-mode
 gating (the architecture's release 1.3 plan), FLAGS bit 4, and the kept input
-nets of the wrappers (finding D2).
+nets of the wrappers (finding D2). Base revision 5's change is the register
+crossing under resets (findings G1 to G3).
 
 ## Running it
 
@@ -458,14 +490,12 @@ make ci
 It checks the lock copy, the model and cases, the model's check that the patterns
 after BIST carry every stored bit to a record (and its bad case without
 `r2_set_b`), the testbench and its pin and set B checks on their bad cases, the
-RTL probe bench of the bypass words and its bad cases,
-mutants and coverage by sign-off, then synthesizes, places, proves the
+RTL probe bench of the bypass words and of the register crossing under either
+reset with its bad cases, mutants and coverage by sign-off, then synthesizes, places, proves the
 synthesized and the placed netlists equal to the RTL, runs the early sign-off on
 the placed DEF and holds the placement to the floorplan, spare-cell and scan
 targets, with the spare distance check seen to fail on a placement with one
-cluster removed. It took 786 s on a clean clone of ae86f45 with an empty `HOME` on
-the build machine, its first eight minutes beside the end of both release runs of
-run r13 ("ci: 20 passed, 0 failed").
+cluster removed. @CI@
 
 The test program's checks: `make fault-grade` (the grade of the patterns after BIST
 on the final netlist, report in `build/reports/fault_grade.txt`) and `make
