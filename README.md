@@ -495,7 +495,9 @@ reset with its bad cases, mutants and coverage by sign-off, then synthesizes, pl
 synthesized and the placed netlists equal to the RTL, runs the early sign-off on
 the placed DEF and holds the placement to the floorplan, spare-cell and scan
 targets, with the spare distance check seen to fail on a placement with one
-cluster removed. @CI@
+cluster removed. It took 21 minutes on a clean clone of 2ffb079 with an empty
+`HOME` on the build machine, beside the first part of run r14's `make signoff`
+("ci: 20 passed, 0 failed").
 
 The test program's checks: `make fault-grade` (the grade of the patterns after BIST
 on the final netlist, report in `build/reports/fault_grade.txt`) and `make
