@@ -835,9 +835,10 @@ No port accepts a transfer while the logic behind it is in reset.
        access goes to the core on the sixth edge, once the held registers have
        loaded it, and completes normally after the usual wait states.
 
-When the two resets overlap, an access that begins within five ``apb_clk``
-cycles of the later release ends normally or with ``apb_pslverr`` and no
-effect.
+When the two resets overlap, or ``apb_rst_n`` is asserted within five
+``apb_clk`` cycles after ``rst_n`` rises, an access that begins within five
+``apb_clk`` cycles of the later release ends normally or with ``apb_pslverr``
+and no effect.
 
 Edges are counted from the first rising edge after the reset port rises, which
 is edge 1. A release within a synchronizer's resolution time of an edge may be

@@ -934,7 +934,7 @@ the group that the next pulse will clock.
 Speed grades
 ============
 
-Release 1.4 serves two speed grades with one layout of base revision 4. A part of
+Release 1.6 serves two speed grades with one layout of base revision 5. A part of
 the 140 MHz grade runs ``clk`` at 7.142 ns in func and mbist, and a part of the
 150 MHz grade at 6.666 ns. Both are the same silicon, so the layout must meet
 both. Synthesis, the layout flow and the timing ECO build the layout against
@@ -1880,11 +1880,10 @@ Metal revision
 --------------
 
 ID[15:12] holds the base revision, which counts the layouts of the layers below
-Metal1 and is fixed in the RTL, at 4 in base revision 4 (release 1.4). It was 3
-in release 1.2, and releases 1.0 and 1.1 read 0x01 in the former ID[15:8].
-Release 1.3 read 4 as well, from the same RTL in another layout, so its base is
-withdrawn and release 1.4's base record replaces its own (section Speed
-grades).
+Metal1 and is fixed in the RTL, at 5 in base revision 5 (release 1.6). It was 4
+in releases 1.3 to 1.5, 3 in release 1.2, and releases 1.0 and 1.1 read 0x01 in
+the former ID[15:8]. Release 1.3 read 4 from release 1.4's RTL in another
+layout, so its base is withdrawn (section Speed grades).
 ID[11:8] holds the metal revision, 0 on a new base. Each of its bits is the net
 of its own tie-low cell, ``u_regs.g_metal_rev[N].u_bit.u_cell``, which only the
 register file's read multiplexer reads. Synthesis keeps the cell and reads its
@@ -1892,8 +1891,8 @@ net rather than the constant, and the floorplan holds the four cells through
 the flow's tie repair and fixes them in the register file's spare cluster. A
 metal fix sets bit 8+N by moving that net to the cluster's tie-high cell. In
 release 1.2, with bits 0 and 3 moved so in the synthesized netlist, the
-four-state netlist bench read 0x5242_3906. Base revision 4 has metal revision 0,
-and ID reads 0x5242_4006 at LANES = 6.
+four-state netlist bench read 0x5242_3906. Base revision 5 has metal revision 0,
+and ID reads 0x5242_5006 at LANES = 6.
 
 Decoupling
 ----------
