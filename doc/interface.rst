@@ -835,8 +835,8 @@ No port accepts a transfer while the logic behind it is in reset.
        access goes to the core on the sixth edge, once the held registers have
        loaded it, and completes normally after the usual wait states.
 
-When the two resets overlap, or ``apb_rst_n`` is asserted within five
-``apb_clk`` cycles after ``rst_n`` rises, an access that begins within five
+When the two resets overlap, or one of them is asserted within five
+``apb_clk`` cycles after the other rises, an access that begins within five
 ``apb_clk`` cycles of the later release ends normally or with ``apb_pslverr``
 and no effect.
 
